@@ -1,0 +1,140 @@
+===============
+Design review
+===============
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Every fault below was shown with its failing case,
+and the specification carries the fix. Bench runs are named by their plusarg.
+Flow runs are named by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With blocks framed by beat count, ``spec_last`` on beat 300 makes every
+       later block mix two spectra until reset.
+     - serious
+     - Framing on ``spec_last``. An early last drops the block, a missing
+       last drops beats up to the next last. Dropped blocks are counted and
+       flagged in the next header.
+     - bench ``framing``
+   * - R2
+     - ``rst_n`` alone with the replica FIFO write pointer at 6 and read
+       pointer at 4 replays stale entries and overwrites slots. An old MBIST
+       toggle is seen as new.
+     - serious
+     - Each reset is synchronized into the other domain and clears both
+       sides of every crossing. Replica writes are refused while ``clk`` is
+       in reset. Minimum reset lengths cover the other domain's
+       synchronizers.
+     - bench ``resets``
+   * - R3
+     - MBIST started at cycle 48,000 runs to 68,600 while the next spectrum
+       arrives at 60,000. Writes are lost under ``BIST_EN`` and the next block
+       runs on test data.
+     - serious
+     - MBIST starts only with the detector stopped and idle. ``spec_ready``
+       is low and replica writes are refused during MBIST. Functional enables
+       are forced low around each ``BIST_EN`` change. BUSY clears after the
+       last ``BIST_EN`` fall has reached every macro.
+     - bench ``mbist_conflict``, ``mbist``
+   * - R4
+     - 4,096 replica writes take about 9,700 ``clk`` cycles and overlap a
+       broadcast, so a scale runs with half-new replicas.
+     - serious
+     - Replica writes are accepted only while the detector is stopped and
+       idle, otherwise ERROR and a sticky bit. ``rep_bcast`` owns its bank
+       while running.
+     - bench ``replica_conflict``
+   * - R5
+     - Surface 40,000, 38,000, 34,000 at scales 4, 5, 6 fitted at scale 5
+       gives a negative denominator and a fraction of -1.5, and the divider
+       overflows.
+     - serious
+     - A fit is made only where the centre is at least each neighbour,
+       otherwise fraction 0 and a flag. The divider covers fractions within
+       one half.
+     - bench ``refine_edges``
+   * - R6
+     - Four elements near full scale sum to about 92,700, the low 16 bits
+       wrap, and the strongest peak is reported as no peak.
+     - serious
+     - The sum is rounded and shifted right one bit into the 16-bit lane and
+       saturated, with the bound derived in the specification. The complex
+       product saturates.
+     - bench ``fullscale``
+   * - R7
+     - An arrival of 30,000 at scale 3 shows 24,000 to 29,000 at the other
+       seven scales at nearby delays. It takes eight entries and a second
+       beacon is dropped.
+     - serious
+     - A new candidate within the delay window of a held entry is dropped if
+       that entry is at least as strong and replaces it otherwise, still with
+       one insertion a cycle.
+     - bench ``arrival``, ``cand_full``, ``equal_keys``
+   * - R8
+     - Metal1, Metal5 and TopMetal2 are all horizontal, so the top's rows and
+       its macros' Metal5 straps never reach a TopMetal2 strap.
+     - serious
+     - Vertical TopMetal1 straps in the top's own region, with vias to
+       Metal1, Metal5 and TopMetal2, their track cost budgeted.
+     - flow: top floorplan and power grid (check of every supply net),
+       static IR drop of the top with slice currents in the full run
+   * - R9
+     - The macros' input hold at the slow corner is up to 1.05 ns against a
+       0.8 ns clock lead, and the lead halves at the fast corner.
+     - minor
+     - A lead of about 1.0 ns at the slow corner. Hold buffers on the
+       remaining inputs are budgeted in each level's area. The read path is
+       budgeted at 6.86 ns.
+     - flow: hold at slow and fast after the clock tree of each level, with
+       the count and area of hold buffers in the run record
+   * - R10
+     - An arrival whose peak moves one delay a scale, 30,000 at (3, 200),
+       29,000 at (2, 199) and 29,500 at (4, 201). A scale fit at delay 200
+       reads scales 2 and 4 off their peaks, reports the wrong scale
+       fraction, and keeps delay 200 where the ridge gives about 200.16 (with a
+       symmetric centre row).
+     - serious
+     - Each neighbour scale's peak is searched within two delays of the
+       centre, and the delay fraction follows the ridge by the scale fraction
+       times the slope between the two neighbour peaks.
+     - bench ``arrival``, ``refine_edges``
+   * - R11
+     - ``rst_n`` falls while a replica write is in flight, the macro write is
+       cut within its cycle and the word is corrupted. ENABLE is still set in
+       ``hclk``, so the next block runs on it without a reload.
+     - serious
+     - Replica contents are undefined after any ``clk`` domain reset, which
+       clears ENABLE and REP_VALID. Enabling is refused until software
+       declares the reload by setting REP_VALID.
+     - bench ``resets``
+   * - R12
+     - ENABLE cleared at beat 200 of 512 drops ``spec_ready`` in the middle
+       of the block. The block never completes, the detector never becomes
+       idle, and neither a reload nor MBIST can start.
+     - serious
+     - A cleared enable takes effect only between blocks. The started block
+       is received, processed and reported, then the detector stops.
+     - bench ``replica_conflict``
+   * - R13
+     - Three equal values at a candidate (5,000 at d-1, d and d+1) make the
+       parabola fit divide zero by zero.
+     - serious
+     - A zero denominator gives fraction 0 and the no-fit flag, in both fits.
+     - bench ``refine_edges``
+   * - R14
+     - After a passing run, software writes the MBIST start and reads
+       MBIST before the start has reached ``clk``. It sees DONE and PASS of
+       the previous run, and a failure of the new run goes unseen.
+     - serious
+     - The start write sets BUSY and clears DONE, PASS and the fail bits in
+       the ``hclk`` domain at once, held until the ``clk`` domain
+       acknowledges.
+     - bench ``mbist``

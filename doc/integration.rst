@@ -1,0 +1,164 @@
+===================
+Integration notes
+===================
+
+``mfd_top`` is a hard block of about 3,660 x 2,440 um (plan, fixed from the
+measured slice outline at RTL freeze). It contains four instances of the hard
+partition ``mfd_slice`` and six SRAM macros of its own. You receive the top
+GDS with the slice instances, the LEF, Liberty, netlist, SPEF and SDC views of
+both levels, and the slice abstracts and budgets. The ports and registers are
+specified in *Interface* (``interface.rst``).
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Port
+     - Clock
+     - Requirement
+   * - ``clk``
+     - 118 MHz
+     - main clock, also for the spectrum and report links
+   * - ``hclk``
+     - 50 MHz
+     - AHB-Lite clock, asynchronous to ``clk``
+   * - ``rst_n``
+     - ``clk``
+     - active low, at least 12 ``clk`` cycles
+   * - ``hresetn``
+     - ``hclk``
+     - active low, at least 5 ``hclk`` cycles
+
+Both resets may be asserted asynchronously. Each is released through a
+synchronizer inside the block, so you need not align its release. You can
+reset either domain alone. The other domain keeps running, and the effect on
+each port is given in *Interface*. Note that ``hclk`` must run while
+``rst_n`` is low, and ``clk`` while ``hresetn`` is low, because each reset
+clears both sides of every crossing through the other domain's clock.
+
+In scan shift both clocks run at 25 MHz with ``test_mode`` and ``scan_en`` at
+1. With ``test_mode`` at 1 the reset synchronizers pass the raw reset ports.
+In functional and MBIST mode hold ``test_mode`` and ``scan_en`` at 0.
+
+
+Pins and timing
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Ports
+     - Edge
+     - Delay outside the block
+   * - ``spec_*``
+     - west
+     - 3.4 ns
+   * - ``rpt_*``
+     - east
+     - 3.8 ns
+   * - ``ahb_*``
+     - south
+     - 10 ns
+   * - ``scan_*``, ``test_mode``
+     - south
+     - 10 ns in shift
+   * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - south
+     -
+
+The block is timed with these delays, a ``sg13g2_buf_4`` driving each input
+and 10 fF on each output. Every output comes from a register. Keep your side
+of each path within the same delay.
+
+
+Slice abstracts and budgets
+===========================
+
+The slice is about 760 x 1,690 um (plan), placed four times in R0. Its LEF
+abstract blocks Metal1 to Metal5 over the whole slice and TopMetal1 at its
+supply straps. Every signal pin is on the south edge. The supply pins are the
+vertical TopMetal1 straps.
+
+Each slice port path runs from a register at one level to a register at the
+other. The budget (plan) gives the top 5.7 ns and the slice 2.5 ns of the
+8.474 ns period, after 0.25 ns of uncertainty. The slice SDC carries these as
+input and output delays. The final check is flat timing across both levels
+with extracted parasitics.
+
+
+Power
+=====
+
+Connect VDD and VSS to the horizontal TopMetal2 straps of the top. TopMetal2
+is the only layer the top uses for supply at its boundary. Inside, the straps
+reach the slices' TopMetal1 straps and the top's own vertical TopMetal1
+straps. The static IR-drop limit of 3% per rail is split, 1.5% inside the top
+and 1.5% inside each slice, and your grid must deliver the supply to the
+TopMetal2 straps without adding to it.
+
+TopMetal2 lines wider than 5 um need 5 um to any neighbour that runs beside
+them for more than 50 um. Keep that spacing where your straps meet or pass
+the block's.
+
+
+Keep-out
+========
+
+The northeast corner holds 200 x 200 um for the chip's process monitor. The
+block places no cells there and routes nothing on Metal1 to TopMetal1. Only
+the TopMetal2 supply straps cross it.
+
+
+Software sequence
+=================
+
+After power-up, and after every ``rst_n``, the replica contents are undefined
+and ENABLE and REP_VALID are 0. To start the detector:
+
+#. Wait until STATUS.CLK_RESET reads 0 and STATUS.IDLE reads 1.
+#. Write THRESH and WINDOW if the reset values (0x0400 and 4) do not suit.
+#. Write all 4,096 replica words, 512 bins for each of the eight scales, to
+   REPLICA.
+#. Write CTRL with REP_VALID set, then write CTRL with ENABLE and REP_VALID
+   set (the two can be one write of 0x3).
+
+Reports then arrive on the report link. Check ERR for refused writes, dropped
+blocks and list overflow, and clear its bits by writing 1.
+
+To change the replicas, write CTRL with ENABLE at 0 and REP_VALID at 1. The
+block in progress, if any, is completed and reported. Wait for STATUS.IDLE,
+write the new replicas, then set ENABLE again.
+
+A replica write, MBIST start or enable at the wrong time gets an ERROR
+response and sets its ERR bit, and nothing changes.
+
+
+Memory test
+===========
+
+#. Clear ENABLE and wait until STATUS.IDLE reads 1.
+#. Write 1 to MBIST. BUSY reads 1 at once, and DONE, PASS and MBIST_FAIL read
+   0.
+#. Poll MBIST until BUSY reads 0. The run takes about 20,600 ``clk`` cycles
+   (plan).
+#. If DONE and PASS read 1, every macro passed. Otherwise read MBIST_FAIL for
+   the failing macros. If DONE reads 0, the start was refused
+   (ERR.MBIST_REFUSED) or the run was cut by ``rst_n`` (STATUS.CLK_RESET).
+#. MBIST leaves every macro's contents undefined and clears REP_VALID. Load
+   the replicas again and set REP_VALID before you set ENABLE.
+
+While MBIST runs, ``spec_ready`` stays 0 and replica writes and enables are
+refused.
+
+
+Scan
+====
+
+The block has 60 scan chains of at most 500 flops each. Chains 12e to 12e+11
+pass through slice e and chains 48 to 59 are the top's own. Shift at 25 MHz
+with ``scan_en`` and ``test_mode`` at 1.

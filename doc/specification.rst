@@ -1,0 +1,762 @@
+==========================
+Soyoka-MFD specification
+==========================
+
+Soyoka-MFD is a four-element matched-filter detector for a USBL tracking
+receiver, built in IHP SG13G2 at 118 MHz. For every 1,024-point overlap-save
+block it correlates each hydrophone element's spectrum with replica spectra
+of an HFM pulse at eight Doppler scales, sums the four element magnitudes into
+a scale-delay surface, keeps the strongest peaks in a sorted candidate list and
+reports the fractional scale and delay of each peak to the bearing processor.
+
+The top level, ``mfd_top``, holds four instances of one hardened partition,
+``mfd_slice``, one for each element (``u_slice0`` to ``u_slice3`` from west
+to east). The design has about 79,000 cells and 18 SRAM macros. Figures in
+this document marked *plan* are estimates made before layout. Measured
+figures are kept with the run records.
+
+The ports, registers and the outcome of every pair of requests that can meet
+are specified in *Interface* (``interface.rst``).
+
+
+Data flow
+=========
+
+The receiver's transform block sends the 512 in-band bins of each block on
+the spectrum link, one bin a beat, with 16-bit I and Q for each of the four
+elements. ``spec_rx`` frames the block on ``spec_last`` and writes bin k of
+element e into the spectrum store of slice e at address k.
+
+When a block has been received, ``top_seq`` runs the eight scales. For each
+scale it starts all four slices on the same edge, and ``rep_bcast`` reads that
+scale's replica and broadcasts it to the four slices, one bin a cycle. Each
+slice multiplies its stored spectrum by the conjugate replica, runs a
+1,024-point inverse transform, and returns the complex correlation and its
+magnitude for each of the 512 valid delays in natural order. ``mag_accum``
+sums the four magnitudes, writes the result into the scale-delay surface and
+sends local maxima above the threshold to the candidate list. After scale 7,
+``refine`` fits parabolas on the surface around each candidate and sends the
+report on the report link.
+
+Software loads the replica spectra of the eight scales over AHB-Lite on the
+fabric clock ``hclk``. Everything else runs on the main clock ``clk``.
+
+
+Block schedule
+==============
+
+A block starts when all three of these hold:
+
+* its 512 beats have been taken and ``spec_last`` came on the 512th,
+* the previous block's last report word has been taken,
+* the replica write FIFO is empty.
+
+The threshold and the suppression window are latched at the block start. The
+eight scales then run in lockstep in all four slices. A scale starts when every
+slice has dropped ``ctl_busy``, and each slice does three phases in its two
+IFFT banks.
+
+.. list-table:: Cycle budget (plan)
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Phase
+     - Work
+     - Cycles
+   * - multiply
+     - read 512 bins, multiply by the conjugate replica, do the first
+       radix-2 stage, write 1,024 words
+     - 530
+   * - transform
+     - nine more radix-2 stages in place, one butterfly a cycle, with a
+       pipeline drain between stages
+     - 4,700
+   * - readout
+     - read 512 delays in natural order, compute magnitude, send to the top
+     - 530
+   * - one scale
+     -
+     - about 5,760 (limit 6,400)
+   * - one block
+     - spectrum load 512, eight scales 46,100, refinement and report 1,100
+     - about 47,700 (limit 52,000)
+
+The receiver delivers a block every 60,000 cycles (508 us), so the slices
+are idle for about 12,000 cycles a block. The block figure is counted from the
+first accepted beat to the last report word, at full rate and without
+back-pressure. The scale figure is counted from the ``ctl_start`` edge to the
+last result beat, both included. Refinement takes about 65 cycles a candidate
+(plan), so a list of 24 entries adds about 500 cycles and the candidate-list
+depth has no effect on throughput.
+
+The spectrum stores are free once the multiply phase of scale 7 has read them,
+so the next block can be received while the current one finishes. A stall on
+``rpt_ready`` holds back the next block start, and with it ``spec_ready``, so
+no data is lost.
+
+
+Units
+=====
+
+.. list-table:: Slice units (``mfd_slice``)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``slice_ctrl``
+     - phase sequencer, started by ``ctl_start`` at a fixed offset to the
+       replica stream
+   * - ``spec_store``
+     - the element's spectrum, one 512x32 single-port macro, written from
+       ``spw_*`` and read once a scale
+   * - ``spec_mult``
+     - pipelined complex product of spectrum and conjugate replica, rounded
+       and saturated to 16-bit I and Q
+   * - ``fft_engine``
+     - 1,024-point inverse radix-2 transform in place in two 512x32 two-port
+       banks, bank selected by the parity of the address bits, twiddle ROM in
+       logic, one half scaling per stage
+   * - ``mag_unit``
+     - 16-bit magnitude of each delay's correlation, and the result register
+   * - ``slice_bist``
+     - BIST collar of the three slice macros
+
+Each butterfly reads two words and writes two words a cycle, which uses
+exactly the two read and two write ports of the two banks.
+
+.. list-table:: Top units (``mfd_top``)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``spec_rx``
+     - spectrum link receiver, framing on ``spec_last``, split of each beat
+       into the four ``spw_*`` streams
+   * - ``top_seq``
+     - block and scale scheduler
+   * - ``bank_xbar``
+     - scale-bank crossbar, with the output register of each bank followed by
+       the client multiplexers
+   * - ``rep_bcast``
+     - reads the replica bank of the current scale and drives ``rep_*`` to
+       all four slices
+   * - ``mag_accum``
+     - sums the four magnitudes, writes the surface, qualifies local maxima
+   * - ``cand_list``
+     - sorted candidate list with suppression, depth ``CAND_DEPTH``
+   * - ``refine``
+     - reads the surface around each candidate, fits parabolas with a
+       sequential divider, builds the report words
+   * - ``rpt_tx``
+     - report link transmitter with registered outputs
+   * - ``ahb_regs``
+     - AHB-Lite slave, registers, replica write FIFO, status synchronizers
+   * - ``mbist_ctrl``
+     - March controller for all 18 macros and its command bus
+   * - ``top_bist``
+     - BIST collar of the six top macros
+
+``CAND_DEPTH`` is set after the first synthesis to bring the top's own logic
+nearest 15,000 cells. It is planned at 16 and may take any value from 8 to
+24. A list entry holds about 156 bits, so the list is the largest unit of the
+top (about 7,000 cells at depth 16, plan).
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 10 22
+
+   * - Instances
+     - Macro
+     - Count
+     - Size (um)
+   * - ``u_spec_store`` (slice)
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 4
+     - 416.64 x 191.34
+   * - ``u_fft_bank0``, ``u_fft_bank1`` (slice)
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 8
+     - 685.49 x 219.77
+   * - ``u_rep_bank0`` to ``u_rep_bank3`` (top)
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - 784.48 x 191.34
+   * - ``u_surf_bank0``, ``u_surf_bank1`` (top)
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 784.48 x 191.34
+
+Every macro sits behind a wrapper (``sram_512x32_1p``, ``sram_512x32_2p``,
+``sram_512x64_1p``) that ties the ``*_DLY`` pins to 1 and the BIST clock to
+``clk``. Read data goes straight into a register beside the macro pins, with
+no multiplexer or test logic in front of it, because the macros' clock to
+output takes 6.4 to 6.9 ns of the 8.474 ns period at the slow corner. A read
+sampled at edge t is in that register after edge t+1.
+
+Replica bank b holds scales 2b and 2b+1. Address k holds bin k of scale 2b in
+bits 31:0 and of scale 2b+1 in bits 63:32. Surface bank 0 holds scales 0 to 3
+and bank 1 scales 4 to 7. Address d holds the surface value of scale s at
+delay d in lane s mod 4 (bits 16(s mod 4)+15 to 16(s mod 4)), written with
+the bit mask, so no read-modify-write is needed. One read of both surface banks at address d
+gives all eight scales at that delay.
+
+A replica read reaches the multiplier in exactly four cycles, through the bank
+output register, the crossbar register that drives ``rep_data``, the slice
+input register and the multiplier input register. An assertion at each level
+checks its part.
+
+
+Fixed-point formats
+===================
+
+Complex words are 32 bits, I in bits 15:0 and Q in bits 31:16, both signed.
+The reference model and the RTL agree bit for bit. Two functions are used::
+
+   rnd(x, n) = (x + 2^(n-1)) >>> n         arithmetic shift, round half up
+   sat16(x)  = x clamped to [-32768, 32767]
+
+Product
+-------
+
+The slice multiplies spectrum S = (sr, si) by the conjugate of replica
+R = (rr, ri)::
+
+   pr = sat16(rnd(sr*rr + si*ri, 15))
+   pi = sat16(rnd(si*rr - sr*ri, 15))
+
+The sum of two products needs 33 bits. Note that the product of
+-32768 - j32768 and its own conjugate gives pr = 2^31 before rounding, which
+saturates to 32,767 and must not wrap.
+
+Inverse transform
+-----------------
+
+The transform input is X[k] = P[k] for k = 0 to 511 and zero for k = 512 to
+1023. Twiddle q (q = 0 to 511) is::
+
+   wr[q] = rne(32767 * cos(2*pi*q/1024))
+   wi[q] = rne(32767 * sin(2*pi*q/1024))
+
+where rne rounds half away from zero, with a positive exponent because the
+transform is inverse. Ten decimation-in-frequency stages s = 0 to 9 run in
+place over x[0..1023], with half = 512 >> s. For every i with
+(i & half) = 0, j = i + half and q = (i & (half-1)) << s::
+
+   x[i] = ((ar + br + 1) >>> 1, (ai + bi + 1) >>> 1)
+   dr = ar - br,  di = ai - bi                          17 bits
+   x[j] = (sat16(rnd(dr*wr[q] - di*wi[q], 16)),
+           sat16(rnd(dr*wi[q] + di*wr[q], 16)))
+
+Each stage scales by one half, so the ten stages give the 1/1024 of the
+inverse transform. Stage 0 is done in the multiply phase, where b is zero.
+The output at delay n = 0 to 511 is y[n] = x[bitrev10(n)]. Delays 512 to
+1023 are the overlap-save wrap and are discarded.
+
+Magnitude
+---------
+
+The magnitude is m = floor(sqrt(I^2 + Q^2)), an exact integer square root,
+unsigned 16 bits.
+
+Surface value
+-------------
+
+For scale s and delay d the four element magnitudes are summed in 18 bits and
+stored as::
+
+   key = min(65535, (m0 + m1 + m2 + m3 + 1) >> 1)
+
+The same 16-bit value is the candidate key, the input of the local-maximum
+test and every point of the fits.
+
+The bound that makes this value safe is derived as follows.
+
+#. After saturation each product component lies in [-32768, 32767], so
+   \|P[k]\| <= 32768 * sqrt(2) = 46,341.
+#. Each stage halves its inputs. The upper output is (a + b)/2, and the lower
+   output is (a - b)W/2^16 with \|W\| < 32768, so it is at most
+   \|a - b\|/2. After stage s every value is a sum over 2^(s+1) inputs scaled
+   by 2^-(s+1), and at most half of those inputs are non-zero. Every value
+   therefore stays within 512 * 46,341 / 1024 = 23,170.5 plus rounding.
+#. Each stage adds at most one half per component of rounding, about 0.71 in
+   magnitude, and the later stages halve it again, so the total is below
+   1.42. The magnitude is therefore m <= 23,171, and the butterfly
+   saturation is never reached.
+#. The four-element sum is at most 92,684. It does not fit the 16-bit lane,
+   which is why it is rounded and shifted right one bit.
+#. The stored value is at most 46,342. Saturation at 65,535 is never reached
+   for any input, but it is kept because it costs one comparator.
+
+In the reference model a coherent worst case, with every product bin at
+-32767 - j32768, gives m = 23,169 at delay 0.
+
+
+Qualification
+=============
+
+Delay d of scale s qualifies when all three of these hold:
+
+* key(s, d) >= THRESH,
+* key(s, d) > key(s, d-1), or d = 0,
+* key(s, d) >= key(s, d+1), or d = 511.
+
+On a plateau of equal values only the first delay qualifies. A qualified delay
+becomes a candidate carrying its key, scale, delay and the four element
+correlations (I and Q of each element at s, d). ``mag_accum`` sends at most one
+candidate a cycle through two pipeline registers to the candidate list, which
+has no back-pressure.
+
+
+Candidate list
+==============
+
+The list is cleared at each block start and kept in descending key order. One
+insertion is accepted every cycle. Insertion follows the descending scheme of
+"High performance VLSI architecture for the modified SORT-N algorithm",
+section III. Every entry compares the new key in parallel, and the resulting
+thermometer code selects for each entry whether it keeps its value, takes its
+neighbour's or loads the new candidate. Because the list is sorted in
+descending order, no counter is needed for a key larger than every entry.
+
+Because the HFM replica is Doppler tolerant, one arrival peaks at every scale
+at nearby delays. The list therefore suppresses candidates near a stronger
+one. With W the latched WINDOW value, a held entry i is near the new candidate
+c (key k, delay d) when it is valid and \|d_i - d\| <= W, at any scale.
+
+#. If some near entry has k_i >= k, c is dropped and the list is unchanged.
+#. Otherwise every near entry is removed, and c is inserted below every held
+   entry with k_i >= k. An equal key therefore goes below the entries already
+   held.
+#. If the list would then hold ``CAND_DEPTH`` + 1 entries, the last one falls
+   off and the block's overflow flag is set. This also applies when the one
+   that falls off is c.
+
+Held entries are always more than W apart, because any entry near c is removed
+when c goes in. At most two held entries can lie within W of a new delay, so
+each entry selects among its own value, its neighbours at distance one and two,
+and c.
+
+
+Refinement
+==========
+
+Refinement starts after the last surface write of scale 7. It takes the list
+entries in order, rank 0 first. For a centre at scale s, delay d and key c it
+reads the surface at delays d-2 to d+2, five reads that each return all eight
+scales.
+
+Both fits use the same parabola through a low, centre and high value::
+
+   num = high - low
+   den = 2 * (2*c - low - high)
+   fraction = sign(num) * floor(|num| * 256 / den)      units of 1/256
+
+A fit is made only where c >= low, c >= high and den is not zero. Then
+\|num\| <= den/2, so the fraction lies within one half (at most 128 in
+magnitude), and the sequential divider needs only eight quotient bits. Because
+c is at least each neighbour, den is zero only when all three values are
+equal. Where a fit is not made, its fraction is 0 and its no-fit flag is set.
+This zero-denominator rule applies to both fits.
+
+Delay fit
+---------
+
+At scale s, low = key(s, d-1) and high = key(s, d+1). The fit needs
+0 < d < 511. Its fraction is fd.
+
+Scale fit
+---------
+
+The peak of one arrival moves along delay from scale to scale, so a fit across
+scales at the fixed delay d would read the neighbour scales off their peaks.
+For each neighbour scale s' = s-1 and s+1 the fit therefore takes the peak
+p(s'), the largest of key(s', d+o) for o in the order 0, -1, +1, -2, +2. The
+first maximum in that order wins a tie, and offsets outside 0 to 511 are
+skipped. po(s') is the offset of that peak. The fit uses low = p(s-1) and
+high = p(s+1) and needs 0 < s < 7. Its fraction is fs.
+
+Reported fractions
+------------------
+
+The scale fraction is fs. The delay fraction follows the ridge between the
+two neighbour peaks::
+
+   dfrac = fd + ((fs * (po(s+1) - po(s-1))) >>> 1)     scale fit made
+   dfrac = fd                                          otherwise
+
+The ridge slope is (po(s+1) - po(s-1))/2 delays a scale, and the shift is an
+arithmetic shift, so it rounds toward minus infinity. dfrac lies within
+-384 to 384 and fits the 10-bit report field.
+
+At an edge of the surface (delay 0 or 511, scale 0 or 7) the fit along that
+axis is not made, and both the edge flag and the no-fit flag are set.
+
+
+Report
+======
+
+Each processed block gives one report: a header word, then three 64-bit words
+per candidate in list order, with ``rpt_last`` on the final word. The header
+carries the block number, the candidate count, the dropped-block count and the
+error flags. The first candidate word carries scale, delay, key, both fractions
+and the flags, and the other two carry the four element correlations. The bit
+fields are given in *Interface*. A dropped block gives no report.
+
+
+Memory test
+===========
+
+``mbist_ctrl`` runs March C- on every port of every macro, all macros in
+parallel, one operation a cycle::
+
+   up/down(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up/down(r0)
+
+That is ten operations an address. Each run uses a solid background (all
+zeros) and then a checkerboard (0x5555... at even addresses, 0xAAAA... at odd
+ones). A single-port macro takes 2 x 10 x 512 = 10,240 cycles. A two-port
+macro tests port A and then port B, 20,480 cycles, so the whole run takes
+about 20,600 cycles with the bus pipeline, against a limit of 30,000.
+
+The command bus is registered and reaches all 18 macros with the same
+latency. Each collar registers the bus at its input, drives the macro BIST
+pins from that register, compares the registered read data with the expected
+word and keeps a sticky fail flag. Each wrapper forces the functional memory
+enable low from one cycle before to one cycle after every ``BIST_EN`` change
+at its macro, as the macro datasheets require. BUSY clears one cycle after the
+last ``BIST_EN`` fall has reached every macro.
+
+MBIST starts only while the detector is stopped and idle. It leaves every
+macro's contents undefined, so the replicas must be loaded again afterwards.
+The start, status and fail bits are in the register map.
+
+
+Scan
+====
+
+The design has full scan with clock gating. Clock gates are
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable
+tied to ``scan_en``. Every chain holds at most 500 flops. Each slice has 12
+chains with its own scan ports, and the top has 12 chains of its own, so
+``scan_in`` and ``scan_out`` of the top are 60 bits wide. Chains 12e to 12e+11
+pass through slice e and chains 48 to 59 are the top's.
+
+A chain that passes from ``clk`` flops to ``hclk`` flops has a lock-up latch
+there, and no chain ends on the first stage of a synchronizer. With
+``test_mode`` at 1 each reset synchronizer passes its raw reset port, so the
+tester controls the resets directly. There is no test logic between any
+macro's read data and its register.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 8.474 ns (118 MHz)
+     - datapath, slices, MBIST, report and spectrum links
+   * - ``hclk``
+     - 20 ns (50 MHz)
+     - AHB-Lite slave and its registers, asynchronous to ``clk``
+   * - both
+     - 40 ns (25 MHz)
+     - scan shift
+
+Each level has its own clock tree. The clock pins of every macro are taken
+from an earlier point of the tree, about 1.0 ns ahead of the surrounding
+registers at the slow corner (plan). This lead covers most of the macros'
+input hold, which is up to 1.05 ns at the slow corner and up to 0.43 ns at the
+fast one, and it adds time to the read path, which is budgeted at 6.86 ns for
+the two-port macro at a realistic clock slew. The lead shrinks to about half at
+the fast corner, so hold buffers remain on many macro inputs. They are
+budgeted at 11,000 um2 per slice and 13,000 um2 at the top.
+
+The two clock domains meet only in ``ahb_regs``, through these crossings:
+
+* the replica write FIFO, eight entries with Gray-coded pointers,
+* ENABLE, synchronized as a level,
+* THRESH and WINDOW, as held data with a handshake,
+* the MBIST start, as a toggle with an acknowledge,
+* status levels (ACTIVE, IDLE, MBIST busy), synchronized,
+* MBIST done and fail bits, SCALE_CYCLES and BLOCK_COUNT, as held data,
+* FRAME_DROP and CAND_OVERFLOW events, as toggles,
+* the reset state of each domain.
+
+Every synchronizer is ``sync_bit`` with two stages.
+
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
+are active low, asserted asynchronously and released through a two-flop
+``reset_sync`` in their own domain. Every flop takes the synchronized reset of
+its domain as an asynchronous reset. Each reset is also synchronized into the
+other domain and clears both sides of every crossing, so no pointer or toggle
+is left half reset.
+
+``rst_n`` alone
+   The whole ``clk`` domain is reset, the slices included. A block being
+   received, processed or reported is lost, and a report being sent stops
+   without ``rpt_last``. Block numbers restart at 0. A macro write can be cut
+   within its cycle, so the replica contents are undefined afterwards. The
+   ``hclk`` side sees the reset as STATUS.CLK_RESET, clears ENABLE and
+   REP_VALID, ends a running MBIST (BUSY and DONE fall) and refuses replica
+   writes and MBIST starts while the reset lasts. Enabling is refused until
+   software has reloaded the replicas and set REP_VALID.
+
+``hresetn`` alone
+   The ``hclk`` registers go to their reset values, so ENABLE and REP_VALID
+   are 0 and THRESH and WINDOW take their defaults. Replica writes still in
+   the FIFO are dropped. The ``clk`` side sees the enable low, finishes the
+   block in progress (it is received, processed and reported) and then stops.
+   A running MBIST goes on, and its status is read again once the reset has
+   been released.
+
+Minimum lengths
+   ``rst_n`` must stay low for at least 12 ``clk`` cycles (101.7 ns), and
+   ``hresetn`` for at least 5 ``hclk`` cycles (100 ns). Each domain's own
+   flops are cleared at once, because the reset is asserted asynchronously,
+   so the length is set by the other domain, which must clear its side of
+   every crossing before the reset domain is released. The other domain sees
+   the reset through a two-flop synchronizer. The reset is sampled on its
+   second edge at the latest, reaches the synchronizer output on the third
+   and has its effect on the fourth. For the ``hclk`` side of ``rst_n`` that
+   is 80 ns, which 12 ``clk`` cycles cover with one ``hclk`` period to spare.
+   For the ``clk`` side of ``hresetn`` it is 34 ns, which 5 ``hclk`` cycles
+   cover three times over. The data path pipelines, the candidate list and
+   the report transmitter are cleared asynchronously and need no clock edge.
+
+
+Modes and constraints
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+     - Case analysis
+   * - ``func``
+     - 8.474 ns
+     - 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``mbist``
+     - 8.474 ns
+     - 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enables 1
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Clock uncertainty is 0.25 ns for setup and 0.05 ns for hold, with 5% OCV.
+Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow
+and fast corners, with extracted parasitics.
+
+.. list-table:: Port constraints
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Ports
+     - Delay outside the block
+     - Modes
+   * - ``spec_*``
+     - 3.4 ns
+     - ``func``, ``mbist``
+   * - ``rpt_*``
+     - 3.8 ns
+     - ``func``, ``mbist``
+   * - ``ahb_*``
+     - 10 ns
+     - ``func``, ``mbist``
+   * - ``scan_*``
+     - 10 ns
+     - ``shift``
+
+Inputs are driven by ``sg13g2_buf_4`` and every output drives 10 fF. Paths
+between ``clk`` and ``hclk`` exist only at the crossings listed under Clocks.
+
+Every slice input is captured by a register at the slice boundary before any
+logic, and every slice output comes straight from a register. The slice port
+budget (plan) gives the top 5.7 ns of each path between a top register and a
+slice register and the slice 2.5 ns, after the 0.25 ns uncertainty. The top
+needs the larger part because ``rep_data`` fans out from one register to four
+slices spread over 3,130 um. Flat timing across both levels is the final
+check.
+
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice macros cover 79,720 + 2 x 150,650 = 381,020 um2. The 16,000 cells
+at about 17 um2 each after scan insertion (plan) and the 11,000 um2 hold
+buffer budget add about 286,000 um2. At 52% utilization, counting the macros,
+the slice core needs about 1.28 mm2. Its width is set by the 685.5 um two-port
+macro and a side gap of about 75 um for routes to the rest of the slice, which
+gives 760 um, so the slice is about 760 x 1,690 um (plan).
+
+The two IFFT banks sit at the north end, ``u_fft_bank0`` in R0 at the north
+edge and ``u_fft_bank1`` in MX below it, so that their pin edges face each
+other across the butterfly datapath. The spectrum store, the multiplier, the
+magnitude unit and the port registers sit toward the south edge, which holds
+every slice pin. The slice routes signals on Metal1 to Metal5.
+
+Top
+---
+
+The top is a 1.5:1 rectangle, long side horizontal. Its outline is about
+3,660 x 2,440 um (plan), and it is fixed from the measured slice outline at
+RTL freeze. It is derived as follows.
+
+* The four slices stand in a row along the north edge, all in R0, with 30 um
+  channels between them (the limit is 40 um). The row is
+  4 x 760 + 3 x 30 = 3,130 um wide.
+* A 30 um margin is kept at the west and north edges, like a channel.
+* The band along the south edge holds two rows of 512x64 macros, 191.34 um
+  high each, with 20 um halos, plus the slice interface zone above them and a
+  south strip below them. About 720 um holds these.
+* The height is therefore 30 + 1,690 + 720 = 2,440 um, and 1.5:1 gives
+  3,660 um. The strip east of ``u_slice3`` is 3,660 - 30 - 3,130 = 500 um
+  wide.
+
+The top's own region (band and east strip, without the keep-out) is about
+3.4 mm2. Its macros cover 900,620 um2 and its 15,000 cells with hold buffers
+about 270,000 um2, so its utilization is about 34% (plan). The spare room
+takes the replica broadcast and the BIST buses.
+
+.. code-block:: text
+
+   +--------+--------+--------+--------+-------+----+
+   | slice0 | slice1 | slice2 | slice3 | east  | KO |
+   |        |        |        |        | strip +----+
+   |        |        |        |        | cand, refine, rpt
+   +--------+--------+--------+--------+------------+
+   | zone L: slice interface, broadcast, accumulator |
+   | rep0 rep1          rep2 rep3      (pins up, MX) |
+   | surf0 surf1                     (pins down, R0) |
+   | south strip: AHB, MBIST, scan                   |
+   +-------------------------------------------------+
+    west: spec_*    south: ahb_*, scan_*, clocks, resets    east: rpt_*
+
+The replica banks are placed in MX with their pins facing the slice interface
+zone, in two pairs with a gap of about 340 um between the second and the third
+for the routes between the zones. The surface banks are placed in R0 with
+their pins facing the south strip. The candidate list, refinement and the
+report transmitter sit in the east strip near the report pins, fed from the
+accumulator through two pipeline registers.
+
+Keep-out
+--------
+
+The chip's process monitor takes 200 x 200 um at the northeast corner. It has
+a placement blockage and a routing blockage on Metal1 to TopMetal1. Only
+TopMetal2 crosses it.
+
+Pins
+----
+
+The spectrum link is on the west edge, the report link on the east edge, and
+AHB-Lite, scan, ``test_mode``, clocks and resets on the south edge. Each slice
+has every signal pin on its south edge.
+
+
+Power grid
+==========
+
+Metal1, Metal5 and TopMetal2 are horizontal in this kit, and TopMetal1 is
+vertical. The static IR-drop limit of 3% is split 1.5% to each level, because
+the drops of the two levels add.
+
+Slice
+   Metal1 rails follow the rows. Vertical TopMetal1 straps cover the slice
+   and are its supply pins. Every macro gets Metal5 straps across its Metal4
+   supply pins, connected up to the TopMetal1 straps. The slice is checked to
+   1.5% from its TopMetal1 pins.
+
+Top
+   Horizontal TopMetal2 straps cross the whole top, slices included, and join
+   the slices' TopMetal1 straps by vias. In the top's own region (band,
+   channels and east strip, not over the slices and not in the keep-out)
+   vertical TopMetal1 straps are added, because no other vertical layer can
+   join the Metal1 rails, the Metal5 macro straps and TopMetal2. They are
+   4.5 um wide for each supply at a 75.6 um pitch (plan), about 12% of
+   TopMetal1, the top's only vertical signal layer above Metal4. The top is
+   checked to 1.5% from its TopMetal2 straps to the slice pins and its own
+   cells.
+
+TopMetal2 lines wider than 5 um keep 5 um from any neighbour that runs beside
+them for more than 50 um, in straps and rings alike.
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Plan figure
+   * - ``clk``, slow corner, 1.08 V, 125 C, OCV
+     - 118 MHz (8.474 ns)
+     -
+   * - ``hclk``
+     - 50 MHz
+     -
+   * - scan shift
+     - 25 MHz
+     -
+   * - scale
+     - 6,400 cycles
+     - about 5,760
+   * - block
+     - 52,000 cycles
+     - about 47,700
+   * - MBIST over all macros
+     - 30,000 cycles
+     - about 20,600
+   * - replica bank read to multiplier input
+     - 4 cycles
+     - 4
+   * - candidate insertion
+     - one a cycle
+     - one a cycle
+   * - utilization per slice
+     - 52%
+     - 52%
+   * - channels between slices
+     - 40 um
+     - 30 um
+   * - static IR drop per rail
+     - 3% (1.5% per level)
+     -
+   * - flops per scan chain
+     - 500
+     -
+   * - cells per slice
+     - 32,000 (ceiling)
+     - 16,000
+   * - cells of the top's own logic
+     - 30,000 (ceiling)
+     - 15,000
+
+Setup, hold, slew, capacitance, fanout, routing, antennas, DRC and LVS are
+signed off at both levels and flat, in every mode.
