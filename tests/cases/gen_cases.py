@@ -352,8 +352,9 @@ def cand_full_case():
         spectra = echo_spectra(arrivals, 0.0, rng) + 150 * noise
         return model.spectrum_beats(*quantise(spectra))
 
-    # Tune arrival amplitudes so that ranks 4 and 5, and 15 and 16, hold equal keys
-    for low_rank in (5, 16, 5, 16):
+    # Tune arrival amplitudes so that ranks 4 and 5, and the last held and the first that falls off, hold equal keys
+    last = model.CAND_DEPTH
+    for low_rank in (5, last, 5, last):
         entries = list_for(case, beats_for(arrivals), depth=32)
         target = entries[low_rank - 1].key
         if entries[low_rank].key == target:
@@ -371,7 +372,7 @@ def cand_full_case():
     beats = beats_for(arrivals)
     case.add(beats)
     longer = list_for(case, beats, depth=32)
-    case.goal("overflow with the 17th key equal to the 16th",
+    case.goal("overflow with the first key that falls off equal to the last held",
               lambda results: counts(results) == [model.CAND_DEPTH] and results[0].overflow
               and len(longer) > model.CAND_DEPTH
               and longer[model.CAND_DEPTH].key == longer[model.CAND_DEPTH - 1].key)

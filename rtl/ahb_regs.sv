@@ -1,0 +1,564 @@
+// AHB-Lite register slave
+module ahb_regs (
+  input  logic        clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        test_mode,
+
+  input  logic        ahb_sel,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] ahb_addr,
+  input  logic [1:0]  ahb_trans,
+  input  logic [2:0]  ahb_burst,
+  input  logic [3:0]  ahb_prot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ahb_write,
+  input  logic [2:0]  ahb_size,
+  input  logic [31:0] ahb_wdata,
+  input  logic        ahb_ready,
+  output logic        ahb_readyout,
+  output logic [31:0] ahb_rdata,
+  output logic        ahb_resp,
+
+  output logic        cfg_enable,
+  output logic [15:0] cfg_threshold,
+  output logic [8:0]  cfg_window,
+  output logic        rep_wr_valid,
+  output logic [2:0]  rep_wr_scale,
+  output logic [8:0]  rep_wr_bin,
+  output logic [31:0] rep_wr_data,
+  output logic        rep_fifo_empty,
+  output logic        mbist_start,
+
+  input  logic        det_active,
+  input  logic        det_idle,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic [17:0] mbist_fail,
+  input  logic        mbist_ack,
+  input  logic        mbist_refused,
+  input  logic        frame_drop,
+  input  logic        cand_overflow,
+  input  logic [15:0] scale_cycles,
+  input  logic        stat_valid,
+  input  logic [15:0] block_count
+);
+
+  localparam logic [3:0] REG_CTRL         = 4'd0;
+  localparam logic [3:0] REG_STATUS       = 4'd1;
+  localparam logic [3:0] REG_ERR          = 4'd2;
+  localparam logic [3:0] REG_THRESH       = 4'd3;
+  localparam logic [3:0] REG_WINDOW       = 4'd4;
+  localparam logic [3:0] REG_MBIST        = 4'd5;
+  localparam logic [3:0] REG_MBIST_FAIL   = 4'd6;
+  localparam logic [3:0] REG_SCALE_CYCLES = 4'd7;
+  localparam logic [3:0] REG_BLOCK_COUNT  = 4'd8;
+
+  localparam logic [15:0] THRESH_RESET = 16'h0400;
+  localparam logic [8:0]  WINDOW_RESET = 9'd4;
+
+  localparam int STATUS_WIDTH = 58;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_READ,
+    PHASE_WRITE,
+    PHASE_CHECK,
+    PHASE_REPLICA,
+    PHASE_ERROR,
+    PHASE_ERROR_LAST,
+    PHASE_DONE
+  } phase_t;
+
+  logic        cross_hclk_rst_n;
+  logic        cross_clk_rst_n;
+  logic        both_rst_n;
+  logic        clk_running;
+  logic        clk_down;
+
+  logic        transfer;
+  logic        size_ok;
+  logic        register_space;
+  logic        replica_space;
+  logic [3:0]  address_index;
+  logic        needs_check;
+  logic        address_error;
+  logic        replica_refuse;
+
+  phase_t      phase;
+  logic        readyout_q;
+  logic        ready;
+  logic        status_seen;
+  logic        resp_q;
+  logic [3:0]  data_index;
+  logic [2:0]  data_scale;
+  logic [8:0]  data_bin;
+
+  logic        check_ctrl;
+  logic        check_mbist;
+  logic        enable_refuse;
+  logic        ctrl_update;
+  logic        start_request;
+  logic        start_accept;
+  logic        start_refuse;
+  logic        register_write;
+  logic        push;
+
+  logic        enable;
+  logic        rep_valid;
+  logic [4:0]  err;
+  logic [4:0]  err_set;
+  logic [15:0] threshold;
+  logic [8:0]  window;
+  logic        config_dirty;
+  logic        config_ready;
+  logic        config_write;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        config_taken;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  fresh;
+  logic        start_toggle;
+  logic        ack_seen;
+
+  logic        fifo_full;
+  logic        fifo_last_space;
+  logic        fifo_empty;
+  logic [43:0] fifo_read_data;
+
+  logic [STATUS_WIDTH-1:0] status_source;
+  logic [STATUS_WIDTH-1:0] status_dest;
+  logic                    status_ready;
+  logic                    status_valid;
+  logic        snap_busy;
+  logic        snap_done;
+  logic [17:0] snap_fail;
+  logic        snap_active;
+  logic        snap_idle;
+  logic [15:0] snap_scale_cycles;
+  logic [15:0] snap_block_count;
+  logic        snap_ack_toggle;
+  logic        snap_refused;
+  logic        snap_frame_drop;
+  logic        snap_overflow;
+
+  logic        pending;
+  logic        ack_event;
+  logic        status_idle;
+  logic        idle_effective;
+  logic        bist_busy;
+  logic        bist_done;
+  logic [17:0] bist_fail;
+  logic        bist_pass;
+
+  logic        start_seen;
+  logic        start_last;
+  logic        ack_toggle;
+  logic        refused_held;
+  logic        frame_drop_pending;
+  logic        overflow_pending;
+  logic [15:0] scale_cycles_held;
+
+  // Crossing resets
+  // Every crossing flop is cleared by either reset. Both sides assert at
+  // once, so that no pointer or toggle survives on one side only.
+  assign both_rst_n = hresetn & rst_n;
+
+  reset_sync u_cross_hclk_reset (
+    .clk       (hclk),
+    .rst_n_in  (both_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (cross_hclk_rst_n)
+  );
+
+  reset_sync u_cross_clk_reset (
+    .clk       (clk),
+    .rst_n_in  (both_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (cross_clk_rst_n)
+  );
+
+  // Flag the clk domain in reset on hclk edges only
+  sync_bit u_sync_clk_running (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (rst_n),
+    .q     (clk_running)
+  );
+
+  assign clk_down = ~clk_running;
+
+  // Decode the address phase
+  assign transfer       = ahb_sel & ahb_trans[1] & ahb_ready;
+  assign size_ok        = (ahb_size == 3'd2);
+  assign address_index  = ahb_addr[5:2];
+  assign register_space = (ahb_addr[15:6] == '0) && (address_index <= REG_BLOCK_COUNT);
+  assign replica_space  = (ahb_addr[15:14] == 2'b01);
+  assign needs_check    = (address_index == REG_CTRL) || (address_index == REG_MBIST);
+  assign replica_refuse = size_ok & replica_space & ahb_write & ~idle_effective;
+  assign address_error  = ~size_ok
+                        | ~(register_space | replica_space)
+                        | (replica_space & ~ahb_write)
+                        | replica_refuse;
+
+  // Decide the checked writes in their wait cycle
+  assign check_ctrl    = (phase == PHASE_CHECK) && (data_index == REG_CTRL);
+  assign check_mbist   = (phase == PHASE_CHECK) && (data_index == REG_MBIST);
+  assign enable_refuse = check_ctrl & ahb_wdata[0] & (clk_down | ~(rep_valid | ahb_wdata[1]));
+  assign ctrl_update   = check_ctrl & ~enable_refuse;
+  assign start_request = check_mbist & ahb_wdata[0];
+  assign start_accept  = start_request & idle_effective;
+  assign start_refuse  = start_request & ~idle_effective;
+
+  assign register_write = (phase == PHASE_WRITE) && ready;
+  assign push           = (phase == PHASE_REPLICA) && ready;
+
+  // Hold transfers until status has arrived after a reset
+  // Without it, the first read after a reset would show a running MBIST as
+  // idle. While the clk domain is in reset, status is not waited for, and an
+  // ERROR response is never stretched. The flag and its clear are timed on
+  // hclk so that a clk reset cannot glitch the ready output.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      status_seen <= 1'b0;
+    end else if (clk_down) begin
+      status_seen <= 1'b0;
+    end else if (status_valid) begin
+      status_seen <= 1'b1;
+    end
+  end
+
+  assign ready = readyout_q & (status_seen | clk_down | resp_q);
+
+  // Run the data phase
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      phase      <= PHASE_IDLE;
+      readyout_q <= 1'b0;
+      resp_q     <= 1'b0;
+      data_index <= '0;
+      data_scale <= '0;
+      data_bin   <= '0;
+    end else if (ready) begin
+      if (transfer) begin
+        data_index <= address_index;
+        data_scale <= ahb_addr[13:11];
+        data_bin   <= ahb_addr[10:2];
+        if (address_error) begin
+          phase      <= PHASE_ERROR;
+          readyout_q <= 1'b0;
+          resp_q     <= 1'b1;
+        end else if (!ahb_write) begin
+          phase      <= PHASE_READ;
+          readyout_q <= 1'b1;
+          resp_q     <= 1'b0;
+        end else if (replica_space) begin
+          phase      <= PHASE_REPLICA;
+          readyout_q <= push ? ~fifo_last_space : ~fifo_full;
+          resp_q     <= 1'b0;
+        end else if (needs_check) begin
+          phase      <= PHASE_CHECK;
+          readyout_q <= 1'b0;
+          resp_q     <= 1'b0;
+        end else begin
+          phase      <= PHASE_WRITE;
+          readyout_q <= 1'b1;
+          resp_q     <= 1'b0;
+        end
+      end else begin
+        phase      <= PHASE_IDLE;
+        readyout_q <= 1'b1;
+        resp_q     <= 1'b0;
+      end
+    end else if (!readyout_q) begin
+      case (phase)
+        PHASE_CHECK: begin
+          if (enable_refuse || start_refuse) begin
+            phase  <= PHASE_ERROR;
+            resp_q <= 1'b1;
+          end else begin
+            phase      <= PHASE_DONE;
+            readyout_q <= 1'b1;
+          end
+        end
+        PHASE_ERROR: begin
+          phase      <= PHASE_ERROR_LAST;
+          readyout_q <= 1'b1;
+        end
+        PHASE_REPLICA: begin
+          readyout_q <= ~fifo_full;
+        end
+        default: begin
+          phase      <= PHASE_IDLE;
+          readyout_q <= 1'b1;
+          resp_q     <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  assign ahb_readyout = ready;
+  assign ahb_resp     = resp_q;
+
+  // Plain registers
+  assign config_write = register_write & ((data_index == REG_THRESH) | (data_index == REG_WINDOW));
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      threshold <= THRESH_RESET;
+      window    <= WINDOW_RESET;
+    end else if (register_write) begin
+      if (data_index == REG_THRESH) begin
+        threshold <= ahb_wdata[15:0];
+      end
+      if (data_index == REG_WINDOW) begin
+        window <= ahb_wdata[8:0];
+      end
+    end
+  end
+
+  // Collect error flags, a new event wins over a clear
+  assign err_set = {
+    status_valid & snap_overflow,
+    enable_refuse,
+    status_valid & snap_frame_drop,
+    start_refuse | (ack_event & snap_refused),
+    ready & transfer & replica_refuse
+  };
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      err <= '0;
+    end else if (register_write && data_index == REG_ERR) begin
+      err <= (err & ~ahb_wdata[4:0]) | err_set;
+    end else begin
+      err <= err | err_set;
+    end
+  end
+
+  // Control bits, cleared by either reset
+  always_ff @(posedge hclk or negedge cross_hclk_rst_n) begin
+    if (!cross_hclk_rst_n) begin
+      enable    <= 1'b0;
+      rep_valid <= 1'b0;
+    end else if (ctrl_update) begin
+      enable    <= ahb_wdata[0];
+      rep_valid <= ahb_wdata[1];
+    end else if (start_accept) begin
+      rep_valid <= 1'b0;
+    end
+  end
+
+  // Distrust the idle flag until two snapshots after the enable falls
+  // A snapshot already in flight can predate the clk side seeing the
+  // enable, and the next one may still miss a block start in progress.
+  always_ff @(posedge hclk or negedge cross_hclk_rst_n) begin
+    if (!cross_hclk_rst_n) begin
+      fresh <= 2'd2;
+    end else if (ctrl_update && enable && !ahb_wdata[0]) begin
+      fresh <= 2'd2;
+    end else if (status_valid && fresh != 2'd0) begin
+      fresh <= fresh - 2'd1;
+    end
+  end
+
+  // Send the MBIST start as a toggle
+  always_ff @(posedge hclk or negedge cross_hclk_rst_n) begin
+    if (!cross_hclk_rst_n) begin
+      start_toggle <= 1'b0;
+      ack_seen     <= 1'b0;
+    end else begin
+      ack_seen <= snap_ack_toggle;
+      if (start_accept) begin
+        start_toggle <= ~start_toggle;
+      end
+    end
+  end
+
+  assign pending   = start_toggle ^ snap_ack_toggle;
+  assign ack_event = snap_ack_toggle ^ ack_seen;
+
+  // Present status, holding an accepted start as busy until it is answered
+  assign status_idle    = snap_idle & (fresh == 2'd0);
+  assign bist_busy      = pending | snap_busy;
+  assign bist_done      = ~pending & snap_done;
+  assign bist_fail      = pending ? '0 : snap_fail;
+  assign bist_pass      = bist_done & ~(|bist_fail);
+  assign idle_effective = status_idle & ~enable & ~bist_busy & ~clk_down;
+
+  // Read the addressed register
+  always_comb begin
+    ahb_rdata = '0;
+    if (phase == PHASE_READ) begin
+      case (data_index)
+        REG_CTRL:         ahb_rdata = {30'd0, rep_valid, enable};
+        REG_STATUS:       ahb_rdata = {29'd0, clk_down, status_idle, snap_active};
+        REG_ERR:          ahb_rdata = {27'd0, err};
+        REG_THRESH:       ahb_rdata = {16'd0, threshold};
+        REG_WINDOW:       ahb_rdata = {23'd0, window};
+        REG_MBIST:        ahb_rdata = {29'd0, bist_pass, bist_done, bist_busy};
+        REG_MBIST_FAIL:   ahb_rdata = {14'd0, bist_fail};
+        REG_SCALE_CYCLES: ahb_rdata = {16'd0, snap_scale_cycles};
+        REG_BLOCK_COUNT:  ahb_rdata = {16'd0, snap_block_count};
+        default:          ahb_rdata = '0;
+      endcase
+    end
+  end
+
+  // Carry threshold and window to clk
+  always_ff @(posedge hclk or negedge cross_hclk_rst_n) begin
+    if (!cross_hclk_rst_n) begin
+      config_dirty <= 1'b1;
+    end else begin
+      config_dirty <= (config_dirty & ~config_ready) | config_write;
+    end
+  end
+
+  handshake_sync #(
+    .WIDTH       (25),
+    .RESET_VALUE ({THRESH_RESET, WINDOW_RESET})
+  ) u_config_sync (
+    .source_clk   (hclk),
+    .source_rst_n (cross_hclk_rst_n),
+    .source_send  (config_dirty),
+    .source_data  ({threshold, window}),
+    .source_ready (config_ready),
+    .dest_clk     (clk),
+    .dest_rst_n   (cross_clk_rst_n),
+    .dest_data    ({cfg_threshold, cfg_window}),
+    .dest_valid   (config_taken)
+  );
+
+  // Carry the enable to clk
+  sync_bit u_sync_enable (
+    .clk   (clk),
+    .rst_n (cross_clk_rst_n),
+    .d     (enable),
+    .q     (cfg_enable)
+  );
+
+  // Replica write FIFO
+  async_fifo #(
+    .WIDTH (44)
+  ) u_replica_fifo (
+    .write_clk        (hclk),
+    .write_rst_n      (cross_hclk_rst_n),
+    .write_en         (push),
+    .write_data       ({data_scale, data_bin, ahb_wdata}),
+    .write_full       (fifo_full),
+    .write_last_space (fifo_last_space),
+    .read_clk         (clk),
+    .read_rst_n       (cross_clk_rst_n),
+    .read_en          (~fifo_empty),
+    .read_data        (fifo_read_data),
+    .read_empty       (fifo_empty)
+  );
+
+  // Hand one replica word a cycle to the banks
+  always_ff @(posedge clk or negedge cross_clk_rst_n) begin
+    if (!cross_clk_rst_n) begin
+      rep_wr_valid <= 1'b0;
+      rep_wr_scale <= '0;
+      rep_wr_bin   <= '0;
+      rep_wr_data  <= '0;
+    end else begin
+      rep_wr_valid <= ~fifo_empty;
+      if (!fifo_empty) begin
+        rep_wr_scale <= fifo_read_data[43:41];
+        rep_wr_bin   <= fifo_read_data[40:32];
+        rep_wr_data  <= fifo_read_data[31:0];
+      end
+    end
+  end
+
+  assign rep_fifo_empty = fifo_empty & ~rep_wr_valid;
+
+  // Turn the start toggle into a pulse
+  sync_bit u_sync_start (
+    .clk   (clk),
+    .rst_n (cross_clk_rst_n),
+    .d     (start_toggle),
+    .q     (start_seen)
+  );
+
+  always_ff @(posedge clk or negedge cross_clk_rst_n) begin
+    if (!cross_clk_rst_n) begin
+      start_last  <= 1'b0;
+      mbist_start <= 1'b0;
+    end else begin
+      start_last  <= start_seen;
+      mbist_start <= start_seen ^ start_last;
+    end
+  end
+
+  // Keep clk-side events until a snapshot takes them
+  always_ff @(posedge clk or negedge cross_clk_rst_n) begin
+    if (!cross_clk_rst_n) begin
+      ack_toggle         <= 1'b0;
+      refused_held       <= 1'b0;
+      frame_drop_pending <= 1'b0;
+      overflow_pending   <= 1'b0;
+    end else begin
+      if (mbist_ack) begin
+        ack_toggle   <= ~ack_toggle;
+        refused_held <= mbist_refused;
+      end
+      frame_drop_pending <= (frame_drop_pending | frame_drop) & ~status_ready;
+      overflow_pending   <= (overflow_pending | cand_overflow) & ~status_ready;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_cycles_held <= '0;
+    end else if (stat_valid) begin
+      scale_cycles_held <= scale_cycles;
+    end
+  end
+
+  // Carry status to hclk as repeated snapshots
+  assign status_source = {
+    mbist_busy,
+    mbist_done,
+    mbist_fail,
+    det_active,
+    det_idle,
+    scale_cycles_held,
+    block_count,
+    ack_toggle,
+    refused_held,
+    frame_drop_pending | frame_drop,
+    overflow_pending | cand_overflow
+  };
+
+  handshake_sync #(
+    .WIDTH (STATUS_WIDTH)
+  ) u_status_sync (
+    .source_clk   (clk),
+    .source_rst_n (cross_clk_rst_n),
+    .source_send  (1'b1),
+    .source_data  (status_source),
+    .source_ready (status_ready),
+    .dest_clk     (hclk),
+    .dest_rst_n   (cross_hclk_rst_n),
+    .dest_data    (status_dest),
+    .dest_valid   (status_valid)
+  );
+
+  assign {
+    snap_busy,
+    snap_done,
+    snap_fail,
+    snap_active,
+    snap_idle,
+    snap_scale_cycles,
+    snap_block_count,
+    snap_ack_toggle,
+    snap_refused,
+    snap_frame_drop,
+    snap_overflow
+  } = status_dest;
+
+endmodule

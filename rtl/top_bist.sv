@@ -1,0 +1,83 @@
+// Top memory test collars
+module top_bist (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             bist_en,
+  input  logic             bist_port,
+  input  logic             bist_we,
+  input  logic             bist_re,
+  input  logic [8:0]       bist_addr,
+  input  logic             bist_inv,
+  input  logic             bist_bg,
+  input  logic             bist_clr,
+  output logic [5:0]       bist_fail,
+  output logic [5:0]       mem_bist_en,
+  output logic [5:0]       mem_bist_men,
+  output logic [5:0]       mem_bist_wen,
+  output logic [5:0]       mem_bist_ren,
+  output logic [5:0][8:0]  mem_bist_addr,
+  output logic [5:0][63:0] mem_bist_din,
+  output logic [5:0][63:0] mem_bist_bm,
+  input  logic [5:0][63:0] mem_rdata
+);
+
+  logic       en_q;
+  logic       port_q;
+  logic       we_q;
+  logic       re_q;
+  logic [8:0] addr_q;
+  logic       inv_q;
+  logic       bg_q;
+  logic       clr_q;
+
+  // Capture the command bus, matching the slice input register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en_q   <= 1'b0;
+      port_q <= 1'b0;
+      we_q   <= 1'b0;
+      re_q   <= 1'b0;
+      addr_q <= '0;
+      inv_q  <= 1'b0;
+      bg_q   <= 1'b0;
+      clr_q  <= 1'b0;
+    end else begin
+      en_q   <= bist_en;
+      port_q <= bist_port;
+      we_q   <= bist_we;
+      re_q   <= bist_re;
+      addr_q <= bist_addr;
+      inv_q  <= bist_inv;
+      bg_q   <= bist_bg;
+      clr_q  <= bist_clr;
+    end
+  end
+
+  // Replica and surface banks
+  for (genvar i = 0; i < 6; i++) begin : g_bank
+    bist_collar_1p #(
+      .WIDTH (64)
+    ) u_collar (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .bist_en       (en_q),
+      .bist_port     (port_q),
+      .bist_we       (we_q),
+      .bist_re       (re_q),
+      .bist_addr     (addr_q),
+      .bist_inv      (inv_q),
+      .bist_bg       (bg_q),
+      .bist_clr      (clr_q),
+      .mem_bist_en   (mem_bist_en[i]),
+      .mem_bist_men  (mem_bist_men[i]),
+      .mem_bist_wen  (mem_bist_wen[i]),
+      .mem_bist_ren  (mem_bist_ren[i]),
+      .mem_bist_addr (mem_bist_addr[i]),
+      .mem_bist_din  (mem_bist_din[i]),
+      .mem_bist_bm   (mem_bist_bm[i]),
+      .mem_rdata     (mem_rdata[i]),
+      .fail          (bist_fail[i])
+    );
+  end
+
+endmodule

@@ -1,0 +1,1565 @@
+// Detector top-level testbench
+
+`timescale 1ns / 1ps
+
+module mfd_tb;
+
+  // Register map
+  localparam logic [15:0] CTRL_ADDR = 16'h0000;
+  localparam logic [15:0] STATUS_ADDR = 16'h0004;
+  localparam logic [15:0] ERR_ADDR = 16'h0008;
+  localparam logic [15:0] THRESH_ADDR = 16'h000C;
+  localparam logic [15:0] WINDOW_ADDR = 16'h0010;
+  localparam logic [15:0] MBIST_ADDR = 16'h0014;
+  localparam logic [15:0] MBIST_FAIL_ADDR = 16'h0018;
+  localparam logic [15:0] SCALE_CYCLES_ADDR = 16'h001C;
+  localparam logic [15:0] BLOCK_COUNT_ADDR = 16'h0020;
+  localparam logic [15:0] REPLICA_ADDR = 16'h4000;
+
+  localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_REP_VALID = 32'h2;
+  localparam logic [31:0] STATUS_ACTIVE = 32'h1;
+  localparam logic [31:0] STATUS_IDLE = 32'h2;
+  localparam logic [31:0] STATUS_CLK_RESET = 32'h4;
+  localparam logic [31:0] ERR_REP_REFUSED = 32'h1;
+  localparam logic [31:0] ERR_MBIST_REFUSED = 32'h2;
+  localparam logic [31:0] ERR_FRAME_DROP = 32'h4;
+  localparam logic [31:0] ERR_ENABLE_REFUSED = 32'h8;
+  localparam logic [31:0] ERR_CAND_OVERFLOW = 32'h10;
+  localparam logic [31:0] MBIST_BUSY = 32'h1;
+  localparam logic [31:0] MBIST_DONE = 32'h2;
+  localparam logic [31:0] MBIST_PASS = 32'h4;
+
+  // Sizes and limits
+  localparam int BLOCK_BEATS = 512;
+  localparam int REPLICA_WORDS = 4096;
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_WORDS = 2048;
+  localparam int MAX_REPORTS = 64;
+  localparam int MAX_TRANSFERS = 4200;
+  localparam int ERROR_LIMIT = 25;
+  localparam int RST_CYCLES = 12;
+  localparam int HRESET_CYCLES = 5;
+
+  // Transfer results
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_ABORTED = 2;
+  localparam int RESP_ANY = 3;
+
+  // Report link ready modes
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  // Clocks
+  real clk_half_ns = 4.237;
+  real hclk_half_ns = 10.007;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  int unsigned clk_count = 0;
+  int unsigned hclk_count = 0;
+
+  initial begin : clk_source
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) clk_half_ns = period_ns / 2.0;
+    forever begin
+      #(clk_half_ns);
+      clk = ~clk;
+    end
+  end
+
+  // Start hclk at another phase, slightly slower than 50 MHz, so that the phase drifts
+  initial begin : hclk_source
+    #3.1;
+    forever begin
+      #(hclk_half_ns);
+      hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk) clk_count <= clk_count + 1;
+  always @(posedge hclk) hclk_count <= hclk_count + 1;
+
+  // Ports
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic spec_valid = 1'b0;
+  logic spec_last = 1'b0;
+  logic [127:0] spec_data = '0;
+  wire spec_ready;
+  wire rpt_valid;
+  wire rpt_last;
+  wire [63:0] rpt_data;
+  logic rpt_ready = 1'b1;
+  logic ahb_sel = 1'b0;
+  logic [15:0] ahb_addr = '0;
+  logic [1:0] ahb_trans = 2'b00;
+  logic ahb_write = 1'b0;
+  logic [2:0] ahb_size = 3'd2;
+  logic [2:0] ahb_burst = 3'd0;
+  logic [3:0] ahb_prot = 4'b0011;
+  logic [31:0] ahb_wdata = '0;
+  wire ahb_readyout;
+  wire [31:0] ahb_rdata;
+  wire ahb_resp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [59:0] scan_in = '0;
+  wire [59:0] scan_out;
+
+  mfd_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .spec_valid(spec_valid),
+    .spec_ready(spec_ready),
+    .spec_last(spec_last),
+    .spec_data(spec_data),
+    .rpt_valid(rpt_valid),
+    .rpt_ready(rpt_ready),
+    .rpt_last(rpt_last),
+    .rpt_data(rpt_data),
+    .ahb_sel(ahb_sel),
+    .ahb_addr(ahb_addr),
+    .ahb_trans(ahb_trans),
+    .ahb_write(ahb_write),
+    .ahb_size(ahb_size),
+    .ahb_burst(ahb_burst),
+    .ahb_prot(ahb_prot),
+    .ahb_wdata(ahb_wdata),
+    .ahb_ready(ahb_readyout),
+    .ahb_readyout(ahb_readyout),
+    .ahb_rdata(ahb_rdata),
+    .ahb_resp(ahb_resp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int error_count = 0;
+  int unsigned watchdog_cycles = 400000;
+  bit armed = 1'b0;
+
+  function automatic void fail(input string message);
+    error_count = error_count + 1;
+    $display("ERROR cycle %0d: %s", clk_count, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("stopping after %0d errors", error_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0d] %s", clk_count, message);
+  endfunction
+
+  // Stop a run that hangs
+  always @(posedge clk) begin
+    if (clk_count >= watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog, test %s did not finish within %0d cycles",
+               clk_count, test_name, watchdog_cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  logic xfer_write [MAX_TRANSFERS];
+  logic [1:0] xfer_trans [MAX_TRANSFERS];
+  logic [2:0] xfer_size [MAX_TRANSFERS];
+  logic [15:0] xfer_addr [MAX_TRANSFERS];
+  logic [31:0] xfer_wdata [MAX_TRANSFERS];
+  logic [31:0] xfer_rdata [MAX_TRANSFERS];
+  int xfer_resp [MAX_TRANSFERS];
+  int xfer_waits [MAX_TRANSFERS];
+  int unsigned xfer_cycle [MAX_TRANSFERS];
+  int xfer_count = 0;
+
+  function automatic void xfer_clear();
+    xfer_count = 0;
+  endfunction
+
+  function automatic void xfer_add(input logic write, input logic [15:0] addr,
+                                   input logic [31:0] wdata, input logic [2:0] size = 3'd2,
+                                   input logic [1:0] trans = 2'b10);
+    xfer_write[xfer_count] = write;
+    xfer_trans[xfer_count] = trans;
+    xfer_size[xfer_count] = size;
+    xfer_addr[xfer_count] = addr;
+    xfer_wdata[xfer_count] = wdata;
+    xfer_count = xfer_count + 1;
+  endfunction
+
+  // Bus engine: runs the transfer list back to back, one address phase ahead of each data
+  // phase. It samples and drives only at hclk edges, from an always block, so that it sees the
+  // values that the slave's flops see. A transfer that hresetn cuts off keeps RESP_ABORTED.
+  bit ahb_active = 1'b0;
+  bit ahb_started = 1'b0;
+  int ahb_issued = 0;
+  int ahb_completed = 0;
+  int ahb_address_index = -1;
+  int ahb_data_index = -1;
+
+  always @(posedge hclk) begin
+    if (ahb_active && !hresetn) begin
+      ahb_sel <= 1'b0;
+      ahb_trans <= 2'b00;
+      ahb_write <= 1'b0;
+      ahb_active = 1'b0;
+    end else if (ahb_active) begin
+      if (!ahb_started) begin
+        ahb_started = 1'b1;
+        ahb_address_index = 0;
+        ahb_issued = 1;
+        ahb_sel <= 1'b1;
+        ahb_trans <= xfer_trans[0];
+        ahb_addr <= xfer_addr[0];
+        ahb_write <= xfer_write[0];
+        ahb_size <= xfer_size[0];
+      end else if (ahb_readyout) begin
+        if (ahb_data_index >= 0) begin
+          xfer_resp[ahb_data_index] = ahb_resp ? RESP_ERROR : RESP_OKAY;
+          xfer_rdata[ahb_data_index] = ahb_rdata;
+          xfer_cycle[ahb_data_index] = clk_count;
+          ahb_completed = ahb_completed + 1;
+        end
+        ahb_data_index = ahb_address_index;
+        if (ahb_data_index >= 0 && xfer_write[ahb_data_index])
+          ahb_wdata <= xfer_wdata[ahb_data_index];
+        if (ahb_issued < xfer_count) begin
+          ahb_address_index = ahb_issued;
+          ahb_issued = ahb_issued + 1;
+          ahb_sel <= 1'b1;
+          ahb_trans <= xfer_trans[ahb_address_index];
+          ahb_addr <= xfer_addr[ahb_address_index];
+          ahb_write <= xfer_write[ahb_address_index];
+          ahb_size <= xfer_size[ahb_address_index];
+        end else begin
+          ahb_address_index = -1;
+          ahb_sel <= 1'b0;
+          ahb_trans <= 2'b00;
+          ahb_write <= 1'b0;
+        end
+        if (ahb_completed == xfer_count) ahb_active = 1'b0;
+      end else if (ahb_data_index >= 0) begin
+        xfer_waits[ahb_data_index] = xfer_waits[ahb_data_index] + 1;
+      end
+    end
+  end
+
+  // With immediate set, the first address phase is driven at once, between edges, so that it
+  // falls in the first cycle after a reset ends
+  task automatic ahb_run(input bit immediate = 1'b0);
+    for (int n = 0; n < xfer_count; n++) begin
+      xfer_resp[n] = RESP_ABORTED;
+      xfer_rdata[n] = '0;
+      xfer_waits[n] = 0;
+      xfer_cycle[n] = 0;
+    end
+    if (xfer_count == 0 || !hresetn) return;
+    ahb_completed = 0;
+    ahb_data_index = -1;
+    ahb_started = immediate;
+    if (immediate) begin
+      ahb_address_index = 0;
+      ahb_issued = 1;
+      ahb_sel = 1'b1;
+      ahb_trans = xfer_trans[0];
+      ahb_addr = xfer_addr[0];
+      ahb_write = xfer_write[0];
+      ahb_size = xfer_size[0];
+    end
+    ahb_active = 1'b1;
+    wait (!ahb_active);
+  endtask
+
+  // Check the two-cycle ERROR response, and readyout low in reset
+  logic ahb_prev_ready = 1'b1;
+  logic ahb_prev_resp = 1'b0;
+  always @(posedge hclk) begin
+    if (armed && hresetn) begin
+      if (ahb_prev_resp && !ahb_prev_ready && !(ahb_resp && ahb_readyout))
+        fail("AHB ERROR response not completed in its second cycle");
+      if (ahb_resp && ahb_readyout && !(ahb_prev_resp && !ahb_prev_ready))
+        fail("AHB ERROR response without its first cycle");
+    end
+    if (armed && !hresetn && ahb_readyout) fail("ahb_readyout high while hresetn is low");
+    ahb_prev_ready = hresetn ? ahb_readyout : 1'b0;
+    ahb_prev_resp = hresetn ? ahb_resp : 1'b0;
+  end
+
+  function automatic string resp_name(input int resp);
+    case (resp)
+      RESP_OKAY: return "OKAY";
+      RESP_ERROR: return "ERROR";
+      RESP_ANY: return "OKAY or ERROR";
+      default: return "aborted";
+    endcase
+  endfunction
+
+  function automatic string direction(input logic write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic int first_failed_transfer();
+    for (int n = 0; n < xfer_count; n++)
+      if (xfer_resp[n] != RESP_OKAY) return n;
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register access service
+  //
+  // Register steps are requests to this one process, so that the tests stay small when the
+  // simulator inlines every task.
+
+  localparam int OP_WRITE = 0;
+  localparam int OP_READ = 1;
+  localparam int OP_POLL = 2;
+  localparam int OP_READ_FIRST = 3;
+
+  bit reg_request = 1'b0;
+  int reg_op = OP_READ;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_mask = '0;
+  logic [31:0] reg_want = '0;
+  int reg_want_resp = RESP_OKAY;
+  int reg_max_reads = 1;
+  string reg_what = "";
+  logic [31:0] reg_data = '0;
+  int reg_resp = RESP_OKAY;
+
+  initial begin : register_service
+    int reads;
+    forever begin
+      wait (reg_request);
+      xfer_clear();
+      if (reg_op == OP_WRITE) begin
+        xfer_add(1'b1, reg_addr, reg_wdata);
+        ahb_run();
+        reg_resp = xfer_resp[0];
+        if (reg_want_resp == RESP_ANY ? reg_resp == RESP_ABORTED : reg_resp != reg_want_resp)
+          fail($sformatf("%s: write 0x%04h <= 0x%08h got %s, expected %s", reg_what, reg_addr,
+                         reg_wdata, resp_name(reg_resp), resp_name(reg_want_resp)));
+      end else begin
+        reads = 0;
+        reg_data = ~reg_want;
+        while (reads < reg_max_reads && (reads == 0 || (reg_data & reg_mask) !== reg_want)) begin
+          xfer_clear();
+          xfer_add(1'b0, reg_addr, '0);
+          ahb_run(reg_op == OP_READ_FIRST && reads == 0);
+          reg_data = xfer_rdata[0];
+          reg_resp = xfer_resp[0];
+          reads = reads + 1;
+          if (reg_resp != RESP_OKAY) begin
+            fail($sformatf("%s: read 0x%04h got %s", reg_what, reg_addr, resp_name(reg_resp)));
+            reads = reg_max_reads;
+          end
+        end
+        if (reg_resp == RESP_OKAY && (reg_data & reg_mask) !== reg_want)
+          fail($sformatf("%s: read 0x%04h = 0x%08h after %0d read(s), expected 0x%08h under mask 0x%08h",
+                         reg_what, reg_addr, reg_data, reads, reg_want, reg_mask));
+      end
+      reg_request = 1'b0;
+    end
+  end
+
+  task automatic reg_access(input int op, input logic [15:0] addr, input logic [31:0] wdata,
+                            input logic [31:0] mask, input logic [31:0] want, input int want_resp,
+                            input int max_reads, input string what);
+    reg_op = op;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_mask = mask;
+    reg_want = want;
+    reg_want_resp = want_resp;
+    reg_max_reads = max_reads;
+    reg_what = what;
+    reg_request = 1'b1;
+    wait (!reg_request);
+  endtask
+
+  task automatic write_expect(input logic [15:0] addr, input logic [31:0] data, input int want,
+                              input string what);
+    reg_access(OP_WRITE, addr, data, '0, '0, want, 1, what);
+  endtask
+
+  task automatic read_expect(input logic [15:0] addr, input logic [31:0] mask,
+                             input logic [31:0] want, input string what);
+    reg_access(OP_READ, addr, '0, mask, want, RESP_OKAY, 1, what);
+  endtask
+
+  task automatic read_value(input logic [15:0] addr, output logic [31:0] data, input string what);
+    reg_access(OP_READ, addr, '0, '0, '0, RESP_OKAY, 1, what);
+    data = reg_data;
+  endtask
+
+  // Read until the masked value matches, at most max_reads times
+  task automatic poll_expect(input logic [15:0] addr, input logic [31:0] mask,
+                             input logic [31:0] want, input int max_reads, input string what);
+    reg_access(OP_POLL, addr, '0, mask, want, RESP_OKAY, max_reads, what);
+  endtask
+
+  // Read with the address phase in the first hclk cycle after a reset ends
+  task automatic read_first_cycle(input logic [15:0] addr, input logic [31:0] mask,
+                                  input logic [31:0] want, input string what);
+    reg_access(OP_READ_FIRST, addr, '0, mask, want, RESP_OKAY, 1, what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case vectors
+
+  string case_name = "";
+  logic [31:0] case_params [8];
+  logic [31:0] case_replica [REPLICA_WORDS];
+  logic [127:0] case_beat [MAX_BEATS];
+  logic [3:0] case_last [MAX_BEATS];
+  logic [3:0] case_wait [MAX_BEATS];
+  logic [63:0] case_word [MAX_WORDS];
+  int case_beats = 0;
+  int case_words = 0;
+  int case_reports = 0;
+  logic [15:0] case_threshold = '0;
+  logic [8:0] case_window = '0;
+  int case_report_start [MAX_REPORTS];
+  int case_report_length [MAX_REPORTS];
+  int case_good_first [MAX_REPORTS];
+  int case_good_before [MAX_BEATS];
+  bit case_overflow = 1'b0;
+  bit case_dropped = 1'b0;
+  bit case_request = 1'b0;
+  string case_request_name = "";
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  initial begin : case_service
+    string folder;
+    int index;
+    int reports;
+    int count;
+    int frame_start;
+    int good;
+    bit discarding;
+    forever begin
+      wait (case_request);
+      folder = {"tests/cases/", case_request_name};
+      case_name = case_request_name;
+      foreach (case_params[i]) case_params[i] = '0;
+      if (!file_exists({folder, "/params.hex"}) || !file_exists({folder, "/replica.hex"}) ||
+          !file_exists({folder, "/spectrum.hex"}) || !file_exists({folder, "/report.hex"})) begin
+        $display("ERROR: case %s: vector files missing in %s", case_name, folder);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      $readmemh({folder, "/params.hex"}, case_params);
+      case_threshold = case_params[0][15:0];
+      case_window = case_params[1][8:0];
+      case_beats = int'(case_params[2]) * BLOCK_BEATS;
+      case_words = int'(case_params[3]);
+      case_reports = int'(case_params[4]);
+      if (case_beats > MAX_BEATS || case_words > MAX_WORDS || case_reports > MAX_REPORTS ||
+          case_beats == 0 || case_words == 0) begin
+        $display("ERROR: case %s: %0d beats, %0d words, %0d reports do not fit the bench",
+                 case_name, case_beats, case_words, case_reports);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      $readmemh({folder, "/replica.hex"}, case_replica);
+      $readmemh({folder, "/spectrum.hex"}, case_beat, 0, case_beats - 1);
+      $readmemh({folder, "/report.hex"}, case_word, 0, case_words - 1);
+
+      // Take spec_last from last.hex, else on every 512th beat
+      for (int n = 0; n < case_beats; n++) begin
+        case_last[n] = ((n % BLOCK_BEATS) == BLOCK_BEATS - 1) ? 4'd1 : 4'd0;
+        case_wait[n] = 4'd0;
+      end
+      if (file_exists({folder, "/last.hex"}))
+        $readmemh({folder, "/last.hex"}, case_last, 0, case_beats - 1);
+      if (file_exists({folder, "/wait.hex"}))
+        $readmemh({folder, "/wait.hex"}, case_wait, 0, case_beats - 1);
+
+      // Split the expected words into reports at their headers
+      index = 0;
+      reports = 0;
+      case_overflow = 1'b0;
+      case_dropped = 1'b0;
+      while (index < case_words && reports < MAX_REPORTS) begin
+        case_report_start[reports] = index;
+        case_report_length[reports] = 1 + 3 * int'(case_word[index][47:40]);
+        case_overflow = case_overflow | case_word[index][30];
+        case_dropped = case_dropped | case_word[index][31];
+        index = index + case_report_length[reports];
+        reports = reports + 1;
+      end
+      if (index != case_words || reports != case_reports)
+        fail($sformatf("case %s: report.hex splits into %0d reports over %0d words, params give %0d and %0d",
+                       case_name, reports, index, case_reports, case_words));
+
+      // Frame the beats as the receiver must, to find the good blocks
+      count = 0;
+      good = 0;
+      frame_start = 0;
+      discarding = 1'b0;
+      for (int n = 0; n < case_beats; n++) begin
+        case_good_before[n] = good;
+        if (discarding) begin
+          if (case_last[n] != 0) discarding = 1'b0;
+        end else begin
+          if (count == 0) frame_start = n;
+          count = count + 1;
+          if (count == BLOCK_BEATS && case_last[n] != 0) begin
+            if (good < MAX_REPORTS) case_good_first[good] = frame_start;
+            good = good + 1;
+            count = 0;
+          end else if (case_last[n] != 0) begin
+            count = 0;
+          end else if (count == BLOCK_BEATS) begin
+            count = 0;
+            discarding = 1'b1;
+          end
+        end
+      end
+      if (good != case_reports)
+        fail($sformatf("case %s: %0d good blocks in the spectrum, %0d reports expected", case_name,
+                       good, case_reports));
+      note($sformatf("case %s: %0d beats, %0d good blocks, %0d report words, THRESH 0x%04h, WINDOW %0d",
+                     case_name, case_beats, good, case_words, case_threshold, case_window));
+      case_request = 1'b0;
+    end
+  end
+
+  task automatic load_case(input string name);
+    case_request_name = name;
+    case_request = 1'b1;
+    wait (!case_request);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Spectrum source
+
+  logic [127:0] beat_data [MAX_BEATS];
+  logic beat_last [MAX_BEATS];
+  int beat_wait [MAX_BEATS];
+  int unsigned beat_cycle [MAX_BEATS];
+  int beat_total = 0;
+  int beat_next = 0;
+  int gap_percent = 0;
+  bit spec_must_stall = 1'b0;
+  int reports_done = 0;
+
+  function automatic void beats_clear();
+    beat_total = 0;
+    beat_next = 0;
+  endfunction
+
+  // Queue case beats [first, last). A beat marked wait is held back until the reports of every
+  // good block before it have been received.
+  function automatic void queue_case_beats(input int first, input int last);
+    for (int n = first; n < last; n++) begin
+      beat_data[beat_total] = case_beat[n];
+      beat_last[beat_total] = case_last[n] != 0;
+      beat_wait[beat_total] = case_wait[n] != 0 ? case_good_before[n] : 0;
+      beat_cycle[beat_total] = 0;
+      beat_total = beat_total + 1;
+    end
+  endfunction
+
+  function automatic void queue_block(input int block);
+    queue_case_beats(block * BLOCK_BEATS, (block + 1) * BLOCK_BEATS);
+  endfunction
+
+  always @(posedge clk) begin
+    bit taken;
+    taken = spec_valid && spec_ready;
+    if (taken) begin
+      if (armed && !rst_n) fail("spectrum beat accepted while rst_n is low");
+      if (spec_must_stall) fail("spectrum beat accepted while MBIST runs");
+      if (beat_next < MAX_BEATS) beat_cycle[beat_next] = clk_count;
+      beat_next = beat_next + 1;
+    end
+    if (armed && !rst_n && spec_ready) fail("spec_ready high while rst_n is low");
+    if (spec_valid && !taken && beat_next < beat_total) begin
+      spec_valid <= 1'b1;
+    end else if (beat_next < beat_total && reports_done >= beat_wait[beat_next] &&
+                 (gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
+      spec_valid <= 1'b1;
+      spec_data <= beat_data[beat_next];
+      spec_last <= beat_last[beat_next];
+    end else begin
+      spec_valid <= 1'b0;
+      spec_last <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Report monitor
+
+  logic [63:0] expect_word [MAX_WORDS];
+  logic expect_last [MAX_WORDS];
+  int expect_report [MAX_WORDS];
+  int expect_offset [MAX_WORDS];
+  int expect_total = 0;
+  int report_index = 0;
+  int unsigned report_cycle [MAX_REPORTS];
+  int ready_mode = READY_HIGH;
+  int ready_percent = 100;
+  int unsigned ready_hold_until = 0;
+  logic rpt_prev_hold = 1'b0;
+  logic rpt_prev_last = 1'b0;
+  logic [63:0] rpt_prev_data = '0;
+
+  function automatic void expect_clear();
+    expect_total = 0;
+    report_index = 0;
+    reports_done = 0;
+  endfunction
+
+  // Expect report k of the loaded case next
+  function automatic void expect_case_report(input int k);
+    for (int n = 0; n < case_report_length[k]; n++) begin
+      expect_word[expect_total] = case_word[case_report_start[k] + n];
+      expect_last[expect_total] = (n == case_report_length[k] - 1);
+      expect_report[expect_total] = k;
+      expect_offset[expect_total] = n;
+      expect_total = expect_total + 1;
+    end
+  endfunction
+
+  function automatic string word_text(input logic [63:0] word, input int offset);
+    if (offset == 0)
+      return $sformatf("header: block %0d count %0d dropped %0d flag %0d overflow %0d",
+                       word[63:48], word[47:40], word[39:32], word[31], word[30]);
+    if ((offset % 3) == 1)
+      return $sformatf("scale %0d delay %0d key %0d sfrac %0d dfrac %0d flags %04b rank %0d",
+                       word[63:61], word[60:52], word[51:36], $signed(word[35:26]),
+                       $signed(word[25:16]), word[11:8], word[7:0]);
+    return $sformatf("element %0d I %0d Q %0d, element %0d I %0d Q %0d",
+                     ((offset % 3) == 2) ? 0 : 2, $signed(word[15:0]), $signed(word[31:16]),
+                     ((offset % 3) == 2) ? 1 : 3, $signed(word[47:32]), $signed(word[63:48]));
+  endfunction
+
+  always @(posedge clk) begin
+    bit taken;
+    int header;
+    taken = rpt_valid && rpt_ready;
+    if (armed && rst_n && rpt_prev_hold) begin
+      if (!rpt_valid)
+        fail("rpt_valid fell before rpt_ready");
+      else if (rpt_data !== rpt_prev_data || rpt_last !== rpt_prev_last)
+        fail("report word changed while rpt_ready was low");
+    end
+    if (armed && !rst_n && rpt_valid) fail("rpt_valid high while rst_n is low");
+    if (armed && taken) begin
+      if (report_index >= expect_total) begin
+        fail($sformatf("unexpected report word 0x%016h last %0d", rpt_data, rpt_last));
+      end else begin
+        if (rpt_data !== expect_word[report_index] || rpt_last !== expect_last[report_index]) begin
+          fail($sformatf("report %0d word %0d: got 0x%016h last %0d, expected 0x%016h last %0d",
+                         expect_report[report_index], expect_offset[report_index], rpt_data,
+                         rpt_last, expect_word[report_index], expect_last[report_index]));
+          $display("    got      %s", word_text(rpt_data, expect_offset[report_index]));
+          $display("    expected %s", word_text(expect_word[report_index],
+                                                expect_offset[report_index]));
+        end
+        if (expect_last[report_index]) begin
+          header = report_index - expect_offset[report_index];
+          if (reports_done < MAX_REPORTS) report_cycle[reports_done] = clk_count;
+          note($sformatf("report %0d received: block %0d, %0d candidates, dropped %0d",
+                         expect_report[report_index], expect_word[header][63:48],
+                         expect_word[header][47:40], expect_word[header][39:32]));
+          reports_done = reports_done + 1;
+        end
+      end
+      report_index = report_index + 1;
+    end
+    rpt_prev_hold = rpt_valid && !rpt_ready;
+    rpt_prev_data = rpt_data;
+    rpt_prev_last = rpt_last;
+    if (ready_mode == READY_LOW || clk_count < ready_hold_until)
+      rpt_ready <= 1'b0;
+    else if (ready_mode == READY_RANDOM)
+      rpt_ready <= $urandom_range(99) < ready_percent;
+    else
+      rpt_ready <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // Assert both resets at a random phase for their minimum lengths, then read THRESH in the
+  // first hclk cycle after hresetn rises. At power-on they fall before the first clock edge,
+  // and the port checks start two hclk edges later, because a flop whose reset net starts low
+  // in a random start state is only cleared at its first clock edge.
+  task automatic reset_both(input string why);
+    int unsigned rst_offset_ps;
+    int unsigned hreset_offset_ps;
+    rst_offset_ps = armed ? $urandom_range(100, 8000) : $urandom_range(100, 3500);
+    hreset_offset_ps = $urandom_range(100, 19000);
+    #(rst_offset_ps * 1ps);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    fork
+      begin
+        repeat (2) @(posedge hclk);
+        armed = 1'b1;
+      end
+      begin
+        repeat (RST_CYCLES) @(posedge clk);
+        #(rst_offset_ps * 1ps / 4);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (HRESET_CYCLES) @(posedge hclk);
+        #(hreset_offset_ps * 1ps / 4);
+        hresetn = 1'b1;
+        read_first_cycle(THRESH_ADDR, 32'hFFFF_FFFF, 32'h0000_0400, {why, ": THRESH"});
+      end
+    join
+    note($sformatf("%s: both resets at their minimum length, first access after %0d wait states",
+                   why, xfer_waits[0]));
+  endtask
+
+  task automatic pulse_rst_n(input int cycles);
+    #($urandom_range(100, 8000) * 1ps);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #($urandom_range(100, 4000) * 1ps);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_hresetn(input int cycles);
+    #($urandom_range(100, 19000) * 1ps);
+    hresetn = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    #($urandom_range(100, 9000) * 1ps);
+    hresetn = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Replica load service
+
+  bit replica_request = 1'b0;
+  bit replica_invert = 1'b0;
+  string replica_what = "";
+
+  initial begin : replica_service
+    int errors;
+    int waits;
+    int unsigned start_cycle;
+    forever begin
+      wait (replica_request);
+      xfer_clear();
+      for (int n = 0; n < REPLICA_WORDS; n++)
+        xfer_add(1'b1, REPLICA_ADDR + 16'(n << 2), replica_invert ? ~case_replica[n] : case_replica[n]);
+      start_cycle = clk_count;
+      ahb_run();
+      errors = 0;
+      waits = 0;
+      for (int n = 0; n < REPLICA_WORDS; n++) begin
+        if (xfer_resp[n] != RESP_OKAY) errors = errors + 1;
+        waits = waits + xfer_waits[n];
+      end
+      if (errors != 0)
+        fail($sformatf("%s: %0d of %0d replica writes not OKAY, the first at word %0d", replica_what,
+                       errors, REPLICA_WORDS, first_failed_transfer()));
+      note($sformatf("%s: %0d replica writes, inverted %0d, in %0d cycles, %0d wait states",
+                     replica_what, REPLICA_WORDS, replica_invert, clk_count - start_cycle, waits));
+      replica_request = 1'b0;
+    end
+  end
+
+  task automatic load_replicas(input bit invert, input string what);
+    replica_invert = invert;
+    replica_what = what;
+    replica_request = 1'b1;
+    wait (!replica_request);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+
+  // Wait for the detector to show stopped and idle, with the clk domain out of reset
+  task automatic wait_stopped(input string what);
+    poll_expect(STATUS_ADDR, STATUS_IDLE | STATUS_CLK_RESET | STATUS_ACTIVE, STATUS_IDLE, 200,
+                {what, ": STATUS stopped and idle"});
+  endtask
+
+  task automatic configure(input logic [15:0] threshold, input logic [8:0] window);
+    write_expect(THRESH_ADDR, {16'h0, threshold}, RESP_OKAY, "THRESH");
+    write_expect(WINDOW_ADDR, {23'h0, window}, RESP_OKAY, "WINDOW");
+    read_expect(THRESH_ADDR, 32'hFFFF_FFFF, {16'h0, threshold}, "THRESH read back");
+    read_expect(WINDOW_ADDR, 32'hFFFF_FFFF, {23'h0, window}, "WINDOW read back");
+  endtask
+
+  task automatic enable_detector(input string what);
+    write_expect(CTRL_ADDR, CTRL_REP_VALID | CTRL_ENABLE, RESP_OKAY, {what, ": CTRL enable"});
+    read_expect(CTRL_ADDR, 32'h3, 32'h3, {what, ": CTRL read back"});
+  endtask
+
+  // Reload the case replicas and settings of a stopped detector
+  task automatic prepare_case(input string what);
+    wait_stopped(what);
+    load_replicas(1'b0, what);
+    configure(case_threshold, case_window);
+  endtask
+
+  // Wait for a number of reports, printing progress
+  task automatic wait_reports(input int count, input int max_cycles, input string what);
+    int cycles;
+    cycles = 0;
+    while (reports_done < count && cycles < max_cycles) begin
+      @(posedge clk);
+      cycles = cycles + 1;
+      if (cycles % 20000 == 0)
+        note($sformatf("%s: waiting, %0d of %0d beats taken, %0d of %0d report words", what,
+                       beat_next, beat_total, report_index, expect_total));
+    end
+    if (reports_done < count) begin
+      fail($sformatf("%s: %0d of %0d reports after %0d cycles (%0d of %0d beats taken, %0d of %0d words)",
+                     what, reports_done, count, cycles, beat_next, beat_total, report_index,
+                     expect_total));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic wait_beats(input int count, input int max_cycles, input string what);
+    int cycles;
+    cycles = 0;
+    while (beat_next < count && cycles < max_cycles) begin
+      @(posedge clk);
+      cycles = cycles + 1;
+    end
+    if (beat_next < count) begin
+      fail($sformatf("%s: %0d of %0d beats taken after %0d cycles", what, beat_next, count, cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // Check that nothing is taken or sent for a while
+  task automatic check_quiet(input int cycles, input string what);
+    int beats;
+    int words;
+    beats = beat_next;
+    words = report_index;
+    wait_clk(cycles);
+    if (beat_next != beats) fail($sformatf("%s: %0d beats taken", what, beat_next - beats));
+    if (report_index != words)
+      fail($sformatf("%s: %0d report words sent", what, report_index - words));
+  endtask
+
+  // Checks after the reports of a case have arrived
+  bit finish_request = 1'b0;
+  string finish_what = "";
+  int finish_blocks = 0;
+
+  initial begin : finish_service
+    logic [31:0] want;
+    forever begin
+      wait (finish_request);
+      wait_clk(300);
+      if (report_index != expect_total)
+        fail($sformatf("%s: %0d report words received, %0d expected", finish_what, report_index,
+                       expect_total));
+      if (beat_next != beat_total)
+        fail($sformatf("%s: %0d of %0d beats taken", finish_what, beat_next, beat_total));
+      read_expect(BLOCK_COUNT_ADDR, 32'hFFFF, 32'(finish_blocks), {finish_what, ": BLOCK_COUNT"});
+      want = (case_overflow ? ERR_CAND_OVERFLOW : 32'h0) | (case_dropped ? ERR_FRAME_DROP : 32'h0);
+      read_expect(ERR_ADDR, 32'h1F, want, {finish_what, ": ERR"});
+      write_expect(ERR_ADDR, 32'h1F, RESP_OKAY, {finish_what, ": ERR clear"});
+      read_expect(ERR_ADDR, 32'h1F, 32'h0, {finish_what, ": ERR after clear"});
+      read_expect(STATUS_ADDR, STATUS_ACTIVE | STATUS_CLK_RESET, 32'h0, {finish_what, ": STATUS"});
+      reg_access(OP_READ, SCALE_CYCLES_ADDR, '0, '0, '0, RESP_OKAY, 1, {finish_what, ": SCALE_CYCLES"});
+      if (reg_data[15:0] < 16'd512)
+        fail($sformatf("%s: SCALE_CYCLES %0d is shorter than the 512 result beats", finish_what,
+                       reg_data[15:0]));
+      note($sformatf("%s: %0d reports, %0d words, all checked; SCALE_CYCLES %0d", finish_what,
+                     reports_done, report_index, reg_data[15:0]));
+      finish_request = 1'b0;
+    end
+  end
+
+  task automatic finish_case(input string what, input int blocks);
+    finish_what = what;
+    finish_blocks = blocks;
+    finish_request = 1'b1;
+    wait (!finish_request);
+  endtask
+
+  // Every block of a case, from a stopped detector whose block counter is zero
+  task automatic run_case(input string name);
+    load_case(name);
+    prepare_case(name);
+    expect_clear();
+    for (int k = 0; k < case_reports; k++) expect_case_report(k);
+    beats_clear();
+    queue_case_beats(0, case_beats);
+    enable_detector(name);
+    wait_reports(case_reports, 70000 * (case_reports + 1), name);
+    finish_case(name, case_reports);
+  endtask
+
+  function automatic int block_cycles(input int k);
+    return int'(report_cycle[k] - beat_cycle[case_good_first[k]]);
+  endfunction
+
+  // Start MBIST and read its status in the first cycle after the write
+  task automatic mbist_start(input string what, output int unsigned start_cycle);
+    xfer_clear();
+    xfer_add(1'b1, MBIST_ADDR, 32'h1);
+    xfer_add(1'b0, MBIST_ADDR, '0);
+    xfer_add(1'b0, MBIST_FAIL_ADDR, '0);
+    xfer_add(1'b0, STATUS_ADDR, '0);
+    ahb_run();
+    if (xfer_resp[0] != RESP_OKAY) fail($sformatf("%s: MBIST start got %s", what, resp_name(xfer_resp[0])));
+    start_cycle = xfer_cycle[0];
+    if (xfer_resp[1] != RESP_OKAY || (xfer_rdata[1] & 32'h7) !== MBIST_BUSY)
+      fail($sformatf("%s: MBIST read in the first cycle after the start gave %s 0x%08h, expected BUSY alone",
+                     what, resp_name(xfer_resp[1]), xfer_rdata[1]));
+    if (xfer_resp[2] != RESP_OKAY || xfer_rdata[2][17:0] !== 18'h0)
+      fail($sformatf("%s: MBIST_FAIL after the start gave %s 0x%08h", what,
+                     resp_name(xfer_resp[2]), xfer_rdata[2]));
+    if (xfer_resp[3] != RESP_OKAY || (xfer_rdata[3] & (STATUS_ACTIVE | STATUS_CLK_RESET)) != 0)
+      fail($sformatf("%s: STATUS after the MBIST start gave %s 0x%08h, expected ACTIVE and CLK_RESET low",
+                     what, resp_name(xfer_resp[3]), xfer_rdata[3]));
+    note($sformatf("%s: MBIST started", what));
+  endtask
+
+  // Poll until DONE, then expect PASS and no fail bit
+  task automatic mbist_wait(input string what, input int unsigned start_cycle,
+                            output int unsigned cycles);
+    poll_expect(MBIST_ADDR, MBIST_DONE, MBIST_DONE, 6000, {what, ": MBIST DONE"});
+    cycles = xfer_cycle[0] - start_cycle;
+    if ((reg_data & 32'h7) !== (MBIST_DONE | MBIST_PASS))
+      fail($sformatf("%s: MBIST ended with 0x%08h, expected DONE and PASS", what, reg_data));
+    read_expect(MBIST_FAIL_ADDR, 32'h3FFFF, 32'h0, {what, ": MBIST_FAIL"});
+    note($sformatf("%s: MBIST done and passed after %0d cycles", what, cycles));
+  endtask
+
+  // Replica stream cut by a reset
+  task automatic load_with_reset(input bit clk_reset, input bit hclk_reset, input int rst_cycles,
+                                 output int refused, output int accepted);
+    int stop_after;
+    xfer_clear();
+    for (int n = 0; n < REPLICA_WORDS; n++)
+      xfer_add(1'b1, REPLICA_ADDR + 16'(n << 2), case_replica[n]);
+    stop_after = $urandom_range(200, 2500);
+    fork
+      ahb_run();
+      begin
+        repeat (stop_after) @(posedge hclk);
+        fork
+          if (clk_reset) pulse_rst_n(rst_cycles);
+          if (hclk_reset) pulse_hresetn(HRESET_CYCLES);
+        join
+      end
+    join
+    refused = 0;
+    accepted = 0;
+    for (int n = 0; n < REPLICA_WORDS; n++) begin
+      if (xfer_resp[n] == RESP_ERROR) refused = refused + 1;
+      if (xfer_resp[n] == RESP_OKAY) accepted = accepted + 1;
+    end
+    note($sformatf("replica load cut after %0d hclk cycles by rst_n %0d, hresetn %0d: %0d accepted, %0d refused",
+                   stop_after, clk_reset, hclk_reset, accepted, refused));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  localparam int TEST_WORKLOAD = 1;
+  localparam int TEST_MBIST = 2;
+  localparam int TEST_FRAMING = 3;
+  localparam int TEST_RESETS = 4;
+  localparam int TEST_MBIST_CONFLICT = 5;
+  localparam int TEST_REPLICA_CONFLICT = 6;
+  localparam int TEST_REFINE = 7;
+  localparam int TEST_CASE = 8;
+  localparam int TEST_BACKPRESSURE = 9;
+  localparam int TEST_AHB = 10;
+
+  int test_code = 0;
+  bit test_finished = 1'b0;
+
+  // Sustained workload: every block at full rate
+  initial begin : test_workload
+    logic [31:0] value;
+    int unsigned longest_scale;
+    wait (test_code == TEST_WORKLOAD);
+    load_case("workload");
+    if (case_reports < 2) fail("workload: the case holds fewer than two blocks");
+    prepare_case("workload");
+    expect_clear();
+    for (int k = 0; k < case_reports; k++) expect_case_report(k);
+    beats_clear();
+    queue_case_beats(0, case_beats);
+    enable_detector("workload");
+
+    // Read the longest scale after each report
+    longest_scale = 0;
+    for (int k = 0; k < case_reports; k++) begin
+      wait_reports(k + 1, 70000, $sformatf("workload report %0d", k));
+      wait_clk(300);
+      read_value(SCALE_CYCLES_ADDR, value, "SCALE_CYCLES");
+      note($sformatf("workload block %0d: %0d cycles from its first beat to its last report word, longest scale %0d",
+                     k, block_cycles(k), value[15:0]));
+      if (32'(value[15:0]) > longest_scale) longest_scale = 32'(value[15:0]);
+    end
+    finish_case("workload", case_reports);
+    $display("FIGURE scale_cycles %0d", longest_scale);
+    $display("FIGURE block_cycles %0d", block_cycles(0));
+    test_finished = 1'b1;
+  end
+
+  // MBIST over every macro, a restart aborted by rst_n, and a rerun
+  initial begin : test_mbist
+    int unsigned start_cycle;
+    int unsigned cycles;
+    int unsigned rerun_cycles;
+    wait (test_code == TEST_MBIST);
+    wait_stopped("mbist");
+    read_expect(MBIST_ADDR, 32'h7, 32'h0, "MBIST after reset");
+    read_expect(MBIST_FAIL_ADDR, 32'h3FFFF, 32'h0, "MBIST_FAIL after reset");
+    write_expect(CTRL_ADDR, CTRL_REP_VALID, RESP_OKAY, "CTRL REP_VALID");
+
+    // Refuse requests while MBIST runs
+    mbist_start("mbist", start_cycle);
+    read_expect(CTRL_ADDR, 32'h3, 32'h0, "CTRL after the MBIST start");
+    write_expect(MBIST_ADDR, 32'h1, RESP_ERROR, "MBIST start while busy");
+    write_expect(REPLICA_ADDR + 16'h0100, 32'h1234_5678, RESP_ERROR, "replica write during MBIST");
+    read_expect(ERR_ADDR, 32'h1F, ERR_MBIST_REFUSED | ERR_REP_REFUSED, "ERR during MBIST");
+    write_expect(ERR_ADDR, 32'h1F, RESP_OKAY, "ERR clear");
+    mbist_wait("mbist", start_cycle, cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    wait_stopped("mbist");
+
+    // Restart after DONE, then abort it with rst_n
+    mbist_start("mbist restart", start_cycle);
+    wait_clk(1500);
+    read_expect(MBIST_ADDR, 32'h7, MBIST_BUSY, "MBIST busy before rst_n");
+    pulse_rst_n(RST_CYCLES);
+    poll_expect(MBIST_ADDR, MBIST_BUSY | MBIST_PASS, 32'h0, 20, "MBIST after the rst_n abort");
+    wait_stopped("mbist after rst_n");
+
+    // Abort a start in each clk cycle of its crossing
+    for (int offset = 0; offset < 12; offset++) begin
+      write_expect(MBIST_ADDR, 32'h1, RESP_OKAY, "MBIST start in the crossing sweep");
+      wait_clk(offset);
+      pulse_rst_n(RST_CYCLES);
+      read_first_cycle(STATUS_ADDR, 32'h0, 32'h0, "STATUS after rst_n");
+      poll_expect(MBIST_ADDR, MBIST_BUSY | MBIST_PASS, 32'h0, 20, "MBIST after an early rst_n");
+      wait_stopped("mbist crossing sweep");
+    end
+
+    // Rerun to completion in the same time
+    mbist_start("mbist rerun", start_cycle);
+    mbist_wait("mbist rerun", start_cycle, rerun_cycles);
+    if (rerun_cycles > cycles + 40 || cycles > rerun_cycles + 40)
+      fail($sformatf("MBIST took %0d cycles, then %0d", cycles, rerun_cycles));
+    test_finished = 1'b1;
+  end
+
+  // One case, or two with a reset between them
+  initial begin : test_cases
+    wait (test_code == TEST_FRAMING || test_code == TEST_CASE || test_code == TEST_REFINE);
+    if (test_code == TEST_REFINE) begin
+      run_case("refine_edges");
+      reset_both("between cases");
+      run_case("equal_keys");
+    end else begin
+      run_case(test_name);
+    end
+    test_finished = 1'b1;
+  end
+
+  // Random gaps on the spectrum, random rpt_ready and one long stall with a block waiting
+  initial begin : test_backpressure
+    wait (test_code == TEST_BACKPRESSURE);
+    load_case("workload");
+    prepare_case("backpressure");
+    expect_clear();
+    for (int k = 0; k < case_reports; k++) expect_case_report(k);
+    beats_clear();
+    queue_case_beats(0, case_beats);
+    gap_percent = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 35;
+    enable_detector("backpressure");
+    wait (rpt_valid == 1'b1);
+    ready_hold_until = clk_count + 6000;
+    note("backpressure: first report held for 6000 cycles");
+    wait_reports(case_reports, 70000 * (case_reports + 1), "backpressure");
+    finish_case("backpressure", case_reports);
+    test_finished = 1'b1;
+  end
+
+  // Register behaviour and bus errors, then ENABLE cleared while a spectrum streams in
+  initial begin : test_ahb
+    wait (test_code == TEST_AHB);
+    load_case("ahb_basic");
+    wait_stopped("ahb");
+
+    // Reset values
+    read_expect(CTRL_ADDR, 32'hFFFF_FFFF, 32'h0, "CTRL reset value");
+    read_expect(ERR_ADDR, 32'hFFFF_FFFF, 32'h0, "ERR reset value");
+    read_expect(THRESH_ADDR, 32'hFFFF_FFFF, 32'h400, "THRESH reset value");
+    read_expect(WINDOW_ADDR, 32'hFFFF_FFFF, 32'h4, "WINDOW reset value");
+    read_expect(MBIST_ADDR, 32'hFFFF_FFFF, 32'h0, "MBIST reset value");
+    read_expect(MBIST_FAIL_ADDR, 32'hFFFF_FFFF, 32'h0, "MBIST_FAIL reset value");
+    read_expect(BLOCK_COUNT_ADDR, 32'hFFFF, 32'h0, "BLOCK_COUNT reset value");
+    read_expect(STATUS_ADDR, 32'h7, STATUS_IDLE, "STATUS stopped");
+
+    // IDLE transfers with the slave selected get zero-wait OKAY
+    xfer_clear();
+    xfer_add(1'b0, STATUS_ADDR, '0, 3'd2, 2'b00);
+    xfer_add(1'b1, CTRL_ADDR, 32'h3, 3'd2, 2'b00);
+    ahb_run();
+    for (int n = 0; n < 2; n++)
+      if (xfer_resp[n] != RESP_OKAY || xfer_waits[n] != 0)
+        fail($sformatf("IDLE transfer %0d got %s after %0d wait states", n, resp_name(xfer_resp[n]),
+                       xfer_waits[n]));
+    read_expect(CTRL_ADDR, 32'h3, 32'h0, "CTRL after an IDLE write");
+
+    // Sizes other than a word
+    write_expect(THRESH_ADDR, 32'h0000_0055, RESP_OKAY, "word write");
+    xfer_clear();
+    xfer_add(1'b1, THRESH_ADDR, 32'h0000_0077, 3'd0);
+    xfer_add(1'b1, THRESH_ADDR, 32'h0000_0066, 3'd1);
+    xfer_add(1'b0, THRESH_ADDR, '0, 3'd0);
+    xfer_add(1'b0, CTRL_ADDR, '0, 3'd3);
+    xfer_add(1'b1, WINDOW_ADDR, 32'h0000_0011, 3'd1);
+    ahb_run();
+    for (int n = 0; n < 5; n++)
+      if (xfer_resp[n] != RESP_ERROR)
+        fail($sformatf("size %0d %s of 0x%04h got %s", xfer_size[n], direction(xfer_write[n]),
+                       xfer_addr[n], resp_name(xfer_resp[n])));
+    read_expect(THRESH_ADDR, 32'hFFFF_FFFF, 32'h55, "THRESH after refused writes");
+    read_expect(WINDOW_ADDR, 32'hFFFF_FFFF, 32'h4, "WINDOW after refused writes");
+
+    // Unmapped addresses and replica reads, some followed at once by a good access
+    xfer_clear();
+    xfer_add(1'b0, 16'h0024, '0);
+    xfer_add(1'b1, THRESH_ADDR, 32'h0000_0123);
+    xfer_add(1'b1, 16'h0040, 32'h1);
+    xfer_add(1'b0, THRESH_ADDR, '0);
+    xfer_add(1'b0, 16'h1000, '0);
+    xfer_add(1'b0, 16'h3FFC, '0);
+    xfer_add(1'b1, 16'h8000, 32'h1);
+    xfer_add(1'b0, 16'hFFFC, '0);
+    xfer_add(1'b0, REPLICA_ADDR, '0);
+    xfer_add(1'b0, 16'h5ABC, '0);
+    xfer_add(1'b0, 16'h7FFC, '0);
+    xfer_add(1'b0, WINDOW_ADDR, '0);
+    ahb_run();
+    for (int n = 0; n < 12; n++) begin
+      if (n == 1 || n == 3 || n == 11) begin
+        if (xfer_resp[n] != RESP_OKAY)
+          fail($sformatf("access %0d to 0x%04h right after an ERROR got %s", n, xfer_addr[n],
+                         resp_name(xfer_resp[n])));
+      end else if (xfer_resp[n] != RESP_ERROR) begin
+        fail($sformatf("%s of 0x%04h got %s, expected ERROR", direction(xfer_write[n]),
+                       xfer_addr[n], resp_name(xfer_resp[n])));
+      end
+    end
+    if (xfer_rdata[3] !== 32'h123)
+      fail($sformatf("THRESH read 0x%08h after an ERROR, expected 0x00000123", xfer_rdata[3]));
+    if (xfer_rdata[11] !== 32'h4)
+      fail($sformatf("WINDOW read 0x%08h, expected 0x00000004", xfer_rdata[11]));
+    read_expect(ERR_ADDR, 32'h1F, 32'h0, "ERR after bus errors");
+
+    // Field widths
+    write_expect(THRESH_ADDR, 32'hFFFF_ABCD, RESP_OKAY, "THRESH all ones");
+    read_expect(THRESH_ADDR, 32'hFFFF_FFFF, 32'h0000_ABCD, "THRESH width");
+    write_expect(WINDOW_ADDR, 32'hFFFF_FFFF, RESP_OKAY, "WINDOW all ones");
+    read_expect(WINDOW_ADDR, 32'hFFFF_FFFF, 32'h0000_01FF, "WINDOW width");
+
+    // ENABLE without REP_VALID, and the RW1C error bits
+    write_expect(CTRL_ADDR, CTRL_ENABLE, RESP_ERROR, "ENABLE without REP_VALID");
+    read_expect(CTRL_ADDR, 32'h3, 32'h0, "CTRL after the refused ENABLE");
+    read_expect(ERR_ADDR, 32'h1F, ERR_ENABLE_REFUSED, "ERR.ENABLE_REFUSED");
+    write_expect(ERR_ADDR, 32'h0, RESP_OKAY, "ERR write of zero");
+    read_expect(ERR_ADDR, 32'h1F, ERR_ENABLE_REFUSED, "ERR kept by a write of zero");
+    write_expect(ERR_ADDR, ERR_ENABLE_REFUSED, RESP_OKAY, "ERR clear");
+    read_expect(ERR_ADDR, 32'h1F, 32'h0, "ERR after clear");
+    write_expect(CTRL_ADDR, CTRL_REP_VALID, RESP_OKAY, "REP_VALID");
+    write_expect(CTRL_ADDR, CTRL_REP_VALID | CTRL_ENABLE, RESP_OKAY, "ENABLE with REP_VALID held");
+    write_expect(CTRL_ADDR, 32'h0, RESP_OKAY, "CTRL clear");
+    write_expect(CTRL_ADDR, CTRL_REP_VALID | CTRL_ENABLE, RESP_OKAY, "ENABLE and REP_VALID together");
+    read_expect(CTRL_ADDR, 32'h3, 32'h3, "CTRL with both bits");
+    write_expect(REPLICA_ADDR, 32'h0, RESP_ERROR, "replica write while enabled");
+    write_expect(MBIST_ADDR, 32'h1, RESP_ERROR, "MBIST start while enabled");
+    read_expect(MBIST_ADDR, 32'h7, 32'h0, "MBIST after the refused start");
+    read_expect(ERR_ADDR, 32'h1F, ERR_REP_REFUSED | ERR_MBIST_REFUSED, "ERR after refused requests");
+    write_expect(ERR_ADDR, ERR_REP_REFUSED, RESP_OKAY, "ERR clear of one bit");
+    read_expect(ERR_ADDR, 32'h1F, ERR_MBIST_REFUSED, "ERR after clearing one bit");
+    write_expect(ERR_ADDR, 32'h1F, RESP_OKAY, "ERR clear");
+    write_expect(CTRL_ADDR, 32'h0, RESP_OKAY, "CTRL clear");
+    note("ahb: register checks done");
+
+    // Bypass the reset synchronisers in test mode, then return to functional mode
+    #1.3;
+    test_mode = 1'b1;
+    pulse_hresetn(HRESET_CYCLES);
+    read_first_cycle(THRESH_ADDR, 32'hFFFF_FFFF, 32'h400, "THRESH after hresetn in test mode");
+    note($sformatf("ahb: first access after hresetn in test mode took %0d wait states", xfer_waits[0]));
+    pulse_rst_n(RST_CYCLES);
+    wait_stopped("ahb test mode");
+    write_expect(WINDOW_ADDR, 32'h0000_0033, RESP_OKAY, "WINDOW in test mode");
+    read_expect(WINDOW_ADDR, 32'hFFFF_FFFF, 32'h33, "WINDOW in test mode");
+    #1.3;
+    test_mode = 1'b0;
+    reset_both("after test mode");
+    wait_stopped("ahb after test mode");
+
+    // Clear ENABLE while the spectrum streams in: that block is still taken whole and reported
+    prepare_case("ahb");
+    expect_clear();
+    expect_case_report(0);
+    beats_clear();
+    queue_block(0);
+    gap_percent = 60;
+    enable_detector("ahb");
+    wait_beats(100, 20000, "ahb first beats");
+    write_expect(CTRL_ADDR, CTRL_REP_VALID, RESP_OKAY, "ENABLE cleared in mid-block");
+    note($sformatf("ahb: ENABLE cleared with %0d beats taken", beat_next));
+    wait_reports(1, 70000, "ahb block");
+    gap_percent = 0;
+
+    // The detector stops: the next block is offered and not taken
+    queue_block(0);
+    check_quiet(3000, "ahb after the stop");
+    if (spec_ready) fail("spec_ready high after the detector stopped");
+    read_expect(STATUS_ADDR, 32'h7, STATUS_IDLE, "STATUS after the stop");
+    read_expect(BLOCK_COUNT_ADDR, 32'hFFFF, 32'h1, "BLOCK_COUNT after the stop");
+    beats_clear();
+    test_finished = 1'b1;
+  end
+
+  // MBIST refused in mid-block, spectrum held off during MBIST, then reload and a good block
+  initial begin : test_mbist_conflict
+    int unsigned start_cycle;
+    int unsigned cycles;
+    int delay;
+    wait (test_code == TEST_MBIST_CONFLICT);
+    load_case("workload");
+    prepare_case("mbist_conflict");
+    expect_clear();
+    expect_case_report(0);
+    beats_clear();
+    queue_block(0);
+    enable_detector("mbist_conflict");
+
+    // Refuse an MBIST start in mid-block
+    wait_beats(BLOCK_BEATS, 5000, "mbist_conflict block 0");
+    delay = $urandom_range(1000, 30000);
+    wait_clk(delay);
+    read_expect(STATUS_ADDR, 32'h7, STATUS_ACTIVE, "STATUS in mid-block");
+    write_expect(MBIST_ADDR, 32'h1, RESP_ERROR, "MBIST start in mid-block");
+    read_expect(MBIST_ADDR, 32'h7, 32'h0, "MBIST after the refused start");
+    read_expect(ERR_ADDR, 32'h1F, ERR_MBIST_REFUSED, "ERR.MBIST_REFUSED");
+    write_expect(ERR_ADDR, ERR_MBIST_REFUSED, RESP_OKAY, "ERR clear");
+    note($sformatf("mbist_conflict: start refused %0d cycles after the block was taken", delay));
+
+    // Stop after this block
+    write_expect(CTRL_ADDR, CTRL_REP_VALID, RESP_OKAY, "ENABLE cleared in mid-block");
+    wait_reports(1, 60000, "mbist_conflict block 0");
+    queue_block(1);
+    wait_stopped("mbist_conflict");
+    check_quiet(200, "mbist_conflict stopped");
+
+    // Run MBIST with the next block offered and ENABLE set again while it runs
+    mbist_start("mbist_conflict", start_cycle);
+    spec_must_stall = 1'b1;
+    read_expect(CTRL_ADDR, 32'h3, 32'h0, "CTRL after the MBIST start");
+    write_expect(REPLICA_ADDR + 16'h2000, 32'hDEAD_BEEF, RESP_ERROR, "replica write during MBIST");
+    read_expect(ERR_ADDR, 32'h1F, ERR_REP_REFUSED, "ERR.REP_REFUSED during MBIST");
+    write_expect(CTRL_ADDR, CTRL_REP_VALID | CTRL_ENABLE, RESP_ANY, "ENABLE during MBIST");
+    check_quiet(2000, "mbist_conflict during MBIST");
+    write_expect(CTRL_ADDR, 32'h0, RESP_OKAY, "CTRL clear during MBIST");
+    mbist_wait("mbist_conflict", start_cycle, cycles);
+    spec_must_stall = 1'b0;
+    write_expect(ERR_ADDR, 32'h1F, RESP_OKAY, "ERR clear");
+
+    // Reload, then the offered block must match
+    prepare_case("mbist_conflict reload");
+    expect_case_report(1);
+    enable_detector("mbist_conflict block 1");
+    wait_reports(2, 70000, "mbist_conflict block 1");
+    finish_case("mbist_conflict", 2);
+    test_finished = 1'b1;
+  end
+
+  // Replica writes refused while running change nothing; reload while stopped
+  initial begin : test_replica_conflict
+    int delay;
+    int errors;
+    int word;
+    wait (test_code == TEST_REPLICA_CONFLICT);
+    load_case("workload");
+    wait_stopped("replica_conflict");
+
+    // Load inverted replicas, then the right ones over them
+    load_replicas(1'b1, "replica_conflict");
+    load_replicas(1'b0, "replica_conflict");
+    configure(case_threshold, case_window);
+    expect_clear();
+    expect_case_report(0);
+    beats_clear();
+    queue_block(0);
+    enable_detector("replica_conflict");
+
+    // Refuse writes while the block streams in and while it runs
+    wait_beats(64, 5000, "replica_conflict first beats");
+    write_expect(REPLICA_ADDR + 16'h3FFC, 32'h0, RESP_ERROR, "replica write during the spectrum");
+    wait_beats(BLOCK_BEATS, 5000, "replica_conflict block 0");
+    delay = $urandom_range(500, 8000);
+    wait_clk(delay);
+    xfer_clear();
+    for (int n = 0; n < 64; n++) begin
+      word = (n * 67) % REPLICA_WORDS;
+      xfer_add(1'b1, REPLICA_ADDR + 16'(word << 2), ~case_replica[word]);
+    end
+    ahb_run();
+    errors = 0;
+    for (int n = 0; n < 64; n++)
+      if (xfer_resp[n] != RESP_ERROR) errors = errors + 1;
+    if (errors != 0) fail($sformatf("%0d of 64 replica writes in mid-block were not refused", errors));
+    read_expect(ERR_ADDR, 32'h1F, ERR_REP_REFUSED, "ERR.REP_REFUSED");
+    write_expect(ERR_ADDR, 32'h1F, RESP_OKAY, "ERR clear");
+    note($sformatf("replica_conflict: 64 writes refused %0d cycles after the block was taken", delay));
+    wait_reports(1, 60000, "replica_conflict block 0");
+
+    // Enabled and idle still refuses
+    wait_clk(200);
+    write_expect(REPLICA_ADDR, 32'h0, RESP_ERROR, "replica write while enabled and idle");
+    write_expect(CTRL_ADDR, CTRL_REP_VALID, RESP_OKAY, "ENABLE clear");
+    write_expect(ERR_ADDR, 32'h1F, RESP_OKAY, "ERR clear");
+
+    // Reload while stopped, then the next block
+    prepare_case("replica_conflict reload while stopped");
+    expect_case_report(1);
+    queue_block(1);
+    enable_detector("replica_conflict block 1");
+    wait_reports(2, 70000, "replica_conflict block 1");
+    finish_case("replica_conflict", 2);
+    test_finished = 1'b1;
+  end
+
+  // Each reset alone in mid-traffic, resets in each cycle of a crossing, both at minimum length
+  initial begin : test_resets
+    int refused;
+    int accepted;
+    int delay;
+    wait (test_code == TEST_RESETS);
+    load_case("workload");
+
+    // hresetn alone during a replica load
+    wait_stopped("resets");
+    write_expect(CTRL_ADDR, CTRL_REP_VALID, RESP_OKAY, "REP_VALID");
+    write_expect(THRESH_ADDR, 32'h1234, RESP_OKAY, "THRESH");
+    load_with_reset(1'b0, 1'b1, 0, refused, accepted);
+    read_first_cycle(CTRL_ADDR, 32'h3, 32'h0, "CTRL after hresetn during a replica load");
+    if (refused != 0) fail($sformatf("%0d replica writes refused around hresetn", refused));
+    read_expect(THRESH_ADDR, 32'hFFFF, 32'h400, "THRESH after hresetn");
+    read_expect(WINDOW_ADDR, 32'h1FF, 32'h4, "WINDOW after hresetn");
+    read_expect(ERR_ADDR, 32'h1F, 32'h0, "ERR after hresetn");
+    wait_stopped("resets after hresetn");
+
+    // rst_n alone during a replica load, long enough for writes to be refused
+    write_expect(CTRL_ADDR, CTRL_REP_VALID, RESP_OKAY, "REP_VALID");
+    load_with_reset(1'b1, 1'b0, 40, refused, accepted);
+    if (refused == 0) fail("no replica write refused while rst_n was low");
+    if (accepted + refused != REPLICA_WORDS)
+      fail($sformatf("%0d replica writes lost around rst_n", REPLICA_WORDS - accepted - refused));
+    read_expect(CTRL_ADDR, 32'h3, 32'h0, "CTRL after rst_n");
+    read_expect(ERR_ADDR, 32'h1F, ERR_REP_REFUSED, "ERR.REP_REFUSED after rst_n");
+    write_expect(ERR_ADDR, 32'h1F, RESP_OKAY, "ERR clear");
+
+    // Show CLK_RESET and refuse requests while the clk domain is held in reset
+    #($urandom_range(100, 8000) * 1ps);
+    rst_n = 1'b0;
+    poll_expect(STATUS_ADDR, STATUS_CLK_RESET, STATUS_CLK_RESET, 10, "STATUS.CLK_RESET");
+    write_expect(REPLICA_ADDR + 16'h0040, 32'h1, RESP_ERROR, "replica write in clk reset");
+    write_expect(MBIST_ADDR, 32'h1, RESP_ERROR, "MBIST start in clk reset");
+    read_expect(ERR_ADDR, 32'h3, ERR_REP_REFUSED | ERR_MBIST_REFUSED, "ERR in clk reset");
+    write_expect(ERR_ADDR, 32'h1F, RESP_OKAY, "ERR clear");
+    rst_n = 1'b1;
+    wait_stopped("resets after a long rst_n");
+
+    // Reset in each cycle of a crossing: a replica write and a THRESH write, then rst_n
+    for (int offset = 0; offset < 12; offset++) begin
+      wait_stopped("crossing sweep");
+      xfer_clear();
+      xfer_add(1'b1, REPLICA_ADDR + 16'(offset << 2), case_replica[offset]);
+      xfer_add(1'b1, THRESH_ADDR, 32'h0100 + offset);
+      ahb_run();
+      if (xfer_resp[0] != RESP_OKAY || xfer_resp[1] != RESP_OKAY)
+        fail($sformatf("crossing sweep %0d: writes got %s and %s", offset, resp_name(xfer_resp[0]),
+                       resp_name(xfer_resp[1])));
+      wait_clk(offset);
+      pulse_rst_n(RST_CYCLES);
+      read_first_cycle(STATUS_ADDR, 32'h0, 32'h0, "STATUS after rst_n");
+    end
+
+    // Then hresetn alone or both resets, each hclk cycle after the writes
+    for (int offset = 0; offset < 6; offset++) begin
+      wait_stopped("crossing sweep");
+      xfer_clear();
+      xfer_add(1'b1, REPLICA_ADDR + 16'(offset << 2), case_replica[offset]);
+      xfer_add(1'b1, WINDOW_ADDR, 32'h10 + offset);
+      ahb_run();
+      repeat (offset) @(posedge hclk);
+      if (offset % 2 == 0) begin
+        pulse_hresetn(HRESET_CYCLES);
+        read_first_cycle(WINDOW_ADDR, 32'hFFFF_FFFF, 32'h4, "WINDOW after hresetn");
+      end else begin
+        fork
+          pulse_rst_n(RST_CYCLES);
+          pulse_hresetn(HRESET_CYCLES);
+        join
+        read_expect(WINDOW_ADDR, 32'hFFFF_FFFF, 32'h4, "WINDOW after both resets");
+      end
+    end
+    read_expect(CTRL_ADDR, 32'h3, 32'h0, "CTRL after the sweep");
+    note("resets: crossing sweep done");
+
+    // Full load, then hresetn alone in mid-block: the block finishes and the detector stops
+    prepare_case("resets");
+    expect_clear();
+    expect_case_report(0);
+    beats_clear();
+    queue_block(0);
+    queue_block(1);
+    enable_detector("resets");
+    wait_beats(BLOCK_BEATS, 5000, "resets block 0");
+    delay = $urandom_range(2000, 35000);
+    wait_clk(delay);
+    pulse_hresetn(HRESET_CYCLES);
+    read_first_cycle(CTRL_ADDR, 32'h3, 32'h0, "CTRL after hresetn in mid-block");
+    note($sformatf("resets: hresetn %0d cycles after block 0 was taken", delay));
+    wait_reports(1, 60000, "resets block 0");
+    check_quiet(2000, "resets after hresetn");
+    if (beat_next != BLOCK_BEATS)
+      fail($sformatf("%0d beats taken after hresetn stopped the detector", beat_next - BLOCK_BEATS));
+    wait_stopped("resets after block 0");
+    read_expect(BLOCK_COUNT_ADDR, 32'hFFFF, 32'h1, "BLOCK_COUNT after block 0");
+
+    // rst_n alone in mid-block, with the report held: the block is lost and nothing is sent
+    configure(case_threshold, case_window);
+    expect_clear();
+    ready_mode = READY_LOW;
+    enable_detector("resets block 1");
+    wait_beats(BLOCK_BEATS + 1, 5000, "resets block 1");
+    delay = $urandom_range(0, 30000);
+    wait_clk(delay);
+    pulse_rst_n($urandom_range(RST_CYCLES, 30));
+    note($sformatf("resets: rst_n %0d cycles after block 1 started", delay));
+    beats_clear();
+    ready_mode = READY_HIGH;
+    check_quiet(3000, "resets after rst_n in mid-block");
+    read_expect(CTRL_ADDR, 32'h3, 32'h0, "CTRL after rst_n in mid-block");
+    read_expect(STATUS_ADDR, 32'h7, STATUS_IDLE, "STATUS after rst_n in mid-block");
+    read_expect(BLOCK_COUNT_ADDR, 32'hFFFF, 32'h0, "BLOCK_COUNT after rst_n");
+
+    // Both resets at minimum length during a replica load, then a reload and a block
+    load_with_reset(1'b1, 1'b1, RST_CYCLES, refused, accepted);
+    prepare_case("resets final");
+    expect_clear();
+    expect_case_report(0);
+    beats_clear();
+    queue_block(0);
+    enable_detector("resets final");
+    wait_reports(1, 70000, "resets final block");
+    finish_case("resets", 1);
+    test_finished = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  initial begin : main
+    int unsigned start_cycle;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("mfd_tb: test %s, clk half period %0.4f ns, hclk half period %0.4f ns, seed %0d",
+             test_name, clk_half_ns, hclk_half_ns, seed);
+    reset_both("power-on");
+    start_cycle = clk_count;
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 250000;
+        test_code = TEST_WORKLOAD;
+      end
+      "mbist": begin
+        watchdog_cycles = 120000;
+        test_code = TEST_MBIST;
+      end
+      "framing": begin
+        watchdog_cycles = 250000;
+        test_code = TEST_FRAMING;
+      end
+      "resets": begin
+        watchdog_cycles = 350000;
+        test_code = TEST_RESETS;
+      end
+      "mbist_conflict": begin
+        watchdog_cycles = 250000;
+        test_code = TEST_MBIST_CONFLICT;
+      end
+      "replica_conflict": begin
+        watchdog_cycles = 250000;
+        test_code = TEST_REPLICA_CONFLICT;
+      end
+      "refine_edges": begin
+        watchdog_cycles = 400000;
+        test_code = TEST_REFINE;
+      end
+      "fullscale", "arrival", "cand_full": begin
+        watchdog_cycles = 250000;
+        test_code = TEST_CASE;
+      end
+      "backpressure": begin
+        watchdog_cycles = 300000;
+        test_code = TEST_BACKPRESSURE;
+      end
+      "ahb": begin
+        watchdog_cycles = 150000;
+        test_code = TEST_AHB;
+      end
+      default: begin
+        $display("ERROR: unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    wait (test_finished);
+    $display("test %s: %0d errors, %0d clk cycles", test_name, error_count, clk_count - start_cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
