@@ -707,6 +707,67 @@ module mfd_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
+  // Reset pulse services
+  // Each reset is pulsed by a process of its own, started by an event, because a
+  // fork under a long initial block loses its state when Verilator splits the block
+  // into several functions.
+  event rst_pulse_start;
+  event hreset_pulse_start;
+  int rst_pulse_delay;
+  int rst_pulse_cycles;
+  int unsigned rst_pulse_assert_ps;
+  int unsigned rst_pulse_release_ps;
+  bit rst_pulse_done = 1'b1;
+  int hreset_pulse_delay;
+  int hreset_pulse_cycles;
+  int unsigned hreset_pulse_assert_ps;
+  int unsigned hreset_pulse_release_ps;
+  bit hreset_pulse_done = 1'b1;
+
+  initial forever begin : rst_pulse_service
+    @(rst_pulse_start);
+    repeat (rst_pulse_delay) @(posedge hclk);
+    #(rst_pulse_assert_ps * 1ps);
+    rst_n = 1'b0;
+    repeat (rst_pulse_cycles) @(posedge clk);
+    #(rst_pulse_release_ps * 1ps);
+    rst_n = 1'b1;
+    rst_pulse_done = 1'b1;
+  end
+
+  initial forever begin : hreset_pulse_service
+    @(hreset_pulse_start);
+    repeat (hreset_pulse_delay) @(posedge hclk);
+    #(hreset_pulse_assert_ps * 1ps);
+    hresetn = 1'b0;
+    repeat (hreset_pulse_cycles) @(posedge hclk);
+    #(hreset_pulse_release_ps * 1ps);
+    hresetn = 1'b1;
+    hreset_pulse_done = 1'b1;
+  end
+
+  // Start an rst_n pulse after some hclk cycles and a random phase
+  task automatic start_rst_n(input int delay, input int cycles, input int unsigned assert_ps,
+                             input int unsigned release_ps);
+    rst_pulse_delay = delay;
+    rst_pulse_cycles = cycles;
+    rst_pulse_assert_ps = assert_ps;
+    rst_pulse_release_ps = release_ps;
+    rst_pulse_done = 1'b0;
+    ->rst_pulse_start;
+  endtask
+
+  // Start an hresetn pulse after some hclk cycles and a random phase
+  task automatic start_hresetn(input int delay, input int cycles, input int unsigned assert_ps,
+                               input int unsigned release_ps);
+    hreset_pulse_delay = delay;
+    hreset_pulse_cycles = cycles;
+    hreset_pulse_assert_ps = assert_ps;
+    hreset_pulse_release_ps = release_ps;
+    hreset_pulse_done = 1'b0;
+    ->hreset_pulse_start;
+  endtask
+
   // Assert both resets at a random phase for their minimum lengths, then read THRESH in the
   // first hclk cycle after hresetn rises. At power-on they fall before the first clock edge,
   // and the port checks start two hclk edges later, because a flop whose reset net starts low
@@ -716,44 +777,33 @@ module mfd_tb;
     int unsigned hreset_offset_ps;
     rst_offset_ps = armed ? $urandom_range(100, 8000) : $urandom_range(100, 3500);
     hreset_offset_ps = $urandom_range(100, 19000);
-    #(rst_offset_ps * 1ps);
-    rst_n = 1'b0;
-    hresetn = 1'b0;
-    fork
-      begin
-        repeat (2) @(posedge hclk);
-        armed = 1'b1;
-      end
-      begin
-        repeat (RST_CYCLES) @(posedge clk);
-        #(rst_offset_ps * 1ps / 4);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (HRESET_CYCLES) @(posedge hclk);
-        #(hreset_offset_ps * 1ps / 4);
-        hresetn = 1'b1;
-        read_first_cycle(THRESH_ADDR, 32'hFFFF_FFFF, 32'h0000_0400, {why, ": THRESH"});
-      end
-    join
+    start_rst_n(0, RST_CYCLES, rst_offset_ps, rst_offset_ps / 4);
+    start_hresetn(0, HRESET_CYCLES, rst_offset_ps, hreset_offset_ps / 4);
+    wait (!rst_n && !hresetn);
+    repeat (2) @(posedge hclk);
+    armed = 1'b1;
+    wait (hreset_pulse_done);
+    read_first_cycle(THRESH_ADDR, 32'hFFFF_FFFF, 32'h0000_0400, {why, ": THRESH"});
+    wait (rst_pulse_done);
     note($sformatf("%s: both resets at their minimum length, first access after %0d wait states",
                    why, xfer_waits[0]));
   endtask
 
   task automatic pulse_rst_n(input int cycles);
-    #($urandom_range(100, 8000) * 1ps);
-    rst_n = 1'b0;
-    repeat (cycles) @(posedge clk);
-    #($urandom_range(100, 4000) * 1ps);
-    rst_n = 1'b1;
+    start_rst_n(0, cycles, $urandom_range(100, 8000), $urandom_range(100, 4000));
+    wait (rst_pulse_done);
   endtask
 
   task automatic pulse_hresetn(input int cycles);
-    #($urandom_range(100, 19000) * 1ps);
-    hresetn = 1'b0;
-    repeat (cycles) @(posedge hclk);
-    #($urandom_range(100, 9000) * 1ps);
-    hresetn = 1'b1;
+    start_hresetn(0, cycles, $urandom_range(100, 19000), $urandom_range(100, 9000));
+    wait (hreset_pulse_done);
+  endtask
+
+  // Pulse both resets independently and wait for both
+  task automatic pulse_both(input int rst_cycles, input int hreset_cycles);
+    start_rst_n(0, rst_cycles, $urandom_range(100, 8000), $urandom_range(100, 4000));
+    start_hresetn(0, hreset_cycles, $urandom_range(100, 19000), $urandom_range(100, 9000));
+    wait (rst_pulse_done && hreset_pulse_done);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -966,16 +1016,10 @@ module mfd_tb;
     for (int n = 0; n < REPLICA_WORDS; n++)
       xfer_add(1'b1, REPLICA_ADDR + 16'(n << 2), case_replica[n]);
     stop_after = $urandom_range(200, 2500);
-    fork
-      ahb_run();
-      begin
-        repeat (stop_after) @(posedge hclk);
-        fork
-          if (clk_reset) pulse_rst_n(rst_cycles);
-          if (hclk_reset) pulse_hresetn(HRESET_CYCLES);
-        join
-      end
-    join
+    if (clk_reset) start_rst_n(stop_after, rst_cycles, $urandom_range(100, 8000), $urandom_range(100, 4000));
+    if (hclk_reset) start_hresetn(stop_after, HRESET_CYCLES, $urandom_range(100, 19000), $urandom_range(100, 9000));
+    ahb_run();
+    wait (rst_pulse_done && hreset_pulse_done);
     refused = 0;
     accepted = 0;
     for (int n = 0; n < REPLICA_WORDS; n++) begin
@@ -1435,10 +1479,7 @@ module mfd_tb;
         pulse_hresetn(HRESET_CYCLES);
         read_first_cycle(WINDOW_ADDR, 32'hFFFF_FFFF, 32'h4, "WINDOW after hresetn");
       end else begin
-        fork
-          pulse_rst_n(RST_CYCLES);
-          pulse_hresetn(HRESET_CYCLES);
-        join
+        pulse_both(RST_CYCLES, HRESET_CYCLES);
         read_expect(WINDOW_ADDR, 32'hFFFF_FFFF, 32'h4, "WINDOW after both resets");
       end
     end
