@@ -4,8 +4,11 @@ Design review
 
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Every fault below was shown with its failing case,
-and the specification carries the fix. Bench runs are named by their plusarg.
-Flow runs are named by their stage.
+and the specification carries the fix. Bench runs are named by their
+``+test`` plusarg: ``workload``, ``mbist``, ``framing``, ``resets``,
+``mbist_conflict``, ``replica_conflict``, ``refine_edges`` (which also runs
+the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
+``cand_full`` and ``ahb``. Flow runs are named by level and stage.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +32,11 @@ Flow runs are named by their stage.
        pointer at 4 replays stale entries and overwrites slots. An old MBIST
        toggle is seen as new.
      - serious
-     - Each reset is synchronized into the other domain and clears both
-       sides of every crossing. Replica writes are refused while ``clk`` is
-       in reset. Minimum reset lengths cover the other domain's
-       synchronizers.
+     - Every crossing flop takes a reset made from both resets, through a
+       synchronizer in its own domain, so either reset clears both sides of
+       every crossing at once. Replica writes are refused while ``clk`` is
+       in reset. The minimum reset lengths are derived in the
+       specification.
      - bench ``resets``
    * - R3
      - MBIST started at cycle 48,000 runs to 68,600 while the next spectrum
@@ -77,15 +81,16 @@ Flow runs are named by their stage.
      - A new candidate within the delay window of a held entry is dropped if
        that entry is at least as strong and replaces it otherwise, still with
        one insertion a cycle.
-     - bench ``arrival``, ``cand_full``, ``equal_keys``
+     - bench ``arrival``, ``cand_full``, ``refine_edges`` (its ``equal_keys``
+       case)
    * - R8
      - Metal1, Metal5 and TopMetal2 are all horizontal, so the top's rows and
        its macros' Metal5 straps never reach a TopMetal2 strap.
      - serious
      - Vertical TopMetal1 straps in the top's own region, with vias to
        Metal1, Metal5 and TopMetal2, their track cost budgeted.
-     - flow: top floorplan and power grid (check of every supply net),
-       static IR drop of the top with slice currents in the full run
+     - flow: ``mfd_top`` floorplan and grid (check of every supply net), and
+       static IR drop of ``mfd_top`` with the slice currents at sign-off
    * - R9
      - The macros' input hold at the slow corner is up to 1.05 ns against a
        0.8 ns clock lead, and the lead halves at the fast corner.
@@ -93,8 +98,8 @@ Flow runs are named by their stage.
      - A lead of about 1.0 ns at the slow corner. Hold buffers on the
        remaining inputs are budgeted in each level's area. The read path is
        budgeted at 6.86 ns.
-     - flow: hold at slow and fast after the clock tree of each level, with
-       the count and area of hold buffers in the run record
+     - flow: ``mfd_slice`` and ``mfd_top`` clock tree, hold at slow and fast,
+       with the count and area of hold buffers in the run record
    * - R10
      - An arrival whose peak moves one delay a scale, 30,000 at (3, 200),
        29,000 at (2, 199) and 29,500 at (4, 201). A scale fit at delay 200
@@ -122,13 +127,13 @@ Flow runs are named by their stage.
      - serious
      - A cleared enable takes effect only between blocks. The started block
        is received, processed and reported, then the detector stops.
-     - bench ``replica_conflict``
+     - bench ``ahb``, ``mbist_conflict``
    * - R13
      - Three equal values at a candidate (5,000 at d-1, d and d+1) make the
        parabola fit divide zero by zero.
      - serious
      - A zero denominator gives fraction 0 and the no-fit flag, in both fits.
-     - bench ``refine_edges``
+     - bench ``refine_edges`` (its ``equal_keys`` case)
    * - R14
      - After a passing run, software writes the MBIST start and reads
        MBIST before the start has reached ``clk``. It sees DONE and PASS of

@@ -2,8 +2,9 @@
 Integration notes
 ===================
 
-``mfd_top`` is a hard block of about 3,660 x 2,440 um (plan, fixed from the
-measured slice outline at RTL freeze). It contains four instances of the hard
+``mfd_top`` is a hard block of about 3,660 x 2,440 um (plan). The outline is
+derived from the slice outline, which follows the synthesized cells, and it
+is fixed at RTL freeze. It contains four instances of the hard
 partition ``mfd_slice`` and six SRAM macros of its own. You receive the top
 GDS with the slice instances, the LEF, Liberty, netlist, SPEF and SDC views of
 both levels, and the slice abstracts and budgets. The ports and registers are
@@ -36,9 +37,17 @@ Clocks and resets
 Both resets may be asserted asynchronously. Each is released through a
 synchronizer inside the block, so you need not align its release. You can
 reset either domain alone. The other domain keeps running, and the effect on
-each port is given in *Interface*. Note that ``hclk`` must run while
-``rst_n`` is low, and ``clk`` while ``hresetn`` is low, because each reset
-clears both sides of every crossing through the other domain's clock.
+each port is given in *Interface*. Keep both clocks running during and after
+either reset. Each reset clears both sides of every crossing without a clock
+edge, but the crossings are released by their own clocks, the ``hclk`` side
+sees ``rst_n`` only through a synchronizer, and after either reset the
+AHB-Lite slave holds its first transfer until status has crossed from
+``clk``.
+
+``ahb_readyout`` is 0 while ``hresetn`` is low, which departs from the AMBA
+AHB rule that a slave drives HREADYOUT high during reset. Make sure that your
+interconnect and any default slave do not depend on it. After either reset
+the first transfer to the block waits a few ``hclk`` cycles.
 
 In scan shift both clocks run at 25 MHz with ``test_mode`` and ``scan_en`` at
 1. With ``test_mode`` at 1 the reset synchronizers pass the raw reset ports.
@@ -125,7 +134,8 @@ and ENABLE and REP_VALID are 0. To start the detector:
 #. Write all 4,096 replica words, 512 bins for each of the eight scales, to
    REPLICA.
 #. Write CTRL with REP_VALID set, then write CTRL with ENABLE and REP_VALID
-   set (the two can be one write of 0x3).
+   set (the two can be one write of 0x3). Always write both bits, because a
+   CTRL write sets both, and a write of 0x1 would clear REP_VALID.
 
 Reports then arrive on the report link. Check ERR for refused writes, dropped
 blocks and list overflow, and clear its bits by writing 1.
@@ -144,16 +154,18 @@ Memory test
 #. Clear ENABLE and wait until STATUS.IDLE reads 1.
 #. Write 1 to MBIST. BUSY reads 1 at once, and DONE, PASS and MBIST_FAIL read
    0.
-#. Poll MBIST until BUSY reads 0. The run takes about 20,600 ``clk`` cycles
-   (plan).
+#. Poll MBIST until BUSY reads 0. The run took 20,506 ``clk`` cycles from
+   the start write to the first read that showed DONE (measured, bench run
+   ``mbist``).
 #. If DONE and PASS read 1, every macro passed. Otherwise read MBIST_FAIL for
-   the failing macros. If DONE reads 0, the start was refused
-   (ERR.MBIST_REFUSED) or the run was cut by ``rst_n`` (STATUS.CLK_RESET).
+   the failing macros. If ERR.MBIST_REFUSED is set, the start was refused and
+   DONE and PASS show the previous run. If DONE reads 0, the run was cut by
+   ``rst_n``.
 #. MBIST leaves every macro's contents undefined and clears REP_VALID. Load
    the replicas again and set REP_VALID before you set ENABLE.
 
-While MBIST runs, ``spec_ready`` stays 0 and replica writes and enables are
-refused.
+While MBIST runs, ``spec_ready`` stays 0 and replica writes are refused. Do
+not set REP_VALID before the replicas have been loaded again.
 
 
 Scan

@@ -221,18 +221,20 @@ up to and including the one with ``spec_last``.
        the next one with ``spec_last``
 
 Each dropped block, however it ends, adds one to a dropped-block count that
-saturates at 255 and sets ERR.FRAME_DROP. The count is taken into a report
-header when that block's refinement starts and then restarts from zero. A
-dropped block gives no report and does not change the block number.
+saturates at 255 and sets ERR.FRAME_DROP. Drops are counted in link order.
+The count is handed on when the next good block has been received, and that
+block carries it in its report header, so the header of good block n counts
+the blocks dropped between good blocks n-1 and n, whatever the processing
+timing. A dropped block gives no report and does not change the block number.
 
 ``spec_ready`` is 1 only while the ``clk`` domain is out of reset, no MBIST
 runs or is starting, and one of these holds:
 
 * a block has been started (its first beat taken) and its ``spec_last`` has not
   yet been taken, including the discard after a missing ``spec_last``,
-* the detector is enabled and the spectrum stores are free, that is, no
-  received block waits for its start and the running block has passed the
-  multiply phase of scale 7.
+* the detector is enabled and the spectrum stores are free, that is, no good
+  block is held in them. A good block holds them from its last beat until its
+  scale 7 timer reaches 520 cycles, after its last multiply-phase read.
 
 A cleared enable therefore takes effect only between blocks. A block whose
 first beat has been taken is received through its ``spec_last``, processed and
@@ -259,9 +261,10 @@ report is a header and then three words per candidate in list order
      - block number, counting processed blocks from 0 after ``rst_n``,
        wrapping at 65,535
    * - 47:40
-     - candidate count N, 0 to ``CAND_DEPTH``
+     - candidate count N, 0 to ``CAND_DEPTH`` (8)
    * - 39:32
-     - dropped-block count since the previous header (saturating at 255)
+     - blocks dropped on the link between the previous good block and this
+       one, or since ``rst_n`` for the first (saturating at 255)
    * - 31
      - 1 if that count is not zero
    * - 30
@@ -384,24 +387,31 @@ Scale timing
 ------------
 
 ``ctl_start`` is 1 at the pins at exactly one edge S for each scale, and only
-while ``ctl_busy`` is 0.
+while ``ctl_busy`` is 0. The slice registers ``ctl_start`` at its boundary
+before its sequencer. In the list below a register that "rises on edge t" is
+set by edge t, so the top samples the new value at edge t+1.
 
-* Replica bin k (k = 0 to 511) is at the pins at edge S+4+k with
-  ``rep_valid`` at 1. ``rep_valid`` is 1 at exactly those 512 edges.
-* ``ctl_busy`` is 1 from edge S+1 until after the last result beat.
-* ``res_valid`` is 1 for 512 consecutive cycles with delays 0 to 511 in
-  order. The first beat comes at a fixed offset after S, the same for every
+* ``ctl_busy`` rises on edge S+1 and falls on edge S+5141.
+* Spectrum bin k (k = 0 to 511) is read from the store at edge S+3+k.
+* Replica bin k is at the pins at edge S+4+k with ``rep_valid`` at 1.
+  ``rep_valid`` is 1 at exactly those 512 edges.
+* Replica bin k and spectrum bin k meet in the multiplier input register at
+  edge S+5+k.
+* ``res_valid`` is at the pins at 1 for 512 consecutive edges, S+4630 to
+  S+5141, with delay n at edge S+4630+n. The offset is the same for every
   scale and every slice. The top uses ``res_valid`` and not the offset.
-* From S to the last result beat the slice takes at most 6,400 cycles.
+* From S to the last result beat the slice takes 5,142 cycles (limit 6,400).
 
 Spectrum writes
 ---------------
 
 A spectrum write is one word at an edge where ``spw_valid`` is 1, stored at
-bin ``spw_addr``. Writes may come one a cycle at any time, except that
-``spw_valid`` must be 0 at every edge from S to S+520 of each scale, because
-the multiply phase reads the store then. The top writes the next block's bins
-only after the multiply phase of scale 7.
+bin ``spw_addr`` one edge later. Writes may come one a cycle at any time,
+except that ``spw_valid`` must be 0 at the pins at every edge from S+2 to
+S+513 of each scale, because the multiply phase reads the store then. An
+assertion in the slice checks this. The top writes the next block's bins only
+after the multiply phase of scale 7, and its first write is at the slice pins
+at S+523 at the earliest.
 
 
 MBIST command bus
@@ -443,12 +453,16 @@ MBIST command bus
      - 1
      - clear the sticky fail flags
 
-``bist_en`` rises at least two edges before the first operation and falls at
-least two edges after the last one. Each wrapper forces its functional memory
-enable low from one cycle before to one cycle after the change of
-``BIST_EN`` at its macro. A read at the pins at edge t whose data differs from
-the expected word sets the macro's fail flag at ``bist_fail`` by edge t+5. The
-flag stays set until ``bist_clr``.
+``bist_en`` rises one cycle before the first operation and falls one cycle
+after the last one, and ``bist_clr`` is 1 in the cycle in which ``bist_en``
+rises. The bus is registered once more at the input of every collar, the
+slice's included. Each wrapper delays ``bist_en`` by one register to the
+macro's ``BIST_EN``, so that it reaches the macro with the first operation,
+and forces its functional memory enable low from one cycle before to one
+cycle after every change of ``BIST_EN``. A read at the pins at edge t whose
+data differs from the expected word sets the macro's fail flag at
+``bist_fail`` on edge t+3. The flag stays set until ``bist_clr``. Every
+write uses an all-ones bit mask.
 
 The 18 fail bits are numbered 3e+m for slice e and macro m of that slice
 (0 spectrum store, 1 and 2 the IFFT banks), 12 to 15 for the replica banks
@@ -462,33 +476,76 @@ A transfer is addressed to the slave at an ``hclk`` edge where ``ahb_sel``,
 ``ahb_trans[1]`` (NONSEQ or SEQ) and ``ahb_ready`` are all 1. Its data phase
 follows. IDLE and BUSY transfers get a zero-wait OKAY. Bursts are handled as
 a sequence of single transfers, and ``ahb_burst`` and ``ahb_prot`` are not
-used. ``ahb_addr[1:0]`` is not decoded.
+used. Only ``ahb_addr[15:2]`` is decoded. ``ahb_rdata`` is 0 outside the data
+phase of a read.
 
-A replica write waits (``ahb_readyout`` 0) while the replica FIFO is full.
-``ahb_readyout`` is also 0 while the slave's own synchronized reset is
-asserted, that is, from ``hresetn`` falling until two ``hclk`` edges after
-it rises, so a transfer in the first cycle after the reset waits until the
-slave is out of reset.
+.. list-table:: Wait states
+   :header-rows: 1
+   :widths: 45 55
 
-ERROR is the standard two-cycle response. A transfer that gets ERROR changes
-no register and writes no replica, apart from the ERR bit it sets. These
-transfers get ERROR:
+   * - Transfer
+     - Data phase
+   * - read of any register
+     - zero wait states, OKAY
+   * - write of THRESH, WINDOW, ERR or a read-only register
+     - zero wait states, OKAY. A write to a read-only register is ignored.
+   * - write of CTRL or MBIST
+     - one wait state, then OKAY or the ERROR response
+   * - replica write
+     - zero wait states while the replica FIFO has space
+   * - transfer that gets ERROR at its address
+     - the standard two-cycle ERROR response
 
-* any transfer with ``ahb_size`` other than 2 (32 bits),
+The replica FIFO holds eight words, and the ``clk`` side takes one word a
+cycle, so at the specified clocks the FIFO never fills and replica writes
+never wait. A write that finds the FIFO full waits until it has space.
+
+A transfer that gets ERROR changes no register and writes no replica, apart
+from the ERR bit it sets. These transfers get ERROR:
+
+* any transfer with ``ahb_size`` other than 2 (32 bits), which sets no ERR
+  bit even in the replica range,
 * any address outside the register map (0x0024 to 0x3FFF, 0x8000 to 0xFFFF),
-* a read of REPLICA, and a write to a read-only register,
-* a replica write while STATUS.IDLE is 0, which sets ERR.REP_REFUSED,
-* an MBIST start while STATUS.IDLE is 0, which sets ERR.MBIST_REFUSED,
-* a CTRL write that would leave ENABLE at 1 and REP_VALID at 0, and a CTRL
-  write that sets ENABLE or REP_VALID while STATUS.CLK_RESET or MBIST.BUSY
-  is 1, which set ERR.ENABLE_REFUSED.
+* a read of REPLICA,
+* a replica write that is not accepted (see REPLICA), which sets
+  ERR.REP_REFUSED,
+* a write of 1 to MBIST that is not accepted (see MBIST), which sets
+  ERR.MBIST_REFUSED,
+* a CTRL write with ENABLE at 1 while STATUS.CLK_RESET is 1, or while
+  REP_VALID is 0 both in the register and in the written value, which sets
+  ERR.ENABLE_REFUSED.
+
+Reset and ``ahb_readyout``
+--------------------------
+
+No transfer completes while the slave is in reset, and none completes after
+either reset until the ``clk`` domain's status has crossed into ``hclk``, so
+a read after a reset can never show stale status.
+
+* ``ahb_readyout`` is 0 while ``hresetn`` is low and until the third
+  ``hclk`` edge after it rises. It is then 1 for one cycle, so an address
+  phase can be taken at the fourth edge, and 0 again until the first status
+  snapshot has arrived, a few ``hclk`` cycles later. A transfer taken at the
+  fourth edge waits in its data phase.
+* During ``rst_n`` alone register accesses go on. When the release has been
+  seen in ``hclk`` (STATUS.CLK_RESET back at 0), ``ahb_readyout`` is 0 until
+  the first snapshot has arrived.
+
+Note that ``ahb_readyout`` at 0 during ``hresetn`` departs from the AMBA AHB
+protocol specification (section Reset), which asks every slave to drive
+HREADYOUT high during reset. The slave holds it low because its data phase
+and its registers are in reset, and a transfer that the bus completed then
+would be lost without an error. The interconnect must therefore not require
+HREADYOUT high from this slave during reset.
 
 
 Register map
 ============
 
-Unused bits read 0 and are ignored on writes. Reset values are those after
-``hresetn``. RW1C bits are cleared by writing 1.
+Unused bits read 0 and are ignored on writes. RW1C bits are cleared by
+writing 1. Reset values are those that both resets leave, and CLK_RESET
+reads 1 until the release of ``rst_n`` has been seen in ``hclk``. Which
+reset clears a field is given with each register below the table.
 
 .. list-table::
    :header-rows: 1
@@ -521,14 +578,15 @@ Unused bits read 0 and are ignored on writes. Reset values are those after
      - ACTIVE
      - RO
      - 0
-     - a block has started and its report is not finished
+     - a block has started and its last report word has not yet left
+       refinement
    * -
      -
      - 1
      - IDLE
      - RO
      - 0
-     - stopped and idle, replica writes and MBIST starts are accepted
+     - the detector is stopped and idle
    * -
      -
      - 2
@@ -619,8 +677,7 @@ Unused bits read 0 and are ignored on writes. Reset values are those after
      - SCALE_CYCLES
      - RO
      - 0
-     - longest scale of the last completed block, from the ``ctl_start`` edge
-       to the last result beat, both counted
+     - longest scale of the last completed block, in ``clk`` cycles
    * - 0x0020
      - BLOCK_COUNT
      - 15:0
@@ -638,44 +695,70 @@ Unused bits read 0 and are ignored on writes. Reset values are those after
        x 4), up to 0x7FFC
 
 CTRL
-   ENABLE can be 1 only while REP_VALID is 1. A write that would leave
-   ENABLE at 1 and REP_VALID at 0 is refused. REP_VALID and ENABLE are
-   cleared by every ``clk`` domain reset, REP_VALID is cleared by every
-   accepted MBIST start, and neither can be set while STATUS.CLK_RESET or
-   MBIST.BUSY is 1. Clearing ENABLE stops the detector after the block in
-   progress.
+   An accepted CTRL write sets both bits to the written values, and a refused
+   one (see AHB-Lite slave) changes neither. A write of ENABLE at 1 is
+   refused while STATUS.CLK_RESET is 1, and when REP_VALID is 0 both in the
+   register and in the written value. A write of 0x1 while REP_VALID is 1 is
+   therefore accepted and leaves ENABLE at 1 with REP_VALID at 0, so write
+   both bits together (0x3) to enable. Either reset clears both bits. While
+   the ``clk`` domain is in reset the bits are held at 0, and a CTRL write
+   that is not refused gets OKAY and changes nothing. REP_VALID is cleared
+   when the slave accepts an MBIST start, even if the ``clk`` domain refuses
+   the start later. REP_VALID is only software's statement that the replicas
+   are loaded, and the slave does not refuse it during MBIST. Clearing ENABLE
+   stops the detector after the block in progress.
 
 STATUS
-   ACTIVE and CLK_RESET follow the ``clk`` domain through synchronizers.
-   IDLE is 1 only when ENABLE is 0, MBIST.BUSY is 0, CLK_RESET is 0 and the
-   ``clk`` domain reports that it is stopped, with no block being received,
-   waiting, processed or reported. After a CTRL write that changes ENABLE,
-   IDLE reads 0 until the ``clk`` domain has taken the new value and
-   reported its state back, so a stale report can never open the replica
-   banks.
+   ACTIVE and IDLE come from the ``clk`` domain in the status snapshot, and
+   CLK_RESET is ``rst_n`` synchronized into ``hclk``. IDLE is 1 when the
+   ``clk`` domain reports that its enable is 0, that no block is being
+   received, held in the spectrum stores, processed or refined, and that
+   ``spec_ready`` stays 0. IDLE does not cover MBIST. IDLE stays 0 until two
+   snapshots have arrived after ENABLE was cleared and after any reset, so a
+   snapshot taken before the ``clk`` domain saw the change can never show
+   idle. For a few cycles after ENABLE is set, IDLE can still read 1.
+
+ERR
+   Only ``hresetn`` clears ERR. An event in the same cycle as a write of 1
+   to its bit sets the bit, so no event is lost. FRAME_DROP and
+   CAND_OVERFLOW arrive in the status snapshot, up to about eight ``hclk``
+   cycles after the event. MBIST_REFUSED is set by a start refused on the
+   ``hclk`` side (with ERROR) and by a start refused on the ``clk`` side
+   (after an OKAY), when that answer arrives.
 
 REPLICA
-   An accepted write goes through an eight-entry FIFO into the ``clk``
+   A replica write is accepted only while STATUS.IDLE is 1, ENABLE is 0,
+   MBIST.BUSY is 0 and STATUS.CLK_RESET is 0, all as seen by the slave.
+   Otherwise it gets ERROR and sets ERR.REP_REFUSED, and nothing is written.
+   An accepted write goes through the eight-entry FIFO into the ``clk``
    domain. Writes reach the banks in the order they were accepted. A block
-   starts only when the FIFO is empty.
+   starts only when the FIFO and its output register are empty.
 
 MBIST
-   An accepted start sets BUSY and clears DONE, PASS and MBIST_FAIL in the
-   ``hclk`` domain at once, and holds them so until the ``clk`` domain
-   acknowledges the start. The ``clk`` domain checks again that the detector
-   is idle. If it is not, BUSY falls with DONE at 0 and ERR.MBIST_REFUSED
-   sets. When the run ends, BUSY falls, DONE rises, and MBIST_FAIL and PASS
-   give the result, which stays until the next accepted start or reset. A
+   A write of 1 is accepted only under the same condition as a replica
+   write. An accepted start sets BUSY, clears DONE, PASS and MBIST_FAIL in
+   the ``hclk`` domain at once, and holds them so until the ``clk`` domain
+   answers. The ``clk`` domain checks again that the detector is idle. If it
+   is not, BUSY falls, DONE, PASS and MBIST_FAIL show the previous run again,
+   and ERR.MBIST_REFUSED sets. When a run ends, BUSY falls, DONE rises, and
+   MBIST_FAIL and PASS give the result. The result stays until the next
+   accepted start or ``rst_n``, and it is kept across ``hresetn`` alone. A
    write of 0 has no effect, and a refused start leaves the previous result
-   in place.
+   in place. ``rst_n`` ends a running MBIST with BUSY and DONE at 0.
 
 THRESH, WINDOW
    They cross to the ``clk`` domain as held data and are latched at each
-   block start. A block uses the values latched at its start.
+   block start. A block uses the values latched at its start. Only
+   ``hresetn`` resets them.
 
 SCALE_CYCLES, BLOCK_COUNT
-   They are updated at the end of every processed block. Either reset clears
-   them, and after ``hresetn`` alone they read 0 until the next block ends.
+   They are counted in the ``clk`` domain and read through the status
+   snapshot. SCALE_CYCLES is the longest scale of the last completed block.
+   A scale is counted from the edge at which the slices take ``ctl_start``,
+   counted as 1, to the edge that takes the last result into the top's input
+   register (5,142 cycles). BLOCK_COUNT counts processed blocks and wraps.
+   Both are updated at the end of every processed block and cleared by
+   ``rst_n``. They are kept across ``hresetn`` alone.
 
 
 Where requests meet
@@ -689,25 +772,30 @@ Where requests meet
      - Outcome
    * - replica write against the broadcast
      - They never meet. A replica write is accepted only while the detector
-       is stopped and idle, and a block starts only with the FIFO empty. A
-       block uses exactly the replicas written before its start.
+       is stopped and idle, and a block starts only with the FIFO and its
+       output register empty. A block uses exactly the replicas written
+       before its start.
    * - two replica writes
      - They reach the banks in the order they were accepted. A later write to
        the same bin wins.
    * - MBIST against functional use
      - They never meet. MBIST starts only while the detector is stopped and
-       idle. While it runs, ``spec_ready`` is 0, replica writes get ERROR and
-       ENABLE and REP_VALID cannot be set. The functional memory enables are
-       forced low around every ``BIST_EN`` change. After MBIST every macro's
-       contents are undefined.
+       idle. While it runs, ``spec_ready`` is 0, no block starts and replica
+       writes get ERROR. The functional memory enables are forced low around
+       every ``BIST_EN`` change. After MBIST every macro's contents are
+       undefined.
    * - MBIST start against ENABLE
      - AHB accesses are in order, so the earlier one wins. After an accepted
-       ENABLE, STATUS.IDLE is 0 and the start is refused. After an accepted
-       start, setting ENABLE is refused.
+       ENABLE the start is refused. An accepted start clears REP_VALID, so a
+       later write that sets ENABLE alone is refused. A later write of 0x3 is
+       accepted, and the detector then takes spectrum blocks once MBIST has
+       ended, with undefined replicas. Software must therefore not set
+       REP_VALID before it has reloaded the replicas.
    * - MBIST start against a block start
-     - If the ``hclk`` side accepted the start from a report that was already
-       stale, the ``clk`` side refuses it (BUSY falls, DONE stays 0,
-       ERR.MBIST_REFUSED sets). MBIST and a block never run together.
+     - If the ``hclk`` side accepted the start from a snapshot that was
+       already stale, the ``clk`` side refuses it. BUSY falls, DONE, PASS and
+       MBIST_FAIL show the previous run again, ERR.MBIST_REFUSED sets and
+       REP_VALID stays 0. MBIST and a block never run together.
    * - MBIST restart against the status read
      - From the accepted start write on, MBIST reads BUSY 1, DONE 0, PASS 0
        and MBIST_FAIL reads 0, so no read can return the previous run's
@@ -715,19 +803,27 @@ Where requests meet
    * - accumulator writes against refinement reads
      - They never meet. Refinement starts after the last surface write of
        scale 7, and the next block, whose accumulator writes the surface
-       again, starts only after the last report word has been taken.
+       again, starts only after refinement has handed its last report word
+       to the report transmitter.
    * - candidate insertions against refinement
      - They never meet. The list is quiescent when refinement starts and is
        cleared at the next block start.
+   * - list clear against a candidate
+     - They never meet, because candidates arrive only during the scales. If
+       they did, the clear would win and the list would be empty.
    * - spectrum writes against the multiply phase
      - They never meet. The next block's bins are written only after the
-       multiply phase of scale 7.
+       multiply phase of scale 7, and an assertion in the slice checks it.
    * - two AHB accesses
      - They take effect in bus order. A read returns the register as left
        by every earlier write. Status that comes from the ``clk`` domain lags
-       by its synchronizer.
+       by up to about eight ``hclk`` cycles.
    * - ERR bit set by an event and cleared by a write in the same cycle
      - The bit stays set, so no event is lost.
+   * - CTRL write while the ``clk`` domain is in reset
+     - A write that sets ENABLE is refused once STATUS.CLK_RESET reads 1.
+       Any other CTRL write gets OKAY and changes nothing, because the reset
+       holds both bits at 0.
    * - ENABLE cleared during a block
      - The block whose first beat has been taken is received through its
        ``spec_last``, processed and reported. The detector then stops and
@@ -747,7 +843,8 @@ Resets at the ports
 
 Each reset alone leaves the other domain's own logic running, and no port
 accepts a transfer while the logic behind it is in reset. The minimum lengths
-are 12 ``clk`` cycles for ``rst_n`` and 5 ``hclk`` cycles for ``hresetn``.
+are 12 ``clk`` cycles for ``rst_n`` and 5 ``hclk`` cycles for ``hresetn``,
+and the *Specification* gives the reasons.
 
 .. list-table::
    :header-rows: 1
@@ -767,14 +864,20 @@ are 12 ``clk`` cycles for ``rst_n`` and 5 ``hclk`` cycles for ``hresetn``.
        ``rpt_last``. The next header has block number 0.
      - The report in progress is completed.
    * - AHB-Lite
-     - Register accesses go on. STATUS.CLK_RESET reads 1. Replica writes and
-       MBIST starts get ERROR until the release has crossed into ``hclk``.
-       Replica writes still in the FIFO are lost, ENABLE and REP_VALID are
-       cleared and a running MBIST ends with DONE 0. A replica write waiting
-       for FIFO space ends with ERROR.
-     - A transfer in progress is lost. ``ahb_readyout`` is 0 until the slave
-       is out of reset. Registers take their reset values and replica writes
-       still in the FIFO are dropped.
+     - Register accesses go on. STATUS.CLK_RESET reads 1 from two ``hclk``
+       cycles after ``rst_n`` falls. Replica writes and MBIST starts get
+       ERROR from the assertion until two snapshots have arrived after the
+       release, and a CTRL write that sets ENABLE gets ERROR while
+       CLK_RESET reads 1. Replica writes still in the FIFO are lost, ENABLE
+       and REP_VALID are cleared and a running MBIST ends with DONE 0. A
+       replica write waiting for FIFO space ends with ERROR. After the
+       release the next transfer waits until the first snapshot has
+       arrived.
+     - A transfer in progress is lost. ``ahb_readyout`` is 0 during the
+       reset and until the first snapshot has arrived, apart from the one
+       cycle given under AHB-Lite slave. Registers take their reset values
+       and replica writes still in the FIFO are dropped. MBIST, SCALE_CYCLES
+       and BLOCK_COUNT read the values kept in the ``clk`` domain.
    * - slice ports
      - Every slice output is 0 at once.
      - No effect.

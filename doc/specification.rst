@@ -11,9 +11,11 @@ reports the fractional scale and delay of each peak to the bearing processor.
 
 The top level, ``mfd_top``, holds four instances of one hardened partition,
 ``mfd_slice``, one for each element (``u_slice0`` to ``u_slice3`` from west
-to east). The design has about 79,000 cells and 18 SRAM macros. Figures in
-this document marked *plan* are estimates made before layout. Measured
-figures are kept with the run records.
+to east), and 18 SRAM macros in all. The plan put the design at about 79,000
+cells, and the first synthesis gave about 110,500 (see Units). Figures in
+this document marked *plan* are estimates made before layout. Figures marked
+*measured* name the testbench run or flow run that gave them, and later
+measurements are kept with the run records.
 
 The ports, registers and the outcome of every pair of requests that can meet
 are specified in *Interface* (``interface.rst``).
@@ -45,54 +47,80 @@ fabric clock ``hclk``. Everything else runs on the main clock ``clk``.
 Block schedule
 ==============
 
-A block starts when all three of these hold:
+A block starts when all four of these hold:
 
-* its 512 beats have been taken and ``spec_last`` came on the 512th,
-* the previous block's last report word has been taken,
-* the replica write FIFO is empty.
+* a good block (512 beats with ``spec_last`` on the 512th) has been received
+  and has not started yet,
+* ``top_seq`` is idle, that is, refinement of the previous block has handed
+  its last report word to the report transmitter,
+* the replica write FIFO and its output register are empty,
+* MBIST is not busy.
 
-The threshold and the suppression window are latched at the block start. The
-eight scales then run in lockstep in all four slices. A scale starts when every
-slice has dropped ``ctl_busy``, and each slice does three phases in its two
-IFFT banks.
+The threshold, the suppression window and the dropped-block count are latched
+at the block start, and the candidate list is cleared. The eight scales then
+run in lockstep in all four slices. ``top_seq`` starts a scale with one
+``ctl_start`` pulse to every slice. The slice registers ``ctl_start`` at its
+boundary before its sequencer, so ``ctl_busy`` rises one edge after the slice
+has taken the pulse. ``top_seq`` therefore ends a scale only after it has seen
+the registered OR of the four ``ctl_busy`` flags rise and then fall. The
+slices take the next ``ctl_start`` four edges after their ``ctl_busy`` has
+fallen, so scales start 5,145 cycles apart. Each slice does three phases in
+its two IFFT banks. The edges are counted from S, the edge at which the slices
+take ``ctl_start``.
 
-.. list-table:: Cycle budget (plan)
+.. list-table:: Cycle budget (as built)
    :header-rows: 1
-   :widths: 20 55 25
+   :widths: 18 57 25
 
    * - Phase
      - Work
      - Cycles
    * - multiply
-     - read 512 bins, multiply by the conjugate replica, do the first
-       radix-2 stage, write 1,024 words
-     - 530
+     - read bins 0 to 511 at edges S+3 to S+514, multiply by the conjugate
+       replica, do stage 0 and write 1,024 words, up to the last stage 0
+       butterfly at S+517
+     - 518
    * - transform
-     - nine more radix-2 stages in place, one butterfly a cycle, with a
-       pipeline drain between stages
-     - 4,700
+     - stages 1 to 8 in place, 512 butterflies each, one a cycle
+     - 4,096
    * - readout
-     - read 512 delays in natural order, compute magnitude, send to the top
-     - 530
+     - stage 9 folded into the read of the 512 delays, magnitude, results at
+       the slice pins at S+4630 to S+5141
+     - 528
    * - one scale
-     -
-     - about 5,760 (limit 6,400)
+     - from the ``ctl_start`` edge to the last result, measured
+       (SCALE_CYCLES, bench run ``workload``)
+     - 5,142 (limit 6,400)
    * - one block
-     - spectrum load 512, eight scales 46,100, refinement and report 1,100
-     - about 47,700 (limit 52,000)
+     - from the first accepted beat to the last report word, measured
+       (bench run ``workload``, four candidates a block)
+     - 41,814 (limit 52,000)
 
-The receiver delivers a block every 60,000 cycles (508 us), so the slices
-are idle for about 12,000 cycles a block. The block figure is counted from the
-first accepted beat to the last report word, at full rate and without
-back-pressure. The scale figure is counted from the ``ctl_start`` edge to the
-last result beat, both included. Refinement takes about 65 cycles a candidate
-(plan), so a list of 24 entries adds about 500 cycles and the candidate-list
-depth has no effect on throughput.
+A block is therefore made of the 512 beats, 41,157 cycles of scales, a few
+cycles of start and accumulator drain, and refinement. The block figure is
+counted at full rate and without back-pressure, from the edge that takes the
+block's first beat to the edge that takes its last report word. The scale
+figure counts edge S as one, up to the edge that takes the last result into
+the top's input register (S+5141). The receiver delivers a block every 60,000 cycles (508 us), so the
+slices are idle for about 18,800 cycles a block.
 
-The spectrum stores are free once the multiply phase of scale 7 has read them,
-so the next block can be received while the current one finishes. A stall on
-``rpt_ready`` holds back the next block start, and with it ``spec_ready``, so
-no data is lost.
+The transform stages follow each other without a pipeline drain. With the
+butterflies of every stage in natural order, a word is read at least 250
+cycles after the previous stage wrote it (42 cycles for the readout), which is
+far longer than the butterfly pipeline.
+
+Refinement takes 34 cycles a candidate plus 2 (see Refinement). A full list of
+eight candidates adds 274 cycles, and even the largest depth allowed, 24,
+would add only 818, so the candidate-list depth has no effect on throughput.
+
+The spectrum stores are released when the scale timer of scale 7 reaches 520
+cycles from its ``ctl_start``, after the last multiply-phase read at S+514.
+The next block can then be received while the current one finishes, and its
+first write reaches a store at S+524 at the earliest. A stall on
+``rpt_ready`` holds back refinement, and with it the next block start and
+``spec_ready``, so no data is lost. The report transmitter holds up to two
+words, so the next block can start while the last two words of a report
+still wait for ``rpt_ready``.
 
 
 Units
@@ -105,25 +133,30 @@ Units
    * - Unit
      - Function
    * - ``slice_ctrl``
-     - phase sequencer, started by ``ctl_start`` at a fixed offset to the
-       replica stream
+     - phase sequencer, started by ``ctl_start`` from the slice input
+       register, at a fixed offset to the replica stream
    * - ``spec_store``
      - the element's spectrum, one 512x32 single-port macro, written from
        ``spw_*`` and read once a scale
    * - ``spec_mult``
-     - pipelined complex product of spectrum and conjugate replica, rounded
-       and saturated to 16-bit I and Q
+     - pipelined complex product of spectrum and conjugate replica with three
+       multipliers, rounded and saturated to 16-bit I and Q
    * - ``fft_engine``
      - 1,024-point inverse radix-2 transform in place in two 512x32 two-port
-       banks, bank selected by the parity of the address bits, twiddle ROM in
-       logic, one half scaling per stage
+       banks, with stage 0 fed by the multiplier and stage 9 folded into the
+       readout, a quarter-wave twiddle ROM in logic (``twiddle_rom``,
+       generated) and one half scaling per stage
    * - ``mag_unit``
-     - 16-bit magnitude of each delay's correlation, and the result register
+     - exact integer square root of I^2 + Q^2, two result bits a stage, and
+       the result register
    * - ``slice_bist``
      - BIST collar of the three slice macros
 
-Each butterfly reads two words and writes two words a cycle, which uses
-exactly the two read and two write ports of the two banks.
+Word i of the transform (i = 0 to 1023) is stored in the bank given by the
+parity of i, at row i >> 1. The two words of a butterfly differ in one bit, so
+they always sit in different banks. Each butterfly reads its two words on the
+A ports and writes its two results on the B ports, which uses exactly the two
+read and two write ports of the two banks.
 
 .. list-table:: Top units (``mfd_top``)
    :header-rows: 1
@@ -147,21 +180,44 @@ exactly the two read and two write ports of the two banks.
    * - ``cand_list``
      - sorted candidate list with suppression, depth ``CAND_DEPTH``
    * - ``refine``
-     - reads the surface around each candidate, fits parabolas with a
-       sequential divider, builds the report words
+     - reads the surface around each candidate, fits parabolas with the
+       sequential divider ``frac_divider``, builds the report words
    * - ``rpt_tx``
-     - report link transmitter with registered outputs
+     - report link transmitter with registered outputs and a skid register
    * - ``ahb_regs``
-     - AHB-Lite slave, registers, replica write FIFO, status synchronizers
+     - AHB-Lite slave, registers, replica write FIFO (``async_fifo``), and
+       the handshakes (``handshake_sync``) and synchronizers between the
+       clock domains
    * - ``mbist_ctrl``
      - March controller for all 18 macros and its command bus
    * - ``top_bist``
      - BIST collar of the six top macros
 
-``CAND_DEPTH`` is set after the first synthesis to bring the top's own logic
-nearest 15,000 cells. It is planned at 16 and may take any value from 8 to
-24. A list entry holds about 156 bits, so the list is the largest unit of the
-top (about 7,000 cells at depth 16, plan).
+``CAND_DEPTH`` is a parameter of ``mfd_top`` and may take any value from 8
+to 24. It was set after the first synthesis to the accepted value that brings
+the top's own logic nearest the 15,000-cell estimate, which is 8.
+
+.. list-table:: Logic cells at the first synthesis (measured, flow runs
+   ``mfd_slice`` and ``mfd_top`` synthesis, without buffers)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Level
+     - Plan
+     - Measured
+   * - ``mfd_slice``
+     - 16,000
+     - 23,459
+   * - ``mfd_top`` own logic, ``CAND_DEPTH`` 16
+     - 15,000
+     - 22,459
+   * - ``mfd_top`` own logic, ``CAND_DEPTH`` 8
+     - 15,000
+     - 16,670
+
+The slice is larger than its estimate because of the transform's butterfly
+multipliers and twiddle ROM, the spectrum multiplier and the exact square
+root. Both levels stay well below their ceilings (see Targets).
 
 
 Memories
@@ -207,9 +263,14 @@ the bit mask, so no read-modify-write is needed. One read of both surface banks 
 gives all eight scales at that delay.
 
 A replica read reaches the multiplier in exactly four cycles, through the bank
-output register, the crossbar register that drives ``rep_data``, the slice
-input register and the multiplier input register. An assertion at each level
-checks its part.
+output register, the crossbar register, the slice input register and the
+multiplier input register. One crossbar register drives ``rep_valid`` and
+``rep_data`` to all four slices. An assertion at each level checks its part.
+Replica bin k is read from its bank at edge S+1+k and meets spectrum bin k in
+the multiplier input register at edge S+5+k.
+
+A refinement read sampled by the surface banks at edge t reaches ``refine``
+at edge t+3, through the bank output register and the crossbar register.
 
 
 Fixed-point formats
@@ -232,7 +293,9 @@ R = (rr, ri)::
 
 The sum of two products needs 33 bits. Note that the product of
 -32768 - j32768 and its own conjugate gives pr = 2^31 before rounding, which
-saturates to 32,767 and must not wrap.
+saturates to 32,767 and must not wrap. The slice forms both sums with three
+multipliers, as rr(sr + si) - si(rr - ri) and rr(sr + si) - sr(rr + ri).
+These are exact, so the rounding is the same.
 
 Inverse transform
 -----------------
@@ -257,6 +320,15 @@ Each stage scales by one half, so the ten stages give the 1/1024 of the
 inverse transform. Stage 0 is done in the multiply phase, where b is zero.
 The output at delay n = 0 to 511 is y[n] = x[bitrev10(n)]. Delays 512 to
 1023 are the overlap-save wrap and are discarded.
+
+Only the even outputs of stage 9 are needed, because bitrev10(n) is even for
+every n below 512. They are the upper outputs, (a + b + 1) >>> 1, and their
+two inputs share row bitrev9(n) in the two banks. Stage 9 is therefore folded
+into the readout, which reads both banks at that row and forms the sum.
+
+The twiddle ROM holds q = 0 to 255. For q = 256 to 511 the engine uses
+W(q) = j W(q-256), that is wr[q] = -wi[q-256] and wi[q] = wr[q-256], which
+gives the same values because rne is symmetric about zero.
 
 Magnitude
 ---------
@@ -310,19 +382,31 @@ On a plateau of equal values only the first delay qualifies. A qualified delay
 becomes a candidate carrying its key, scale, delay and the four element
 correlations (I and Q of each element at s, d). ``mag_accum`` sends at most one
 candidate a cycle through two pipeline registers to the candidate list, which
-has no back-pressure.
+has no back-pressure. The list takes the candidate of delay d at the seventh
+edge after the edge that takes the results of d from the slice pins.
+``mag_accum`` follows the ``res_valid`` of slice 0, and an assertion checks
+that all four agree.
 
 
 Candidate list
 ==============
 
 The list is cleared at each block start and kept in descending key order. One
-insertion is accepted every cycle. Insertion follows the descending scheme of
-"High performance VLSI architecture for the modified SORT-N algorithm",
-section III. Every entry compares the new key in parallel, and the resulting
-thermometer code selects for each entry whether it keeps its value, takes its
-neighbour's or loads the new candidate. Because the list is sorted in
-descending order, no counter is needed for a key larger than every entry.
+insertion is accepted every cycle, in the cycle the candidate arrives, with
+no pipeline. A clear and a candidate in the same cycle give an empty list.
+Insertion follows the descending scheme of "High performance VLSI
+architecture for the modified SORT-N algorithm", section III. Every entry
+compares the new key in parallel, and the resulting thermometer code selects
+for each entry whether it keeps its value, takes a neighbour's or loads the
+new candidate. Because the list is sorted in descending order, no counter is
+needed for a key larger than every entry.
+
+Only the key, the delay and a slot number take part in the sort. The scale
+and the four element values of a candidate are written once, into the lowest
+free one of ``CAND_DEPTH`` + 1 fixed slots, and stay there. Every arriving
+candidate is written into that slot whether or not it is kept, which keeps
+the compare off the slot clock gates and is harmless because a slot that no
+entry names stays free.
 
 Because the HFM replica is Doppler tolerant, one arrival peaks at every scale
 at nearby delays. The list therefore suppresses candidates near a stronger
@@ -338,18 +422,27 @@ c (key k, delay d) when it is valid and \|d_i - d\| <= W, at any scale.
    that falls off is c.
 
 Held entries are always more than W apart, because any entry near c is removed
-when c goes in. At most two held entries can lie within W of a new delay, so
-each entry selects among its own value, its neighbours at distance one and two,
-and c.
+when c goes in. At most two held entries can lie within W of a new delay, and
+an assertion checks this. Each entry therefore selects among its own value
+(its clock gate stays off), the entry above, the entry below (after two
+removals above it) and c.
 
 
 Refinement
 ==========
 
-Refinement starts after the last surface write of scale 7. It takes the list
-entries in order, rank 0 first. For a centre at scale s, delay d and key c it
-reads the surface at delays d-2 to d+2, five reads that each return all eight
-scales.
+Refinement starts when the accumulator has drained after scale 7, so after
+its last surface write. The report header is built at the start, and the
+refinement of rank 0 starts in the same cycle. The entries are taken in
+order, rank 0 first. For a centre at scale s, delay d and key c (the key held
+in the list) refinement reads the surface at delay offsets 0, -1, +1, -2 and
++2 in that order, skipping offsets outside 0 to 511. Each read returns all
+eight scales.
+
+Without back-pressure a candidate takes 34 cycles: ten for the reads, ten for
+each fit, one for the ridge term and three for the report words. The divider
+runs for both fits even where a fit is not made, so this time is fixed. The
+report adds 2 cycles.
 
 Both fits use the same parabola through a low, centre and high value::
 
@@ -359,9 +452,10 @@ Both fits use the same parabola through a low, centre and high value::
 
 A fit is made only where c >= low, c >= high and den is not zero. Then
 \|num\| <= den/2, so the fraction lies within one half (at most 128 in
-magnitude), and the sequential divider needs only eight quotient bits. Because
-c is at least each neighbour, den is zero only when all three values are
-equal. Where a fit is not made, its fraction is 0 and its no-fit flag is set.
+magnitude), and the sequential divider needs only eight quotient bits. It
+forms floor(\|num\| * 128 / (2c - low - high)), one bit a cycle, which is
+the same value. Because c is at least each neighbour, den is zero only when
+all three values are equal. Where a fit is not made, its fraction is 0 and its no-fit flag is set.
 This zero-denominator rule applies to both fits.
 
 Delay fit
@@ -404,9 +498,12 @@ Report
 Each processed block gives one report: a header word, then three 64-bit words
 per candidate in list order, with ``rpt_last`` on the final word. The header
 carries the block number, the candidate count, the dropped-block count and the
-error flags. The first candidate word carries scale, delay, key, both fractions
-and the flags, and the other two carry the four element correlations. The bit
-fields are given in *Interface*. A dropped block gives no report.
+error flags. Drops are counted in link order. The header of good block n
+counts the blocks dropped on the link between good blocks n-1 and n (since
+``rst_n`` for the first), whatever the processing timing. The first candidate
+word carries scale, delay, key, both fractions and the flags, and the other
+two carry the four element correlations. The bit fields are given in
+*Interface*. A dropped block gives no report.
 
 
 Memory test
@@ -415,21 +512,32 @@ Memory test
 ``mbist_ctrl`` runs March C- on every port of every macro, all macros in
 parallel, one operation a cycle::
 
-   up/down(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up/down(r0)
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-That is ten operations an address. Each run uses a solid background (all
-zeros) and then a checkerboard (0x5555... at even addresses, 0xAAAA... at odd
-ones). A single-port macro takes 2 x 10 x 512 = 10,240 cycles. A two-port
-macro tests port A and then port B, 20,480 cycles, so the whole run takes
-about 20,600 cycles with the bus pipeline, against a limit of 30,000.
+That is ten operations an address. Each port is tested with a solid
+background (all zeros) and then a checkerboard (0x5555... at even addresses,
+0xAAAA... at odd ones), with every bit-mask bit at 1. Port A is tested first
+and then port B. A single-port macro takes 2 x 10 x 512 = 10,240 cycles and
+does nothing while port B is tested, and a two-port macro takes 20,480
+cycles.
 
 The command bus is registered and reaches all 18 macros with the same
-latency. Each collar registers the bus at its input, drives the macro BIST
-pins from that register, compares the registered read data with the expected
-word and keeps a sticky fail flag. Each wrapper forces the functional memory
-enable low from one cycle before to one cycle after every ``BIST_EN`` change
-at its macro, as the macro datasheets require. BUSY clears one cycle after the
-last ``BIST_EN`` fall has reached every macro.
+latency. ``bist_en`` rises one cycle before the first operation and falls one
+cycle after the last, and ``bist_clr`` pulses with the accepted start. Each
+collar registers the bus at its input, drives the macro BIST pins from that
+register, compares the registered read data with the expected word and keeps
+a sticky fail flag. Each wrapper delays ``bist_en`` by one register to the
+macro's ``BIST_EN`` and forces the functional memory enable low from one cycle
+before to one cycle after every ``BIST_EN`` change, as the macro datasheets
+require. The wrapper flops have no reset, and they follow the collars' reset
+values within two clock edges. Busy falls five cycles after the last
+operation, once the last compare has been collected and ``BIST_EN`` has
+fallen at every macro more than one cycle earlier.
+
+The run measured 20,506 ``clk`` cycles (bench run ``mbist``), from the
+completion of the start write to the first read that shows DONE, against a
+limit of 30,000. Of these, 20,480 are operations and the rest are the bus
+pipeline and the crossings between the clock domains.
 
 MBIST starts only while the detector is stopped and idle. It leaves every
 macro's contents undefined, so the replicas must be loaded again afterwards.
@@ -487,13 +595,19 @@ The two clock domains meet only in ``ahb_regs``, through these crossings:
 * the replica write FIFO, eight entries with Gray-coded pointers,
 * ENABLE, synchronized as a level,
 * THRESH and WINDOW, as held data with a handshake,
-* the MBIST start, as a toggle with an acknowledge,
-* status levels (ACTIVE, IDLE, MBIST busy), synchronized,
-* MBIST done and fail bits, SCALE_CYCLES and BLOCK_COUNT, as held data,
-* FRAME_DROP and CAND_OVERFLOW events, as toggles,
-* the reset state of each domain.
+* the MBIST start, as a toggle,
+* one status snapshot from ``clk`` to ``hclk``, as held data with a
+  handshake that repeats without pause,
+* ``rst_n``, synchronized into ``hclk`` as a level (STATUS.CLK_RESET),
+* the crossing reset, below.
 
-Every synchronizer is ``sync_bit`` with two stages.
+The status snapshot carries MBIST busy, done and fail bits, ACTIVE, IDLE,
+SCALE_CYCLES, BLOCK_COUNT, the MBIST acknowledge toggle with its refusal
+flag, and the FRAME_DROP and CAND_OVERFLOW events. An event is held in the
+``clk`` domain until a snapshot takes it, so none is lost. A snapshot arrives
+every three or four ``hclk`` cycles, and a change in the ``clk`` domain is
+seen in ``hclk`` within about eight. Every synchronizer is ``sync_bit`` with two
+stages.
 
 
 Resets
@@ -501,42 +615,57 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
 are active low, asserted asynchronously and released through a two-flop
-``reset_sync`` in their own domain. Every flop takes the synchronized reset of
-its domain as an asynchronous reset. Each reset is also synchronized into the
-other domain and clears both sides of every crossing, so no pointer or toggle
-is left half reset.
+``reset_sync`` in their own domain. Every flop with a reset takes the
+synchronized reset of its domain as an asynchronous reset. The flops of the
+crossings take a third reset, made by a ``reset_sync`` in each domain that is
+fed with the AND of the two synchronized resets. Either reset therefore clears
+both sides of every crossing at once, without a clock edge, and each side is
+released by its own clock, so no pointer or toggle is left half reset.
 
 ``rst_n`` alone
    The whole ``clk`` domain is reset, the slices included. A block being
    received, processed or reported is lost, and a report being sent stops
-   without ``rpt_last``. Block numbers restart at 0. A macro write can be cut
-   within its cycle, so the replica contents are undefined afterwards. The
-   ``hclk`` side sees the reset as STATUS.CLK_RESET, clears ENABLE and
-   REP_VALID, ends a running MBIST (BUSY and DONE fall) and refuses replica
-   writes and MBIST starts while the reset lasts. Enabling is refused until
-   software has reloaded the replicas and set REP_VALID.
+   without ``rpt_last``. Block numbers restart at 0, and BLOCK_COUNT and
+   SCALE_CYCLES read 0. A macro write can be cut within its cycle, so the
+   replica contents are undefined afterwards. A running MBIST ends with BUSY
+   and DONE at 0. On the ``hclk`` side the crossing reset clears ENABLE,
+   REP_VALID and the replica FIFO, and STATUS.CLK_RESET reads 1 two ``hclk``
+   cycles after ``rst_n`` falls. Register accesses go on during the reset.
+   Replica writes and MBIST starts are refused from the assertion until two
+   status snapshots have arrived after the release, and a CTRL write that
+   sets ENABLE is refused while CLK_RESET reads 1. THRESH, WINDOW and ERR
+   keep their values. Enabling is refused until software has reloaded the
+   replicas and set REP_VALID.
 
 ``hresetn`` alone
    The ``hclk`` registers go to their reset values, so ENABLE and REP_VALID
-   are 0 and THRESH and WINDOW take their defaults. Replica writes still in
-   the FIFO are dropped. The ``clk`` side sees the enable low, finishes the
-   block in progress (it is received, processed and reported) and then stops.
-   A running MBIST goes on, and its status is read again once the reset has
-   been released.
+   are 0, THRESH and WINDOW take their defaults and ERR is 0. The crossing
+   reset clears the ``clk`` side of every crossing at once, so the enable
+   seen by the ``clk`` domain falls without waiting for a synchronizer, and
+   replica writes still in the FIFO are dropped. The ``clk`` domain finishes
+   the block in progress (it is received, processed and reported) with the
+   threshold and window latched at its start, and then stops. A running MBIST
+   goes on. Its status, SCALE_CYCLES and BLOCK_COUNT are kept in the ``clk``
+   domain and read again once the first snapshot has arrived after the
+   release. The slave holds ``ahb_readyout`` low during the reset and until
+   that snapshot has arrived, as given in *Interface*.
 
 Minimum lengths
    ``rst_n`` must stay low for at least 12 ``clk`` cycles (101.7 ns), and
-   ``hresetn`` for at least 5 ``hclk`` cycles (100 ns). Each domain's own
-   flops are cleared at once, because the reset is asserted asynchronously,
-   so the length is set by the other domain, which must clear its side of
-   every crossing before the reset domain is released. The other domain sees
-   the reset through a two-flop synchronizer. The reset is sampled on its
-   second edge at the latest, reaches the synchronizer output on the third
-   and has its effect on the fourth. For the ``hclk`` side of ``rst_n`` that
-   is 80 ns, which 12 ``clk`` cycles cover with one ``hclk`` period to spare.
-   For the ``clk`` side of ``hresetn`` it is 34 ns, which 5 ``hclk`` cycles
-   cover three times over. The data path pipelines, the candidate list and
-   the report transmitter are cleared asynchronously and need no clock edge.
+   ``hresetn`` for at least 5 ``hclk`` cycles (100 ns). Every flop that a
+   reset clears takes it asynchronously, in its own domain and on both sides
+   of every crossing, so no clock edge is needed to clear the pipelines, the
+   FIFO pointers or the handshakes. Two things still need clock edges while
+   ``rst_n`` is low. The ``hclk`` side sees ``rst_n`` only through a two-flop
+   synchronizer (STATUS.CLK_RESET, and the hold of ``ahb_readyout`` after the
+   release), so ``rst_n`` must be sampled low by at least one ``hclk`` edge
+   even if the first sample goes metastable, which takes two ``hclk``
+   periods (40 ns). 12 ``clk`` cycles span five ``hclk`` edges. The SRAM
+   wrappers' ``BIST_EN`` registers have no reset and take the collars' reset
+   value within two ``clk`` edges, well inside the 12. ``hresetn`` needs no
+   clock edge at all, so its 5 cycles leave a wide margin over the reset
+   pulse width of the flops. The testbench applies both resets at these
+   lengths.
 
 
 Modes and constraints
@@ -605,12 +734,16 @@ Floorplan
 Slice
 -----
 
-The slice macros cover 79,720 + 2 x 150,650 = 381,020 um2. The 16,000 cells
-at about 17 um2 each after scan insertion (plan) and the 11,000 um2 hold
+The slice macros cover 79,720 + 2 x 150,650 = 381,020 um2. The 16,000 cells at
+about 17 um2 each after scan insertion (plan) and the 11,000 um2 hold
 buffer budget add about 286,000 um2. At 52% utilization, counting the macros,
 the slice core needs about 1.28 mm2. Its width is set by the 685.5 um two-port
 macro and a side gap of about 75 um for routes to the rest of the slice, which
 gives 760 um, so the slice is about 760 x 1,690 um (plan).
+
+The floorplan script sizes the slice in the same way from the synthesized
+netlist, so the outline follows the measured cells rather than these plan
+figures.
 
 The two IFFT banks sit at the north end, ``u_fft_bank0`` in R0 at the north
 edge and ``u_fft_bank1`` in MX below it, so that their pin edges face each
@@ -622,8 +755,9 @@ Top
 ---
 
 The top is a 1.5:1 rectangle, long side horizontal. Its outline is about
-3,660 x 2,440 um (plan), and it is fixed from the measured slice outline at
-RTL freeze. It is derived as follows.
+3,660 x 2,440 um (plan). The floorplan script derives it from the slice
+outline along the same lines, and it is fixed at RTL freeze. It is derived
+as follows.
 
 * The four slices stand in a row along the north edge, all in R0, with 30 um
   channels between them (the limit is 40 um). The row is
@@ -637,9 +771,9 @@ RTL freeze. It is derived as follows.
   wide.
 
 The top's own region (band and east strip, without the keep-out) is about
-3.4 mm2. Its macros cover 900,620 um2 and its 15,000 cells with hold buffers
-about 270,000 um2, so its utilization is about 34% (plan). The spare room
-takes the replica broadcast and the BIST buses.
+3.4 mm2. Its macros cover 900,620 um2 and its 15,000 planned cells with hold
+buffers about 270,000 um2, so its utilization is about 34% (plan). The spare
+room takes the replica broadcast and the BIST buses.
 
 .. code-block:: text
 
@@ -710,53 +844,124 @@ Targets
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 32 22 22 24
 
    * - Target
      - Limit
-     - Plan figure
+     - Figure
+     - Source
    * - ``clk``, slow corner, 1.08 V, 125 C, OCV
      - 118 MHz (8.474 ns)
+     -
      -
    * - ``hclk``
      - 50 MHz
      -
+     -
    * - scan shift
      - 25 MHz
      -
+     -
    * - scale
      - 6,400 cycles
-     - about 5,760
+     - 5,142
+     - measured, bench run ``workload``
    * - block
      - 52,000 cycles
-     - about 47,700
+     - 41,814
+     - measured, bench run ``workload``
    * - MBIST over all macros
      - 30,000 cycles
-     - about 20,600
+     - 20,506
+     - measured, bench run ``mbist``
    * - replica bank read to multiplier input
      - 4 cycles
      - 4
+     - RTL, checked by assertions
    * - candidate insertion
      - one a cycle
      - one a cycle
+     - RTL
    * - utilization per slice
      - 52%
      - 52%
+     - plan
    * - channels between slices
      - 40 um
      - 30 um
+     - plan
    * - static IR drop per rail
      - 3% (1.5% per level)
+     -
      -
    * - flops per scan chain
      - 500
      -
+     -
    * - cells per slice
      - 32,000 (ceiling)
-     - 16,000
+     - 23,459
+     - measured, first synthesis
    * - cells of the top's own logic
      - 30,000 (ceiling)
-     - 15,000
+     - 16,670
+     - measured, first synthesis
 
 Setup, hold, slew, capacitance, fanout, routing, antennas, DRC and LVS are
 signed off at both levels and flat, in every mode.
+
+
+Verification
+============
+
+The reference model (``model/mfd_model.py``) computes every report bit for
+bit, and ``tests/cases/gen_cases.py`` writes the vectors of each case from
+it. The self-checking testbench ``tb/mfd_tb.sv`` drives ``mfd_top`` from
+those vectors and compares every report word. You choose a run with
+``+test=NAME``. The case files, including ``wait.hex``, are described in
+``tests/cases/README.rst``. A beat marked 1 in ``wait.hex`` is offered only
+after the report of every earlier block has been taken through its
+``rpt_last``.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``workload``
+     - the ``workload`` case at full rate, with the block and scale figures
+   * - ``mbist``
+     - MBIST over every macro, status in the first cycle after the start,
+       requests refused while it runs, a restart aborted by ``rst_n`` and a
+       rerun
+   * - ``framing``
+     - early, late and missing ``spec_last``, and the saturating drop count
+   * - ``resets``
+     - each reset alone in mid-traffic, resets in each cycle of a crossing,
+       both resets at their minimum length from a random phase, and an access
+       in the first cycle after each reset
+   * - ``mbist_conflict``
+     - an MBIST start refused in mid-block, the spectrum held off while MBIST
+       runs, a reload and a good block
+   * - ``replica_conflict``
+     - replica writes refused while a block is received or processed, and a
+       reload while stopped
+   * - ``refine_edges``
+     - the ``refine_edges`` case, both resets, then the ``equal_keys`` case
+   * - ``fullscale``, ``arrival``, ``cand_full``
+     - the case of the same name
+   * - ``backpressure``
+     - the ``workload`` case with random gaps on the spectrum link, random
+       ``rpt_ready`` and one long report stall with a block waiting
+   * - ``ahb``
+     - reset values, IDLE transfers, sizes, unmapped addresses, field widths,
+       the ENABLE and ERR rules, the ``test_mode`` reset bypass, and ENABLE
+       cleared while a block streams in
+
+The testbench prints two figures. ``block_cycles`` counts from the edge that
+takes a block's first beat to the edge that takes its last report word.
+``mbist_cycles`` counts ``clk`` cycles from the completion of the MBIST start
+write to the first read that shows DONE. All twelve runs pass. The layout
+stages after synthesis have no figures in this document yet. Their results
+are kept with the run records.

@@ -206,7 +206,11 @@ module ahb_regs (
   // Decide the checked writes in their wait cycle
   assign check_ctrl    = (phase == PHASE_CHECK) && (data_index == REG_CTRL);
   assign check_mbist   = (phase == PHASE_CHECK) && (data_index == REG_MBIST);
-  assign enable_refuse = check_ctrl & ahb_wdata[0] & (clk_down | ~(rep_valid | ahb_wdata[1]));
+  // Refuse ENABLE without REP_VALID in the same write, and either bit while MBIST
+  // runs, because MBIST leaves the replicas undefined
+  assign enable_refuse = check_ctrl
+                       & ((ahb_wdata[0] & (clk_down | ~ahb_wdata[1]))
+                         | ((ahb_wdata[0] | ahb_wdata[1]) & bist_busy));
   assign ctrl_update   = check_ctrl & ~enable_refuse;
   assign start_request = check_mbist & ahb_wdata[0];
   assign start_accept  = start_request & idle_effective;

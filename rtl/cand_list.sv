@@ -1,7 +1,7 @@
 // Sorted candidate list
 
 module cand_list #(
-  parameter int CAND_DEPTH = 16
+  parameter int CAND_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
