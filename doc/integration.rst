@@ -134,8 +134,8 @@ and ENABLE and REP_VALID are 0. To start the detector:
 #. Write all 4,096 replica words, 512 bins for each of the eight scales, to
    REPLICA.
 #. Write CTRL with REP_VALID set, then write CTRL with ENABLE and REP_VALID
-   set (the two can be one write of 0x3). Always write both bits, because a
-   CTRL write sets both, and a write of 0x1 would clear REP_VALID.
+   set (the two can be one write of 0x3). A write of ENABLE without
+   REP_VALID is refused with ERROR.
 
 Reports then arrive on the report link. Check ERR for refused writes, dropped
 blocks and list overflow, and clear its bits by writing 1.

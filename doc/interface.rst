@@ -511,9 +511,9 @@ from the ERR bit it sets. These transfers get ERROR:
   ERR.REP_REFUSED,
 * a write of 1 to MBIST that is not accepted (see MBIST), which sets
   ERR.MBIST_REFUSED,
-* a CTRL write with ENABLE at 1 while STATUS.CLK_RESET is 1, or while
-  REP_VALID is 0 both in the register and in the written value, which sets
-  ERR.ENABLE_REFUSED.
+* a CTRL write with ENABLE at 1 while STATUS.CLK_RESET is 1 or with
+  REP_VALID at 0 in the written value, and a CTRL write with either bit at 1
+  while MBIST reads BUSY 1, which sets ERR.ENABLE_REFUSED.
 
 Reset and ``ahb_readyout``
 --------------------------
@@ -697,15 +697,15 @@ reset clears a field is given with each register below the table.
 CTRL
    An accepted CTRL write sets both bits to the written values, and a refused
    one (see AHB-Lite slave) changes neither. A write of ENABLE at 1 is
-   refused while STATUS.CLK_RESET is 1, and when REP_VALID is 0 both in the
-   register and in the written value. A write of 0x1 while REP_VALID is 1 is
-   therefore accepted and leaves ENABLE at 1 with REP_VALID at 0, so write
-   both bits together (0x3) to enable. Either reset clears both bits. While
+   refused while STATUS.CLK_RESET is 1 and when the written REP_VALID is 0,
+   so you enable the detector with 0x3. A write that sets either bit is
+   refused while MBIST reads BUSY 1, because MBIST leaves the replicas
+   undefined. Either reset clears both bits. While
    the ``clk`` domain is in reset the bits are held at 0, and a CTRL write
    that is not refused gets OKAY and changes nothing. REP_VALID is cleared
    when the slave accepts an MBIST start, even if the ``clk`` domain refuses
    the start later. REP_VALID is only software's statement that the replicas
-   are loaded, and the slave does not refuse it during MBIST. Clearing ENABLE
+   are loaded. Clearing ENABLE
    stops the detector after the block in progress.
 
 STATUS
@@ -786,11 +786,10 @@ Where requests meet
        undefined.
    * - MBIST start against ENABLE
      - AHB accesses are in order, so the earlier one wins. After an accepted
-       ENABLE the start is refused. An accepted start clears REP_VALID, so a
-       later write that sets ENABLE alone is refused. A later write of 0x3 is
-       accepted, and the detector then takes spectrum blocks once MBIST has
-       ended, with undefined replicas. Software must therefore not set
-       REP_VALID before it has reloaded the replicas.
+       ENABLE the start is refused. An accepted start clears REP_VALID, and
+       a CTRL write that sets ENABLE or REP_VALID is refused until MBIST
+       reads BUSY 0. Software must not set REP_VALID again before it has
+       reloaded the replicas.
    * - MBIST start against a block start
      - If the ``hclk`` side accepted the start from a snapshot that was
        already stale, the ``clk`` side refuses it. BUSY falls, DONE, PASS and
