@@ -30,6 +30,13 @@ module mfd_tb;
   localparam logic [31:0] MBIST_DONE = 32'h2;
   localparam logic [31:0] MBIST_PASS = 32'h4;
 
+  // MBIST fail bits of the faults planted by the models in tb/models, by session
+  localparam logic [17:0] FAIL_NONE = 18'h0;
+  localparam logic [17:0] FAIL_SESSION_1 = 18'h3FFFF;
+  localparam logic [17:0] FAIL_SESSION_2 = 18'h00DB6;
+  localparam logic [17:0] FAIL_SESSION_3 = 18'h3F249;
+  localparam logic [17:0] FAIL_LATER = 18'h3FFFF;
+
   // Sizes and limits
   localparam int BLOCK_BEATS = 512;
   localparam int REPLICA_WORDS = 4096;
@@ -39,6 +46,8 @@ module mfd_tb;
   localparam int MAX_TRANSFERS = 4200;
   localparam int ERROR_LIMIT = 25;
   localparam int RST_CYCLES = 12;
+  localparam int MBIST_OPERATIONS = 20480;
+  localparam int MBIST_OVERHEAD = 48;
   localparam int HRESET_CYCLES = 5;
 
   // Transfer results
@@ -295,6 +304,21 @@ module mfd_tb;
     if (armed && !hresetn && ahb_readyout) fail("ahb_readyout high while hresetn is low");
     ahb_prev_ready = hresetn ? ahb_readyout : 1'b0;
     ahb_prev_resp = hresetn ? ahb_resp : 1'b0;
+  end
+
+  // Check that ahb_readyout first rises at the fourth hclk edge after hresetn rises
+  // The reset synchroniser is bypassed in test mode, so the count is skipped there.
+  int hreset_edges = -1;
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      hreset_edges = 0;
+    end else if (hreset_edges >= 0) begin
+      hreset_edges = hreset_edges + 1;
+      if (armed && !test_mode && (ahb_readyout != (hreset_edges == 4)))
+        fail($sformatf("ahb_readyout %0d at hclk edge %0d after hresetn rose, expected 1 first at edge 4",
+                       ahb_readyout, hreset_edges));
+      if (hreset_edges == 4) hreset_edges = -1;
+    end
   end
 
   function automatic string resp_name(input int resp);
@@ -997,15 +1021,25 @@ module mfd_tb;
     note($sformatf("%s: MBIST started", what));
   endtask
 
-  // Poll until DONE, then expect PASS and no fail bit
+  // Poll until DONE, then check the fail bits, PASS and the length of the run
+  // The length counts from the completion of the start write to the read that shows DONE, so
+  // it adds the crossings and the polling to the 20,480 operations.
   task automatic mbist_wait(input string what, input int unsigned start_cycle,
-                            output int unsigned cycles);
+                            input logic [17:0] want_fail, output int unsigned cycles);
+    logic [31:0] want;
     poll_expect(MBIST_ADDR, MBIST_DONE, MBIST_DONE, 6000, {what, ": MBIST DONE"});
     cycles = xfer_cycle[0] - start_cycle;
-    if ((reg_data & 32'h7) !== (MBIST_DONE | MBIST_PASS))
-      fail($sformatf("%s: MBIST ended with 0x%08h, expected DONE and PASS", what, reg_data));
-    read_expect(MBIST_FAIL_ADDR, 32'h3FFFF, 32'h0, {what, ": MBIST_FAIL"});
-    note($sformatf("%s: MBIST done and passed after %0d cycles", what, cycles));
+    want = want_fail == FAIL_NONE ? MBIST_DONE | MBIST_PASS : MBIST_DONE;
+    if ((reg_data & 32'h7) !== want)
+      fail($sformatf("%s: MBIST ended with 0x%08h, expected 0x%08h", what, reg_data, want));
+    if (want_fail != FAIL_NONE && (reg_data & MBIST_PASS) != 0)
+      fail($sformatf("%s: MBIST passed despite the planted faults, which need the SRAM models in tb/models",
+                     what));
+    read_expect(MBIST_FAIL_ADDR, 32'h3FFFF, {14'h0, want_fail}, {what, ": MBIST_FAIL"});
+    if (cycles < MBIST_OPERATIONS || cycles > MBIST_OPERATIONS + MBIST_OVERHEAD)
+      fail($sformatf("%s: MBIST took %0d cycles, expected %0d to %0d", what, cycles,
+                     MBIST_OPERATIONS, MBIST_OPERATIONS + MBIST_OVERHEAD));
+    note($sformatf("%s: MBIST done after %0d cycles, MBIST_FAIL 0x%05h", what, cycles, want_fail));
   endtask
 
   // Replica stream cut by a reset
@@ -1077,10 +1111,15 @@ module mfd_tb;
     test_finished = 1'b1;
   end
 
-  // MBIST over every macro, a restart aborted by rst_n, and a rerun
+  // MBIST over every macro with planted faults, three runs in a row, a restart aborted by rst_n,
+  // and a rerun. The models plant faults only in this run, each found by one part of the
+  // algorithm alone. Session 1 has a bridge for the checkerboard, a port A cell and a coupling
+  // for a descending element, session 2 a port B cell, session 3 state couplings for the solid
+  // background, and later sessions state couplings and a stuck-at-0 bit for an inverted pass.
   initial begin : test_mbist
     int unsigned start_cycle;
     int unsigned cycles;
+    int unsigned again_cycles;
     int unsigned rerun_cycles;
     wait (test_code == TEST_MBIST);
     wait_stopped("mbist");
@@ -1095,8 +1134,14 @@ module mfd_tb;
     write_expect(REPLICA_ADDR + 16'h0100, 32'h1234_5678, RESP_ERROR, "replica write during MBIST");
     read_expect(ERR_ADDR, 32'h1F, ERR_MBIST_REFUSED | ERR_REP_REFUSED, "ERR during MBIST");
     write_expect(ERR_ADDR, 32'h1F, RESP_OKAY, "ERR clear");
-    mbist_wait("mbist", start_cycle, cycles);
+    mbist_wait("mbist", start_cycle, FAIL_SESSION_1, cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
+
+    // Run twice more at once, so that each start must clear the flags of the run before
+    mbist_start("mbist session 2", start_cycle);
+    mbist_wait("mbist session 2", start_cycle, FAIL_SESSION_2, again_cycles);
+    mbist_start("mbist session 3", start_cycle);
+    mbist_wait("mbist session 3", start_cycle, FAIL_SESSION_3, again_cycles);
     wait_stopped("mbist");
 
     // Restart after DONE, then abort it with rst_n
@@ -1119,7 +1164,7 @@ module mfd_tb;
 
     // Rerun to completion in the same time
     mbist_start("mbist rerun", start_cycle);
-    mbist_wait("mbist rerun", start_cycle, rerun_cycles);
+    mbist_wait("mbist rerun", start_cycle, FAIL_LATER, rerun_cycles);
     if (rerun_cycles > cycles + 40 || cycles > rerun_cycles + 40)
       fail($sformatf("MBIST took %0d cycles, then %0d", cycles, rerun_cycles));
     test_finished = 1'b1;
@@ -1132,6 +1177,10 @@ module mfd_tb;
       run_case("refine_edges");
       reset_both("between cases");
       run_case("equal_keys");
+    end else if (test_name == "fullscale") begin
+      run_case("fullscale");
+      reset_both("between cases");
+      run_case("rounding");
     end else begin
       run_case(test_name);
     end
@@ -1342,7 +1391,7 @@ module mfd_tb;
     write_expect(CTRL_ADDR, CTRL_REP_VALID | CTRL_ENABLE, RESP_ANY, "ENABLE during MBIST");
     check_quiet(2000, "mbist_conflict during MBIST");
     write_expect(CTRL_ADDR, 32'h0, RESP_OKAY, "CTRL clear during MBIST");
-    mbist_wait("mbist_conflict", start_cycle, cycles);
+    mbist_wait("mbist_conflict", start_cycle, FAIL_NONE, cycles);
     spec_must_stall = 1'b0;
     write_expect(ERR_ADDR, 32'h1F, RESP_OKAY, "ERR clear");
 
@@ -1356,6 +1405,8 @@ module mfd_tb;
   end
 
   // Replica writes refused while running change nothing; reload while stopped
+  localparam int REWRITTEN_WORD = 512 + 144;
+
   initial begin : test_replica_conflict
     int delay;
     int errors;
@@ -1367,6 +1418,14 @@ module mfd_tb;
     // Load inverted replicas, then the right ones over them
     load_replicas(1'b1, "replica_conflict");
     load_replicas(1'b0, "replica_conflict");
+
+    // Rewrite the peak bin of scale 1 five times, the last time with its right value
+    // The FIFO then ends on an odd write count, whose Gray pointer has bit 0 set, so a pointer
+    // bit that failed to cross would hold back the last write.
+    for (int n = 0; n < 5; n++)
+      write_expect(REPLICA_ADDR + 16'(REWRITTEN_WORD << 2),
+                   n == 4 ? case_replica[REWRITTEN_WORD] : ~case_replica[REWRITTEN_WORD], RESP_OKAY,
+                   "replica rewrite");
     configure(case_threshold, case_window);
     expect_clear();
     expect_case_report(0);
@@ -1524,6 +1583,24 @@ module mfd_tb;
     read_expect(STATUS_ADDR, 32'h7, STATUS_IDLE, "STATUS after rst_n in mid-block");
     read_expect(BLOCK_COUNT_ADDR, 32'hFFFF, 32'h0, "BLOCK_COUNT after rst_n");
 
+    // rst_n with a received block waiting behind a held report: neither runs afterwards
+    expect_clear();
+    beats_clear();
+    queue_block(0);
+    queue_block(1);
+    ready_mode = READY_LOW;
+    enable_detector("resets blocks 2 and 3");
+    wait_beats(2 * BLOCK_BEATS, 60000, "resets block 3");
+    delay = $urandom_range(0, 3000);
+    wait_clk(delay);
+    pulse_rst_n(RST_CYCLES);
+    note($sformatf("resets: rst_n %0d cycles after block 3 was taken", delay));
+    beats_clear();
+    ready_mode = READY_HIGH;
+    check_quiet(3000, "resets after rst_n with a block waiting");
+    read_expect(STATUS_ADDR, 32'h7, STATUS_IDLE, "STATUS after rst_n with a block waiting");
+    read_expect(BLOCK_COUNT_ADDR, 32'hFFFF, 32'h0, "BLOCK_COUNT after rst_n with a block waiting");
+
     // Both resets at minimum length during a replica load, then a reload and a block
     load_with_reset(1'b1, 1'b1, RST_CYCLES, refused, accepted);
     prepare_case("resets final");
@@ -1555,7 +1632,7 @@ module mfd_tb;
         test_code = TEST_WORKLOAD;
       end
       "mbist": begin
-        watchdog_cycles = 120000;
+        watchdog_cycles = 150000;
         test_code = TEST_MBIST;
       end
       "framing": begin

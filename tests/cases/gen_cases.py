@@ -387,6 +387,78 @@ def ahb_basic_case():
     return case
 
 
+def step_spectrum_bin(replica_bin, level, angle, below):
+    """Find the spectrum bin nearest level at angle whose real product sits at a rounding step.
+
+    With below set, the product is one or two short of a step and rounds to an even value, and
+    the multiplier's common partial product rr*(sr+si) has bit 1 clear. Otherwise the product
+    is on a step or one past it and rounds to an odd value.
+    """
+    rr, ri = replica_bin
+    inverse = pow(rr, -1, 1 << 15)
+    residues = (32766, 32767) if below else (0, 1)
+    wanted = level * np.exp(1j * angle)
+    best = None
+    for si in range(int(wanted.imag) - 3000, int(wanted.imag) + 3000):
+        for residue in residues:
+            base = ((residue - 16384 - si * ri) * inverse) % (1 << 15)
+            for sr in (base - (1 << 15), base):
+                product = (sr * rr + si * ri + 16384) >> 15
+                common = rr * (sr + si)
+                if not (-32768 <= si <= 32767 and -32768 <= sr <= 32767 and abs(product) < 32768):
+                    continue
+                if below and (product % 2 != 0 or common & 2):
+                    continue
+                if not below and product % 2 != 1:
+                    continue
+                distance = abs(complex(sr, si) - wanted)
+                if best is None or distance < best[0]:
+                    best = (distance, sr, si)
+    return best[1], best[2]
+
+
+def rounding_case():
+    # Scale 0 holds one constant replica bin and scales 1 to 7 phase ramps that place
+    # each scale's peak at its own delay, with levels spread over the root digits
+    levels = (17000, 3000, 6000, 9000, 13000, 19000, 24000, 32000)
+    delays = np.arange(SCALES) * 64
+    scale_0_bin = (15001, 8000)
+    bins = np.arange(BINS)
+    replica = np.array([levels[s] * np.exp(1j * (0.7 * s + 2 * np.pi * bins * delays[s] / POINTS))
+                        for s in range(SCALES)])
+    replica_i, replica_q = quantise(replica)
+    replica_i[0], replica_q[0] = scale_0_bin
+    case = Case("rounding", 0x0400, 31, (replica_i, replica_q))
+
+    # Give every bin of an element the same word, so that every scale-0 product is equal and
+    # the transform carries it to delay 0 exactly, as half the product
+    elements = []
+    for e, (level, below) in enumerate(((40000, True), (13500, False), (24000, True), (8000, False))):
+        elements.append(step_spectrum_bin(scale_0_bin, level, 0.785 + 1.3 * e, below))
+    case.add([model.pack_beat(elements)] * BLOCK_BEATS)
+
+    def centre_words(results):
+        entry = next(entry for entry in results[0].entries if (entry.scale, entry.delay) == (0, 0))
+        products = model.spectrum_multiply(*np.array(elements).T, *scale_0_bin)
+        return [(int(entry.elements[e][0]), int(products[0][e])) for e in range(ELEMENTS)]
+
+    def digit_three(results, e):
+        result = results[0]
+        return any((int(result.surface.magnitude[entry.scale, e, entry.delay]) >> 10) & 3 == 3
+                   for entry in result.entries)
+
+    case.goal("eight candidates, one a scale",
+              lambda results: sorted(entry.scale for entry in results[0].entries) == list(range(SCALES)))
+    case.goal("every scale-0 product at a rounding step, half of it at delay 0",
+              lambda results: all(i == (p + 1) // 2 for i, p in centre_words(results)))
+    case.goal("every element with a candidate magnitude whose third root digit is 3",
+              lambda results: all(digit_three(results, e) for e in range(ELEMENTS)))
+    case.goal("a candidate magnitude above 16,384",
+              lambda results: any(int(results[0].surface.magnitude[entry.scale, :, entry.delay].max()) > 16384
+                                  for entry in results[0].entries))
+    return case
+
+
 BUILDERS = {
     "workload": workload_case,
     "framing": framing_case,
@@ -396,6 +468,7 @@ BUILDERS = {
     "equal_keys": equal_keys_case,
     "cand_full": cand_full_case,
     "ahb_basic": ahb_basic_case,
+    "rounding": rounding_case,
 }
 
 
