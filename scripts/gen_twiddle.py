@@ -21,7 +21,7 @@ def twiddle(q):
 
 def main():
     root = pathlib.Path(__file__).resolve().parent.parent
-    target = root / "rtl" / "gen" / "twiddle_rom.sv"
+    target = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else root / "rtl" / "gen" / "twiddle_rom.sv"
 
     # Check that the engine's quarter-wave mapping rebuilds every twiddle
     for q in range(POINTS // 2):
@@ -58,7 +58,7 @@ def main():
         "endmodule",
     ]
     target.write_text("\n".join(lines) + "\n")
-    print(f"gen_twiddle: wrote {ENTRIES} entries to {target.relative_to(root)}")
+    print(f"gen_twiddle: wrote {ENTRIES} entries to {target}")
 
 
 if __name__ == "__main__":

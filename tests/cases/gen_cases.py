@@ -488,9 +488,9 @@ def flags(result):
     return sorted(set(names))
 
 
-def write_case(case, results):
-    folder = CASES_DIR / case.name
-    folder.mkdir(exist_ok=True)
+def write_case(case, results, out_dir):
+    folder = out_dir / case.name
+    folder.mkdir(parents=True, exist_ok=True)
     words = [word for result in results for word in result.words]
     assert len(case.beats) % BLOCK_BEATS == 0
     params = [case.threshold, case.window, len(case.beats) // BLOCK_BEATS, len(words), len(results)]
@@ -500,7 +500,7 @@ def write_case(case, results):
     model.write_hex(folder / "last.hex", [int(v) for v in case.lasts], 1)
     model.write_hex(folder / "wait.hex", [int(v) for v in case.waits], 1)
     model.write_hex(folder / "report.hex", words, 16)
-    print(f"wrote {folder.relative_to(CASES_DIR.parents[1])}: {len(case.beats)} beats, "
+    print(f"wrote {folder}: {len(case.beats)} beats, "
           f"THRESH 0x{case.threshold:04x}, WINDOW {case.window}, {len(results)} report(s), "
           f"{len(words)} words")
     for result in results:
@@ -517,11 +517,12 @@ def write_case(case, results):
 def main():
     parser = argparse.ArgumentParser(description="Write the detector test vectors")
     parser.add_argument("cases", nargs="*", default=list(BUILDERS), help="case names")
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder for the case folders")
     args = parser.parse_args()
     start = time.time()
     for name in args.cases:
         case = BUILDERS[name]()
-        write_case(case, case.run())
+        write_case(case, case.run(), args.out)
     print(f"generated {len(args.cases)} case(s) in {time.time() - start:.1f} s")
 
 

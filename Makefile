@@ -1,0 +1,222 @@
+# Soyoka-MFD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
+THREADS ?= 8
+BUILD := build
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+MODES := func mbist shift
+
+RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/gen/*.sv))
+COMMON := flow/common/open.tcl flow/common/save.tcl flow/common/tracks.tcl flow/sdc/margins.tcl
+
+# Placement density by level
+mfd_slice_DENSITY := 0.60
+mfd_top_DENSITY := 0.60
+
+# Signal routing layers by level
+mfd_slice_ROUTING_LAYERS := Metal1-Metal5
+mfd_top_ROUTING_LAYERS := Metal1-TopMetal1
+
+# Views the top takes from the placed slice
+SLICE_VIEWS := $(BUILD)/mfd_slice/abstract/mfd_slice.lef \
+               $(BUILD)/mfd_slice/abstract/mfd_slice_slow.lib \
+               $(BUILD)/mfd_slice/abstract/mfd_slice_fast.lib \
+               $(BUILD)/mfd_slice/abstract/mfd_slice_typ.lib
+mfd_slice_VIEWS :=
+mfd_top_VIEWS := $(SLICE_VIEWS)
+
+.PHONY: FORCE
+FORCE:
+
+# Renew a content stamp
+# The stamp is rewritten only when the digest of its inputs changes, so a stage
+# reruns when an input's content changes and never for a mere touch.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(STAMP_EXTRA)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis through ORFS
+# $(1) level
+define synth_rules
+$(BUILD)/$(1)/1_synth.sum: $(RTL) flow/$(1)/config.mk FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
+	@echo "== $(1): synthesis"
+	rm -rf $(BUILD)/$(1)/orfs
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs NUM_CORES=$(THREADS) \
+	  $(CURDIR)/$(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v 2>&1 \
+	  | tee $(BUILD)/$(1)/1_synth.log | grep --line-buffered -E '^(Executing|[0-9]+\. )' | cut -c1-100
+	cp $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
+	tclsh flow/common/count_cells.tcl $$@ | tee $(BUILD)/$(1)/1_synth.cells
+
+.PHONY: $(1)-synth
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+endef
+
+# One OpenROAD stage
+# $(1) level, $(2) stage, $(3) script, $(4) input
+define stage_rules
+$(BUILD)/$(1)/$(2).sum: $(4) $(3) $(COMMON) flow/$(1)/views.tcl $(wildcard flow/sdc/$(1).*) $($(1)_VIEWS) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(2).sum: STAMP_EXTRA = DENSITY=$($(1)_DENSITY) LAYERS=$($(1)_ROUTING_LAYERS)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC=flow/sdc/$(1).flow.sdc \
+	  INPUT=$(4) OUTPUT=$$@ PLACE_DENSITY=$($(1)_DENSITY) ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) \
+	  $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/$(2).log | grep --line-buffered -E '^(==|\[ERROR|Error|worst|tns|Design area|scan flops|placed|macros)'
+endef
+
+# Flow check in every mode
+# $(1) level
+define check_rules
+$(BUILD)/$(1)/check.sum: $(BUILD)/$(1)/3_3_resize.odb flow/common/check.tcl $(COMMON) flow/$(1)/views.tcl $(wildcard flow/sdc/$(1).*) $($(1)_VIEWS) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/check.rpt: $(BUILD)/$(1)/check.sum
+	rm -f $$@
+	for mode in $(MODES); do \
+	  LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC=flow/sdc/$(1).$$$$mode.sdc \
+	    INPUT=$(BUILD)/$(1)/3_3_resize.odb OUTPUT=$$@.$$$$mode CHECK_MODE=$$$$mode ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) \
+	    $(OPENROAD) flow/common/check.tcl > $(BUILD)/$(1)/check.$$$$mode.log 2>&1; \
+	  status=$$$$?; cat $$@.$$$$mode; \
+	  if [ $$$$status -ne 0 ]; then echo "== $(1): flow check failed in $$$$mode (see $(BUILD)/$(1)/check.$$$$mode.log)"; exit 1; fi; \
+	done
+	cat $$(addprefix $$@.,$(MODES)) > $$@
+
+.PHONY: $(1)-check
+$(1)-check: $(BUILD)/$(1)/check.rpt
+endef
+
+# Layout picture
+# $(1) level
+define picture_rules
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/3_3_resize.odb flow/common/picture.tcl flow/common/picture.py
+	echo 'read_db $$<; source flow/common/picture.tcl' > $(BUILD)/$(1)/picture.tcl
+	PICTURE_SHAPES=$(BUILD)/$(1)/placed.shapes $(OPENROAD) $(BUILD)/$(1)/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/$(1)/placed.shapes $$@
+
+.PHONY: $(1)-picture
+$(1)-picture: $(BUILD)/$(1)/placed.png
+endef
+
+# Stages of each level
+# $(1) level
+define level_rules
+$(call synth_rules,$(1))
+$(call stage_rules,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/1_synth.v)
+$(call stage_rules,$(1),2_2_scan,flow/common/scan.tcl,$(BUILD)/$(1)/2_1_floorplan.odb)
+$(call stage_rules,$(1),2_3_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/2_2_scan.odb)
+$(call stage_rules,$(1),3_1_pins,flow/$(1)/pins.tcl,$(BUILD)/$(1)/2_3_pdn.odb)
+$(call stage_rules,$(1),3_2_place,flow/common/place.tcl,$(BUILD)/$(1)/3_1_pins.odb)
+$(call stage_rules,$(1),3_3_resize,flow/common/resize.tcl,$(BUILD)/$(1)/3_2_place.odb)
+$(call check_rules,$(1))
+$(call picture_rules,$(1))
+
+.PHONY: $(1)-targets
+$(1)-targets: $(BUILD)/$(1)/3_3_resize.odb flow/common/targets.tcl flow/$(1)/targets.tcl
+	LEVEL=$(1) FLOW_DIR=flow INPUT=$$< ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) \
+	  $(OPENROAD) flow/common/targets.tcl 2>&1 | tee $(BUILD)/$(1)/targets.log | grep -v '^\(OpenROAD\|Features\|This program\|Components\)'
+
+.PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-pins $(1)-place $(1)-resize $(1)
+$(1)-floorplan: $(BUILD)/$(1)/2_1_floorplan.odb
+$(1)-scan: $(BUILD)/$(1)/2_2_scan.odb
+$(1)-pdn: $(BUILD)/$(1)/2_3_pdn.odb
+$(1)-pins: $(BUILD)/$(1)/3_1_pins.odb
+$(1)-place: $(BUILD)/$(1)/3_2_place.odb
+$(1)-resize: $(BUILD)/$(1)/3_3_resize.odb
+$(1): $(1)-check $(1)-picture
+endef
+
+$(eval $(call level_rules,mfd_slice))
+$(eval $(call level_rules,mfd_top))
+
+# Slice abstract for the top
+# Each timing view is written in a session of its own, because with several
+# corners loaded the fast view gets the slow clock-to-output.
+$(BUILD)/mfd_slice/abstract.sum: $(BUILD)/mfd_slice/3_3_resize.odb flow/common/abstract.tcl $(COMMON) flow/mfd_slice/views.tcl flow/sdc/mfd_slice.abstract.sdc FORCE
+	$(stamp)
+
+$(SLICE_VIEWS) &: $(BUILD)/mfd_slice/abstract.sum
+	mkdir -p $(BUILD)/mfd_slice/abstract
+	for corner in slow fast typ; do \
+	  LEVEL=mfd_slice FLOW_DIR=flow BUILD_DIR=$(BUILD)/mfd_slice THREADS=$(THREADS) SDC=flow/sdc/mfd_slice.abstract.sdc \
+	    INPUT=$(BUILD)/mfd_slice/3_3_resize.odb OUTPUT=$(BUILD)/mfd_slice/abstract CORNERS=$$corner ROUTING_LAYERS=$(mfd_slice_ROUTING_LAYERS) \
+	    $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(BUILD)/mfd_slice/abstract.$$corner.log | grep --line-buffered '^=='; \
+	done
+
+.PHONY: mfd_slice-abstract
+mfd_slice-abstract: $(SLICE_VIEWS)
+
+# Early sign-off of each placed level
+.PHONY: mfd_slice-early mfd_top-early
+mfd_slice-early: $(BUILD)/mfd_slice/3_3_resize.odb
+	signoff run signoff/mfd_slice.toml --early $<
+mfd_top-early: $(BUILD)/mfd_top/3_3_resize.odb
+	signoff run signoff/mfd_top.toml --early $<
+
+# Show that the targets check fails on a broken database
+# Each break must fail the check, and by the target it damages.
+.PHONY: targets-selftest
+targets-selftest: $(BUILD)/mfd_slice/3_3_resize.odb
+	for case in orientation:orientation "pin:pin edges"; do \
+	  damage=$${case%%:*}; \
+	  target=$${case#*:}; \
+	  if LEVEL=mfd_slice FLOW_DIR=flow INPUT=$< ROUTING_LAYERS=$(mfd_slice_ROUTING_LAYERS) TARGETS_BREAK=$$damage \
+	       $(OPENROAD) flow/common/targets.tcl > $(BUILD)/mfd_slice/targets.$$damage.log 2>&1; then \
+	    echo "targets check passed a database with a broken $$damage"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL mfd_slice *$$target " $(BUILD)/mfd_slice/targets.$$damage.log \
+	    || { echo "targets check did not fail $$target for a broken $$damage"; exit 1; }; \
+	  echo "targets check fails on a broken $$damage, as it must"; \
+	done
+
+# Check that generated files match their generators
+.PHONY: cases-check twiddle-check
+cases-check:
+	rm -rf $(BUILD)/gen/cases
+	python3 tests/cases/gen_cases.py --out $(BUILD)/gen/cases
+	for folder in $(BUILD)/gen/cases/*/; do \
+	  diff -r $$folder tests/cases/$$(basename $$folder) || { echo "tests/cases differs from its generator"; exit 1; }; \
+	done
+	python3 model/mfd_model.py --check $$(ls -d tests/cases/*/)
+twiddle-check:
+	mkdir -p $(BUILD)/gen
+	python3 scripts/gen_twiddle.py $(BUILD)/gen/twiddle_rom.sv
+	cmp $(BUILD)/gen/twiddle_rom.sv rtl/gen/twiddle_rom.sv
+
+# Parse the documents
+.PHONY: doc-check
+doc-check:
+	for file in doc/*.rst tests/cases/README.rst README.rst runs/*.rst; do \
+	  python3 -m docutils --halt=warning $$file > /dev/null || exit 1; \
+	  echo "$$file parses"; \
+	done
+
+# Continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# Gate for each landing: the slice through global placement and its check
+.PHONY: flow-check
+flow-check: mfd_slice-check
+
+.PHONY: all
+all: mfd_slice mfd_top
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/mfd_slice $(BUILD)/mfd_top

@@ -1,0 +1,108 @@
+# Slice floorplan
+
+source $::env(FLOW_DIR)/common/open.tcl
+
+set db [ord::get_db]
+set site_width 0.48
+set row_height 3.78
+
+# Spread the tie cells
+foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+  repair_tie_fanout -separation 5 [lindex [get_lib_pins */$tie] 0]
+}
+
+# Strip the synthesis buffers
+# Placement and repair buffer the netlist again from real distances.
+remove_buffers
+
+# Find the macros
+proc insts_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+set banks [insts_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+set stores [insts_of RM_IHPSG13_1P_512x32_c2_bm_bist]
+if {[llength $banks] != 2 || [llength $stores] != 1} {
+  error "slice needs two transform banks and one spectrum store, found [llength $banks] and [llength $stores]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set store_master [[lindex $stores 0] getMaster]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set store_height [ord::dbu_to_microns [$store_master getHeight]]
+
+# Add up the area to place
+# Flops count at the size of their scan twins, which replace them before placement.
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set scan_master [$db findMaster sg13g2_s[$master getName]]
+  if {[regexp {^sg13g2_dfrbpq?_\d$} [$master getName]] && $scan_master ne "NULL"} {
+    set area [expr {[ord::dbu_to_microns [$scan_master getWidth]] * [ord::dbu_to_microns [$scan_master getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Size the core
+# The width is the two-port bank and a 75 um side gap for routes from the
+# datapath to the south. The height brings the utilization to its target.
+set side_gap 75.0
+set utilization 0.52
+set core_width [expr {ceil(($bank_width + $side_gap) / $site_width) * $site_width}]
+# Placement repair and legalization grew the cell area by 14% in the first
+# placed run, so the core is sized for the repaired cells.
+set repair_growth 1.15
+set core_height [expr {ceil(($macro_area + $repair_growth * $cell_area) / $utilization / $core_width / $row_height) * $row_height}]
+set margin_x [expr {10 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "macros %.0f um2, cells %.0f um2 (scan flops counted), core %.2f x %.2f um, die %.2f x %.2f um" \
+  $macro_area $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
+  -site CoreSite
+source $flow_dir/common/tracks.tcl
+
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_y1 [expr {$margin_y + $core_height}]
+proc row_floor {y} {
+  global core_y0 row_height
+  return [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
+}
+
+# Place the transform banks at the north end
+# The upper bank is upright and the lower one mirrored, so that their pin edges
+# face each other across the butterfly datapath.
+set datapath_gap [expr {42 * $row_height}]
+set upper_y [row_floor [expr {$core_y1 - $bank_height}]]
+set lower_y [row_floor [expr {$upper_y - $datapath_gap - $bank_height}]]
+place_macro -macro_name [[lindex $banks 0] getName] -location [list $core_x0 $upper_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $banks 1] getName] -location [list $core_x0 $lower_y] -orientation MX -exact
+
+# Place the spectrum store near the south pin edge
+# Its pins face south, and the channel below it holds the port registers and
+# the store's read register.
+set store_channel [expr {16 * $row_height}]
+set store_y [expr {$core_y0 + $store_channel}]
+place_macro -macro_name [[lindex $stores 0] getName] -location [list $core_x0 $store_y] -orientation R0 -exact
+
+# Cut the rows under the macros
+# The kit has no tap or end cells. The halo keeps cells clear of the pin edges.
+cut_rows -halo_width_x 4.8 -halo_width_y 7.56
+
+source $flow_dir/common/save.tcl

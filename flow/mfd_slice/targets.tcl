@@ -1,0 +1,20 @@
+# Slice floorplan and scan targets
+
+set max_utilization_pct 52.0
+
+# Pin edges
+set pin_edges {* south}
+
+# Macro orientations, by instance name order
+set orientations [dict create \
+  RM_IHPSG13_2P_512x32_c2_bm_bist {R0 MX} \
+  RM_IHPSG13_1P_512x32_c2_bm_bist {R0}]
+
+# Layers
+set signal_layers Metal1-Metal5
+set allowed_grid_layers {Metal1 Metal4 Metal5 TopMetal1}
+set required_grid_layers {Metal1 Metal5 TopMetal1}
+
+# Scan
+set scan_chains 12
+set max_chain_flops 500

@@ -1,0 +1,21 @@
+# Top constraints for placement and repair
+
+# These are the functional constraints with scan_en and test_mode left free, so
+# that repair sees the scan enable's net and the shift paths, which the
+# signed-off modes hold by case analysis.
+set sdc_dir [file dirname [file normalize [info script]]]
+
+# Main and fabric clocks
+create_clock -name clk -period 8.474 [get_ports clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+source $sdc_dir/margins.tcl
+set crossing_bound 8.474
+source $sdc_dir/mfd_top.crossings.tcl
+
+# Time the test controls early in the cycle
+# They change only between modes. An early arrival leaves repair most of the
+# period for the scan enable's tree and for the reset bypass, which reaches
+# every register of the clk domain.
+set test_input_max 1.0
+set scan_port_max 3.4
+source $sdc_dir/mfd_top.ports.tcl

@@ -1,0 +1,89 @@
+include = "signoff/mfd_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/mfd_top/1_synth.v"
+odb = "build/mfd_top/final.odb"
+gds = "build/mfd_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/mfd_top.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/mfd_top.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/mfd_top.shift.sdc"]
+
+# Port budgets in the modes that the specification leaves open
+# The links keep their functional budgets in shift, and the scan ports are held
+# to the spectrum link's budget outside shift, so that no port needs an exception.
+[[timing.port]]
+name = "spec_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clocks, resets and test_mode
+# The resets are bounded by set_max_delay in the SDC, and test_mode is held by
+# case analysis in every mode.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+# The slice's memories are named at both levels
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "mfd_slice"
+lef = "build/mfd_slice/abstract/mfd_slice.lef"
+gds = "build/mfd_slice/final.gds"
+lib = { slow = "build/mfd_slice/abstract/mfd_slice_slow.lib", typical = "build/mfd_slice/abstract/mfd_slice_typ.lib", fast = "build/mfd_slice/abstract/mfd_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops before the power grid and the chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
