@@ -47,4 +47,7 @@ if {![info exists read_sdc_later]} {
 source $platform_dir/setRC.tcl
 
 # Keep signals to the level's layers
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+# A netlist has no tracks yet, so the floorplan stage sets none.
+if {[llength [$block getTrackGrids]]} {
+  set_routing_layers -signal $::env(ROUTING_LAYERS)
+}
