@@ -1,0 +1,91 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, newest last. Timing is at
+the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty,
+in the functional mode, from placement parasitics with ideal clocks. Hold
+before the clock tree is listed for completeness only, because the macro
+clock lead and hold repair come with the tree. Overflow and DRC need
+routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S1
+     - before 485011a
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 23,459 logic cells, top 22,459 at CAND_DEPTH 16
+     - s1_first_synthesis.rst
+   * - P1
+     - before 7c868b8
+     - mfd_slice
+     - global placement and repair
+     - +0.08
+     - 0.00
+     - -0.71
+     - not routed
+     - not routed
+     - 726,000 um2, 55.2%
+     - p1_first_placement.rst
+   * - P1
+     - before 7c868b8
+     - mfd_top
+     - global placement and repair
+     - +0.36
+     - 0.00
+     - -0.32
+     - not routed
+     - not routed
+     - die 3,816 x 2,544 um
+     - p1_first_placement.rst
+   * - P2
+     - 144ea1c
+     - mfd_slice
+     - global placement and repair
+     - +0.63
+     - 0.00
+     - -0.70
+     - not routed
+     - not routed
+     - 726,135 um2, 52.0%
+     - p2_slice_at_52_percent.rst
+   * - P2
+     - 144ea1c
+     - mfd_top
+     - global placement and repair
+     - +0.13
+     - 0.00
+     - -0.46
+     - not routed
+     - not routed
+     - die 3,986 x 2,657 um
+     - p2_slice_at_52_percent.rst
+   * - M1
+     - a3803b8
+     - mfd_top
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20 of 30 caught, 15 of 20 in control
+     - m1_mutants.rst
