@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 PYTHON_EXE ?= python3
 THREADS ?= 8
 BUILD := build
@@ -191,7 +192,7 @@ cases-check:
 	for folder in $(BUILD)/gen/cases/*/; do \
 	  diff -r $$folder tests/cases/$$(basename $$folder) || { echo "tests/cases differs from its generator"; exit 1; }; \
 	done
-	python3 model/mfd_model.py --check $$(ls -d tests/cases/*/)
+	python3 model/mfd_model.py --check $$(dirname $$(ls tests/cases/*/report.hex))
 twiddle-check:
 	mkdir -p $(BUILD)/gen
 	python3 scripts/gen_twiddle.py $(BUILD)/gen/twiddle_rom.sv

@@ -401,6 +401,10 @@ set by edge t, so the top samples the new value at edge t+1.
   S+5141, with delay n at edge S+4630+n. The offset is the same for every
   scale and every slice. The top uses ``res_valid`` and not the offset.
 * From S to the last result beat the slice takes 5,142 cycles (limit 6,400).
+* While ``res_valid`` is 0, ``res_data`` holds the last result word (delay 511
+  of the previous scale). From ``rst_n`` until the first result it is 0.
+* ``rst_n`` clears ``ctl_busy``, ``res_valid``, ``res_data`` and ``bist_fail``
+  at once, without a clock edge.
 
 Spectrum writes
 ---------------
@@ -467,6 +471,12 @@ write uses an all-ones bit mask.
 The 18 fail bits are numbered 3e+m for slice e and macro m of that slice
 (0 spectrum store, 1 and 2 the IFFT banks), 12 to 15 for the replica banks
 0 to 3 and 16 and 17 for the surface banks 0 and 1.
+
+At the slice, ``spw_valid`` must be 0 at every edge at which ``bist_en`` is 1
+and at the two edges after it returns to 0, because the wrappers hold the
+functional enables low then and the write is lost. ``ctl_start`` is issued
+only while ``bist_en`` is 0, and the spectrum must be written again after
+MBIST, since MBIST leaves every macro's contents undefined.
 
 
 AHB-Lite slave

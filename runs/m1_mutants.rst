@@ -31,3 +31,18 @@ latency the specification leaves open.
 The slice level draws its own mutants. On ``7c868b8`` the top bench caught 23
 of 30 of them, below the bar of 26, with survivors in memory-test ports and
 pipeline flops without reset that the top's ports cannot see.
+
+Slice bench (M2)
+----------------
+
+``tb/mfd_slice_tb.sv`` drives the slice ports directly as an extra bench of
+``signoff/mfd_slice.toml``. It checks every result word of four scales bit for
+bit, ``res_data`` and ``ctl_busy`` in every cycle, an asynchronous reset in
+mid-readout, and MBIST at the slice ports with planted faults that show which
+macro and port failed, including a fault that only the checkerboard finds.
+With it the slice's draw caught 27 of 30, and 18 of 20 in control logic. The
+three survivors (``stage0_line``, ``imag_rounded`` and ``issue_last`` without
+reset) change nothing at the ports, and two control survivors matter only if
+a functional access lands within one cycle of a ``BIST_EN`` change, which
+legal use never does. signoff does not count an extra bench at a release, so
+there the slice still stands at 23 of 30.

@@ -89,3 +89,14 @@ routing, which no run has reached yet.
      - n/a
      - 20 of 30 caught, 15 of 20 in control
      - m1_mutants.rst
+   * - M2
+     - 04 extra bench
+     - mfd_slice
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 of 30 caught, 18 of 20 in control
+     - m1_mutants.rst

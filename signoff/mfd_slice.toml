@@ -54,6 +54,12 @@ model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
+# The slice's own bench drives every port directly, the MBIST bus included
+[[extra_bench]]
+top = "mfd_slice_tb"
+files = ["tb/mfd_slice_tb.sv"]
+plusargs = ["+test=function", "+test=mbist +checker_fault=u_fft_bank0"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

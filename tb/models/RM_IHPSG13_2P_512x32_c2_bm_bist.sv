@@ -42,12 +42,15 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // its reads return 1 for it, while the other port works. A write through
   // returns the written word, as in the kit model. In the state coupling a
   // stored 1 in bit 1 clears bit 0 of the same odd word, which only the solid
-  // background shows.
+  // background shows. With +checker_fault naming part of an instance path, bits
+  // 0 and 1 of one odd word of that instance are bridged and keep their AND,
+  // which only the checkerboard shows.
   localparam int A_OPEN_ADDRESS = 315;
   localparam int A_OPEN_BIT = 7;
   localparam int B_OPEN_ADDRESS = 242;
   localparam int B_OPEN_BIT = 20;
   localparam int STATE_ADDRESS = 333;
+  localparam int BRIDGE_ADDRESS = 189;
 
   logic [31:0] memory [512];
   logic [31:0] a_read_q;
@@ -56,6 +59,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   bit          bist_seen = 1'b1;
   int          session = 0;
   bit          state_on;
+  bit          bridge_on = 1'b0;
   logic [31:0] a_open;
   logic [31:0] b_open;
   logic [31:0] a_stored;
@@ -65,6 +69,18 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   initial begin
     string test;
     if ($value$plusargs("test=%s", test)) planted = test == "mbist";
+  end
+
+  // Bridge the named instance only
+  initial begin
+    string path;
+    string name;
+    path = $sformatf("%m");
+    if ($value$plusargs("checker_fault=%s", name)) begin
+      for (int i = 0; i + name.len() <= path.len(); i++) begin
+        if (path.substr(i, i + name.len() - 1) == name) bridge_on = 1'b1;
+      end
+    end
   end
 
   // Count memory test sessions by their BIST_EN rises
@@ -100,6 +116,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always_comb begin
     a_stored = (a_merged & ~a_open) | (memory[a_address] & a_open);
     if (state_on && a_address == 9'(STATE_ADDRESS) && a_stored[1]) a_stored[0] = 1'b0;
+    if (bridge_on && a_address == 9'(BRIDGE_ADDRESS)) a_stored[1:0] = {2{&a_stored[1:0]}};
   end
 
   // Select the BIST or the functional pins of port B
@@ -127,6 +144,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always_comb begin
     b_stored = (b_merged & ~b_open) | (memory[b_address] & b_open);
     if (state_on && b_address == 9'(STATE_ADDRESS) && b_stored[1]) b_stored[0] = 1'b0;
+    if (bridge_on && b_address == 9'(BRIDGE_ADDRESS)) b_stored[1:0] = {2{&b_stored[1:0]}};
   end
 
   // Run port A

@@ -459,6 +459,58 @@ def rounding_case():
     return case
 
 
+# Slice case
+# One element's spectrum words, the replica words and the 48-bit result words
+# {magnitude, Q, I} of each scale, in the order a slice bench runs them.
+
+SLICE_RUNS = ((0, 0), (1, 1), (1, 2), (2, 2))
+
+
+def slice_case(out_dir):
+    rng = np.random.default_rng(19)
+
+    # Take an echo and a clipped full-scale echo as the two spectra
+    echo_i, echo_q = quantise(echo_spectra([Arrival(233.7, 4.4, 150, 0.3)], 300, rng)[0])
+    loud_i, loud_q = quantise(echo_spectra([Arrival(71.2, 1.6, 1700, -1.2)], 200, rng)[0])
+    assert min(loud_i.min(), loud_q.min()) == -32768 and max(loud_i.max(), loud_q.max()) == 32767
+
+    # Choose corner bins whose products with the flat replica all saturate toward delay 256
+    target = (1 + 1j) * (-1j) ** np.arange(BINS)
+    corner_i = np.where(target.real > 0, -32768, 32767)
+    corner_q = np.where(target.imag > 0, -32768, 32767)
+    spectra = ((echo_i, echo_q), (loud_i, loud_q), (corner_i, corner_q))
+
+    # Take two nominal scales and a flat -32768 replica that saturates the products
+    nominal_i, nominal_q = quantise(nominal_replica_spectra())
+    replicas = ((nominal_i[2], nominal_q[2]), (nominal_i[5], nominal_q[5]),
+                (np.full(BINS, -32768), np.zeros(BINS, dtype=np.int64)))
+
+    # Run each spectrum and replica pair through the model
+    results = []
+    for spectrum, replica in SLICE_RUNS:
+        spectrum_i, spectrum_q = spectra[spectrum]
+        replica_i, replica_q = replicas[replica]
+        surface = model.correlate_block(spectrum_i[None, :], spectrum_q[None, :],
+                                        replica_i[None, :], replica_q[None, :])
+        for n in range(BINS):
+            i = int(surface.element_i[0, 0, n])
+            q = int(surface.element_q[0, 0, n])
+            results.append((int(surface.magnitude[0, 0, n]) << 32) | model.element_word((i, q)))
+    products = model.spectrum_multiply(loud_i, loud_q, *replicas[2])
+    assert np.any(products[0] == 32767) or np.any(products[1] == 32767), "no product saturates"
+
+    folder = out_dir / "slice"
+    folder.mkdir(parents=True, exist_ok=True)
+    model.write_hex(folder / "spectrum.hex", [model.element_word((int(i), int(q)))
+                                              for spectrum in spectra for i, q in zip(*spectrum)], 8)
+    model.write_hex(folder / "replica.hex", [model.element_word((int(i), int(q)))
+                                             for replica in replicas for i, q in zip(*replica)], 8)
+    model.write_hex(folder / "result.hex", results, 12)
+    peaks = [max(results[r * BINS:(r + 1) * BINS]) >> 32 for r in range(len(SLICE_RUNS))]
+    print(f"wrote {folder}: {len(spectra)} spectra, {len(replicas)} replicas, "
+          f"{len(SLICE_RUNS)} result sets, peak magnitudes {' '.join(str(p) for p in peaks)}")
+
+
 BUILDERS = {
     "workload": workload_case,
     "framing": framing_case,
@@ -516,11 +568,14 @@ def write_case(case, results, out_dir):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the detector test vectors")
-    parser.add_argument("cases", nargs="*", default=list(BUILDERS), help="case names")
+    parser.add_argument("cases", nargs="*", default=list(BUILDERS) + ["slice"], help="case names")
     parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder for the case folders")
     args = parser.parse_args()
     start = time.time()
     for name in args.cases:
+        if name == "slice":
+            slice_case(args.out)
+            continue
         case = BUILDERS[name]()
         write_case(case, case.run(), args.out)
     print(f"generated {len(args.cases)} case(s) in {time.time() - start:.1f} s")
