@@ -90,7 +90,7 @@ routing, which no run has reached yet.
      - 20 of 30 caught, 15 of 20 in control
      - m1_mutants.rst
    * - M2
-     - 04 extra bench
+     - 95515cf
      - mfd_slice
      - mutants
      - n/a
