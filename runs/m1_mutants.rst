@@ -46,3 +46,10 @@ reset) change nothing at the ports, and two control survivors matter only if
 a functional access lands within one cycle of a ``BIST_EN`` change, which
 legal use never does. signoff does not count an extra bench at a release, so
 there the slice still stands at 23 of 30.
+
+``make ci`` on ``a5b6656`` confirmed both levels in one run::
+
+    mfd_slice  all: 90 % (at least 85), 27 of 30 caught
+               control: 90 % (at least 70), 18 of 20 caught
+    mfd_top    all: 86.667 % (at least 85), 26 of 30 caught
+               control: 85 % (at least 70), 17 of 20 caught

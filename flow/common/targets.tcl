@@ -58,8 +58,9 @@ switch -- $break_target {
       foreach box [$bpin getBoxes] {
         set width [expr {[$box xMax] - [$box xMin]}]
         set height [expr {[$box yMax] - [$box yMin]}]
+        set layer [$box getTechLayer]
         odb::dbBox_destroy $box
-        odb::dbBox_create $bpin [$box getTechLayer] [expr {[$die xMax] - $width}] [$die yMax] [$die xMax] [expr {[$die yMax] + $height}]
+        odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] [expr {[$die yMax] - $height}] [$die xMax] [$die yMax]
         break
       }
     }
