@@ -2,7 +2,7 @@
 P2: slice sized for 52% placed
 =================================
 
-Run P2 repeats P1 (``make all`` on ``144ea1c``) with the slice core sized for
+Run P2 repeats P1 (``make all`` on ``d6ed355``) with the slice core sized for
 the repaired cell area, CAND_DEPTH 8 at the top, and the signal layers of
 each level set in every stage. It took 12 minutes on 8 threads.
 

@@ -57,7 +57,7 @@ routing, which no run has reached yet.
      - die 3,816 x 2,544 um
      - p1_first_placement.rst
    * - P2
-     - 144ea1c
+     - d6ed355
      - mfd_slice
      - global placement and repair
      - +0.63
@@ -68,7 +68,7 @@ routing, which no run has reached yet.
      - 726,135 um2, 52.0%
      - p2_slice_at_52_percent.rst
    * - P2
-     - 144ea1c
+     - d6ed355
      - mfd_top
      - global placement and repair
      - +0.13

@@ -37,4 +37,4 @@ butterfly multipliers, which are split into byte-wide partial products to
 meet 118 MHz, the twiddle ROM, the three multipliers of the spectrum product
 and the pipelined exact square root of the magnitude unit. None of this is
 padding, and no function was cut to reach the estimate. The later RTL
-(``144ea1c``) synthesizes to 22,933 slice cells and 16,444 top cells.
+(``d6ed355``) synthesizes to 22,933 slice cells and 16,444 top cells.
