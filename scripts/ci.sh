@@ -9,21 +9,31 @@ passed=0
 failed=0
 failures=()
 
-# Run one named step, log it, and count the result
+# Count one step's result, showing the end of its log on a failure
+record() {
+  local name=$1
+  local status=$2
+  local timing=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: pass  $name$timing"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL  $name$timing, last lines of $LOGS/$name.log:"
+    tail -n 40 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Run one named step and log it
 step() {
   local name=$1
   shift
   local start=$SECONDS
+  local status=0
   echo "ci: start $name"
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: pass  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: FAIL  $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-    tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
-  fi
+  "$@" > "$LOGS/$name.log" 2>&1 || status=$?
+  record "$name" $status " ($((SECONDS - start)) s)"
 }
 
 # Model, generated files and documents
@@ -48,17 +58,9 @@ step top_early signoff run signoff/mfd_top.toml --early build/mfd_top/1_synth.v
 # Collect the function checks
 echo "ci: waiting for the function checks of both levels"
 wait_step() {
-  local name=$1
-  local pid=$2
-  if wait "$pid"; then
-    passed=$((passed + 1))
-    echo "ci: pass  $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: FAIL  $name, last lines of $LOGS/$name.log:"
-    tail -n 40 "$LOGS/$name.log" | sed 's/^/    /'
-  fi
+  local status=0
+  wait "$2" || status=$?
+  record "$1" $status ""
 }
 wait_step signoff_top_function $top_function
 wait_step signoff_slice_function $slice_function
