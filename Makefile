@@ -218,6 +218,9 @@ flow-check: mfd_slice-check
 .PHONY: all
 all: mfd_slice mfd_top
 
+# Checks and simulations of the built levels
+include $(sort $(wildcard mk/*.mk))
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/mfd_slice $(BUILD)/mfd_top
