@@ -26,7 +26,14 @@ mfd_top_DENSITY := 0.60
 mfd_slice_ROUTING_LAYERS := Metal1-Metal5
 mfd_top_ROUTING_LAYERS := Metal1-TopMetal1
 
-# Views the top takes from the placed slice
+# Macro views for the GDS
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+mfd_slice_MACRO_LEFS := $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+mfd_slice_MACRO_GDS := $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+mfd_top_MACRO_LEFS := $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/mfd_slice/abstract/mfd_slice.lef
+mfd_top_MACRO_GDS := $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(BUILD)/mfd_slice/final.gds
+
+# Views the top takes from the routed slice
 SLICE_VIEWS := $(BUILD)/mfd_slice/abstract/mfd_slice.lef \
                $(BUILD)/mfd_slice/abstract/mfd_slice_slow.lib \
                $(BUILD)/mfd_slice/abstract/mfd_slice_fast.lib \
@@ -113,6 +120,36 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/3_3_resize.odb flow/common/picture.tcl f
 $(1)-picture: $(BUILD)/$(1)/placed.png
 endef
 
+# Final database and GDS
+# The GDS merges the kit's cell and SRAM layouts, and at the top the slice's
+# own GDS, into the routed DEF. KLayout reads the LEFs relative to the DEF's
+# folder, so its technology file is written next to the DEF.
+# $(1) level
+define final_rules
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_2_route.odb
+	cp $$< $$@
+	cp $(BUILD)/$(1)/5_2_route.def $(BUILD)/$(1)/final.def
+
+$(BUILD)/$(1)/klayout.lyt: $(BUILD)/$(1)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output $$@ \
+	  --lef-files $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS) \
+	  --reference-dir $(BUILD)/$(1) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/klayout.lyt $($(1)_MACRO_GDS)
+	klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $($(1)_MACRO_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$$@ \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(1)/final.gds.log | tail -3
+	test -s $$@
+endef
+
 # Stages of each level
 # $(1) level
 define level_rules
@@ -123,6 +160,11 @@ $(call stage_rules,$(1),2_3_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/2_2_scan.odb)
 $(call stage_rules,$(1),3_1_pins,flow/$(1)/pins.tcl,$(BUILD)/$(1)/2_3_pdn.odb)
 $(call stage_rules,$(1),3_2_place,flow/common/place.tcl,$(BUILD)/$(1)/3_1_pins.odb)
 $(call stage_rules,$(1),3_3_resize,flow/common/resize.tcl,$(BUILD)/$(1)/3_2_place.odb)
+$(call stage_rules,$(1),3_4_stitch,flow/common/stitch.tcl,$(BUILD)/$(1)/3_3_resize.odb)
+$(call stage_rules,$(1),4_1_cts,flow/common/cts.tcl,$(BUILD)/$(1)/3_4_stitch.odb)
+$(call stage_rules,$(1),5_1_grt,flow/common/grt.tcl,$(BUILD)/$(1)/4_1_cts.odb)
+$(call stage_rules,$(1),5_2_route,flow/common/route.tcl,$(BUILD)/$(1)/5_1_grt.odb)
+$(call final_rules,$(1))
 $(call check_rules,$(1))
 $(call picture_rules,$(1))
 
@@ -132,6 +174,12 @@ $(1)-targets: $(BUILD)/$(1)/3_3_resize.odb flow/common/targets.tcl flow/$(1)/tar
 	  $(OPENROAD) flow/common/targets.tcl 2>&1 | tee $(BUILD)/$(1)/targets.log | grep -v '^\(OpenROAD\|Features\|This program\|Components\)'
 
 .PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-pins $(1)-place $(1)-resize $(1)
+.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-stitch: $(BUILD)/$(1)/3_4_stitch.odb
+$(1)-cts: $(BUILD)/$(1)/4_1_cts.odb
+$(1)-grt: $(BUILD)/$(1)/5_1_grt.odb
+$(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 $(1)-floorplan: $(BUILD)/$(1)/2_1_floorplan.odb
 $(1)-scan: $(BUILD)/$(1)/2_2_scan.odb
 $(1)-pdn: $(BUILD)/$(1)/2_3_pdn.odb
@@ -147,14 +195,14 @@ $(eval $(call level_rules,mfd_top))
 # Slice abstract for the top
 # Each timing view is written in a session of its own, because with several
 # corners loaded the fast view gets the slow clock-to-output.
-$(BUILD)/mfd_slice/abstract.sum: $(BUILD)/mfd_slice/3_3_resize.odb flow/common/abstract.tcl $(COMMON) flow/mfd_slice/views.tcl flow/sdc/mfd_slice.abstract.sdc FORCE
+$(BUILD)/mfd_slice/abstract.sum: $(BUILD)/mfd_slice/final.odb flow/common/abstract.tcl $(COMMON) flow/mfd_slice/views.tcl flow/sdc/mfd_slice.abstract.sdc FORCE
 	$(stamp)
 
 $(SLICE_VIEWS) &: $(BUILD)/mfd_slice/abstract.sum
 	mkdir -p $(BUILD)/mfd_slice/abstract
 	for corner in slow fast typ; do \
 	  LEVEL=mfd_slice FLOW_DIR=flow BUILD_DIR=$(BUILD)/mfd_slice THREADS=$(THREADS) SDC=flow/sdc/mfd_slice.abstract.sdc \
-	    INPUT=$(BUILD)/mfd_slice/3_3_resize.odb OUTPUT=$(BUILD)/mfd_slice/abstract CORNERS=$$corner ROUTING_LAYERS=$(mfd_slice_ROUTING_LAYERS) \
+	    INPUT=$(BUILD)/mfd_slice/final.odb OUTPUT=$(BUILD)/mfd_slice/abstract CORNERS=$$corner ROUTING_LAYERS=$(mfd_slice_ROUTING_LAYERS) \
 	    $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(BUILD)/mfd_slice/abstract.$$corner.log | grep --line-buffered '^=='; \
 	done
 

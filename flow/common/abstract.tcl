@@ -2,7 +2,13 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 set corner [lindex $corners 0]
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $output/${level}_$corner.spef
+read_spef $output/${level}_$corner.spef
 
 # Write the physical view once
 # Occupied layers are blocked whole, so the top routes nothing through the slice.
@@ -11,5 +17,6 @@ if {$corner eq "slow"} {
 }
 
 # Write this corner's timing view
+# The clock is propagated, so every arc includes the slice's own tree.
 write_timing_model -library_name ${level}_$corner $output/${level}_$corner.lib
 puts "== $level: wrote the $corner view"

@@ -55,14 +55,18 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# The width is the two-port bank and a 75 um side gap for routes from the
+# The width is the two-port bank and a 100 um side gap for routes from the
 # datapath to the south. The height brings the utilization to its target.
-set side_gap 75.0
+# The nets between the transform engine and the rest of the slice pass the
+# lower bank, whose Metal1 to Metal4 obstruction leaves Metal2 and Metal4 in
+# the gap as their only vertical path. After the global router's reserve (65%
+# of Metal2 and 15% of Metal4) a 100 um gap holds about 250 of them.
+set side_gap 100.0
 set utilization 0.52
 set core_width [expr {ceil(($bank_width + $side_gap) / $site_width) * $site_width}]
-# Placement repair and legalization grew the cell area by 14% in the first
-# placed run, so the core is sized for the repaired cells.
-set repair_growth 1.15
+# Scan stitching, the clock tree and repair grow the cell area by about 20%
+# from the netlist, so the core is sized for the repaired cells.
+set repair_growth 1.21
 set core_height [expr {ceil(($macro_area + $repair_growth * $cell_area) / $utilization / $core_width / $row_height) * $row_height}]
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
@@ -87,12 +91,21 @@ proc row_floor {y} {
 
 # Place the transform banks at the north end
 # The upper bank is upright and the lower one mirrored, so that their pin edges
-# face each other across the butterfly datapath.
-set datapath_gap [expr {42 * $row_height}]
+# face each other across the butterfly datapath. The gap between them holds
+# the transform engine whole, about 170,000 um2 of cells before repair, at the
+# placement density. Where it did not fit, the placer spread the engine on
+# both sides of the lower bank and 200 to 360 of its nets crossed the bank.
+set datapath_gap [expr {110 * $row_height}]
 set upper_y [row_floor [expr {$core_y1 - $bank_height}]]
 set lower_y [row_floor [expr {$upper_y - $datapath_gap - $bank_height}]]
 place_macro -macro_name [[lindex $banks 0] getName] -location [list $core_x0 $upper_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $banks 1] getName] -location [list $core_x0 $lower_y] -orientation MX -exact
+
+# Keep cells out of the side gap beside the lower bank
+# It is a routing channel, and cells there would take its tracks.
+set lower_box [[lindex $banks 1] getBBox]
+set gap_blockage [odb::dbBlockage_create $block [$lower_box xMax] [$lower_box yMin] \
+  [expr {round(($core_x0 + $core_width) * [$block getDbUnitsPerMicron])}] [$lower_box yMax]]
 
 # Place the spectrum store near the south pin edge
 # Its pins face south, and the channel below it holds the port registers and

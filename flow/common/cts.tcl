@@ -1,0 +1,261 @@
+# Clock trees and hold repair
+
+source $::env(FLOW_DIR)/common/open.tcl
+
+set db [ord::get_db]
+set clock_nets {}
+foreach port {clk hclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL"} {
+    dict set clock_nets $port [$bterm getNet]
+  }
+}
+
+# Take the SRAM clock pins off the register trees
+# The SRAMs are clocked from branches of their own, built after the trees, so
+# that their clock pins lead the registers around them.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] eq [dict get $clock_nets clk]} {
+      dict lappend sram_clock_pins $inst $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "sram clock pins: [llength [concat {*}[dict values $sram_clock_pins]]] on [dict size $sram_clock_pins] macros"
+
+# Build the register trees
+# Leaves drive at most 8 sinks because of the kit's fanout limit.
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 \
+  -balance_levels \
+  -repair_clock_nets
+
+# Add the SRAM branches
+# One root buffer at the clock port feeds a buffer beside each macro's clock
+# pins, so a macro's clock arrives after the port's own wire and no register
+# tree levels.
+set clock_port [$block findBTerm clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set branch_net [odb::dbNet_create $block clk_sram]
+$branch_net setSigType CLOCK
+set branch_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clk_sram_root]
+[$branch_root findITerm A] connect [dict get $clock_nets clk]
+[$branch_root findITerm X] connect $branch_net
+$branch_root setLocation [$port_box xMin] [expr {[$port_box yMax] + 8 * [$block getDbUnitsPerMicron]}]
+$branch_root setPlacementStatus PLACED
+
+set index 0
+dict for {inst pins} $sram_clock_pins {
+  set net [odb::dbNet_create $block clk_sram_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_sram_buf_$index]
+  [$buffer findITerm A] connect $branch_net
+  [$buffer findITerm X] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+
+  # Put the buffer on the pin edge
+  set pin_box [[lindex $pins 0] getBBox]
+  set macro_box [$inst getBBox]
+  set gap [expr {8 * [$block getDbUnitsPerMicron]}]
+  if {[$inst getOrient] eq "MX"} {
+    set y [expr {[$macro_box yMax] + $gap}]
+  } else {
+    set y [expr {[$macro_box yMin] - $gap}]
+  }
+  $buffer setLocation [$pin_box xMin] $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
+
+# Buffer the long branch wires
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 400
+detailed_placement
+
+# Time against the built trees
+# The port budgets move to the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure clock arrivals at the slow corner
+source /opt/signoff/sdc.tcl
+proc pin_arrival {name} {
+  set vertex [lindex [[sta::get_port_pin_error pin [get_pins $name]] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e9}]
+}
+
+# Collect the register clock pins below a clock net, through tree buffers
+proc clock_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]]
+    } elseif {[regexp {^sg13g2_s?dfr} $master]} {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+# Balance the gated branches
+# The tree builder leaves a clock gate's registers up to 0.4 ns off the others,
+# which breaks hold on the short paths between them, such as the candidate
+# list's shift from slot to slot. A late gate is moved one level up the tree
+# and an early one gets a buffer in front of its clock pin, until each gate's
+# registers lie within 0.1 ns of the clock's mean.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+set delay_index 0
+for {set round 1} {$round <= 6} {incr round} {
+  set register_mean [mean_clock_arrival clk slow]
+  set moved 0
+  foreach gate $gates {
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set total 0.0
+    foreach sink $sinks {
+      set total [expr {$total + [pin_arrival $sink]}]
+    }
+    set offset [expr {$total / [llength $sinks] - $register_mean}]
+    set clock_pin [$gate findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$offset > 0.1 && $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set upper_net [[[$driver getInst] findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper_net
+      incr moved
+      puts [format "round %d: moved %s up, %+.3f ns" $round [$gate getName] $offset]
+    } elseif {$offset < -0.1} {
+      incr delay_index
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$gate getName]/CLK] \
+        -buffer_name clk_balance_$delay_index -net_name clk_balance_net_$delay_index
+      incr moved
+      puts [format "round %d: delayed %s, %+.3f ns" $round [$gate getName] $offset]
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Trim the SRAM lead
+# Where a macro's clock leads its registers by more than 1.2 ns, buffers of
+# about 0.15 ns each go ahead of its branch buffer, so the lead stays near the
+# planned 1.0 ns.
+for {set round 1} {$round <= 12} {incr round} {
+  set register_mean [mean_clock_arrival clk slow]
+  set moved 0
+  set index 0
+  dict for {inst pins} $sram_clock_pins {
+    set lead [expr {$register_mean - [pin_arrival [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]}]
+    for {set step 0.0} {$lead - $step > 1.2} {set step [expr {$step + 0.15}]} {
+      incr delay_index
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins clk_sram_buf_$index/A] \
+        -buffer_name clk_balance_$delay_index -net_name clk_balance_net_$delay_index
+      incr moved
+    }
+    incr index
+  }
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Report the SRAM lead
+set register_mean [mean_clock_arrival clk slow]
+dict for {inst pins} $sram_clock_pins {
+  foreach iterm $pins {
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    puts [format "sram lead %-45s %.3f ns" $name [expr {$register_mean - [pin_arrival $name]}]]
+  }
+}
+puts [format "register mean clock arrival: %.3f ns" $register_mean]
+
+# Repair setup, then hold at both corners
+source $flow_dir/common/rebuffer.tcl
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
+}
+detailed_placement
+estimate_parasitics -placement
+set hold_buffers_before [llength [get_cells -quiet hold*]]
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Count the hold buffers on SRAM inputs
+set hold_count 0
+set hold_area 0.0
+set sram_count 0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  incr hold_count
+  set hold_area [expr {$hold_area + $area}]
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr sram_count
+      set sram_area [expr {$sram_area + $area}]
+      break
+    }
+  }
+}
+puts [format "hold buffers: %d (%.0f um2), %d on macro inputs (%.0f um2)" $hold_count $hold_area $sram_count $sram_area]
+
+# Report the trees
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+source $flow_dir/common/save.tcl
