@@ -12,9 +12,13 @@ set orientations [dict create \
 
 # Layers
 set signal_layers Metal1-Metal5
+set supply_layers Metal1-TopMetal1
 set allowed_grid_layers {Metal1 Metal4 Metal5 TopMetal1}
 set required_grid_layers {Metal1 Metal5 TopMetal1}
 
 # Scan
+# The slice holds no synchronizer: its reset comes synchronized from the top.
 set scan_chains 12
+set scan_ports 12
 set max_chain_flops 500
+set synchronizer_first_stages {}

@@ -26,10 +26,18 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # Layers
 set signal_layers Metal1-TopMetal1
+set supply_layers Metal1-TopMetal2
 set allowed_grid_layers {Metal1 Metal4 Metal5 TopMetal1 TopMetal2}
 set required_grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 
 # Scan
-# The top's own flops go into chains 48 to 59.
+# The top's own flops go into chains 48 to 59, and chains 0 to 47 pass through
+# the slices. Synchronizer first stages are named after sync_bit (stage[0])
+# and reset_sync (stage1), as they appear in the flat netlist without escapes.
 set scan_chains 12
+set scan_ports 60
 set max_chain_flops 500
+set synchronizer_first_stages [list \
+  {*.u_sync*.stage\[0\]*} \
+  {*u_*_reset_sync.stage1*} \
+  {*u_cross_*_reset.stage1*}]
