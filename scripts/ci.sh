@@ -43,9 +43,9 @@ step twiddle_current make twiddle-check
 step documents make doc-check
 
 # Function checks and the slice flow side by side
-signoff run signoff/mfd_top.toml --only lock,design,bench,mutants > "$LOGS/signoff_top_function.log" 2>&1 &
+signoff run signoff/mfd_top.toml --only lock,design,bench,coverage,mutants > "$LOGS/signoff_top_function.log" 2>&1 &
 top_function=$!
-signoff run signoff/mfd_slice.toml --only lock,design,bench,mutants > "$LOGS/signoff_slice_function.log" 2>&1 &
+signoff run signoff/mfd_slice.toml --only lock,design,bench,coverage,mutants > "$LOGS/signoff_slice_function.log" 2>&1 &
 slice_function=$!
 
 step slice_flow_to_placement make THREADS=8 mfd_slice-check

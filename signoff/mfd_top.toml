@@ -87,3 +87,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops before the power grid and the chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "ahb_regs"
+text = ["default: ahb_rdata"]
+reason = "a read reaches PHASE_READ only at a mapped register, because every other address gets ERROR in its address phase, so data_index is never above REG_BLOCK_COUNT there"
+
+[[coverage.exclude]]
+module = "refine"
+text = ["default: begin"]
+reason = "state_t has 12 codes in 4 bits and state is only loaded with named codes, so no input leads to the four unused codes"
+
+[[coverage.exclude]]
+module = "mag_accum"
+text = ["halved_sum[16] ? 16'hFFFF"]
+reason = "every element magnitude is at most 23,171, so the rounded half sum is at most 46,342 and bit 16 never sets (specification, Surface value); the saturation is kept by design"

@@ -666,6 +666,15 @@ module mfd_tb;
     end
   endfunction
 
+  // Expect the lone header of a block without candidates
+  function automatic void expect_empty_report(input logic [15:0] block);
+    expect_word[expect_total] = {block, 8'd0, 8'd0, 1'b0, 1'b0, 30'd0};
+    expect_last[expect_total] = 1'b1;
+    expect_report[expect_total] = 0;
+    expect_offset[expect_total] = 0;
+    expect_total = expect_total + 1;
+  endfunction
+
   function automatic string word_text(input logic [63:0] word, input int offset);
     if (offset == 0)
       return $sformatf("header: block %0d count %0d dropped %0d flag %0d overflow %0d",
@@ -836,6 +845,7 @@ module mfd_tb;
   bit replica_request = 1'b0;
   bit replica_invert = 1'b0;
   string replica_what = "";
+  int replica_waits = 0;
 
   initial begin : replica_service
     int errors;
@@ -859,6 +869,7 @@ module mfd_tb;
                        errors, REPLICA_WORDS, first_failed_transfer()));
       note($sformatf("%s: %0d replica writes, inverted %0d, in %0d cycles, %0d wait states",
                      replica_what, REPLICA_WORDS, replica_invert, clk_count - start_cycle, waits));
+      replica_waits = waits;
       replica_request = 1'b0;
     end
   end
@@ -1203,13 +1214,19 @@ module mfd_tb;
     wait (rpt_valid == 1'b1);
     ready_hold_until = clk_count + 6000;
     note("backpressure: first report held for 6000 cycles");
-    wait_reports(case_reports, 70000 * (case_reports + 1), "backpressure");
+    wait_reports(1, 70000, "backpressure report 0");
+
+    // Take about one word in 25, so that refinement stalls in every word it sends
+    ready_percent = 4;
+    note("backpressure: rpt_ready at 4% from here");
+    wait_reports(case_reports, 70000 * case_reports, "backpressure");
     finish_case("backpressure", case_reports);
     test_finished = 1'b1;
   end
 
   // Register behaviour and bus errors, then ENABLE cleared while a spectrum streams in
   initial begin : test_ahb
+    logic [31:0] value;
     wait (test_code == TEST_AHB);
     load_case("ahb_basic");
     wait_stopped("ahb");
@@ -1346,7 +1363,19 @@ module mfd_tb;
     if (spec_ready) fail("spec_ready high after the detector stopped");
     read_expect(STATUS_ADDR, 32'h7, STATUS_IDLE, "STATUS after the stop");
     read_expect(BLOCK_COUNT_ADDR, 32'hFFFF, 32'h1, "BLOCK_COUNT after the stop");
-    beats_clear();
+
+    // Stay stopped for longer than the 16-bit scale timer counts
+    read_value(SCALE_CYCLES_ADDR, value, "SCALE_CYCLES after the stop");
+    check_quiet(66000, "ahb stopped for 66,000 cycles");
+    read_expect(SCALE_CYCLES_ADDR, 32'hFFFF_FFFF, value, "SCALE_CYCLES after a long stop");
+
+    // Take the offered block with THRESH above every key: its report is the header alone
+    write_expect(THRESH_ADDR, 32'hFFFF, RESP_OKAY, "THRESH above every key");
+    expect_clear();
+    expect_empty_report(16'd1);
+    enable_detector("ahb block without candidates");
+    wait_reports(1, 70000, "ahb block without candidates");
+    finish_case("ahb block without candidates", 2);
     test_finished = 1'b1;
   end
 
@@ -1411,13 +1440,20 @@ module mfd_tb;
     int delay;
     int errors;
     int word;
+    real nominal_half_ns;
     wait (test_code == TEST_REPLICA_CONFLICT);
     load_case("workload");
     wait_stopped("replica_conflict");
 
-    // Load inverted replicas, then the right ones over them
+    // Load inverted replicas, then the right ones over them with clk at a quarter of its rate
+    // The clk side then drains the FIFO more slowly than hclk fills it, so writes must wait
+    // for space, and the block below shows whether every word arrived.
     load_replicas(1'b1, "replica_conflict");
-    load_replicas(1'b0, "replica_conflict");
+    nominal_half_ns = clk_half_ns;
+    clk_half_ns = 4.0 * nominal_half_ns;
+    load_replicas(1'b0, "replica_conflict with a slow clk");
+    clk_half_ns = nominal_half_ns;
+    if (replica_waits == 0) fail("replica_conflict: no replica write waited for FIFO space with a slow clk");
 
     // Rewrite the peak bin of scale 1 five times, the last time with its right value
     // The FIFO then ends on an odd write count, whose Gray pointer has bit 0 set, so a pointer
@@ -1664,7 +1700,7 @@ module mfd_tb;
         test_code = TEST_BACKPRESSURE;
       end
       "ahb": begin
-        watchdog_cycles = 150000;
+        watchdog_cycles = 250000;
         test_code = TEST_AHB;
       end
       default: begin
