@@ -41,6 +41,12 @@ SLICE_VIEWS := $(BUILD)/mfd_slice/abstract/mfd_slice.lef \
 mfd_slice_VIEWS :=
 mfd_top_VIEWS := $(SLICE_VIEWS)
 
+# Views up to placement
+# Stages before the clock tree read the slice's timing views only for repair
+# at ideal clocks, so they follow its physical view alone.
+mfd_slice_SHAPES :=
+mfd_top_SHAPES := $(BUILD)/mfd_slice/abstract/mfd_slice.lef
+
 .PHONY: FORCE
 FORCE:
 
@@ -75,9 +81,9 @@ $(1)-synth: $(BUILD)/$(1)/1_synth.v
 endef
 
 # One OpenROAD stage
-# $(1) level, $(2) stage, $(3) script, $(4) input
+# $(1) level, $(2) stage, $(3) script, $(4) input, $(5) macro views
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: $(4) $(3) $(COMMON) flow/$(1)/views.tcl $(wildcard flow/sdc/$(1).*) $($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/$(2).sum: $(4) $(3) $(COMMON) flow/$(1)/views.tcl $(wildcard flow/$(1)/regions.tcl) $(wildcard flow/sdc/$(1).*) $(5) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(2).sum: STAMP_EXTRA = DENSITY=$($(1)_DENSITY) LAYERS=$($(1)_ROUTING_LAYERS)
@@ -154,16 +160,16 @@ endef
 # $(1) level
 define level_rules
 $(call synth_rules,$(1))
-$(call stage_rules,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/1_synth.v)
-$(call stage_rules,$(1),2_2_scan,flow/common/scan.tcl,$(BUILD)/$(1)/2_1_floorplan.odb)
-$(call stage_rules,$(1),2_3_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/2_2_scan.odb)
-$(call stage_rules,$(1),3_1_pins,flow/$(1)/pins.tcl,$(BUILD)/$(1)/2_3_pdn.odb)
-$(call stage_rules,$(1),3_2_place,flow/common/place.tcl,$(BUILD)/$(1)/3_1_pins.odb)
-$(call stage_rules,$(1),3_3_resize,flow/common/resize.tcl,$(BUILD)/$(1)/3_2_place.odb)
-$(call stage_rules,$(1),3_4_stitch,flow/common/stitch.tcl,$(BUILD)/$(1)/3_3_resize.odb)
-$(call stage_rules,$(1),4_1_cts,flow/common/cts.tcl,$(BUILD)/$(1)/3_4_stitch.odb)
-$(call stage_rules,$(1),5_1_grt,flow/common/grt.tcl,$(BUILD)/$(1)/4_1_cts.odb)
-$(call stage_rules,$(1),5_2_route,flow/common/route.tcl,$(BUILD)/$(1)/5_1_grt.odb)
+$(call stage_rules,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/1_synth.v,$($(1)_SHAPES))
+$(call stage_rules,$(1),2_2_scan,flow/common/scan.tcl,$(BUILD)/$(1)/2_1_floorplan.odb,$($(1)_SHAPES))
+$(call stage_rules,$(1),2_3_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/2_2_scan.odb,$($(1)_SHAPES))
+$(call stage_rules,$(1),3_1_pins,flow/$(1)/pins.tcl,$(BUILD)/$(1)/2_3_pdn.odb,$($(1)_SHAPES))
+$(call stage_rules,$(1),3_2_place,flow/common/place.tcl,$(BUILD)/$(1)/3_1_pins.odb,$($(1)_SHAPES))
+$(call stage_rules,$(1),3_3_resize,flow/common/resize.tcl,$(BUILD)/$(1)/3_2_place.odb,$($(1)_SHAPES))
+$(call stage_rules,$(1),3_4_stitch,flow/common/stitch.tcl,$(BUILD)/$(1)/3_3_resize.odb,$($(1)_SHAPES))
+$(call stage_rules,$(1),4_1_cts,flow/common/cts.tcl,$(BUILD)/$(1)/3_4_stitch.odb,$($(1)_VIEWS))
+$(call stage_rules,$(1),5_1_grt,flow/common/grt.tcl,$(BUILD)/$(1)/4_1_cts.odb,$($(1)_VIEWS))
+$(call stage_rules,$(1),5_2_route,flow/common/route.tcl,$(BUILD)/$(1)/5_1_grt.odb,$($(1)_VIEWS))
 $(call final_rules,$(1))
 $(call check_rules,$(1))
 $(call picture_rules,$(1))
@@ -253,6 +259,13 @@ doc-check:
 	  python3 -m docutils --halt=warning $$file > /dev/null || exit 1; \
 	  echo "$$file parses"; \
 	done
+
+# Full sign-off of both levels
+# It builds every level from the committed files, so it runs for hours and
+# stays outside CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # Continuous integration
 .PHONY: ci

@@ -737,19 +737,37 @@ Slice
 The slice macros cover 79,720 + 2 x 150,650 = 381,020 um2. The 16,000 cells at
 about 17 um2 each after scan insertion (plan) and the 11,000 um2 hold
 buffer budget add about 286,000 um2. At 52% utilization, counting the macros,
-the slice core needs about 1.28 mm2. Its width is set by the 685.5 um two-port
-macro and a side gap of about 75 um for routes to the rest of the slice, which
-gives 760 um, so the slice is about 760 x 1,690 um (plan).
+the slice core needs about 1.28 mm2 (plan).
 
-The floorplan script sizes the slice in the same way from the synthesized
-netlist, so the outline follows the measured cells rather than these plan
-figures.
+The floorplan script sizes the slice from the synthesized netlist instead.
+It counts every flop at the size of its scan twin and allows 21% for the
+growth from scan stitching, the clock tree and repair, which is what the
+first routed runs showed, so the core holds 52% once the tree and repair are
+in. Its width is the 685.5 um two-port macro and a 130 um side gap, 815.5 um
+with the margins.
 
 The two IFFT banks sit at the north end, ``u_fft_bank0`` in R0 at the north
-edge and ``u_fft_bank1`` in MX below it, so that their pin edges face each
-other across the butterfly datapath. The spectrum store, the multiplier, the
-magnitude unit and the port registers sit toward the south edge, which holds
+edge and ``u_fft_bank1`` in MX 140 rows (529 um) below it, so that their pin
+edges face each other across the butterfly datapath. The spectrum store, the
+multiplier and the port registers sit toward the south edge, which holds
 every slice pin. The slice routes signals on Metal1 to Metal5.
+
+The lower bank is a wall across the slice. Its obstruction covers Metal1 to
+Metal4, and Metal5 is horizontal, so every net between the datapath and the
+south part of the slice passes the bank in the side gap, on Metal2 and
+Metal4. The floorplan keeps the gap for these nets.
+
+* The gap between the banks holds the transform engine and the magnitude
+  unit, about 250,000 um2 of cells before repair. During global placement a
+  region holds both units there, so that only their ports cross the bank
+  (about 150 nets). Flat synthesis names only the registers, so each unnamed
+  cell is given the unit of its nearest named registers. The region is
+  released after global placement.
+* A placement blockage keeps cells out of the side gap beside the lower bank.
+* The gap is 130 um wide. After the global router's reserve of 65% of Metal2
+  and 15% of Metal4, a 100 um gap was about 15 tracks short.
+
+Run R1 in ``runs/`` records how these figures were found.
 
 Top
 ---

@@ -208,12 +208,15 @@ dict for {inst pins} $sram_clock_pins {
 puts [format "register mean clock arrival: %.3f ns" $register_mean]
 
 # Repair setup, then hold at both corners
+# The resizer's rebuffering strings dozens of small buffers along paths that
+# then fail setup, so those strings are removed, long wires are buffered by
+# length instead, and setup is repaired by sizing, cloning and pin swaps only.
 source $flow_dir/common/rebuffer.tcl
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
-if {[remove_rebuffer_chains]} {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
-}
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_design -max_wire_length 300
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
 detailed_placement
 estimate_parasitics -placement
 set hold_buffers_before [llength [get_cells -quiet hold*]]

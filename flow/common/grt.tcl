@@ -1,6 +1,12 @@
 # Global routing and antenna repair
 
+# Time against the built trees
+# The port budgets count from the registers' mean clock arrival only once the
+# SDC is read with the tree marked as built.
+set read_sdc_later 1
 source $::env(FLOW_DIR)/common/open.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Reserve routing capacity by layer
@@ -10,51 +16,42 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 
-# Close the SRAMs to crossing routes
-# Their obstructions on Metal2 to Metal4 have small openings, through which
-# the global router sends nets straight across the macro and overflows. The
-# macros are closed on those layers except for a band along each edge, which
-# keeps the pins reachable, so crossing nets take the channels.
-set edge_band [expr {6 * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set region [list [ord::dbu_to_microns [expr {[$box xMin] + $edge_band}]] [ord::dbu_to_microns [expr {[$box yMin] + $edge_band}]] \
-    [ord::dbu_to_microns [expr {[$box xMax] - $edge_band}]] [ord::dbu_to_microns [expr {[$box yMax] - $edge_band}]]]
-  foreach layer {Metal2 Metal3 Metal4} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-  }
-}
-
 # Route the clock trees above Metal2
 set_routing_layers -clock Metal3-Metal5
 
 # Route
+# CUGR detours around the SRAMs. FastRoute, which searches close to each
+# net's box, ran straight across the slice's lower bank, and at the top it
+# sent nets on detours that cost up to 5 ns. The little overflow that CUGR
+# leaves is for the detailed router to clear.
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_grt.congestion.rpt -verbose
+global_route -use_cugr -allow_congestion -congestion_report_file $build_dir/5_1_grt.congestion.rpt -verbose
 
 # Repair with routed parasitics
-# Cells moved by legalization are routed again incrementally.
+# Setup is repaired at the clock tree stage only. The global routes' estimate
+# read 3 to 4 ns worse than placement in the first routed runs, with 3,000
+# failing endpoints, and setup repair on it ran for over 20 minutes without
+# finishing its first pass.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_last_gasp
-source $flow_dir/common/rebuffer.tcl
-if {[remove_rebuffer_chains]} {
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_last_gasp -skip_buffering
-}
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+repair_design -max_wire_length 300
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.03 -repair_tns 100
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.congestion_repair.rpt
+detailed_placement -max_displacement {1000 1000}
+check_placement -verbose
+
+# Route again
+# Repair moved and added cells, and CUGR routes the whole design in seconds,
+# where FastRoute's incremental mode stops on the leftover overflow.
+global_connect
+pin_access
+global_route -use_cugr -allow_congestion -congestion_report_file $build_dir/5_1_grt.congestion_repair.rpt -verbose
 
 # Repair antennas
 # Each round reroutes the nets that got a diode.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 global_connect
 check_placement -verbose
 

@@ -2,9 +2,26 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 
+# Apply the level's placement regions
+# The placer's own buffers would join no region, so a level with regions
+# leaves buffering to the repair stage.
+set place_options {}
+if {[file exists $flow_dir/$level/regions.tcl]} {
+  source $flow_dir/$level/regions.tcl
+}
+
 # Place against the functional constraints
 global_placement -timing_driven -routability_driven \
-  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$place_options
+
+# Release the regions
+# Repair and clock buffers then go wherever their nets need them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Connect the new cells' supplies
 global_connect

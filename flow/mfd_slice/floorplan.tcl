@@ -55,13 +55,13 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# The width is the two-port bank and a 100 um side gap for routes from the
+# The width is the two-port bank and a 130 um side gap for routes from the
 # datapath to the south. The height brings the utilization to its target.
-# The nets between the transform engine and the rest of the slice pass the
-# lower bank, whose Metal1 to Metal4 obstruction leaves Metal2 and Metal4 in
-# the gap as their only vertical path. After the global router's reserve (65%
-# of Metal2 and 15% of Metal4) a 100 um gap holds about 250 of them.
-set side_gap 100.0
+# About 150 nets pass the lower bank, whose Metal1 to Metal4 obstruction leaves
+# Metal2 and Metal4 in the gap as their only vertical path. After the global
+# router's reserve (65% of Metal2 and 15% of Metal4) a 100 um gap fell about 15
+# tracks short beside the bank in run R1.
+set side_gap 130.0
 set utilization 0.52
 set core_width [expr {ceil(($bank_width + $side_gap) / $site_width) * $site_width}]
 # Scan stitching, the clock tree and repair grow the cell area by about 20%
@@ -92,10 +92,10 @@ proc row_floor {y} {
 # Place the transform banks at the north end
 # The upper bank is upright and the lower one mirrored, so that their pin edges
 # face each other across the butterfly datapath. The gap between them holds
-# the transform engine whole, about 170,000 um2 of cells before repair, at the
-# placement density. Where it did not fit, the placer spread the engine on
-# both sides of the lower bank and 200 to 360 of its nets crossed the bank.
-set datapath_gap [expr {110 * $row_height}]
+# the transform engine and the magnitude unit that reads it, about 250,000 um2
+# of cells before repair, at the placement density. With the magnitude unit
+# south of the lower bank, 210 of its nets crossed the bank.
+set datapath_gap [expr {140 * $row_height}]
 set upper_y [row_floor [expr {$core_y1 - $bank_height}]]
 set lower_y [row_floor [expr {$upper_y - $datapath_gap - $bank_height}]]
 place_macro -macro_name [[lindex $banks 0] getName] -location [list $core_x0 $upper_y] -orientation R0 -exact

@@ -1,0 +1,73 @@
+# Slice placement regions
+
+# Find the units' cells
+# Flat synthesis names only the registers, so each unnamed cell takes the unit
+# of the nearest named cells, in rounds outward from the registers. Nets of
+# more than 40 pins (resets, enables) carry no vote.
+proc unit_neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 40} {
+      continue
+    }
+    foreach other $iterms {
+      if {[$other getInst] ne $inst} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+
+set unit {}
+set frontier {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [regexp {^(u_[a-z]+)\.} [$inst getName] -> name]} {
+    dict set unit $inst $name
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier]} {
+  set votes {}
+  foreach inst $frontier {
+    foreach other [unit_neighbours $inst] {
+      if {![dict exists $unit $other] && ![[$other getMaster] isBlock]} {
+        dict lappend votes $other [dict get $unit $inst]
+      }
+    }
+  }
+  set frontier {}
+  dict for {inst names} $votes {
+    set counts {}
+    foreach name $names {
+      dict incr counts $name
+    }
+    dict set unit $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    lappend frontier $inst
+  }
+}
+
+# Hold the transform engine and the magnitude unit between the banks
+# Spread on both sides of the lower bank, the engine sent about 250 nets
+# across it. The region holds them only during global placement.
+set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist" ? $inst : [continue]}}]]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block transform_engine]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [[[lindex $banks 0] getBBox] yMax] [$core xMax] [[[lindex $banks 1] getBBox] yMin]
+set group [odb::dbGroup_create $region transform_engine]
+set members 0
+dict for {inst name} $unit {
+  if {$name in {u_fft u_mag}} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "transform engine region: $members cells"
+lappend place_options -keep_resize_below_overflow 0
