@@ -66,6 +66,10 @@ define synth_rules
 $(BUILD)/$(1)/1_synth.sum: $(RTL) flow/$(1)/config.mk FORCE
 	$$(stamp)
 
+# Stamps carry their own level's settings, never those of a target that
+# needs them, such as the top's stages needing the slice's views.
+$(BUILD)/$(1)/1_synth.sum: STAMP_EXTRA = DENSITY=$($(1)_DENSITY) LAYERS=$($(1)_ROUTING_LAYERS)
+
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	@echo "== $(1): synthesis"
 	rm -rf $(BUILD)/$(1)/orfs
@@ -203,6 +207,8 @@ $(eval $(call level_rules,mfd_top))
 # corners loaded the fast view gets the slow clock-to-output.
 $(BUILD)/mfd_slice/abstract.sum: $(BUILD)/mfd_slice/final.odb flow/common/abstract.tcl $(COMMON) flow/mfd_slice/views.tcl flow/sdc/mfd_slice.abstract.sdc FORCE
 	$(stamp)
+
+$(BUILD)/mfd_slice/abstract.sum: STAMP_EXTRA = DENSITY=$(mfd_slice_DENSITY) LAYERS=$(mfd_slice_ROUTING_LAYERS)
 
 $(SLICE_VIEWS) &: $(BUILD)/mfd_slice/abstract.sum
 	mkdir -p $(BUILD)/mfd_slice/abstract
