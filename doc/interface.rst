@@ -879,7 +879,10 @@ and the *Specification* gives the reasons.
        release, and a CTRL write that sets ENABLE gets ERROR while
        CLK_RESET reads 1. Replica writes still in the FIFO are lost, ENABLE
        and REP_VALID are cleared and a running MBIST ends with DONE 0. A
-       replica write waiting for FIFO space ends with ERROR. After the
+       replica write waiting for FIFO space completes with OKAY once the
+       reset empties the FIFO, and its word is lost. The FIFO fills only
+       when ``clk`` runs slower than specified, so this case needs a
+       clock outside the specification. After the
        release the next transfer waits until the first snapshot has
        arrived.
      - A transfer in progress is lost. ``ahb_readyout`` is 0 during the

@@ -555,7 +555,20 @@ chains with its own scan ports, and the top has 12 chains of its own, so
 pass through slice e and chains 48 to 59 are the top's.
 
 A chain that passes from ``clk`` flops to ``hclk`` flops has a lock-up latch
-there, and no chain ends on the first stage of a synchronizer. With
+there, and no chain ends on the first stage of a synchronizer.
+
+The chains are stitched after placement (``flow/common/stitch.tcl``). Each
+level's flops are cut into 12 regions by location and each region is ordered
+from its ``scan_in`` pin to its ``scan_out`` pin, with every synchronizer's
+first stage at least four flops from either end. A buffer drives each own
+``scan_out`` and follows each own ``scan_in``. The slice has 1,959 flops in
+chains of 163 and 164. The top has 4,820 flops of its own (4,300 on ``clk``,
+520 on ``hclk``) in chains of 401 and 402. One top chain passes from
+``hclk`` to ``clk`` through a lock-up latch (``sg13g2_dllrq_1``, transparent
+while ``hclk`` is low), which holds the last ``hclk`` flop's value for half a
+cycle. The scan shift
+simulation (``make scan-shift``) shifts a pattern through every chain of the
+netlists and checks each length. With
 ``test_mode`` at 1 each reset synchronizer passes its raw reset port, so the
 tester controls the resets directly. There is no test logic between any
 macro's read data and its register.
@@ -589,6 +602,20 @@ fast one, and it adds time to the read path, which is budgeted at 6.86 ns for
 the two-port macro at a realistic clock slew. The lead shrinks to about half at
 the fast corner, so hold buffers remain on many macro inputs. They are
 budgeted at 11,000 um2 per slice and 13,000 um2 at the top.
+
+The clock stage (``flow/common/cts.tcl``) builds the register trees with the
+SRAM clock pins taken off, then hangs the SRAMs on a branch of their own: a
+root buffer at the ``clk`` pin and one buffer beside each macro's clock pins.
+Where a macro leads its registers by more than 1.2 ns, buffers of about
+0.15 ns each go ahead of its branch buffer. The slice's two-port banks sit
+about 1,500 um from the ``clk`` pin, so even their own branch arrives only
+about 0.65 ns before the register tree, while the spectrum store near the
+pin leads by 1.1 ns. At the top, where the
+register tree allows for the slices' insertion delay, every bank leads by
+1.1 to 1.2 ns. Clock gates whose registers arrive more than 0.1 ns off the
+clock's mean are moved up the tree or delayed by a buffer, because the tree
+builder left the candidate list's slot gates 0.4 ns apart and broke hold on
+the shifts between slots. The measured hold buffers are in ``runs/``.
 
 The two clock domains meet only in ``ahb_regs``, through these crossings:
 
@@ -772,21 +799,26 @@ Run R1 in ``runs/`` records how these figures were found.
 Top
 ---
 
-The top is a 1.5:1 rectangle, long side horizontal. Its outline is about
-3,660 x 2,440 um (plan). The floorplan script derives it from the slice
-outline along the same lines, and it is fixed at RTL freeze. It is derived
-as follows.
+The top is a 1.5:1 rectangle, long side horizontal. The plan put it at about
+3,660 x 2,440 um. The floorplan script derives the outline from the measured
+slice outline as follows, and the figures are those of the slice described
+above (825.12 x 1,776.60 um with its margins).
 
-* The four slices stand in a row along the north edge, all in R0, with 30 um
-  channels between them (the limit is 40 um). The row is
-  4 x 760 + 3 x 30 = 3,130 um wide.
-* A 30 um margin is kept at the west and north edges, like a channel.
-* The band along the south edge holds two rows of 512x64 macros, 191.34 um
-  high each, with 20 um halos, plus the slice interface zone above them and a
-  south strip below them. About 720 um holds these.
-* The height is therefore 30 + 1,690 + 720 = 2,440 um, and 1.5:1 gives
-  3,660 um. The strip east of ``u_slice3`` is 3,660 - 30 - 3,130 = 500 um
-  wide.
+* The four slices stand in a row along the north edge, all in R0, with
+  30.24 um channels between them (63 sites; the limit is 40 um). The row is
+  4 x 825.12 + 3 x 30.24 = 3,391.20 um wide.
+* The band along the south edge holds, from north to south, the slice
+  interface zone (40 rows), the replica banks, a logic channel (32 rows),
+  the surface banks and the south strip (28 rows). With the 512x64 macros
+  191.34 um high, the band is 760.68 um.
+* A margin of 5 rows is kept at the north and south edges and 42 sites at
+  the east and west edges. The core is 1,776.60 + 760.68 = 2,537.28 um high,
+  the die 2,577.96 um, and 1.5:1 gives 3,866.88 um.
+* The strip east of ``u_slice3`` is what remains, 405.12 um. The script
+  stops below 300 um.
+
+The die is therefore 3,866.88 x 2,577.96 um, 9.97 mm2, against 8.9 mm2 in
+the plan, because the slice is wider (its side gap) and the band is taller.
 
 The top's own region (band and east strip, without the keep-out) is about
 3.4 mm2. Its macros cover 900,620 um2 and its 15,000 planned cells with hold

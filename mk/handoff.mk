@@ -34,3 +34,9 @@ $(eval $(call handoff_rules,mfd_top))
 
 .PHONY: handoff
 handoff: handoff-mfd_slice handoff-mfd_top
+
+# Regenerate the top's supply points for signoff
+# The file is committed; rerun this after the top's power grid changes.
+.PHONY: power-sources
+power-sources: $(BUILD)/mfd_top/final.odb flow/mfd_top/power_sources.tcl
+	INPUT=$< OUTPUT=signoff/mfd_top.power.toml openroad -no_init -exit flow/mfd_top/power_sources.tcl

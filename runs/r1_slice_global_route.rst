@@ -1,6 +1,6 @@
-=====================================
+======================================
 R1: slice global routing over the bank
-=====================================
+======================================
 
 The first global routes of the slice overflowed, always in the same place:
 straight vertical columns across the lower transform bank (``u_fft_bank1``,

@@ -4,10 +4,11 @@ Runs
 
 Every run that decided something is listed here, newest last. Timing is at
 the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty,
-in the functional mode, from placement parasitics with ideal clocks. Hold
-before the clock tree is listed for completeness only, because the macro
-clock lead and hold repair come with the tree. Overflow and DRC need
-routing, which no run has reached yet.
+in the functional mode. Up to P2 it is from placement parasitics with ideal
+clocks, and hold before the clock tree is listed for completeness only. From
+C1 on the clocks are propagated, and hold is the worse of the slow and fast
+corners. Figures marked "sign-off" come from ``signoff run`` with extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,36 @@ routing, which no run has reached yet.
      - n/a
      - 27 of 30 caught, 18 of 20 in control
      - m1_mutants.rst
+   * - R1
+     - 2459885 to 32c1d76
+     - mfd_slice
+     - global routing
+     - n/a
+     - n/a
+     - n/a
+     - 2,145 down to 1,968 (FastRoute), 300 to 420 (CUGR)
+     - not routed
+     - side gap 75 to 130 um, datapath gap 42 to 140 rows
+     - r1_slice_global_route.rst
+   * - C1
+     - 32c1d76
+     - mfd_slice
+     - clock tree and hold repair
+     - -1.33
+     - -9.74
+     - +0.05
+     - n/a
+     - n/a
+     - 763,857 um2, 53%; 139 hold buffers, 2,270 um2
+     - c1_clock_trees.rst
+   * - C1
+     - 32c1d76
+     - mfd_top
+     - clock tree and hold repair
+     - -0.35
+     - -120.0
+     - +0.05
+     - n/a
+     - n/a
+     - 551 hold buffers, 8,998 um2
+     - c1_clock_trees.rst

@@ -13,10 +13,14 @@ if {![grt::have_routes]} {
 }
 
 # Route
+# The router settles within about ten rounds. Later rounds traded a few dozen
+# Metal4 shorts back and forth in the slice for over an hour, so what is left
+# after ten goes to the ECO stage.
 detailed_route \
   -output_drc $build_dir/5_2_route.drc.rpt \
   -output_maze $build_dir/5_2_route.maze.log \
   -or_seed 42 \
+  -droute_end_iter 10 \
   -verbose 1
 
 # Repair the antennas that the router left
@@ -27,6 +31,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route \
     -output_drc $build_dir/5_2_route.drc.rpt \
     -or_seed 42 \
+    -droute_end_iter 10 \
     -verbose 1
 }
 check_antennas -report_file $build_dir/5_2_route.antenna.rpt
