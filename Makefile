@@ -126,14 +126,22 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/3_3_resize.odb flow/common/picture.tcl f
 	PICTURE_SHAPES=$(BUILD)/$(1)/placed.shapes $(OPENROAD) $(BUILD)/$(1)/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/$(1)/placed.shapes $$@
 
-.PHONY: $(1)-picture
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl flow/common/picture.py
+	echo 'read_db $$<; source flow/common/picture.tcl' > $(BUILD)/$(1)/final_picture.tcl
+	PICTURE_SHAPES=$(BUILD)/$(1)/final.shapes $(OPENROAD) $(BUILD)/$(1)/final_picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
+	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/$(1)/final.shapes $$@
+
+.PHONY: $(1)-picture $(1)-final-picture
 $(1)-picture: $(BUILD)/$(1)/placed.png
+$(1)-final-picture: $(BUILD)/$(1)/final.png
 endef
 
 # Final database and GDS
 # The GDS merges the kit's cell and SRAM layouts, and at the top the slice's
 # own GDS, into the routed DEF. KLayout reads the LEFs relative to the DEF's
-# folder, so its technology file is written next to the DEF.
+# folder, so its technology file is written next to the DEF. The SRAM LEFs
+# also describe the macros' bit-cell kits, which have no layout of their own
+# and are not placed.
 # $(1) level
 define final_rules
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_2_route.odb
@@ -149,7 +157,7 @@ $(BUILD)/$(1)/klayout.lyt: $(BUILD)/$(1)/final.odb
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/klayout.lyt $($(1)_MACRO_GDS)
-	klayout -zz -rd design_name=$(1) \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_.*_BITKIT_.*' klayout -zz -rd design_name=$(1) \
 	  -rd in_def=$(BUILD)/$(1)/final.def \
 	  -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $($(1)_MACRO_GDS)" \
 	  -rd seal_file="" \
