@@ -134,3 +134,25 @@ parasitics.
      - n/a
      - 551 hold buffers, 8,998 um2
      - c1_clock_trees.rst
+   * - D1
+     - f00f5d7, c797257
+     - mfd_slice
+     - routed, GDS, ``signoff run``
+     - -9.66 (sign-off)
+     - see record
+     - -0.30 (sign-off, slow)
+     - 300 (CUGR)
+     - 125 router violations
+     - 53.2% utilization, die 825.1 x 1,776.6 um
+     - d1_first_routes.rst
+   * - D1
+     - same scripts, slice views from C1
+     - mfd_top
+     - detailed route stopped in round 7
+     - n/a
+     - n/a
+     - n/a
+     - 2,430 (CUGR)
+     - 2,548 in round 6
+     - die 3,866.9 x 2,578.0 um
+     - d1_first_routes.rst

@@ -60,6 +60,13 @@ top = "mfd_slice_tb"
 files = ["tb/mfd_slice_tb.sv"]
 plusargs = ["+test=function", "+test=mbist +checker_fault=u_fft_bank0"]
 
+# The slice has no reset synchronizer for test_mode to bypass, and the port
+# keeps its test interface the same as the top's
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset comes synchronized from the top, so test_mode has nothing to bypass; the port keeps the slice's test interface equal to the top's"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -82,6 +82,12 @@ lef = "build/mfd_slice/abstract/mfd_slice.lef"
 gds = "build/mfd_slice/final.gds"
 lib = { slow = "build/mfd_slice/abstract/mfd_slice_slow.lib", typical = "build/mfd_slice/abstract/mfd_slice_typ.lib", fast = "build/mfd_slice/abstract/mfd_slice_fast.lib" }
 
+# Lock-up latch where a scan chain passes from hclk to clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch that holds the last hclk flop's value for half a cycle where a scan chain passes to clk flops"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
