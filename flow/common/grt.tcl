@@ -27,27 +27,15 @@ set_routing_layers -clock Metal3-Metal5
 pin_access
 global_route -use_cugr -allow_congestion -congestion_report_file $build_dir/5_1_grt.congestion.rpt -verbose
 
-# Repair with routed parasitics
-# Setup is repaired at the clock tree stage only. The global routes' estimate
-# read 3 to 4 ns worse than placement in the first routed runs, with 3,000
-# failing endpoints, and setup repair on it ran for over 20 minutes without
-# finishing its first pass.
+# Report the routed estimate before antenna repair
+# Timing is repaired at the clock tree stage only. The global routes' estimate
+# read 3 to 4 ns worse than placement in the first routed runs, setup repair
+# on it ran for over 20 minutes without finishing its first pass, and CUGR
+# routing again after repair stopped on a net without guides (GRT-0076).
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
-repair_design -max_wire_length 300
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.03 -repair_tns 100
-detailed_placement -max_displacement {1000 1000}
-check_placement -verbose
-
-# Route again
-# Repair moved and added cells, and CUGR routes the whole design in seconds,
-# where FastRoute's incremental mode stops on the leftover overflow.
-global_connect
-pin_access
-global_route -use_cugr -allow_congestion -congestion_report_file $build_dir/5_1_grt.congestion_repair.rpt -verbose
 
 # Repair antennas
 # Each round reroutes the nets that got a diode.
