@@ -6,8 +6,8 @@ The slice went through global routing (CUGR), antenna repair, detailed
 routing, fill and GDS, and ``signoff run signoff/mfd_slice.toml`` ran on it in
 full. The top went through its clock tree and global routing, and its
 detailed routing was stopped in its eighth round. The slice ran at 8
-threads on commit f00f5d7, whose GDS merge was completed in c797257. The top
-ran at 6 threads from the same scripts, against slice views written from the
+threads on the scripts of commit ecddc10, with the GDS merge of c797257. The
+top ran at 6 threads from the same scripts, against slice views written from the
 slice's clock-tree database, because the routed slice was not ready yet.
 
 Slice routing

@@ -135,7 +135,7 @@ parasitics.
      - 551 hold buffers, 8,998 um2
      - c1_clock_trees.rst
    * - D1
-     - f00f5d7, c797257
+     - ecddc10
      - mfd_slice
      - routed, GDS, ``signoff run``
      - -9.66 (sign-off)
