@@ -927,27 +927,27 @@ Targets
    * - replica bank read to multiplier input
      - 4 cycles
      - 4
-     - RTL, checked by assertions
+     - measured, ``make replica-latency``
    * - candidate insertion
      - one a cycle
      - one a cycle
      - RTL
    * - utilization per slice
      - 52%
-     - 52%
-     - plan
+     - 50.7% placed, 53.2% routed
+     - measured, run D1
    * - channels between slices
      - 40 um
-     - 30 um
-     - plan
+     - 30.24 um
+     - measured, run C1
    * - static IR drop per rail
      - 3% (1.5% per level)
      -
      -
    * - flops per scan chain
      - 500
-     -
-     -
+     - 164 (slice), 402 (top)
+     - measured, stitched and routed databases
    * - cells per slice
      - 32,000 (ceiling)
      - 23,459
