@@ -34,10 +34,19 @@ the design again. The final database holds 125 router violations.
 Slice sign-off
 ==============
 
-The run on the routed slice passed lock, design, size, placement, bench,
-antenna, grid, crossings, equivalence, coverage, macros, parasitics, corners,
-clocks, constrained, exceptions and sdc. It failed the items below, each
-listed in ``signoff/pending`` with its figure.
+The run on the routed slice (29 minutes) passed lock, design, size,
+placement, bench, gate-level simulation, antenna, grid, crossings,
+equivalence, coverage, mutants, macros, parasitics, corners, clocks,
+constrained, exceptions, sdc, power (34.5 mW from the workload), static IR
+drop (0.10%, 1.25 mV, fed over the slice's TopMetal1 pins) and DRC (the
+kit's main and extra rules, no marker). It failed the items below, each
+listed in ``signoff/pending`` with its figure. It was also made without
+``--record``, so ``record`` failed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL mfd_slice (not signed off): 24 passed; failed: structure,
+   routing, lvs, slack, electrical, record
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +58,10 @@ listed in ``signoff/pending`` with its figure.
      - ``test_mode`` unread
      - the slice has nothing for ``test_mode`` to bypass; now under
        ``[[allow]]`` with that reason
+   * - routing, LVS
+     - 48 Metal4 shorts, 1 spacing marker; one VDD to VSS short
+     - signal wires and Via4 over the lower bank touch its Metal4 supply
+       pins (``transform_start``, a clock net)
    * - slack, setup at slow
      - -9.66 ns, 104 of 4,292 endpoints (mbist)
      - single-drive gates in the transform engine drive 390 to 470 fF of
