@@ -118,18 +118,22 @@ $(BUILD)/$(1)/check.rpt: $(BUILD)/$(1)/check.sum
 $(1)-check: $(BUILD)/$(1)/check.rpt
 endef
 
+# Draw a database's layout picture
+# The first prerequisite is the database, and the shapes go beside the picture.
+define picture
+echo 'read_db $<; source flow/common/picture.tcl' > $(basename $@)_picture.tcl
+PICTURE_SHAPES=$(basename $@).shapes $(OPENROAD) $(basename $@)_picture.tcl > $(basename $@)_picture.log 2>&1
+$(PYTHON_EXE) flow/common/picture.py $(basename $@).shapes $@
+endef
+
 # Layout picture
 # $(1) level
 define picture_rules
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/3_3_resize.odb flow/common/picture.tcl flow/common/picture.py
-	echo 'read_db $$<; source flow/common/picture.tcl' > $(BUILD)/$(1)/picture.tcl
-	PICTURE_SHAPES=$(BUILD)/$(1)/placed.shapes $(OPENROAD) $(BUILD)/$(1)/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
-	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/$(1)/placed.shapes $$@
+	$$(picture)
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl flow/common/picture.py
-	echo 'read_db $$<; source flow/common/picture.tcl' > $(BUILD)/$(1)/final_picture.tcl
-	PICTURE_SHAPES=$(BUILD)/$(1)/final.shapes $(OPENROAD) $(BUILD)/$(1)/final_picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
-	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/$(1)/final.shapes $$@
+	$$(picture)
 
 .PHONY: $(1)-picture $(1)-final-picture
 $(1)-picture: $(BUILD)/$(1)/placed.png

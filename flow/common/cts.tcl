@@ -3,13 +3,8 @@
 source $::env(FLOW_DIR)/common/open.tcl
 
 set db [ord::get_db]
-set clock_nets {}
-foreach port {clk hclk} {
-  set bterm [$block findBTerm $port]
-  if {$bterm ne "NULL"} {
-    dict set clock_nets $port [$bterm getNet]
-  }
-}
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
 
 # Take the SRAM clock pins off the register trees
 # The SRAMs are clocked from branches of their own, built after the trees, so
@@ -21,7 +16,7 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] eq [dict get $clock_nets clk]} {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] eq $clock_net} {
       dict lappend sram_clock_pins $inst $iterm
       $iterm disconnect
     }
@@ -45,12 +40,11 @@ clock_tree_synthesis \
 # One root buffer at the clock port feeds a buffer beside each macro's clock
 # pins, so a macro's clock arrives after the port's own wire and no register
 # tree levels.
-set clock_port [$block findBTerm clk]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set branch_net [odb::dbNet_create $block clk_sram]
 $branch_net setSigType CLOCK
 set branch_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clk_sram_root]
-[$branch_root findITerm A] connect [dict get $clock_nets clk]
+[$branch_root findITerm A] connect $clock_net
 [$branch_root findITerm X] connect $branch_net
 $branch_root setLocation [$port_box xMin] [expr {[$port_box yMax] + 8 * [$block getDbUnitsPerMicron]}]
 $branch_root setPlacementStatus PLACED
@@ -219,7 +213,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
 detailed_placement
 estimate_parasitics -placement
-set hold_buffers_before [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement
 check_placement -verbose

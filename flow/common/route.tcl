@@ -16,23 +16,15 @@ if {![grt::have_routes]} {
 # The router settles within about ten rounds. Later rounds traded a few dozen
 # Metal4 shorts back and forth in the slice for over an hour, so what is left
 # after ten goes to the ECO stage.
-detailed_route \
-  -output_drc $build_dir/5_2_route.drc.rpt \
-  -output_maze $build_dir/5_2_route.maze.log \
-  -or_seed 42 \
-  -droute_end_iter 10 \
-  -verbose 1
+set route_options [list -output_drc $build_dir/5_2_route.drc.rpt -or_seed 42 -droute_end_iter 10 -verbose 1]
+detailed_route {*}$route_options -output_maze $build_dir/5_2_route.maze.log
 
 # Repair the antennas that the router left
 # A round that adds diodes routes the design again.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   puts "== antenna repair round $round"
   repair_antennas sg13g2_antennanp -ratio_margin 30
-  detailed_route \
-    -output_drc $build_dir/5_2_route.drc.rpt \
-    -or_seed 42 \
-    -droute_end_iter 10 \
-    -verbose 1
+  detailed_route {*}$route_options
 }
 check_antennas -report_file $build_dir/5_2_route.antenna.rpt
 
