@@ -31,6 +31,12 @@ violations, nearly all Metal4 shorts, so the limit now ends the route after
 round 10 and leaves the rest to an ECO. The two antenna rounds each routed
 the design again. The final database holds 125 router violations.
 
+.. image:: mfd_slice_routed.png
+   :width: 300
+   :alt: the routed slice: the transform banks at the north with the
+         datapath between them, the side gap with its blockage beside the
+         lower bank, the multiplier and the spectrum store to the south
+
 Slice sign-off
 ==============
 
