@@ -82,6 +82,10 @@ module fft_engine (
   logic signed [15:0] top_imag;
   logic signed [15:0] bottom_real;
   logic signed [15:0] bottom_imag;
+  logic [16:0]        real_sum;
+  logic [16:0]        imag_sum;
+  logic [16:0]        real_difference;
+  logic [16:0]        imag_difference;
   logic [31:0]        sum_word;
   logic signed [16:0] diff_real;
   logic signed [16:0] diff_imag;
@@ -111,6 +115,36 @@ module fft_engine (
       return 16'h8000;
     end
     return value[15:0];
+  endfunction
+
+  // Add two 17-bit words and a carry in a parallel-prefix network
+  // Written as operators, the butterfly's sums and differences were mapped to
+  // carry chains of 16 stages, about 5.3 ns at the slow corner, on a path that
+  // missed setup by 4.36 ns on the slice's global routes. This Kogge-Stone
+  // form has five prefix levels and gives the same sums.
+  function automatic logic [16:0] prefix_add(input logic [16:0] a, input logic [16:0] b,
+                                             input logic carry_in);
+    logic [16:0] propagate;
+    logic [16:0] group_generate;
+    logic [16:0] group_propagate;
+    logic [16:0] next_generate;
+    logic [16:0] next_propagate;
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int span = 1; span < 17; span = span * 2) begin
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int position = span; position < 17; position++) begin
+        next_generate[position] = group_generate[position]
+                                | (group_propagate[position] & group_generate[position - span]);
+        next_propagate[position] = group_propagate[position] & group_propagate[position - span];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    return propagate ^ {group_generate[15:0], carry_in};
   endfunction
 
   // Count butterflies through stages 1 to 8 and the readout
@@ -346,6 +380,13 @@ module fft_engine (
   assign bottom_imag = bottom[31:16];
 
   // Halve the sum and form the difference
+  // Each sum takes 1 before halving, so that it rounds half up. A difference
+  // is the sum with the inverted word and a carry in.
+  assign real_sum = prefix_add({top_real[15], top_real}, {bottom_real[15], bottom_real}, 1'b1);
+  assign imag_sum = prefix_add({top_imag[15], top_imag}, {bottom_imag[15], bottom_imag}, 1'b1);
+  assign real_difference = prefix_add({top_real[15], top_real}, ~{bottom_real[15], bottom_real}, 1'b1);
+  assign imag_difference = prefix_add({top_imag[15], top_imag}, ~{bottom_imag[15], bottom_imag}, 1'b1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_word <= '0;
@@ -354,10 +395,9 @@ module fft_engine (
       readout_valid <= 1'b0;
       readout_last <= 1'b0;
     end else begin
-      sum_word <= {16'((top_imag + bottom_imag + 17'sd1) >>> 1),
-                   16'((top_real + bottom_real + 17'sd1) >>> 1)};
-      diff_real <= top_real - bottom_real;
-      diff_imag <= top_imag - bottom_imag;
+      sum_word <= {imag_sum[16:1], real_sum[16:1]};
+      diff_real <= real_difference;
+      diff_imag <= imag_difference;
       readout_valid <= readout_line[1];
       readout_last <= last_line[1];
     end
