@@ -16,6 +16,13 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 MODES := func mbist shift
 
 RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/gen/*.sv))
+# Scripts that a stage sources besides its own
+STAGE_SOURCES_3_2_place := flow/common/read_regs.tcl
+STAGE_SOURCES_4_1_cts := flow/common/rebuffer.tcl flow/common/hold_count.tcl
+STAGE_SOURCES_4_2_estimate := flow/common/grt_setup.tcl
+STAGE_SOURCES_4_3_repair := flow/common/hold_count.tcl
+STAGE_SOURCES_5_1_grt := flow/common/grt_setup.tcl
+
 COMMON := flow/common/open.tcl flow/common/save.tcl flow/common/tracks.tcl flow/sdc/margins.tcl
 
 # Placement density by level
@@ -34,6 +41,7 @@ mfd_top_MACRO_LEFS := $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BU
 mfd_top_MACRO_GDS := $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(BUILD)/mfd_slice/final.gds
 
 # Views the top takes from the routed slice
+SLICE_SHAPE := $(BUILD)/mfd_slice/shape/mfd_slice.lef
 SLICE_VIEWS := $(BUILD)/mfd_slice/abstract/mfd_slice.lef \
                $(BUILD)/mfd_slice/abstract/mfd_slice_slow.lib \
                $(BUILD)/mfd_slice/abstract/mfd_slice_fast.lib \
@@ -42,10 +50,11 @@ mfd_slice_VIEWS :=
 mfd_top_VIEWS := $(SLICE_VIEWS)
 
 # Views up to placement
-# Stages before the clock tree read the slice's timing views only for repair
-# at ideal clocks, so they follow its physical view alone.
+# Stages before the clock tree follow the slice's shape view alone and read
+# none of its timing views (SLICE_TIMING=0); the clock tree and later stages
+# read its routed views.
 mfd_slice_SHAPES :=
-mfd_top_SHAPES := $(BUILD)/mfd_slice/abstract/mfd_slice.lef
+mfd_top_SHAPES := $(SLICE_SHAPE)
 
 .PHONY: FORCE
 FORCE:
@@ -87,13 +96,14 @@ endef
 # One OpenROAD stage
 # $(1) level, $(2) stage, $(3) script, $(4) input, $(5) macro views
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: $(4) $(3) $(COMMON) flow/$(1)/views.tcl $(wildcard flow/$(1)/regions.tcl) $(wildcard flow/sdc/$(1).*) $(5) FORCE
+$(BUILD)/$(1)/$(2).sum: $(4) $(3) $(COMMON) $(STAGE_SOURCES_$(2)) flow/$(1)/views.tcl $(wildcard flow/$(1)/regions.tcl) $(wildcard flow/sdc/$(1).*) $(5) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(2).sum: STAMP_EXTRA = DENSITY=$($(1)_DENSITY) LAYERS=$($(1)_ROUTING_LAYERS)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC=flow/sdc/$(1).flow.sdc \
 	  INPUT=$(4) OUTPUT=$$@ PLACE_DENSITY=$($(1)_DENSITY) ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) \
+	  SLICE_TIMING=$(if $(filter %.lib,$(5)),1,0) \
 	  $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/$(2).log | grep --line-buffered -E '^(==|\[ERROR|Error|worst|tns|Design area|scan flops|placed|macros)'
 endef
 
@@ -148,9 +158,9 @@ endef
 # and are not placed.
 # $(1) level
 define final_rules
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_2_route.odb
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_3_eco.odb
 	cp $$< $$@
-	cp $(BUILD)/$(1)/5_2_route.def $(BUILD)/$(1)/final.def
+	cp $(BUILD)/$(1)/5_3_eco.def $(BUILD)/$(1)/final.def
 
 $(BUILD)/$(1)/klayout.lyt: $(BUILD)/$(1)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -184,8 +194,11 @@ $(call stage_rules,$(1),3_2_place,flow/common/place.tcl,$(BUILD)/$(1)/3_1_pins.o
 $(call stage_rules,$(1),3_3_resize,flow/common/resize.tcl,$(BUILD)/$(1)/3_2_place.odb,$($(1)_SHAPES))
 $(call stage_rules,$(1),3_4_stitch,flow/common/stitch.tcl,$(BUILD)/$(1)/3_3_resize.odb,$($(1)_SHAPES))
 $(call stage_rules,$(1),4_1_cts,flow/common/cts.tcl,$(BUILD)/$(1)/3_4_stitch.odb,$($(1)_VIEWS))
-$(call stage_rules,$(1),5_1_grt,flow/common/grt.tcl,$(BUILD)/$(1)/4_1_cts.odb,$($(1)_VIEWS))
+$(call stage_rules,$(1),4_2_estimate,flow/common/estimate.tcl,$(BUILD)/$(1)/4_1_cts.odb,$($(1)_VIEWS))
+$(call stage_rules,$(1),4_3_repair,flow/common/repair.tcl,$(BUILD)/$(1)/4_2_estimate.odb,$($(1)_VIEWS))
+$(call stage_rules,$(1),5_1_grt,flow/common/grt.tcl,$(BUILD)/$(1)/4_3_repair.odb,$($(1)_VIEWS))
 $(call stage_rules,$(1),5_2_route,flow/common/route.tcl,$(BUILD)/$(1)/5_1_grt.odb,$($(1)_VIEWS))
+$(call stage_rules,$(1),5_3_eco,flow/common/eco.tcl,$(BUILD)/$(1)/5_2_route.odb,$($(1)_VIEWS))
 $(call final_rules,$(1))
 $(call check_rules,$(1))
 $(call picture_rules,$(1))
@@ -196,11 +209,14 @@ $(1)-targets: $(BUILD)/$(1)/3_3_resize.odb flow/common/targets.tcl flow/$(1)/tar
 	  $(OPENROAD) flow/common/targets.tcl 2>&1 | tee $(BUILD)/$(1)/targets.log | grep -v '^\(OpenROAD\|Features\|This program\|Components\)'
 
 .PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-pins $(1)-place $(1)-resize $(1)
-.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-stitch $(1)-cts $(1)-estimate $(1)-repair $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-stitch: $(BUILD)/$(1)/3_4_stitch.odb
 $(1)-cts: $(BUILD)/$(1)/4_1_cts.odb
+$(1)-estimate: $(BUILD)/$(1)/4_2_estimate.odb
+$(1)-repair: $(BUILD)/$(1)/4_3_repair.odb
 $(1)-grt: $(BUILD)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-eco: $(BUILD)/$(1)/5_3_eco.odb
 $(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 $(1)-floorplan: $(BUILD)/$(1)/2_1_floorplan.odb
 $(1)-scan: $(BUILD)/$(1)/2_2_scan.odb
@@ -214,6 +230,24 @@ endef
 $(eval $(call level_rules,mfd_slice))
 $(eval $(call level_rules,mfd_top))
 
+# Slice shape view for the top's early stages
+# The outline, pins and blocked layers are fixed once the slice's pins are
+# placed, so the top's floorplan and placement need not wait for the routed
+# slice. The abstract below must come out equal to it.
+$(BUILD)/mfd_slice/shape.sum: $(BUILD)/mfd_slice/3_1_pins.odb flow/common/shape.tcl $(COMMON) flow/mfd_slice/views.tcl FORCE
+	$(stamp)
+
+$(BUILD)/mfd_slice/shape.sum: STAMP_EXTRA = DENSITY=$(mfd_slice_DENSITY) LAYERS=$(mfd_slice_ROUTING_LAYERS)
+
+$(SLICE_SHAPE): $(BUILD)/mfd_slice/shape.sum
+	mkdir -p $(@D)
+	LEVEL=mfd_slice FLOW_DIR=flow BUILD_DIR=$(BUILD)/mfd_slice THREADS=$(THREADS) SDC=flow/sdc/mfd_slice.flow.sdc \
+	  INPUT=$(BUILD)/mfd_slice/3_1_pins.odb OUTPUT=$@ ROUTING_LAYERS=$(mfd_slice_ROUTING_LAYERS) \
+	  $(OPENROAD) flow/common/shape.tcl 2>&1 | tee $(BUILD)/mfd_slice/shape.log | grep --line-buffered '^=='
+
+.PHONY: mfd_slice-shape
+mfd_slice-shape: $(SLICE_SHAPE)
+
 # Slice abstract for the top
 # Each timing view is written in a session of its own, because with several
 # corners loaded the fast view gets the slow clock-to-output.
@@ -222,13 +256,15 @@ $(BUILD)/mfd_slice/abstract.sum: $(BUILD)/mfd_slice/final.odb flow/common/abstra
 
 $(BUILD)/mfd_slice/abstract.sum: STAMP_EXTRA = DENSITY=$(mfd_slice_DENSITY) LAYERS=$(mfd_slice_ROUTING_LAYERS)
 
-$(SLICE_VIEWS) &: $(BUILD)/mfd_slice/abstract.sum
+$(SLICE_VIEWS) &: $(BUILD)/mfd_slice/abstract.sum $(SLICE_SHAPE)
 	mkdir -p $(BUILD)/mfd_slice/abstract
 	for corner in slow fast typ; do \
 	  LEVEL=mfd_slice FLOW_DIR=flow BUILD_DIR=$(BUILD)/mfd_slice THREADS=$(THREADS) SDC=flow/sdc/mfd_slice.abstract.sdc \
 	    INPUT=$(BUILD)/mfd_slice/final.odb OUTPUT=$(BUILD)/mfd_slice/abstract CORNERS=$$corner ROUTING_LAYERS=$(mfd_slice_ROUTING_LAYERS) \
 	    $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(BUILD)/mfd_slice/abstract.$$corner.log | grep --line-buffered '^=='; \
 	done
+	cmp $(SLICE_SHAPE) $(BUILD)/mfd_slice/abstract/mfd_slice.lef \
+	  || { echo "the slice abstract's LEF differs from the shape view the top was placed with"; exit 1; }
 
 .PHONY: mfd_slice-abstract
 mfd_slice-abstract: $(SLICE_VIEWS)

@@ -219,28 +219,9 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-# Count the hold buffers on SRAM inputs
-set hold_count 0
-set hold_area 0.0
-set sram_count 0
-set sram_area 0.0
-foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
-    continue
-  }
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  incr hold_count
-  set hold_area [expr {$hold_area + $area}]
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      incr sram_count
-      set sram_area [expr {$sram_area + $area}]
-      break
-    }
-  }
-}
-puts [format "hold buffers: %d (%.0f um2), %d on macro inputs (%.0f um2)" $hold_count $hold_area $sram_count $sram_area]
+# Count the hold buffers
+source $flow_dir/common/hold_count.tcl
+report_hold_buffers
 
 # Report the trees
 report_clock_skew -setup

@@ -9,15 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Reserve routing capacity by layer
-# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
-set top_signal_layer [lindex [split $::env(ROUTING_LAYERS) -] 1]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
-
-# Route the clock trees above Metal2
-set_routing_layers -clock Metal3-Metal5
+source $flow_dir/common/grt_setup.tcl
 
 # Route
 # CUGR detours around the SRAMs. FastRoute, which searches close to each
@@ -28,10 +20,9 @@ pin_access
 global_route -use_cugr -allow_congestion -congestion_report_file $build_dir/5_1_grt.congestion.rpt -verbose
 
 # Report the routed estimate before antenna repair
-# Timing is repaired at the clock tree stage only. The global routes' estimate
-# read 3 to 4 ns worse than placement in the first routed runs, setup repair
-# on it ran for over 20 minutes without finishing its first pass, and CUGR
-# routing again after repair stopped on a net without guides (GRT-0076).
+# Timing was repaired on this stage's input, on the global routes of a session
+# of its own (4_3_repair): CUGR routing again in the session that repaired
+# stopped on a net without guides (GRT-0076).
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

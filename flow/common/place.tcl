@@ -2,6 +2,10 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 
+# Hold the read registers at their macros' pins
+source $flow_dir/common/read_regs.tcl
+set read_registers [place_read_registers]
+
 # Apply the level's placement regions
 # The placer's own buffers would join no region, so a level with regions
 # leaves buffering to the repair stage.
@@ -22,6 +26,9 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# Let the legalizer move the read registers again
+release_read_registers $read_registers
 
 # Connect the new cells' supplies
 global_connect

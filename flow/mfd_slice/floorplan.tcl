@@ -64,9 +64,10 @@ foreach inst [$block getInsts] {
 set side_gap 130.0
 set utilization 0.52
 set core_width [expr {ceil(($bank_width + $side_gap) / $site_width) * $site_width}]
-# Scan stitching, the clock tree and repair grow the cell area by about 20%
-# from the netlist, so the core is sized for the repaired cells.
-set repair_growth 1.21
+# Scan stitching, the clock tree, repair and antenna diodes grew the cell area
+# by 27% from the netlist to the routed slice of run D1 (53.2% against 52%),
+# and repair on the global routes adds more, so the core is sized for 30%.
+set repair_growth 1.30
 set core_height [expr {ceil(($macro_area + $repair_growth * $cell_area) / $utilization / $core_width / $row_height) * $row_height}]
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]

@@ -53,6 +53,7 @@ while {[llength $frontier]} {
 }
 
 # Hold the transform engine and the magnitude unit between the banks
+# The read registers are held at their macros' pins already, so stay out.
 # Spread on both sides of the lower bank, the engine sent about 250 nets
 # across it. The region holds them only during global placement.
 set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
@@ -64,7 +65,7 @@ odb::dbBox_create $region [$core xMin] [[[lindex $banks 0] getBBox] yMax] [$core
 set group [odb::dbGroup_create $region transform_engine]
 set members 0
 dict for {inst name} $unit {
-  if {$name in {u_fft u_mag}} {
+  if {$name in {u_fft u_mag} && [$inst getPlacementStatus] ne "FIRM"} {
     $group addInst $inst
     incr members
   }
