@@ -158,9 +158,9 @@ endef
 # and are not placed.
 # $(1) level
 define final_rules
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_3_eco.odb
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_2_route.odb
 	cp $$< $$@
-	cp $(BUILD)/$(1)/5_3_eco.def $(BUILD)/$(1)/final.def
+	cp $(BUILD)/$(1)/5_2_route.def $(BUILD)/$(1)/final.def
 
 $(BUILD)/$(1)/klayout.lyt: $(BUILD)/$(1)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -198,6 +198,8 @@ $(call stage_rules,$(1),4_2_estimate,flow/common/estimate.tcl,$(BUILD)/$(1)/4_1_
 $(call stage_rules,$(1),4_3_repair,flow/common/repair.tcl,$(BUILD)/$(1)/4_2_estimate.odb,$($(1)_VIEWS))
 $(call stage_rules,$(1),5_1_grt,flow/common/grt.tcl,$(BUILD)/$(1)/4_3_repair.odb,$($(1)_VIEWS))
 $(call stage_rules,$(1),5_2_route,flow/common/route.tcl,$(BUILD)/$(1)/5_1_grt.odb,$($(1)_VIEWS))
+# The ECO stage is not in the final database's chain yet: on the routed
+# slice of run E1 its detailed route began with 206,648 violations.
 $(call stage_rules,$(1),5_3_eco,flow/common/eco.tcl,$(BUILD)/$(1)/5_2_route.odb,$($(1)_VIEWS))
 $(call final_rules,$(1))
 $(call check_rules,$(1))
@@ -234,7 +236,7 @@ $(eval $(call level_rules,mfd_top))
 # The outline, pins and blocked layers are fixed once the slice's pins are
 # placed, so the top's floorplan and placement need not wait for the routed
 # slice. The abstract below must come out equal to it.
-$(BUILD)/mfd_slice/shape.sum: $(BUILD)/mfd_slice/3_1_pins.odb flow/common/shape.tcl $(COMMON) flow/mfd_slice/views.tcl FORCE
+$(BUILD)/mfd_slice/shape.sum: $(BUILD)/mfd_slice/3_1_pins.odb flow/common/shape.tcl flow/common/pin_holes.py $(COMMON) flow/mfd_slice/views.tcl FORCE
 	$(stamp)
 
 $(BUILD)/mfd_slice/shape.sum: STAMP_EXTRA = DENSITY=$(mfd_slice_DENSITY) LAYERS=$(mfd_slice_ROUTING_LAYERS)
@@ -251,7 +253,7 @@ mfd_slice-shape: $(SLICE_SHAPE)
 # Slice abstract for the top
 # Each timing view is written in a session of its own, because with several
 # corners loaded the fast view gets the slow clock-to-output.
-$(BUILD)/mfd_slice/abstract.sum: $(BUILD)/mfd_slice/final.odb flow/common/abstract.tcl $(COMMON) flow/mfd_slice/views.tcl flow/sdc/mfd_slice.abstract.sdc FORCE
+$(BUILD)/mfd_slice/abstract.sum: $(BUILD)/mfd_slice/final.odb flow/common/abstract.tcl flow/common/pin_holes.py $(COMMON) flow/mfd_slice/views.tcl flow/sdc/mfd_slice.abstract.sdc FORCE
 	$(stamp)
 
 $(BUILD)/mfd_slice/abstract.sum: STAMP_EXTRA = DENSITY=$(mfd_slice_DENSITY) LAYERS=$(mfd_slice_ROUTING_LAYERS)

@@ -2,9 +2,10 @@
 Integration notes
 ===================
 
-``mfd_top`` is a hard block of about 3,660 x 2,440 um (plan). The outline is
-derived from the slice outline, which follows the synthesized cells, and it
-is fixed at RTL freeze. It contains four instances of the hard
+``mfd_top`` is a hard block of 3,969.12 x 2,646.00 um (10.50 mm2). The
+outline is derived from the measured slice outline, which follows the
+synthesized cells, and is fixed since RTL freeze (*Specification*, RTL
+freeze). It contains four instances of the hard
 partition ``mfd_slice`` and six SRAM macros of its own. You receive the top
 GDS with the slice instances, the LEF, Liberty, netlist, SPEF and SDC views of
 both levels, and the slice abstracts and budgets. The ports and registers are

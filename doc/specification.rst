@@ -767,10 +767,11 @@ buffer budget add about 286,000 um2. At 52% utilization, counting the macros,
 the slice core needs about 1.28 mm2 (plan).
 
 The floorplan script sizes the slice from the synthesized netlist instead.
-It counts every flop at the size of its scan twin and allows 21% for the
-growth from scan stitching, the clock tree and repair, which is what the
-first routed runs showed, so the core holds 52% once the tree and repair are
-in. Its width is the 685.5 um two-port macro and a 130 um side gap, 815.5 um
+It counts every flop at the size of its scan twin and allows 30% for the
+growth from scan stitching, the clock tree, repair and antenna diodes. The
+first routed slice grew 27% and reached 53.2% with a 21% allowance (run D1),
+and repair on the global routes adds more. The measured outline is
+825.12 x 1,844.64 um with its margins (run E1). Its width is the 685.5 um two-port macro and a 130 um side gap, 815.5 um
 with the margins.
 
 The two IFFT banks sit at the north end, ``u_fft_bank0`` in R0 at the north
@@ -802,7 +803,7 @@ Top
 The top is a 1.5:1 rectangle, long side horizontal. The plan put it at about
 3,660 x 2,440 um. The floorplan script derives the outline from the measured
 slice outline as follows, and the figures are those of the slice described
-above (825.12 x 1,776.60 um with its margins).
+above (825.12 x 1,844.64 um with its margins).
 
 * The four slices stand in a row along the north edge, all in R0, with
   30.24 um channels between them (63 sites; the limit is 40 um). The row is
@@ -812,17 +813,19 @@ above (825.12 x 1,776.60 um with its margins).
   the surface banks and the south strip (28 rows). With the 512x64 macros
   191.34 um high, the band is 760.68 um.
 * A margin of 5 rows is kept at the north and south edges and 42 sites at
-  the east and west edges. The core is 1,776.60 + 760.68 = 2,537.28 um high,
-  the die 2,577.96 um, and 1.5:1 gives 3,866.88 um.
-* The strip east of ``u_slice3`` is what remains, 405.12 um. The script
+  the east and west edges. The core is 1,844.64 + 760.68 = 2,605.32 um high,
+  2,608.20 um in whole rows, the die 2,646.00 um, and 1.5:1 gives
+  3,969.12 um.
+* The strip east of ``u_slice3`` is what remains, 507.36 um. The script
   stops below 300 um.
 
-The die is therefore 3,866.88 x 2,577.96 um, 9.97 mm2, against 8.9 mm2 in
-the plan, because the slice is wider (its side gap) and the band is taller.
+The die is therefore 3,969.12 x 2,646.00 um, 10.50 mm2, against 8.9 mm2 in
+the plan, because the slice is wider (its side gap) and taller, and the band
+is taller.
 
 The top's own region (band and east strip, without the keep-out) is about
-3.4 mm2. Its macros cover 900,620 um2 and its 15,000 planned cells with hold
-buffers about 270,000 um2, so its utilization is about 34% (plan). The spare
+3.9 mm2. Its macros cover 900,620 um2 and its 15,000 planned cells with hold
+buffers about 270,000 um2, so its utilization is about 30% (plan). The spare
 room takes the replica broadcast and the BIST buses.
 
 .. code-block:: text
@@ -1015,3 +1018,28 @@ takes a block's first beat to the edge that takes its last report word.
 write to the first read that shows DONE. All twelve runs pass. The layout
 stages after synthesis have no figures in this document yet. Their results
 are kept with the run records.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 2ae96c8, which wrote the butterfly's sums and
+differences in ``fft_engine`` as prefix adders. The first full pass through
+the flow called for that one change: on the slice's global routes, the
+butterfly's sums and differences were 16-stage carry chains, about 5.3 ns at
+the slow corner, on a path that missed setup by 4.36 ns (run E1). The adders
+are now written as Kogge-Stone networks of five levels with the same results,
+and the slice bench passes on them with unchanged cycle counts. Synthesis
+still maps the rounded sum to a chain: with ideal wires its path takes
+5.21 ns against 4.14 ns for the difference (run E1).
+
+From here on an RTL change needs a reason from a report, a review finding or a
+failing test, and is recorded in this section with that reason.
+
+One behaviour is kept as it is. A replica write that waits for FIFO space when
+``rst_n`` asserts completes with OKAY, and its word is lost (*Interface*,
+Resets). The FIFO fills only while ``clk`` runs slower than specified, so the
+case lies outside the specification.
+
+With the RTL frozen, the top outline is fixed at 3,969.12 x 2,646.00 um
+(10.50 mm2), derived under Floorplan from the measured slice outline.

@@ -36,7 +36,16 @@ $(eval $(call handoff_rules,mfd_top))
 handoff: handoff-mfd_slice handoff-mfd_top
 
 # Regenerate the top's supply points for signoff
-# The file is committed; rerun this after the top's power grid changes.
+# The file is committed; rerun this after the top's power grid changes. The
+# grid is complete after the power stage, so the file does not wait for the
+# routed top.
 .PHONY: power-sources
-power-sources: $(BUILD)/mfd_top/final.odb flow/mfd_top/power_sources.tcl
+power-sources: $(BUILD)/mfd_top/2_3_pdn.odb flow/mfd_top/power_sources.tcl
 	INPUT=$< OUTPUT=signoff/mfd_top.power.toml openroad -no_init -exit flow/mfd_top/power_sources.tcl
+
+# Check that the committed supply points match the top's power grid
+.PHONY: power-sources-check
+power-sources-check: $(BUILD)/mfd_top/2_3_pdn.odb flow/mfd_top/power_sources.tcl
+	INPUT=$< OUTPUT=$(BUILD)/mfd_top/power.toml openroad -no_init -exit flow/mfd_top/power_sources.tcl
+	cmp $(BUILD)/mfd_top/power.toml signoff/mfd_top.power.toml \
+	  || { echo "signoff/mfd_top.power.toml is stale: run make power-sources"; exit 1; }

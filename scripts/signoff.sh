@@ -15,12 +15,14 @@ step top_layout make THREADS=$THREADS mfd_top-final
 
 # Run the sign-off command on each level
 # A run that ends OPEN, with every miss on the pending list, exits 0 too, so
-# the verdict line decides.
+# the verdict line decides. Each run records its figures in runs/signoff.csv.
+# The top's supply points are a committed file, checked against its grid.
 verdict() {
-  signoff run "$1"
+  signoff run "$1" --record
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
     "build/signoff/$(basename "$1" .toml)/report.json"
 }
+step power_sources_current make power-sources-check
 step signoff_slice verdict signoff/mfd_slice.toml
 step signoff_top verdict signoff/mfd_top.toml
 

@@ -1,4 +1,4 @@
-include = "signoff/mfd_top.limits.toml"
+include = ["signoff/mfd_top.limits.toml", "signoff/mfd_top.power.toml"]
 design = "design.json"
 patience = 3
 

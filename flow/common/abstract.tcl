@@ -11,9 +11,14 @@ write_spef $output/${level}_$corner.spef
 read_spef $output/${level}_$corner.spef
 
 # Write the physical view once
-# Occupied layers are blocked whole, so the top routes nothing through the slice.
+# Every layer is blocked over the outline except around the signal pins, so
+# the top routes nothing through the slice and reaches each pin from the
+# south (pin_holes.py, as for the shape view).
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $output/$level.lef
+  write_abstract_lef -bloat_occupied_layers $output/$level.lef.raw
+  exec python3 $flow_dir/common/pin_holes.py $output/$level.lef.raw $output/$level.lef \
+    Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+  file delete $output/$level.lef.raw
 }
 
 # Write this corner's timing view

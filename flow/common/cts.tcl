@@ -131,8 +131,11 @@ foreach inst [$block getInsts] {
 }
 set delay_index 0
 for {set round 1} {$round <= 6} {incr round} {
+  # Measure every gate's offset first
+  # A timing query between a move and the next estimate stopped the
+  # estimator at the top (EST-0104), so the moves wait for the measurements.
   set register_mean [mean_clock_arrival clk slow]
-  set moved 0
+  set offsets {}
   foreach gate $gates {
     set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
     if {![llength $sinks]} {
@@ -142,7 +145,23 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach sink $sinks {
       set total [expr {$total + [pin_arrival $sink]}]
     }
-    set offset [expr {$total / [llength $sinks] - $register_mean}]
+    dict set offsets $gate [expr {$total / [llength $sinks] - $register_mean}]
+  }
+
+  # Delay early gates, then move late gates up a level
+  # The resizer's insert_buffer stopped on the estimator's state (EST-0104)
+  # when it followed a move made in the database, so the delays go first.
+  set moved 0
+  dict for {gate offset} $offsets {
+    if {$offset < -0.1} {
+      incr delay_index
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$gate getName]/CLK] \
+        -buffer_name clk_balance_$delay_index -net_name clk_balance_net_$delay_index
+      incr moved
+      puts [format "round %d: delayed %s, %+.3f ns" $round [$gate getName] $offset]
+    }
+  }
+  dict for {gate offset} $offsets {
     set clock_pin [$gate findITerm CLK]
     set driver [[$clock_pin getNet] getFirstOutput]
     if {$offset > 0.1 && $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -151,12 +170,6 @@ for {set round 1} {$round <= 6} {incr round} {
       $clock_pin connect $upper_net
       incr moved
       puts [format "round %d: moved %s up, %+.3f ns" $round [$gate getName] $offset]
-    } elseif {$offset < -0.1} {
-      incr delay_index
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$gate getName]/CLK] \
-        -buffer_name clk_balance_$delay_index -net_name clk_balance_net_$delay_index
-      incr moved
-      puts [format "round %d: delayed %s, %+.3f ns" $round [$gate getName] $offset]
     }
   }
   if {!$moved} {

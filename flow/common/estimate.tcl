@@ -41,7 +41,7 @@ source $flow_dir/common/grt_setup.tcl
 
 # Route and write the estimate
 pin_access
-global_route -use_cugr -allow_congestion -congestion_report_file $build_dir/4_2_estimate.congestion.rpt -verbose
+route_globally $build_dir/4_2_estimate.congestion.rpt
 estimate_parasitics -global_routing -spef_file [file rootname $output].spef
 report_worst_slack -max
 report_tns -max

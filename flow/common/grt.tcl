@@ -12,12 +12,10 @@ set_propagated_clock [all_clocks]
 source $flow_dir/common/grt_setup.tcl
 
 # Route
-# CUGR detours around the SRAMs. FastRoute, which searches close to each
-# net's box, ran straight across the slice's lower bank, and at the top it
-# sent nets on detours that cost up to 5 ns. The little overflow that CUGR
-# leaves is for the detailed router to clear.
+# Each level's router is chosen in grt_setup.tcl. The little overflow left is
+# for the detailed router to clear.
 pin_access
-global_route -use_cugr -allow_congestion -congestion_report_file $build_dir/5_1_grt.congestion.rpt -verbose
+route_globally $build_dir/5_1_grt.congestion.rpt
 
 # Report the routed estimate before antenna repair
 # Timing was repaired on this stage's input, on the global routes of a session

@@ -9,3 +9,19 @@ set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 
 # Route the clock trees above Metal2
 set_routing_layers -clock Metal3-Metal5
+
+# Route globally
+# The slice routes with CUGR: FastRoute, which searches close to each net's
+# box, ran its nets straight across the lower bank while the SRAMs' interiors
+# were still open (run R1). At the top CUGR left TopMetal1, the only upright
+# layer over the banks, nearly unused (360 of 375,000 guides), sent nets on
+# detours of up to 5 mm and ended with an overflow of 1,669, where FastRoute
+# on the same placement with the SRAMs closed ended with 27 (run E1).
+proc route_globally {report} {
+  global level
+  if {$level eq "mfd_slice"} {
+    global_route -use_cugr -allow_congestion -congestion_report_file $report -verbose
+  } else {
+    global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $report -verbose
+  }
+}

@@ -9,7 +9,7 @@ set inset 2.0
 
 set output [open $::env(OUTPUT) w]
 puts $output "# Supply points of mfd_top, written by flow/mfd_top/power_sources.tcl from"
-puts $output "# the routed database. Each TopMetal2 strap is fed at its west and east ends."
+puts $output "# the power stage's database. Each TopMetal2 strap is fed at its west and east ends."
 puts $output ""
 puts $output "\[power\]"
 foreach net_name {VDD VSS} {
