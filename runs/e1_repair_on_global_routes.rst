@@ -194,3 +194,56 @@ floorplan to pin stages again (deterministic, same outline and pins); and
 them again and started the clock stage on an edited script, which was
 stopped before it wrote anything. Its stamp was removed, so the next
 ``make`` runs the clock stage and everything after it again.
+
+Top
+===
+
+The top was placed again from the slice's shape view (die 3,969.12 x
+2,646.00 um) and taken to GDS against the slice views of this run, at 6
+threads (10 for the detailed route). Its stages after scan stitching were run
+one by one with the stage scripts, not by ``make``, whose stamps for the
+slice were stale. The clock stage stopped twice on
+``[ERROR EST-0104] inconsistent parasitics state`` in its gate balancing,
+once the moves and the delay buffers of a round were interleaved with timing
+queries; it now measures every gate first, delays, then moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - E1
+   * - Clock tree
+     - register mean arrival; SRAM lead
+     - 3.81 ns; 1.12 to 1.20 ns
+   * - Clock tree
+     - hold buffers; WNS, TNS (placement)
+     - 485, 7,920 um2, none on macro inputs; -0.69, -311.8 ns
+   * - Global route, CUGR
+     - overflow; WNS
+     - 1,669; -4.21 ns. TopMetal1 held 360 of about 375,000 guides; a
+       ``scan_in`` net from the south edge to ``u_slice3`` ran 986 fF,
+       out to the east strip and up to the die's north edge. Hold repair on
+       these parasitics then added 2,393 buffers (5,030 in all, 82,138 um2)
+       and setup fell to -5.35 ns. Not kept
+   * - Global route, FastRoute
+     - overflow; WNS, TNS
+     - 281 (222 on Metal4); -0.80, -348.1 ns
+   * - Repair on global routes
+     - hold buffers in all; WNS
+     - 697, 11,382 um2 (budget 13,000), none on macro inputs; -0.62 ns
+   * - Second global route and antennas
+     - WNS, TNS; antenna
+     - -0.56, -181.0 ns; 98 violations, 90 jumpers and 32 diodes
+   * - Detailed route
+     - violations by round
+     - 17,725, 2,726, 2,328, 298, 146, 89, 70, 68, 6, 5, 3; antenna
+       clean; 2,110 s
+   * - Final
+     - targets (``flow/common/targets.tcl``)
+     - every target met: channels 30.24 um, keep-out empty, 12 own chains
+       of up to 402 flops, TopMetal2 lines 5 um wide
+
+The three router violations left are Metal5 shorts between
+``mem_rdata[162]``, ``mem_rdata[167]`` and one other net at
+``u_rep_bank2``'s pin edge.

@@ -156,3 +156,26 @@ parasitics.
      - 2,548 in round 6
      - die 3,866.9 x 2,578.0 um
      - d1_first_routes.rst
+   * - E1
+     - 1d778fd, RTL 2ae96c8
+     - mfd_slice
+     - routed, GDS, ``signoff run --record``
+     - -3.84 (sign-off)
+     - -87.5 (sign-off, setup)
+     - -0.24 (sign-off, slow)
+     - 26 before repair, 74 after (CUGR)
+     - 44 router violations; DRC clean
+     - 51.6% utilization, die 825.1 x 1,844.6 um; 301 hold buffers,
+       4,915 um2
+     - e1_repair_on_global_routes.rst
+   * - E2
+     - scratch build on 1d778fd
+     - mfd_slice
+     - global route (product register in the region)
+     - -3.43 (global routes)
+     - n/a
+     - -0.08 (global routes)
+     - n/a
+     - n/a
+     - not kept
+     - e1_repair_on_global_routes.rst

@@ -109,3 +109,51 @@ reason = "state_t has 12 codes in 4 bits and state is only loaded with named cod
 module = "mag_accum"
 text = ["halved_sum[16] ? 16'hFFFF"]
 reason = "every element magnitude is at most 23,171, so the rounded half sum is at most 46,342 and bit 16 never sets (specification, Surface value); the saturation is kept by design"
+
+# Clock-domain crossings between hclk and clk (doc/specification.rst, Clocks and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.enable", "u_ahb_regs.start_toggle", "u_ahb_regs.u_config_sync.acknowledge", "u_ahb_regs.u_config_sync.request", "u_ahb_regs.u_replica_fifo.read_binary[3]", "u_ahb_regs.u_replica_fifo.read_gray", "u_ahb_regs.u_replica_fifo.write_binary[3]", "u_ahb_regs.u_replica_fifo.write_gray", "u_ahb_regs.u_status_sync.acknowledge", "u_ahb_regs.u_status_sync.request"]
+reason = "two-flop synchronisers: the ENABLE level, the MBIST start toggle, the request and acknowledge toggles of the configuration and status snapshots, and the replica FIFO's Gray pointers with their wrap bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset_sync.stage2"]
+to = ["u_ahb_regs.u_sync_clk_running.stage[0]"]
+reason = "the clk domain's reset state, read as a level on hclk edges (CLK_RESET)"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hclk_reset_sync.stage1", "u_hclk_reset_sync.stage2"]
+reason = "hresetn asserts asynchronously and is released through the hclk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage1", "u_clk_reset_sync.stage2"]
+reason = "rst_n asserts asynchronously and is released through the clk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_reset_sync.stage2", "u_hclk_reset_sync.stage2"]
+to = ["u_ahb_regs.u_cross_hclk_reset.stage1", "u_ahb_regs.u_cross_hclk_reset.stage2", "u_ahb_regs.u_cross_clk_reset.stage1", "u_ahb_regs.u_cross_clk_reset.stage2"]
+reason = "either reset clears both sides of every crossing at once, and each side is released through a reset synchroniser of its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_status_sync.hold", "u_ahb_regs.u_config_sync.hold"]
+to = ["u_ahb_regs.u_status_sync.dest_data", "u_ahb_regs.u_config_sync.dest_data"]
+reason = "snapshot words held in the source domain and taken once the synchronised request toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_replica_fifo.storage"]
+to = ["u_ahb_regs.rep_wr_bin", "u_ahb_regs.rep_wr_data", "u_ahb_regs.rep_wr_scale"]
+reason = "replica FIFO words, read in the clk domain only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.u_replica_fifo.storage"]
+to = ["scan_out"]
+reason = "the last hclk flop of a scan chain drives its scan_out pin; with scan_en at 0 outside shift the pin carries no functional data"
