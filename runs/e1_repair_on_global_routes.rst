@@ -247,3 +247,59 @@ queries; it now measures every gate first, delays, then moves.
 The three router violations left are Metal5 shorts between
 ``mem_rdata[162]``, ``mem_rdata[167]`` and one other net at
 ``u_rep_bank2``'s pin edge.
+
+Flat timing
+===========
+
+``make flat-timing`` on both levels' signed-off netlists and SPEF, with
+propagated clocks (excerpt of ``build/h_flat/summary.rst``):
+
+.. code-block:: text
+
+   mode   corner  setup_ns  setup_tns_ns  setup_fail  hold_ns  hold_fail  cross_setup_ns  cross_hold_ns
+   func   slow    -3.843    -415.673      463         -0.228   34         -0.610          0.419
+   func   fast    2.688     0.000         0           -0.108   125        2.688           0.056
+   mbist  slow    -3.843    -415.673      463         -0.228   34         -0.610          0.419
+   mbist  fast    2.688     0.000         0           -0.108   125        2.688           0.056
+   shift  slow    19.401    0.000         0           -0.228   34         24.316          0.419
+   shift  fast    19.608    0.000         0           -0.108   125        27.614          0.056
+
+The worst setup is the slice's own butterfly path, seen in ``u_slice3``.
+The worst path across a slice boundary runs from ``u_slice3`` to
+``scan_out[41]`` (-0.61 ns at slow in func). Mean register clock arrival at
+slow: top 3.78 ns, slices 3.32 to 3.67 ns. Every slice port is listed with
+its budget, its own slack and the flat slack in the summary.
+
+Top sign-off
+============
+
+``signoff run signoff/mfd_top.toml --record -j 10`` on the routed top, with
+the slice views and GDS of this run. The lines below are from its console;
+the kit's DRC decks were still running after 80 minutes when this record
+was written, so the run's verdict, its ``report.json`` and its row in
+``runs/signoff.csv`` are not in this record.
+
+* Passed: lock, design, size, bench, equivalence, placement, antenna, grid,
+  parasitics, corners, coverage, macros, exceptions, constrained, sdc,
+  power, static IR drop (0.41%, 4.91 mV on VDD and 4.62 mV on VSS, fed at
+  the 174 ends of the TopMetal2 straps), routing (6 of 6), mutants, rtl.
+* ``slack``: setup -1.41 ns at slow, ``u_refine.word_valid`` to
+  ``u_refine.word_data[42]`` (182 of 11,372 endpoints); output setup
+  -0.18 ns on ``scan_out[37]`` from ``u_slice3``; hold -0.023 ns at fast
+  (16 endpoints in the candidate list) and -0.005 ns at slow.
+* ``electrical``: ``u_surf_bank1`` input slew 0.99 ns against the macro's
+  0.595 ns (18 pins); ``clkbuf_1_1_1_clk`` drives 9 loads, the limit is 8.
+* ``clocks``: clock slew 273 ps against 150 ps at the typical corner on the
+  candidate list's gated branches (16 pins), where gate balancing moved
+  gates up the tree; port skew 0.53 ns against 0.5 ns.
+* ``gatesim``: the final netlist's ``mbist`` run from the second random
+  start reads MBIST_FAIL with bits 6 and 7 (``u_slice2``'s two transform
+  banks) one session off the planted faults. The synthesized netlist and
+  the other starts pass. A rebuild of that run with the SRAM models
+  printing their session counts was not finished when this was written.
+* ``structure``: 14 constant read data bits and 10 unread AHB inputs were
+  not under ``[[allow]]``; they are now, with reasons, and
+  ``--only structure`` passes.
+* ``crossings``: 459 crossings had no ``[[crossing]]`` entry; eight entries
+  now cover them and ``--only crossings`` passes 12 of 12.
+* ``lvs``: ERROR, the slice inside is not shown clean (its own LVS fails).

@@ -88,6 +88,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latch that holds the last hclk flop's value for half a cycle where a scan chain passes to clk flops"
 
+[[allow]]
+what = "constant_output"
+names = ["ahb_rdata[18]", "ahb_rdata[19]", "ahb_rdata[20]", "ahb_rdata[21]", "ahb_rdata[22]", "ahb_rdata[23]", "ahb_rdata[24]", "ahb_rdata[25]", "ahb_rdata[26]", "ahb_rdata[27]", "ahb_rdata[28]", "ahb_rdata[29]", "ahb_rdata[30]", "ahb_rdata[31]"]
+reason = "the widest register, MBIST_FAIL, has 18 bits; the upper read data bits are 0 (doc/interface.rst, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]", "ahb_burst", "ahb_prot"]
+reason = "AHB-Lite slave with word registers only: the byte address bits, HBURST (bursts are taken as single transfers), HPROT and the SEQ/NONSEQ distinction are not used (doc/interface.rst, AHB-Lite slave)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
