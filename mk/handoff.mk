@@ -35,17 +35,18 @@ $(eval $(call handoff_rules,mfd_top))
 .PHONY: handoff
 handoff: handoff-mfd_slice handoff-mfd_top
 
-# Regenerate the top's supply points for signoff
-# The file is committed; rerun this after the top's power grid changes. The
-# grid is complete after the power stage, so the file does not wait for the
-# routed top.
-.PHONY: power-sources
-power-sources: $(BUILD)/mfd_top/2_3_pdn.odb flow/mfd_top/power_sources.tcl
-	INPUT=$< OUTPUT=signoff/mfd_top.power.toml openroad -no_init -exit flow/mfd_top/power_sources.tcl
+# The top's supply points for signoff
+# signoff/mfd_top.power.toml is committed; power-sources copies the file
+# written from the top's grid over it after the grid changes, and
+# power-sources-check fails while the two differ. The grid is complete after
+# the power stage, so the file does not wait for the routed top.
+$(BUILD)/mfd_top/power.toml: $(BUILD)/mfd_top/2_3_pdn.odb flow/mfd_top/power_sources.tcl
+	INPUT=$< OUTPUT=$@ openroad -no_init -exit flow/mfd_top/power_sources.tcl
 
-# Check that the committed supply points match the top's power grid
-.PHONY: power-sources-check
-power-sources-check: $(BUILD)/mfd_top/2_3_pdn.odb flow/mfd_top/power_sources.tcl
-	INPUT=$< OUTPUT=$(BUILD)/mfd_top/power.toml openroad -no_init -exit flow/mfd_top/power_sources.tcl
-	cmp $(BUILD)/mfd_top/power.toml signoff/mfd_top.power.toml \
+.PHONY: power-sources power-sources-check
+power-sources: $(BUILD)/mfd_top/power.toml
+	cp $< signoff/mfd_top.power.toml
+
+power-sources-check: $(BUILD)/mfd_top/power.toml
+	cmp $< signoff/mfd_top.power.toml \
 	  || { echo "signoff/mfd_top.power.toml is stale: run make power-sources"; exit 1; }

@@ -91,7 +91,7 @@ def main(source, target, layers):
     if not opened:
         sys.exit("pin_holes.py: no signal pin lies on the layers given; nothing was opened")
 
-    # Replace the old section, or add one before the macro's end
+    # Replace the old section
     out = []
     skipping = False
     placed = False
@@ -106,11 +106,9 @@ def main(source, target, layers):
                 out.extend(obs)
                 placed = True
             continue
-        if not placed and len(words) == 2 and words[0] == "END" and words[1] not in ("UNITS", "LIBRARY") \
-                and any(l.split()[:2] == ["MACRO", words[1]] for l in lines):
-            out.extend(obs)
-            placed = True
         out.append(line)
+    if not placed:
+        sys.exit("pin_holes.py: the LEF has no obstruction section to replace")
     open(target, "w").write("\n".join(out))
     print(f"pin_holes.py: obstructions on {len(layers)} layers, {opened} holes around signal pins")
 
