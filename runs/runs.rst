@@ -179,3 +179,14 @@ parasitics.
      - n/a
      - not kept
      - e1_repair_on_global_routes.rst
+   * - E1
+     - 48c9be0 (stages after scan stitching run one by one)
+     - mfd_top
+     - routed, GDS, ``signoff run --record`` (DRC still running at landing)
+     - -1.41 (sign-off)
+     - see record
+     - -0.023 (sign-off, fast)
+     - 281 (FastRoute); CUGR 1,669, not kept
+     - 3 router violations; sign-off routing clean
+     - die 3,969.1 x 2,646.0 um; 697 hold buffers, 11,382 um2
+     - e1_repair_on_global_routes.rst
