@@ -61,12 +61,14 @@ FORCE:
 
 # Renew a content stamp
 # The stamp is rewritten only when the digest of its inputs changes, so a stage
-# reruns when an input's content changes and never for a mere touch.
+# reruns when an input's content changes and never for a mere touch. Each make
+# writes its own temporary file, since two makes may renew one stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "$(STAMP_EXTRA)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); \
+	  sha256sum $(filter-out FORCE,$^) > $$new; \
+	  echo "$(STAMP_EXTRA)" >> $$new; \
+	  if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv $$new $@; fi
 endef
 
 # Synthesis through ORFS

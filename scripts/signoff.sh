@@ -9,22 +9,34 @@ mkdir -p "$LOGS"
 STEP_PREFIX=signoff
 source scripts/steps.sh
 
-# Build the slice, its views and the top
+# Build the slice to its pins, then its layout and the top's placement side by side
+# The top is placed from the slice's shape view, so it need not wait for the
+# routed slice.
+step slice_shape make THREADS=$THREADS mfd_slice-shape
+make THREADS=$THREADS mfd_top-stitch > "$LOGS/top_placement.log" 2>&1 &
+top_placement=$!
 step slice_layout make THREADS=$THREADS mfd_slice-final mfd_slice-abstract
-step top_layout make THREADS=$THREADS mfd_top-final
+wait_step top_placement $top_placement
 
 # Run the sign-off command on each level
 # A run that ends OPEN, with every miss on the pending list, exits 0 too, so
 # the verdict line decides. Each run records its figures in runs/signoff.csv.
-# The top's supply points are a committed file, checked against its grid.
+# The slice is signed off while the top is routed, and before the top's run,
+# which takes the slice's drc and lvs from it.
 verdict() {
-  signoff run "$1" --record
+  signoff run "$1" -j "$2" --record
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
     "build/signoff/$(basename "$1" .toml)/report.json"
 }
+echo "$STEP_PREFIX: start signoff_slice"
+verdict signoff/mfd_slice.toml 6 > "$LOGS/signoff_slice.log" 2>&1 &
+signoff_slice=$!
+step top_layout make THREADS=$THREADS mfd_top-final
+wait_step signoff_slice $signoff_slice
+
+# Check the top's committed supply points against its grid
 step power_sources_current make power-sources-check
-step signoff_slice verdict signoff/mfd_slice.toml
-step signoff_top verdict signoff/mfd_top.toml
+step signoff_top verdict signoff/mfd_top.toml 12
 
 # Run the project's own checks on the final layouts
 step flat_timing make flat-timing

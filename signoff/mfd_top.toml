@@ -2,6 +2,13 @@ include = ["signoff/mfd_top.limits.toml", "signoff/mfd_top.power.toml"]
 design = "design.json"
 patience = 3
 
+# Kit decks
+# The kit's extra rules are left out at the top, as a release of over 10,000
+# cells leaves them out: on this die they ran for over three hours without
+# reaching the main deck. The slice runs them.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/mfd_top/1_synth.v"
 odb = "build/mfd_top/final.odb"
