@@ -22,6 +22,9 @@ STAGE_SOURCES_4_1_cts := flow/common/rebuffer.tcl flow/common/hold_count.tcl
 STAGE_SOURCES_4_2_estimate := flow/common/grt_setup.tcl
 STAGE_SOURCES_4_3_repair := flow/common/hold_count.tcl
 STAGE_SOURCES_5_1_grt := flow/common/grt_setup.tcl
+STAGE_SOURCES_5_2_route := flow/common/extract.tcl
+STAGE_SOURCES_5_3_eco := flow/common/grt_setup.tcl flow/common/extract.tcl
+STAGE_SOURCES_5_4_finish := flow/common/grt_setup.tcl flow/common/extract.tcl
 
 COMMON := flow/common/open.tcl flow/common/save.tcl flow/common/tracks.tcl flow/sdc/margins.tcl
 
@@ -160,9 +163,9 @@ endef
 # and are not placed.
 # $(1) level
 define final_rules
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_2_route.odb
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_4_finish.odb
 	cp $$< $$@
-	cp $(BUILD)/$(1)/5_2_route.def $(BUILD)/$(1)/final.def
+	cp $(BUILD)/$(1)/5_4_finish.def $(BUILD)/$(1)/final.def
 
 $(BUILD)/$(1)/klayout.lyt: $(BUILD)/$(1)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -200,9 +203,8 @@ $(call stage_rules,$(1),4_2_estimate,flow/common/estimate.tcl,$(BUILD)/$(1)/4_1_
 $(call stage_rules,$(1),4_3_repair,flow/common/repair.tcl,$(BUILD)/$(1)/4_2_estimate.odb,$($(1)_VIEWS))
 $(call stage_rules,$(1),5_1_grt,flow/common/grt.tcl,$(BUILD)/$(1)/4_3_repair.odb,$($(1)_VIEWS))
 $(call stage_rules,$(1),5_2_route,flow/common/route.tcl,$(BUILD)/$(1)/5_1_grt.odb,$($(1)_VIEWS))
-# The ECO stage is not in the final database's chain yet: on the routed
-# slice of run E1 its detailed route began with 206,648 violations.
 $(call stage_rules,$(1),5_3_eco,flow/common/eco.tcl,$(BUILD)/$(1)/5_2_route.odb,$($(1)_VIEWS))
+$(call stage_rules,$(1),5_4_finish,flow/common/finish.tcl,$(BUILD)/$(1)/5_3_eco.odb,$($(1)_VIEWS))
 $(call final_rules,$(1))
 $(call check_rules,$(1))
 $(call picture_rules,$(1))
@@ -213,7 +215,7 @@ $(1)-targets: $(BUILD)/$(1)/3_3_resize.odb flow/common/targets.tcl flow/$(1)/tar
 	  $(OPENROAD) flow/common/targets.tcl 2>&1 | tee $(BUILD)/$(1)/targets.log | grep -v '^\(OpenROAD\|Features\|This program\|Components\)'
 
 .PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-pins $(1)-place $(1)-resize $(1)
-.PHONY: $(1)-stitch $(1)-cts $(1)-estimate $(1)-repair $(1)-grt $(1)-route $(1)-eco $(1)-final
+.PHONY: $(1)-stitch $(1)-cts $(1)-estimate $(1)-repair $(1)-grt $(1)-route $(1)-eco $(1)-finish $(1)-final
 $(1)-stitch: $(BUILD)/$(1)/3_4_stitch.odb
 $(1)-cts: $(BUILD)/$(1)/4_1_cts.odb
 $(1)-estimate: $(BUILD)/$(1)/4_2_estimate.odb
@@ -221,6 +223,7 @@ $(1)-repair: $(BUILD)/$(1)/4_3_repair.odb
 $(1)-grt: $(BUILD)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
 $(1)-eco: $(BUILD)/$(1)/5_3_eco.odb
+$(1)-finish: $(BUILD)/$(1)/5_4_finish.odb
 $(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 $(1)-floorplan: $(BUILD)/$(1)/2_1_floorplan.odb
 $(1)-scan: $(BUILD)/$(1)/2_2_scan.odb

@@ -2,8 +2,8 @@
 
 # The routed wires' extracted parasitics decide what to repair: slew and
 # capacitance by buffering, setup by sizing, and hold. Only the nets whose
-# pins changed are routed again; the router then clears its own markers and
-# the antennas, and the empty sites are filled again.
+# pins changed are routed again, and the router clears its own markers with
+# them. Antennas and fill follow in the next stage.
 
 set read_sdc_later 1
 source $::env(FLOW_DIR)/common/open.tcl
@@ -11,32 +11,24 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-# One extraction model serves both corners; the corners differ in the cells.
-# Timing and the resizer see the extracted parasitics only once they are read
-# back for each corner.
-proc extract_routed {} {
-  global platform_dir build_dir corners
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $build_dir/5_3_eco.spef
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_3_eco.spef
-  }
-}
-define_process_corner -ext_model_index 0 X
-extract_routed
-puts "== before the ECO"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -violators
+# Reroute with the routing stages' layer reserves
+source $flow_dir/common/grt_setup.tcl
 
-# Note every cell's master and place, to find what the repairs touch
+# Time with the routed stage's extracted parasitics
+source $flow_dir/common/extract.tcl
+set routed_spef [file rootname $input].spef
+foreach corner $corners {
+  read_spef -corner $corner $routed_spef
+}
+report_routed "before the ECO"
+
+# Note every cell's master, place and pin nets, to find what the repairs touch
+# The pin nets show a swap of a gate's inputs, which keeps master and place.
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
   }
   return $states
 }
@@ -46,9 +38,64 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental -allow_congestion
 repair_design
+
+# Buffer the drivers of wires over the slew limit
+# repair_design judges a wire by its own estimate, not by the extracted
+# parasitics, and passed over gates that drive a detour around the lower
+# bank. After the ECO of run G1, 25 pins were still over the slew limit, up to
+# 4.07 ns on an o21ai_1's wire. Each driver of such a wire gets an
+# sg13g2_buf_8 beside it that takes all of its loads.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+set slow_nets {}
+foreach name [slew_violators] {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq ""} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "SIGNAL" && [$db_net getFirstOutput] ne "NULL"} {
+    dict set slow_nets [get_full_name $net] [list $net $db_net]
+  }
+}
+set slew_index 0
+dict for {name nets} $slow_nets {
+  lassign $nets net db_net
+  lassign [[[$db_net getFirstOutput] getInst] getLocation] x y
+  incr slew_index
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_slew_$slew_index -net_name eco_slew_net_$slew_index
+}
+puts "ECO: $slew_index drivers of over-slew wires buffered"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
+
+# Legalize the new and resized cells alone
+# Unchanged cells are locked, so the legalizer moves none of their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # Route again every net of a cell that was added, resized or moved
@@ -66,26 +113,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The router cannot read back its own wires at the macros' pins and the
-# level's pins, which it left with diagonal steps (DRT-1010), so those nets
-# are routed again too.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -99,25 +127,10 @@ global_route -end_incremental -allow_congestion
 
 set route_options [list -output_drc $build_dir/5_3_eco.drc.rpt -or_seed 42 -droute_end_iter 10 -verbose 1]
 detailed_route {*}$route_options
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  puts "== antenna repair round $round"
-  repair_antennas sg13g2_antennanp -ratio_margin 30
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $build_dir/5_3_eco.antenna.rpt
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-# Report the patched design
-extract_routed
-puts "== after the ECO"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -violators
-report_design_area
 source $flow_dir/common/save.tcl
 write_def [file rootname $output].def
+
+# Report the patched design
+extract_routed [file rootname $output].spef
+report_routed "after the ECO"
+report_design_area
