@@ -93,10 +93,13 @@ proc row_floor {y} {
 # Place the transform banks at the north end
 # The upper bank is upright and the lower one mirrored, so that their pin edges
 # face each other across the butterfly datapath. The gap between them holds
-# the transform engine and the magnitude unit that reads it, about 250,000 um2
-# of cells before repair, at the placement density. With the magnitude unit
-# south of the lower bank, 210 of its nets crossed the bank.
-set datapath_gap [expr {140 * $row_height}]
+# the transform engine and the magnitude unit that reads it. With the
+# magnitude unit south of the lower bank, 210 of its nets crossed the bank.
+# A gap of 140 rows held 268,600 um2 of routed cells at 62% utilization,
+# against 20% south of the lower bank, and the router left shorts on the lower
+# bank's supply pins under the crowded pin edge (run E1). At 175 rows the
+# gap's cells stand at about 50%.
+set datapath_gap [expr {175 * $row_height}]
 set upper_y [row_floor [expr {$core_y1 - $bank_height}]]
 set lower_y [row_floor [expr {$upper_y - $datapath_gap - $bank_height}]]
 place_macro -macro_name [[lindex $banks 0] getName] -location [list $core_x0 $upper_y] -orientation R0 -exact

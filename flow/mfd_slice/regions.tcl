@@ -52,6 +52,44 @@ while {[llength $frontier]} {
   }
 }
 
+# Collect the logic in front of the engine's registers
+# Walking back from the inputs of the engine's and the magnitude unit's
+# registers through unnamed cells, up to the next register, macro or port,
+# gives the logic that those registers capture. It joins their region whatever
+# the vote gave it: the pair select, between the multiplier's product register
+# and the engine, went to the multiplier by vote and was placed south of the
+# lower bank, where its o21ai_1 drove 186 fF across the bank (run G2, 2.1 ns).
+# Nets of more than 40 pins are not followed.
+set engine_cone {}
+set frontier {}
+dict for {inst name} $unit {
+  if {$name in {u_fft u_mag} && [regexp {^u_} [$inst getName]]} {
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[[$source getMaster] isBlock] || [regexp {^u_} [$source getName]] || [dict exists $engine_cone $source]} {
+        continue
+      }
+      dict set engine_cone $source 1
+      lappend next $source
+    }
+  }
+  set frontier $next
+}
+
 # Hold the transform engine and the magnitude unit between the banks
 # The read registers are held at their macros' pins already, so stay out.
 # Spread on both sides of the lower bank, the engine sent about 250 nets
@@ -64,11 +102,16 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region [$core xMin] [[[lindex $banks 0] getBBox] yMax] [$core xMax] [[[lindex $banks 1] getBBox] yMin]
 set group [odb::dbGroup_create $region transform_engine]
 set members 0
+set cone_only 0
 dict for {inst name} $unit {
-  if {$name in {u_fft u_mag} && [$inst getPlacementStatus] ne "FIRM"} {
+  set in_cone [dict exists $engine_cone $inst]
+  if {($name in {u_fft u_mag} || $in_cone) && [$inst getPlacementStatus] ne "FIRM"} {
     $group addInst $inst
     incr members
+    if {$name ni {u_fft u_mag}} {
+      incr cone_only
+    }
   }
 }
-puts "transform engine region: $members cells"
+puts "transform engine region: $members cells, $cone_only of them by the registers' input logic alone"
 lappend place_options -keep_resize_below_overflow 0
