@@ -166,6 +166,12 @@ for {set round 1} {$round <= 6} {incr round} {
     set driver [[$clock_pin getNet] getFirstOutput]
     if {$offset > 0.1 && $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       set upper_net [[[$driver getInst] findITerm A] getNet]
+
+      # Keep the upper buffer within the fanout limit of 8
+      # A ninth load there failed sign-off's fanout check at the top (run E1).
+      if {[llength [$upper_net getITerms]] > 8} {
+        continue
+      }
       $clock_pin disconnect
       $clock_pin connect $upper_net
       incr moved
@@ -178,6 +184,15 @@ for {set round 1} {$round <= 6} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Buffer the wires to the moved gates
+# A gate moved up stays in place, so its new clock wire can be long. In run E1
+# the candidate list's eight slot gates ended on one branch net 1,089 um
+# across, and their registers' clock slew was 273 ps at the typical corner
+# against sign-off's 150 ps.
+repair_clock_nets -max_wire_length 400
+detailed_placement
+estimate_parasitics -placement
 
 # Trim the SRAM lead
 # Where a macro's clock leads its registers by more than 1.2 ns, buffers of

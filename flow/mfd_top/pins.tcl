@@ -64,8 +64,14 @@ incr placed [spread_pins [port_names {spec_valid spec_last spec_data* spec_ready
   [expr {$core_y0 + 20.0}] [expr {$band_top - 20.0}]]
 
 # Put the report link on the east edge beside the east strip
-incr placed [spread_pins [port_names {rpt_valid rpt_last rpt_data* rpt_ready}] Metal3 east \
-  [expr {$band_top + 20.0}] [expr {$keepout_bottom - 20.0}]]
+# The pins stand 10 um apart from the band upward, with the handshake first.
+# Spread up to the keep-out, rpt_ready lay 1,600 um from the report
+# transmitter, and its path missed setup by 1.8 ns after the clock tree
+# (run F1).
+set report_pins [port_names {rpt_ready rpt_valid rpt_last rpt_data*}]
+set report_first [expr {$band_top + 20.0}]
+incr placed [spread_pins $report_pins Metal3 east \
+  $report_first [expr {min($report_first + 10.0 * ([llength $report_pins] - 1), $keepout_bottom - 20.0)}]]
 
 # Put test, clocks and the bus on the south edge
 # Scan takes the western half, the clocks and resets the middle and the bus
