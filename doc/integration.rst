@@ -96,8 +96,10 @@ vertical TopMetal1 straps.
 
 Each slice port path runs from a register at one level to a register at the
 other. The budget (plan) gives the top 5.7 ns and the slice 2.5 ns of the
-8.474 ns period, after 0.25 ns of uncertainty. The slice SDC carries these as
-input and output delays. The final check is flat timing across both levels
+8.474 ns period, after 0.25 ns of uncertainty. The slice SDC carries the
+budgets as input and output delays, 5.0 ns outside the slice as built. The
+reset ``rst_n`` reaches every slice register, so your path to it gets 3.8 ns
+and the slice keeps 4.4 ns. The final check is flat timing across both levels
 with extracted parasitics.
 
 

@@ -615,7 +615,10 @@ register tree allows for the slices' insertion delay, every bank leads by
 1.1 to 1.2 ns. Clock gates whose registers arrive more than 0.1 ns off the
 clock's mean are moved up the tree or delayed by a buffer, because the tree
 builder left the candidate list's slot gates 0.4 ns apart and broke hold on
-the shifts between slots. The measured hold buffers are in ``runs/``.
+the shifts between slots. A gate moves up only while the upper net has fewer
+than eight loads, and the wires to moved gates are buffered, because in run
+E1 the eight slot gates ended on one net 1,089 um across. The measured hold
+buffers are in ``runs/``.
 
 The two clock domains meet only in ``ahb_regs``, through these crossings:
 
@@ -751,8 +754,11 @@ logic, and every slice output comes straight from a register. The slice port
 budget (plan) gives the top 5.7 ns of each path between a top register and a
 slice register and the slice 2.5 ns, after the 0.25 ns uncertainty. The top
 needs the larger part because ``rep_data`` fans out from one register to four
-slices spread over 3,130 um. Flat timing across both levels is the final
-check.
+slices spread over 3,130 um. As built, the slice SDC
+(``flow/sdc/mfd_slice.budgets.tcl``) gives the top 5.0 ns. The exception is
+``rst_n``, which reaches every slice register rather than one at the
+boundary: it gives the top 3.8 ns and the slice 4.4 ns. Flat timing across
+both levels is the final check.
 
 
 Floorplan
@@ -775,7 +781,7 @@ and repair on the global routes adds more. The measured outline is
 with the margins.
 
 The two IFFT banks sit at the north end, ``u_fft_bank0`` in R0 at the north
-edge and ``u_fft_bank1`` in MX 140 rows (529 um) below it, so that their pin
+edge and ``u_fft_bank1`` in MX 175 rows (661.5 um) below it, so that their pin
 edges face each other across the butterfly datapath. The spectrum store, the
 multiplier and the port registers sit toward the south edge, which holds
 every slice pin. The slice routes signals on Metal1 to Metal5.
@@ -786,10 +792,15 @@ south part of the slice passes the bank in the side gap, on Metal2 and
 Metal4. The floorplan keeps the gap for these nets.
 
 * The gap between the banks holds the transform engine and the magnitude
-  unit, about 250,000 um2 of cells before repair. During global placement a
-  region holds both units there, so that only their ports cross the bank
+  unit. At 140 rows it held their routed cells at 62% utilization against
+  20% south of the lower bank, and the router left shorts at the lower bank's
+  pin edge (run E1); at 175 rows they stand near 50%. During global placement
+  a region holds both units there, so that only their ports cross the bank
   (about 150 nets). Flat synthesis names only the registers, so each unnamed
-  cell is given the unit of its nearest named registers. The region is
+  cell is given the unit of its nearest named registers, and every unnamed
+  cell in the input logic of the two units' registers joins the region too.
+  Without that rule the pair select in front of the butterfly went to the
+  multiplier and drove its wire across the bank (run G2). The region is
   released after global placement.
 * A placement blockage keeps cells out of the side gap beside the lower bank.
 * The gap is 130 um wide. After the global router's reserve of 65% of Metal2
