@@ -1,0 +1,180 @@
+=====================================================
+G3: engine region, datapath gap, ECO stage
+=====================================================
+
+Run E1 left the slice 3.84 ns short of setup at sign-off, with 78 pins over
+the slew limit and Metal4 shorts at the lower bank's pin edge, and its ECO
+stage could not route. These runs looked for the causes on scratch copies of
+the databases, at 4 threads, stage by stage with the committed stage scripts
+(``flow/common/*.tcl``) and ``flow/sdc/mfd_slice.flow.sdc``. Timing is the
+flow's own, at the slow corner, on global routes or on the extracted wires
+of the routed stage. None of these runs went through ``signoff run``.
+
+ECO stage (J1)
+==============
+
+J1 ran ``flow/common/eco.tcl`` on the routed slice of run E1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen
+     - Cause
+     - Change
+   * - ``[ERROR DRT-1010] Unsupported non-orthogonal wire`` on 7 to 10 nets,
+       all at macro or level pins, and the router stopped
+     - ``extract_parasitics`` in the same session reorders every wire, and
+       the router cannot read some reordered wires at off-grid pins back
+       (none of these errors without the extraction)
+     - ``5_2_route`` extracts after it has saved its database and writes
+       its SPEF; the ECO reads that SPEF (``flow/common/extract.tcl``)
+   * - 206,648 violations at the first round of the ECO's detailed route
+       (run E1)
+     - the legalizer moved nearly every cell a little (average 0.4 um), and
+       the incremental global route ran without the routing stages' layer
+       reserves; the two were changed together, so which one caused it was
+       not separated
+     - unchanged cells are locked around ``detailed_placement``, and the ECO
+       sources ``flow/common/grt_setup.tcl``; nets are routed again where a
+       cell was added, resized or moved, or where a pin changed its net (a
+       pin swap keeps master and place)
+   * - ``[ERROR GRT-0232] Routing congestion too high`` in the antenna
+       repair after the ECO's route
+     - the diodes' incremental route ran in the session of the ECO's own
+       incremental route
+     - antennas and fill moved to a stage of their own, ``5_4_finish``
+
+With these changes the reroute began with 2,429 violations and ended with 32
+after ten rounds, all of them shorts of the same six nets that E1 left at
+the lower bank's pin edge.
+
+Slice floorplan and region (G1 to G3)
+=====================================
+
+The gap between the banks held 268,600 um2 of routed cells at 62%
+utilization in E1, against 20% south of the lower bank. G1 moved the lower
+bank 35 rows south (the gap from 140 to 175 rows) and split the reset budget
+(``rst_n`` 3.8 ns outside, 4.4 ns inside). The worst path of G1 then still
+began with ``_30077_`` (``sg13g2_o21ai_1``) driving 202 fF and a 3.0 ns slew
+across the lower bank. G2 added to the engine's region every cell next to
+one of its registers (21 cells), which did not take the gate that mattered:
+``_30118_``, between the multiplier's product register and the engine, was
+outvoted to the multiplier and sat south of the lower bank, so ``_30117_``
+drove 186 fF across the bank (2.1 ns). G3 replaced that rule by the input
+cones of the engine's and the magnitude unit's registers, walked back through
+unnamed cells to the next register (86 more cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - E1
+     - G1
+     - G2
+     - G3
+   * - Global route before repair
+     - WNS, TNS (ns); overflow
+     - -3.47, -166.6; 26
+     - -2.54, -40.4; 4
+     - -1.52, -17.3; 39
+     - -0.58, -4.44; 11
+   * - Repair on global routes
+     - WNS at its end; hold buffers (um2)
+     - -0.20; 301 (4,915)
+     - -0.00; 171 (2,792)
+     - +0.05; 306 (4,997)
+     - -0.06; 232 (3,788)
+   * - Second global route
+     - WNS, TNS (ns); overflow
+     - -2.56, -51.2; 74
+     - -2.44, -23.9; 47
+     - -1.45, -12.3; 16
+     - -0.51, -5.84; 11
+   * - Routed
+     - router violations after ten rounds
+     - 24
+     - 18
+     - not routed
+     - see below
+
+In G3 every path of the ``clk`` group meets at the second global route
+(worst +0.05 ns, ``res_valid``). G3's detailed route, ECO and finish stages
+were still running when this record was written; the results follow below.
+
+ECO on G1
+=========
+
+The ECO of G1 first repaired with ``repair_design`` alone and ended at
+-2.50 ns, with 25 pins still over the slew limit, up to 4.07 ns on
+``_30077_``: ``repair_design`` judges a wire by its own estimate, not by the
+extracted parasitics. The ECO now gives each driver of a wire over the limit
+an ``sg13g2_buf_8`` beside it (G1e, 11 drivers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - G1, extracted wires
+     - WNS, TNS (ns)
+     - Hold (ns)
+     - Slew, capacitance misses
+     - Router violations
+   * - after detailed route
+     - -3.12, -45.66
+     - -0.24
+     - 25 pins
+     - 18
+   * - after the ECO without the slew buffers
+     - -2.50, -27.05
+     - +0.04
+     - 25 pins
+     - 28
+   * - after the ECO with them (G1e)
+     - +0.04, 0.00
+     - +0.05
+     - 4 SRAM input pins at 0.60 to 0.62 ns against 0.60; one 310 fF
+       against 300 fF
+     - 28, shorts of two nets at the lower bank's pin edge
+
+Top (F1, F2)
+============
+
+F1 held the candidate list and refinement in the east strip, as the plan
+places them, from the pins of E1. It was worse at every stage (after the
+clock tree -2.60 ns and -1,691 ns TNS against -0.69 and -311 in E1; at the
+global route -3.91 and -1,280 against -0.80 and -348): the candidate list's
+entry select from ``u_refine.entry_index`` reached -3.72 ns, and
+``rpt_ready``, pinned 1,600 um up the east edge, -1.93 ns. The region is not
+kept.
+
+F2 kept the placer free, set the report link's pins 10 um apart from the band
+upward, and limited the clock gate balancing to upper nets of fewer than
+eight loads, with the moved gates' wires buffered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - E1
+     - F2
+   * - Placement
+     - WNS (placement parasitics)
+     - +0.22
+     - +0.30
+   * - Clock tree
+     - WNS, TNS (ns); hold buffers
+     - -0.69, -311; 697 (11,382 um2)
+     - -0.41, -136; 609 (9,945 um2)
+   * - Clock tree
+     - largest load count on a gate's clock net
+     - 9 (eight slot gates on a 1,089 um net)
+     - 5
+   * - Global route
+     - WNS, TNS (ns); overflow
+     - -0.80, -348; 281
+     - -1.18, -79; 728 (655 on Metal4)
+
+F2's worst paths at the global route end at the slot gates' enables
+(-0.96 ns), which the balancing moves to earlier clocks. F2 was not routed,
+and its higher Metal4 overflow is not explained yet.
