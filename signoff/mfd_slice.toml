@@ -34,6 +34,13 @@ output_ns = [0.0, 13.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The reset reaches every register of the slice, so the top keeps less of it
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 5.0]
