@@ -136,3 +136,21 @@ replica-latency-selftest: tb/replica_latency_tb.sv $(RTL)
 	  || { echo "replica latency bench stopped without its verdict"; tail $(TARGETS_WORK)/replica_extra.log; exit 1; }
 	grep '^FIGURE\|^replica_latency: FAIL' $(TARGETS_WORK)/replica_extra.log
 	echo "replica latency bench fails on an extra register, as it must"
+
+# Metal1 pins on the grid outside the kit's SRAMs
+# The kit's 1P SRAMs carry Metal1 pin shapes off the 5 nm grid. signoff
+# takes a kit macro as a black box only where the top places it, so its drc
+# counts those inside the slices. This check stands in for that one rule.
+.PHONY: offgrid-check offgrid-selftest
+offgrid-check: $(BUILD)/mfd_top/final.gds
+	$(PYTHON_EXE) scripts/offgrid_check.py $< --top mfd_top
+
+# Show that the check fails on one off-grid pin shape in the top cell
+offgrid-selftest: $(BUILD)/mfd_top/final.gds
+	mkdir -p $(TARGETS_WORK)
+	if $(PYTHON_EXE) scripts/offgrid_check.py $< --top mfd_top --add-bad-shape > $(TARGETS_WORK)/offgrid_bad.log 2>&1; then \
+	  echo "the off-grid check passed a bad shape"; exit 1; \
+	fi
+	grep -q '^offgrid: FAIL, 1 Metal1' $(TARGETS_WORK)/offgrid_bad.log \
+	  || { echo "the off-grid check stopped without its verdict"; tail $(TARGETS_WORK)/offgrid_bad.log; exit 1; }
+	echo "the off-grid check fails on one bad shape, as it must"

@@ -190,3 +190,92 @@ parasitics.
      - 3 router violations; sign-off routing clean
      - die 3,969.1 x 2,646.0 um; 697 hold buffers, 11,382 um2
      - e1_repair_on_global_routes.rst
+   * - H1
+     - f30ee54, ``make signoff`` from a clean clone
+     - mfd_slice
+     - routed, GDS, ``signoff run --record``: SIGNOFF OPEN
+     - -3.84 (sign-off)
+     - -87.5 (sign-off, setup)
+     - -0.24 (sign-off, slow)
+     - 74 (CUGR)
+     - 44 router violations; DRC clean
+     - equal to E1
+     - h1_make_signoff.rst
+   * - H1
+     - f30ee54, ``make signoff`` from a clean clone
+     - mfd_top
+     - routed, GDS, ``signoff run --record``: SIGNOFF FAIL (drc)
+     - -1.41 (sign-off)
+     - see record
+     - -0.023 (sign-off, fast)
+     - 281 (FastRoute)
+     - 3 router violations; DRC 2,048 off-grid Metal1 pins inside the
+       slices' kit SRAMs
+     - equal to E1; 697 hold buffers, 11,382 um2
+     - h1_make_signoff.rst
+   * - J1
+     - scratch, ECO stage on E1's routed slice
+     - mfd_slice
+     - ECO reroute
+     - -1.83 (before the reroute)
+     - n/a
+     - +0.05 (before the reroute)
+     - n/a
+     - 2,429 at the first round, 32 after ten
+     - not kept
+     - g3_engine_region_and_eco.rst
+   * - F1
+     - scratch, east strip region
+     - mfd_top
+     - global route
+     - -3.91 (global routes)
+     - -1,280
+     - -0.36
+     - not read
+     - n/a
+     - not kept
+     - g3_engine_region_and_eco.rst
+   * - F2
+     - scratch, 7a17ea4 (pins, clock gates)
+     - mfd_top
+     - global route
+     - -1.18 (global routes)
+     - -79
+     - -0.13
+     - 728 (FastRoute)
+     - n/a
+     - 609 hold buffers, 9,945 um2
+     - g3_engine_region_and_eco.rst
+   * - G1
+     - scratch, 175-row gap
+     - mfd_slice
+     - routed, ECO
+     - -3.12 routed, +0.04 after the ECO with slew buffers (extracted)
+     - -45.7, 0.00
+     - -0.24, +0.05
+     - 47 (CUGR)
+     - 18; 28 after the ECO
+     - n/a
+     - g3_engine_region_and_eco.rst
+   * - G2
+     - scratch, G1 and the neighbour rule
+     - mfd_slice
+     - global route
+     - -1.45 (global routes)
+     - -12.3
+     - -0.16
+     - 16 (CUGR)
+     - n/a
+     - n/a
+     - g3_engine_region_and_eco.rst
+   * - G3
+     - scratch, 5fd2a6e (gap, input cones, reset budget)
+     - mfd_slice
+     - routed, ECO, finish, GDS, ``signoff run``
+     - +0.11 (extracted, flow); see record for sign-off
+     - 0.00
+     - +0.02
+     - 11 (CUGR)
+     - 0 router violations, 0 antennas
+     - 51% utilization
+     - g3_engine_region_and_eco.rst

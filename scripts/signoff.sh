@@ -45,5 +45,7 @@ step top_targets make THREADS=$THREADS mfd_top-targets-final
 step scan_shift make scan-shift
 step reset_xcheck make reset-xcheck
 step replica_latency make replica-latency
+step top_offgrid make offgrid-check
+step top_offgrid_fails_on_bad_input make offgrid-selftest
 
 summary
