@@ -91,16 +91,55 @@ unnamed cells to the next register (86 more cells).
      - -2.44, -23.9; 47
      - -1.45, -12.3; 16
      - -0.51, -5.84; 11
-   * - Routed
+   * - Detailed route
      - router violations after ten rounds
      - 24
      - 18
      - not routed
-     - see below
+     - 0
+   * - Detailed route, extracted
+     - WNS, TNS (ns); hold (ns)
+     - -3.11, -52.4; -0.24
+     - -3.12, -45.7; -0.24
+     - not routed
+     - -0.61, -3.93; -0.13
+   * - ECO
+     - cells added, nets routed again; router violations
+     - n/a
+     - 83, 1,215; 28
+     - n/a
+     - 41, 705; 0
+   * - ECO, extracted
+     - WNS, TNS (ns); hold (ns)
+     - n/a
+     - -2.50, -27.05; +0.04
+     - n/a
+     - +0.06, 0.00; +0.03
+   * - Antennas and fill, extracted
+     - WNS, TNS (ns); hold (ns); router violations, antennas
+     - n/a
+     - n/a
+     - n/a
+     - +0.11, 0.00; +0.02; 0, 0
 
 In G3 every path of the ``clk`` group meets at the second global route
-(worst +0.05 ns, ``res_valid``). G3's detailed route, ECO and finish stages
-were still running when this record was written; the results follow below.
+(worst +0.05 ns, ``res_valid``), the lower bank's pin edge routes without a
+short, and after the ECO and the finish stage the flow's own timing meets
+setup and hold on the extracted wires. Four registers still drove 310 to
+370 fF against the 300 fF limit (``u_mag.res_last``, ``u_mult.product[9]``,
+``u_fft.transform_done``, ``_30868_``). G3's routed slice is in
+``runs/mfd_slice_routed_g3.png``.
+
+Two trials on G3's routed slice are not kept. G3e let the ECO buffer the
+drivers of wires over the capacitance limit too (11 drivers): the ECO then
+met setup and hold (+0.05 ns, +0.04 ns) with no slew or capacitance miss in
+the flow's extraction, but its reroute ended with 96 router violations, 94 of
+them Metal4 shorts of four rerouted nets in the lower bank's interior
+(``u_store.u_spec_store.macro_men`` among them). The ECO's incremental global
+route is FastRoute's, which sent those nets across the bank. G3f asked the
+incremental route for CUGR instead, and OpenROAD stopped with a segmentation
+fault in ``grt::CUGR::updateDbCongestion`` at ``global_route
+-end_incremental``.
 
 ECO on G1
 =========
@@ -178,3 +217,48 @@ eight loads, with the moved gates' wires buffered.
 F2's worst paths at the global route end at the slot gates' enables
 (-0.96 ns), which the balancing moves to earlier clocks. F2 was not routed,
 and its higher Metal4 overflow is not explained yet.
+
+Sign-off of G3's slice
+======================
+
+G3's final database was streamed to GDS by the commands of the make rule,
+and ``signoff run signoff/mfd_slice.toml -j 6`` ran on it in a clone of
+commit 338d58a (without ``--record``). Every pending row of E1 for routing,
+clocks and LVS then had nothing left under it::
+
+    fail pending/*: nothing fails under the pending row mfd_slice:routing:*: remove the row
+    fail pending/*: nothing fails under the pending row mfd_slice:clocks:*: remove the row
+    fail pending/shorts: nothing fails under the pending row mfd_slice:lvs:shorts: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - E1 and H1
+     - G3
+   * - setup slack, slow
+     - -3.84 ns (71 endpoints)
+     - -0.495 ns (3 endpoints, ``u_store.u_spec_store.rdata[12]`` to
+       ``u_bist.u_collar_spec.fail``, whose clock is 0.37 ns early)
+   * - recovery from ``rst_n``
+     - -0.40 ns (699 endpoints)
+     - -0.10 ns (94 endpoints)
+   * - hold slack
+     - -0.24 ns
+     - +0.020 ns
+   * - slew, capacitance at slow
+     - 78 pins, 6 pins
+     - 24 pins (worst 2.65 ns against 2.507), 9 pins (worst 409.5 fF)
+   * - port skew at slow
+     - 0.58 ns
+     - 0.36 ns
+   * - routing, LVS, DRC
+     - 35 shorts, supply shorts in LVS; DRC clean
+     - clean
+   * - wire length, power
+     - 1.456 m, 34.1 mW
+     - 1.386 m, 34.0 mW
+
+The verdict was SIGNOFF FAIL only because of those three rows and the check
+``record``, whose figures were E1's; ``signoff/pending`` now lists G3's
+misses.

@@ -272,9 +272,9 @@ parasitics.
      - scratch, 5fd2a6e (gap, input cones, reset budget)
      - mfd_slice
      - routed, ECO, finish, GDS, ``signoff run``
-     - +0.11 (extracted, flow); see record for sign-off
-     - 0.00
-     - +0.02
+     - -0.495 (sign-off); +0.11 in the flow's extraction
+     - -0.99 (sign-off, setup)
+     - +0.020 (sign-off)
      - 11 (CUGR)
      - 0 router violations, 0 antennas
      - 51% utilization
