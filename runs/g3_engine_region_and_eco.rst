@@ -262,3 +262,47 @@ clocks and LVS then had nothing left under it::
 The verdict was SIGNOFF FAIL only because of those three rows and the check
 ``record``, whose figures were E1's; ``signoff/pending`` now lists G3's
 misses.
+
+Top on G3's slice (F3)
+======================
+
+F3 continued F2's placed top (``3_4_stitch``) from the clock tree on, with
+G3's slice views, each corner written in a session of its own (the LEF came
+out equal to the shape view), at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - E1 and H1
+     - F3
+   * - Clock tree
+     - WNS, TNS (ns); hold buffers
+     - -0.69, -311; 485 (7,920 um2)
+     - -0.22, -21.3; 552 (9,014 um2)
+   * - Global route before repair
+     - WNS, TNS (ns)
+     - -0.80, -348
+     - -1.87, -11.9
+   * - Repair on global routes
+     - WNS, TNS at its end (ns); hold buffers in all
+     - -0.62, -210; 697 (11,382 um2)
+     - -0.40, -95.3; 855 (13,962 um2, over the 13,000 um2 budget)
+   * - Second global route
+     - WNS, TNS (ns); overflow
+     - -0.56, -181; 281
+     - -0.26, -31.1; 713
+   * - Detailed route
+     - violations after each round
+     - 17,725 down to 3 in ten rounds
+     - 17,584, 3,836, 3,476, 1,703, 1,469, 1,383, 1,245, 1,130, 1,083
+
+F3's detailed route was stopped after its ninth round, since it no longer
+converged and each round took about eight minutes. Its global route's
+overflow sits on vertical edges between x = 2,500 and 3,000 um and
+y = 250 and 750 um, around the 40 um gap between replica banks 2 and 3,
+where E1 had almost none (104 against 38 overflowing units in the congestion
+reports of the second global route). The cause is not found yet; F2, which
+shares F3's placement, showed the same Metal4 overflow. F3's hold repair also
+went over the hold buffer budget.

@@ -279,3 +279,14 @@ parasitics.
      - 0 router violations, 0 antennas
      - 51% utilization
      - g3_engine_region_and_eco.rst
+   * - F3
+     - scratch, 7a17ea4 on G3's slice views
+     - mfd_top
+     - detailed route, stopped in round 9 (not converging)
+     - -0.26 (global routes)
+     - -31.1
+     - -0.13
+     - 713 (FastRoute)
+     - 1,083 after nine rounds
+     - 855 hold buffers, 13,962 um2 (over budget)
+     - g3_engine_region_and_eco.rst
