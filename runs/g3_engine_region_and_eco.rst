@@ -303,6 +303,10 @@ converged and each round took about eight minutes. Its global route's
 overflow sits on vertical edges between x = 2,500 and 3,000 um and
 y = 250 and 750 um, around the 40 um gap between replica banks 2 and 3,
 where E1 had almost none (104 against 38 overflowing units in the congestion
-reports of the second global route). The cause is not found yet; F2, which
-shares F3's placement, showed the same Metal4 overflow. F3's hold repair also
-went over the hold buffer budget.
+reports of the second global route). The nets listed on those edges are
+mostly unnamed repair nets (292 of 455 entries) and clock nets (144), which
+route vertically only on Metal4 and so pass the replica row only through its
+gaps. F2's placement, which F3 shares, holds the candidate list over
+x = 1,891 to 2,921 um against 1,878 to 3,351 um in E1, closer to that 40 um
+gap. Whether the report pins or the thread count moved it (F2 was placed
+at 4 threads, E1 at 8) was not separated. F3's hold repair also went over the hold buffer budget.
