@@ -310,3 +310,18 @@ gaps. F2's placement, which F3 shares, holds the candidate list over
 x = 1,891 to 2,921 um against 1,878 to 3,351 um in E1, closer to that 40 um
 gap. Whether the report pins or the thread count moved it (F2 was placed
 at 4 threads, E1 at 8) was not separated. F3's hold repair also went over the hold buffer budget.
+
+Via resistance in the flow's extraction (G3v)
+=============================================
+
+signoff extracts with the technology LEF's cut resistances (20 ohm for Via1
+to Via4), while the flow's databases carry the 2 ohm that the platform's
+``setRC.tcl`` writes for its wire estimates. ``flow/common/extract.tcl`` now
+sets the LEF's values before extracting. On G3's routed slice this changed
+neither WNS nor TNS (-0.61 ns, -3.93 ns) and showed one more wire over the
+slew limit (2.79 ns, fixed by the ECO's ``repair_design``); the ECO then
+ended as in G3 (+0.06 ns, hold +0.03 ns, no router violation), and the
+finish stage too (+0.11 ns, hold +0.02 ns). Sign-off's
+24 slew pins therefore come mostly from elsewhere, probably its 5% derate on
+nets against slews that the flow leaves just under 2.51 ns; the ECO repairs
+with no slew margin yet.

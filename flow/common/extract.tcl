@@ -7,6 +7,14 @@
 # only after it has saved its database.
 proc extract_routed {spef} {
   global platform_dir corners
+
+  # Use the technology LEF's cut resistances
+  # The platform's setRC.tcl writes 2 ohm for Via1 to Via4 into the database
+  # for its wire estimates, a tenth of the LEF's 20 ohm.
+  set tech [[ord::get_db] getTech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   write_spef $spef
