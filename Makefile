@@ -26,7 +26,7 @@ STAGE_SOURCES_5_2_route := flow/common/extract.tcl
 STAGE_SOURCES_5_3_eco := flow/common/grt_setup.tcl flow/common/extract.tcl
 STAGE_SOURCES_5_4_finish := flow/common/grt_setup.tcl flow/common/extract.tcl
 
-COMMON := flow/common/open.tcl flow/common/save.tcl flow/common/tracks.tcl flow/sdc/margins.tcl
+COMMON := flow/common/open.tcl flow/common/open_built.tcl flow/common/save.tcl flow/common/tracks.tcl flow/sdc/margins.tcl
 
 # Placement density by level
 mfd_slice_DENSITY := 0.60

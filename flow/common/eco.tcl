@@ -5,11 +5,7 @@
 # pins changed are routed again, and the router clears its own markers with
 # them. Antennas and fill follow in the next stage.
 
-set read_sdc_later 1
-source $::env(FLOW_DIR)/common/open.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/common/open_built.tcl
 
 # Reroute with the routing stages' layer reserves
 source $flow_dir/common/grt_setup.tcl

@@ -8,11 +8,7 @@
 # for the repair stage (4_3_repair). The resizer cannot repair in this
 # session: its incremental updates of CUGR's routes stop with GRT-0228.
 
-set read_sdc_later 1
-source $::env(FLOW_DIR)/common/open.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/common/open_built.tcl
 
 # Close the SRAMs' interiors to routing on Metal2 to Metal4
 # The macros' own obstructions leave gaps on those layers, and in run D1 the

@@ -1,10 +1,6 @@
 # Antennas and fill
 
-set read_sdc_later 1
-source $::env(FLOW_DIR)/common/open.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/common/open_built.tcl
 source $flow_dir/common/grt_setup.tcl
 
 # Repair the antennas that the router left

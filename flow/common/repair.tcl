@@ -4,11 +4,7 @@
 # gives the nets that it changes no wire (EST-0027), so each repair is a little
 # optimistic. The next stage routes the repaired design again.
 
-set read_sdc_later 1
-source $::env(FLOW_DIR)/common/open.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/common/open_built.tcl
 foreach corner $corners {
   read_spef -corner $corner [file rootname $input]_$corner.spef
 }
