@@ -290,3 +290,25 @@ parasitics.
      - 1,083 after nine rounds
      - 855 hold buffers, 13,962 um2 (over budget)
      - g3_engine_region_and_eco.rst
+   * - G3e
+     - scratch, G3 with capacitance buffering in the ECO
+     - mfd_slice
+     - ECO
+     - +0.05 (extracted, flow)
+     - 0.00
+     - +0.04
+     - n/a
+     - 96 after the ECO (shorts in the lower bank)
+     - not kept
+     - g3_engine_region_and_eco.rst
+   * - G3v
+     - scratch, ef123ff (LEF via resistance in extraction)
+     - mfd_slice
+     - ECO, finish
+     - +0.11 (extracted, flow)
+     - 0.00
+     - +0.02
+     - n/a
+     - 0, no antenna
+     - 51% utilization
+     - g3_engine_region_and_eco.rst
