@@ -5,7 +5,19 @@
 set top_signal_layer [lindex [split $::env(ROUTING_LAYERS) -] 1]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Leave TopMetal1 unreduced where the top routes on it
+# Its tracks are 3.28 um apart (flow/mfd_top/floorplan.tcl), so a 7.2 um
+# global cell holds two of them, and any reserve above zero rounds that down
+# to one. Between the power straps over the banks the detailed router lays
+# about 1.6 wires a cell. With a reserve of 0.15 the global routes
+# overflowed by 446 on upright edges over the eastern banks; with none, by
+# 202 in all, and the detailed route fell to 289 violations in six rounds,
+# where it had stood at 1,555 on 2.28 um tracks (run T5).
+if {$top_signal_layer eq "TopMetal1"} {
+  set_global_routing_layer_adjustment TopMetal1 0.0
+}
 
 # Route the clock trees above Metal2, up to the level's top signal layer
 # At the top, TopMetal1 is the only upright layer over the replica and surface

@@ -82,6 +82,20 @@ initialize_floorplan \
   -site CoreSite
 source $flow_dir/common/tracks.tcl
 
+# Space the TopMetal1 tracks at width plus spacing
+# The kit's TopMetal1 pitch of 2.28 um is below its minimum width plus
+# spacing (1.64 + 1.64 um), so two wires on neighbouring tracks break the
+# spacing rule. The top routes upright over the banks on TopMetal1 alone:
+# on 2.28 um tracks its detailed route kept about 1,100 TopMetal1 shorts and
+# spacing errors over the eastern replica banks in every round (run T4). The
+# slice routes no signal on TopMetal1.
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] eq "TopMetal1"} {
+    odb::dbTrackGrid_destroy $grid
+  }
+}
+make_tracks TopMetal1 -x_offset 2.56 -x_pitch 3.28 -y_offset 2.56 -y_pitch 3.28
+
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
