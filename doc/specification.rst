@@ -855,11 +855,19 @@ room takes the replica broadcast and the BIST buses.
     west: spec_*    south: ahb_*, scan_*, clocks, resets    east: rpt_*
 
 The replica banks are placed in MX with their pins facing the slice interface
-zone, in two pairs with a gap of about 340 um between the second and the third
-for the routes between the zones. The surface banks are placed in R0 with
-their pins facing the south strip. The candidate list, refinement and the
-report transmitter sit in the east strip near the report pins, fed from the
-accumulator through two pipeline registers.
+zone, in two pairs centred on the core. The banks of a pair stand 40.32 um
+apart, and the pairs 201.60 um apart, for the routes between the zones. The
+surface banks are placed in R0 under the western pair, with their pins facing
+the south strip.
+
+The plan put the candidate list, refinement and the report transmitter in the
+east strip near the report pins. Held there, the candidate list's entry select
+from refinement missed setup by 3.7 ns (run F1), so the placer places the
+top's units freely. The candidate list then stands on both sides of the bank
+row, and its gated clock branches cross the eastern pair on TopMetal1 (run
+T5). Holding its registers south of the row instead raised the global routes'
+overflow from 202 to 628 and cost 0.7 ns of setup on the slices' reset (run
+T6), so it was not kept.
 
 Keep-out
 --------
@@ -884,8 +892,9 @@ vertical. The static IR-drop limit of 3% is split 1.5% to each level, because
 the drops of the two levels add.
 
 Slice
-   Metal1 rails follow the rows. Vertical TopMetal1 straps cover the slice
-   and are its supply pins. Every macro gets Metal5 straps across its Metal4
+   Metal1 rails follow the rows. Vertical TopMetal1 straps, 3.0 um wide and
+   one every 22.8 um with the supplies alternating, cover the slice and are
+   its supply pins. Every macro gets Metal5 straps across its Metal4
    supply pins, connected up to the TopMetal1 straps. The slice is checked to
    1.5% from its TopMetal1 pins.
 
@@ -895,8 +904,10 @@ Top
    channels and east strip, not over the slices and not in the keep-out)
    vertical TopMetal1 straps are added, because no other vertical layer can
    join the Metal1 rails, the Metal5 macro straps and TopMetal2. They are
-   4.5 um wide for each supply at a 75.6 um pitch (plan), about 12% of
-   TopMetal1, the top's only vertical signal layer above Metal4. The top is
+   3.0 um wide, one every 30 um with the supplies alternating, and take about
+   a quarter of TopMetal1's tracks, the top's only vertical signal layer over
+   the banks. The TopMetal2 straps are 5.0 um wide at the same pitch, and
+   every bank has 2.0 um Metal5 straps at a 15 um pitch. The top is
    checked to 1.5% from its TopMetal2 straps to the slice pins and its own
    cells.
 

@@ -411,3 +411,25 @@ parasitics.
      - 0
      - 6 slew and 1 capacitance pins over; not signed off
      - j3_corner_wires_and_t4.rst
+   * - T5d
+     - scratch, T4's repaired database with TopMetal1 tracks at 3.28 um and no TopMetal1 reserve (9cd884a)
+     - mfd_top
+     - detailed route, stopped after round 8
+     - -0.02 (T4's repair)
+     - -0.14
+     - +0.03
+     - 202 (FastRoute)
+     - 229 after nine rounds (169 TopMetal1 over replica bank 3)
+     - n/a
+     - t5_topmetal1_tracks.rst
+   * - T6
+     - scratch, T5d settings with the candidate list held south of the replica banks, not kept
+     - mfd_top
+     - global route
+     - -0.74 (after repair)
+     - -2.30
+     - +0.02
+     - 628 (FastRoute)
+     - n/a
+     - not kept
+     - t5_topmetal1_tracks.rst
