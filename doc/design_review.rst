@@ -3,7 +3,7 @@ Design review
 ===============
 
 The plan was reviewed from the requirements and the plan alone, by working
-concrete cases through it. Rows C1 to C12 are the findings of the closure
+concrete cases through it. Rows C1 to C14 are the findings of the closure
 runs after RTL freeze, each with the run that showed it. Every fault below was shown with its failing case,
 and the specification carries the fix. Bench runs are named by their
 ``+test`` plusarg: ``workload``, ``mbist``, ``framing``, ``resets``,
@@ -241,3 +241,23 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
      - moderate
      - Each is answered in *Interface*.
      - document only
+   * - C13
+     - The kit's TopMetal1 pitch (2.28 um) is below its width plus spacing
+       (3.28 um). The global router booked every track over the banks, and
+       the top's detailed route kept about 1,100 TopMetal1 errors over the
+       eastern replica pair in every round (run T4).
+     - serious
+     - The top lays TopMetal1 tracks 3.28 um apart and keeps no global-route
+       reserve on TopMetal1. The route fell to 229 violations after nine
+       rounds; the rest lie over replica bank 3 and stay open.
+     - runs T5, L1
+   * - C14
+     - The slice's timing views were written with ``test_mode`` free, so
+       ``rst_n`` was timed through the reset synchronizer's bypass into
+       every register's reset. Its setup arc of 4.69 ns at slow made the
+       slices' ``rst_n`` the top's worst paths (-0.78 ns, run L1).
+     - serious
+     - The views are written with ``test_mode`` held at 0 (arc -0.48 ns
+       at slow on L1's slice). Paths that exist only in test mode are left
+       to flat timing in the shift mode.
+     - not yet built through a run

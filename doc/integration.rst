@@ -305,6 +305,12 @@ parasitics extracted from another final database.
      - ``mfd_slice.func.sdc``, ``.mbist.sdc``, ``.shift.sdc``
      - ``mfd_top.func.sdc``, ``.mbist.sdc``, ``.shift.sdc``
 
+The Liberty views are written with ``test_mode`` held at 0, as in the
+functional and memory-test modes. They leave out the paths that exist only
+in test mode, such as ``rst_n`` through the reset synchronizers' bypass,
+which run at the 25 MHz shift clock. Time the shift mode on the netlist and
+SPEF, not on the views.
+
 The SDC files stand alone. The project's own constraints count the port
 budgets from the registers' mean clock arrival through a helper of its
 sign-off tool, so each mode's constraints are written by the timer with

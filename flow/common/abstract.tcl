@@ -24,5 +24,13 @@ if {$corner eq "slow"} {
 
 # Write this corner's timing view
 # The clock is propagated, so every arc includes the level's own tree.
+# test_mode is held at 0, as in the functional and memory-test modes. Left
+# free, the model timed rst_n through the reset synchronizer's test bypass
+# into every register's reset, and its setup arc of 4.69 ns at slow (against
+# -0.48 ns with test_mode held) made the slices' rst_n the top's worst paths
+# in run L1 (-0.78 ns). The views therefore leave out the paths that exist
+# only with test_mode at 1, at the 25 MHz shift clock, which flat timing
+# checks in the shift mode.
+set_case_analysis 0 [get_ports test_mode]
 write_timing_model -library_name ${level}_$corner $output/${level}_$corner.lib
 puts "== $level: wrote the $corner view"
