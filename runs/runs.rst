@@ -433,3 +433,36 @@ parasitics.
      - n/a
      - not kept
      - t5_topmetal1_tracks.rst
+   * - L1
+     - 9cd884a, ``make signoff`` from a clean clone
+     - mfd_slice
+     - routed, GDS, ``signoff run --record``: SIGNOFF OPEN; ``--release``: SIGNOFF FAIL (electrical)
+     - +0.037 (sign-off)
+     - 0.00
+     - +0.042 (sign-off)
+     - n/a (CUGR)
+     - 0; DRC and LVS clean
+     - 2 pins over 300 fF (317.3 and 314.1 fF)
+     - l1_make_signoff.rst
+   * - L1
+     - 9cd884a, ``make signoff`` from a clean clone
+     - mfd_top
+     - detailed route, stopped before the ECO stage
+     - -0.78 (after repair; slices' rst_n through the views' test bypass)
+     - -2.40
+     - +0.03
+     - 134 (FastRoute)
+     - 212 after ten rounds (TopMetal1 166)
+     - 267 hold buffers, 4,360 um2
+     - l1_make_signoff.rst
+   * - L2
+     - scratch, L1's top placement with functional-mode slice views (0b02447)
+     - mfd_top
+     - global route, detailed route
+     - +0.38 (global routes)
+     - 0.00
+     - +0.03
+     - 95 (FastRoute)
+     - see l1_make_signoff.rst
+     - 293 hold buffers, 4,785 um2
+     - l1_make_signoff.rst
