@@ -248,8 +248,8 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        eastern replica pair in every round (run T4).
      - serious
      - The top lays TopMetal1 tracks 3.28 um apart and keeps no global-route
-       reserve on TopMetal1. The route fell to 229 violations after nine
-       rounds; the rest lie over replica bank 3 and stay open.
+       reserve on TopMetal1. The route fell to 202 violations after eleven
+       rounds (L1); the rest lie over replica bank 3 and stay open.
      - runs T5, L1
    * - C14
      - The slice's timing views were written with ``test_mode`` free, so

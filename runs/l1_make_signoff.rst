@@ -4,10 +4,11 @@ L1 and L2: clean build of 9cd884a, views
 
 L1 ran ``make signoff`` at 8 threads in a fresh clone of commit 9cd884a,
 with an empty build folder. The slice was built, signed off and run again
-with ``--release``. The top's detailed route was still clearing violations
-at 10 to 18 minutes a round after ten rounds, and the ECO and finish stages
-would have routed it again for about four hours more, so the run was stopped
-when the ECO stage began. The top was not signed off, and flat timing, the
+with ``--release``. The top's detailed route ended its eleven rounds with
+202 violations, its last rounds taking 18 to 41 minutes each. The ECO and
+finish stages allow ten rounds each and would have taken hours more at that
+count, so the run was stopped when the ECO stage began.
+The picture ``runs/mfd_top_routed.png`` is its routed top. The top was not signed off, and flat timing, the
 scan shift, the gate-level MBIST, the hand-off views and the top's release
 run did not run.
 
@@ -72,9 +73,11 @@ Top (L1)
    * - Hold buffers after repair
      - 267 (4,360 um2)
    * - Detailed route, violations by round
-     - 18,186, 2,694, 2,135, 481, 336, 308, 287, 223, 213, 212
-   * - Left after round 9
-     - 212: TopMetal1 166, Metal5 33, Metal4 14
+     - 18,186, 2,694, 2,135, 481, 336, 308, 287, 223, 213, 212, 202
+   * - Left after round 10
+     - 202: TopMetal1 160, Metal5 31, Metal4 10, TopVia1 1
+   * - Extracted after routing, WNS / TNS, hold (ns)
+     - -0.32 / -2.07, -0.19 / -1.07 (no ECO)
 
 The top's worst paths after repair all ended at the slices' ``rst_n``::
 

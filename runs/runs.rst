@@ -452,7 +452,7 @@ parasitics.
      - -2.40
      - +0.03
      - 134 (FastRoute)
-     - 212 after ten rounds (TopMetal1 166)
+     - 202 after eleven rounds (TopMetal1 160)
      - 267 hold buffers, 4,360 um2
      - l1_make_signoff.rst
    * - L2
