@@ -122,7 +122,9 @@ Top with the new views (L2)
      - 134
      - 95
 
-L2's detailed route is recorded in the runs table.
+L2's detailed route went 18,086, 2,715, 2,328, 556, 391, 343, 315, 259 and
+248 in rounds 0 to 8, as L1's did, and was stopped there: the views change
+the timing, not the routes' crowding over replica bank 3.
 
 Not checked
 ===========

@@ -463,6 +463,6 @@ parasitics.
      - 0.00
      - +0.03
      - 95 (FastRoute)
-     - see l1_make_signoff.rst
+     - 248 after nine rounds, stopped
      - 293 hold buffers, 4,785 um2
      - l1_make_signoff.rst
