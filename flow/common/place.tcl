@@ -9,13 +9,14 @@ set read_registers [place_read_registers]
 # Apply the level's placement regions
 # The placer's own buffers would join no region, so a level with regions
 # leaves buffering to the repair stage.
+set timing_mode -timing_driven
 set place_options {}
 if {[file exists $flow_dir/$level/regions.tcl]} {
   source $flow_dir/$level/regions.tcl
 }
 
 # Place against the functional constraints
-global_placement -timing_driven -routability_driven \
+global_placement {*}$timing_mode -routability_driven \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$place_options
 
 # Release the regions
