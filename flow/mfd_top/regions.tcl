@@ -50,34 +50,41 @@ for {set round 0} {$round < 12} {incr round} {
   puts "labelling round $round: [expr {[llength $found] / 2}] cells labelled, [llength $unlabelled] left"
 }
 
-# Hold the detection chain north of the replica banks
-# The accumulator takes the slices' results, and the candidate list,
-# refinement and the report transmitter follow it to the report pins on the
-# east edge, so the chain belongs in the slice interface zone and the east
-# strip. Placed freely, the candidate list stood on both sides of the bank
-# row, and its slots' clock branches and words crossed the eastern replica
-# pair on TopMetal1, the only layer that runs north-south over the banks
-# (run L1). The memory-test controller joins them, since the replica banks'
-# read data leaves their pins on the north side. The region holds only
-# during global placement.
-set replica_banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
-  [lmap inst [$block getInsts] {expr {[string match *rep_bank*.u_macro [$inst getName]] ? $inst : [continue]}}]]
-if {[llength $replica_banks] != 4} {
-  error "detection chain region: found [llength $replica_banks] replica banks, not 4"
+# Hold the candidate list in the east strip
+# Placed freely, the candidate list stood on both sides of the replica bank
+# row, and its slots' clock branches and words crossed the eastern pair on
+# TopMetal1, the only layer that runs north-south over the banks (run L1).
+# In the east strip it takes the accumulator's candidates from the interface
+# zone, and hands its entries to refinement around the east end of the row.
+# Refinement stays free, since its surface reads select a lane by the entry's
+# scale next to the surface banks (run N7). The report transmitter joins the
+# list beside the report pins. The region holds only during global placement.
+set slice_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mfd_slice"} {
+    set slice_east [expr {max($slice_east, [[$inst getBBox] xMax])}]
+  }
+}
+set bank_north 0
+foreach inst [$block getInsts] {
+  if {[string match *rep_bank*.u_macro [$inst getName]]} {
+    set bank_north [expr {max($bank_north, [[$inst getBBox] yMax])}]
+  }
+}
+if {!$slice_east || !$bank_north} {
+  error "east strip region: slices or replica banks not found"
 }
 set core [$block getCoreArea]
-set region [odb::dbRegion_create $block detection_chain]
+set region [odb::dbRegion_create $block east_strip]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [[$block getDieArea] xMin] [expr {[[[lindex $replica_banks 0] getBBox] yMax] + 3780}] \
-  [$core xMax] [$core yMax]
-set group [odb::dbGroup_create $region detection_chain]
-set chain {u_mag_accum u_cand_list u_refine u_rpt_tx u_mbist_ctrl}
+odb::dbBox_create $region $slice_east [expr {$bank_north + 3780}] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region east_strip]
 dict for {inst name} $unit {
-  if {$name in $chain} {
+  if {$name in {u_cand_list u_rpt_tx}} {
     $group addInst $inst
   }
 }
-puts "detection chain region: [llength [$group getInsts]] cells"
+puts "east strip region: [llength [$group getInsts]] cells"
 
 # Place without the timing-driven mode
 # Its rebuffering stops on this arrangement (RSZ-2008, wire step options
