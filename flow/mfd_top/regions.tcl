@@ -50,15 +50,16 @@ for {set round 0} {$round < 12} {incr round} {
   puts "labelling round $round: [expr {[llength $found] / 2}] cells labelled, [llength $unlabelled] left"
 }
 
-# Hold the candidate list in the east strip
+# Hold the accumulator and the candidate list in the east strip
 # Placed freely, the candidate list stood on both sides of the replica bank
 # row, and its slots' clock branches and words crossed the eastern pair on
 # TopMetal1, the only layer that runs north-south over the banks (run L1).
-# In the east strip it takes the accumulator's candidates from the interface
-# zone, and hands its entries to refinement around the east end of the row.
-# Refinement stays free, since its surface reads select a lane by the entry's
-# scale next to the surface banks (run N7). The report transmitter joins the
-# list beside the report pins. The region holds only during global placement.
+# In the east strip the accumulator takes the slices' results along the
+# interface zone, the list takes its candidates beside it, and refinement
+# gets the entries around the east end of the row. Refinement stays free,
+# since its surface reads select a lane by the entry's scale next to the
+# surface banks (run N7), and the report transmitter joins the list beside
+# the report pins. The region holds only during global placement.
 set slice_east 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mfd_slice"} {
@@ -80,7 +81,7 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region $slice_east [expr {$bank_north + 3780}] [$core xMax] [$core yMax]
 set group [odb::dbGroup_create $region east_strip]
 dict for {inst name} $unit {
-  if {$name in {u_cand_list u_rpt_tx}} {
+  if {$name in {u_mag_accum u_cand_list u_rpt_tx}} {
     $group addInst $inst
   }
 }
