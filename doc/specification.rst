@@ -845,9 +845,9 @@ room takes the replica broadcast and the BIST buses.
    +--------+--------+--------+--------+-------+----+
    | slice0 | slice1 | slice2 | slice3 | east  | KO |
    |        |        |        |        | strip +----+
-   |        |        |        |        | cand, refine, rpt
+   |        |        |        |        | accum, cand, rpt
    +--------+--------+--------+--------+------------+
-   | zone L: slice interface, broadcast, accumulator |
+   | zone L: slice interface, broadcast              |
    | rep0 rep1          rep2 rep3      (pins up, MX) |
    | surf0 surf1                     (pins down, R0) |
    | south strip: AHB, MBIST, scan                   |
@@ -861,13 +861,26 @@ surface banks are placed in R0 under the western pair, with their pins facing
 the south strip.
 
 The plan put the candidate list, refinement and the report transmitter in the
-east strip near the report pins. Held there, the candidate list's entry select
-from refinement missed setup by 3.7 ns (run F1), so the placer places the
-top's units freely. The candidate list then stands on both sides of the bank
-row, and its gated clock branches cross the eastern pair on TopMetal1 (run
-T5). Holding its registers south of the row instead raised the global routes'
-overflow from 202 to 628 and cost 0.7 ns of setup on the slices' reset (run
-T6), so it was not kept.
+east strip near the report pins. Held there by their registers alone, the
+candidate list's entry select from refinement missed setup by 3.7 ns (run
+F1), and the units were then placed freely. The candidate list stood on both
+sides of the bank row, and its gated clock branches and stored words crossed
+the eastern replica pair on TopMetal1, where the detailed route kept about 200
+violations (runs T5 and L1).
+
+During global placement a region now holds the accumulator, the candidate
+list and the report transmitter in the east strip, from one row above the
+replica banks to the core's north edge. The accumulator takes the slices'
+results along the interface zone, the list sits beside it, and the
+transmitter beside the report pins. Refinement is placed freely, because it
+selects the surface lane by the entry's scale next to the surface banks. Flat
+synthesis names only the registers and clock gates, so each unnamed cell
+takes the unit that most of its neighbours on nets of up to 24 pins belong
+to, and joins the region with its unit. The region is released after global
+placement. The placer's timing-driven mode is off while the region applies,
+since its rebuffering stops on this arrangement (RSZ-2008). On global routes
+the nets over replica bank 3 fell from 116 (46 clock nets) to 85 (1), and
+overflow from 95 to 79 (runs L2 and N10).
 
 Keep-out
 --------

@@ -466,3 +466,47 @@ parasitics.
      - 248 after nine rounds, stopped
      - 293 hold buffers, 4,785 um2
      - l1_make_signoff.rst
+   * - N4
+     - scratch, accumulator, list, refinement, transmitter and memory-test controller held in the interface zone and east strip (1d7ee0c), not kept
+     - mfd_top
+     - clock tree, estimate stopped
+     - -9.13 (clock tree stage; cells moved 30.8 um on average)
+     - -1,613
+     - +0.05
+     - n/a
+     - n/a
+     - interface zone about 85% full
+     - n_unit_regions.rst
+   * - N7
+     - scratch, list, refinement and transmitter held in the east strip, not kept
+     - mfd_top
+     - global route
+     - -1.35 (global routes)
+     - -41.8
+     - -0.12
+     - 37 (FastRoute)
+     - n/a
+     - TopMetal1 nets over bank 3: 51
+     - n_unit_regions.rst
+   * - N8
+     - scratch, list and transmitter held in the east strip (fc6b32e), not kept
+     - mfd_top
+     - global route
+     - -0.86 (global routes)
+     - -38.5
+     - -0.07
+     - 68 (FastRoute)
+     - n/a
+     - TopMetal1 nets over bank 3: 62
+     - n_unit_regions.rst
+   * - N10
+     - scratch, accumulator, list and transmitter held in the east strip (18a7a60)
+     - mfd_top
+     - global route
+     - -0.33 (global routes)
+     - -2.42
+     - -0.10
+     - 79 (FastRoute)
+     - n/a
+     - TopMetal1 nets over bank 3: 85, one of them a clock net
+     - n_unit_regions.rst
