@@ -3,7 +3,7 @@ Design review
 ===============
 
 The plan was reviewed from the requirements and the plan alone, by working
-concrete cases through it. Rows C1 to C14 are the findings of the closure
+concrete cases through it. Rows C1 to C15 are the findings of the closure
 runs after RTL freeze, each with the run that showed it. Every fault below was shown with its failing case,
 and the specification carries the fix. Bench runs are named by their
 ``+test`` plusarg: ``workload``, ``mbist``, ``framing``, ``resets``,
@@ -261,3 +261,18 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        at slow on L1's slice). Paths that exist only in test mode are left
        to flat timing in the shift mode.
      - not yet built through a run
+   * - C15
+     - The candidate list stood on both sides of the replica bank row, and
+       116 nets, 46 of them clock nets, crossed bank 3 on TopMetal1 after
+       global routing (run L2). The detailed route kept about 200
+       violations there (run L1).
+     - serious
+     - A placement region holds the accumulator, the candidate list and the
+       report transmitter in the east strip (run N10: 85 nets over bank 3,
+       1 clock net). The arrangement was reviewed from the requirements and
+       the changed plan alone and accepted with conditions. The open
+       conditions are refinement's lane-select loop, the nets over bank 3
+       against a limit of about 80, the accumulator's surface writes and the
+       memory-test read paths at slow, the clock trunk's crossing and hold at
+       fast, and the slices' result budgets over the 3 mm to the strip.
+     - runs N10 and M1 (global routes and later)
