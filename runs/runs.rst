@@ -510,3 +510,25 @@ parasitics.
      - n/a
      - TopMetal1 nets over bank 3: 85, one of them a clock net
      - n_unit_regions.rst
+   * - M1
+     - 18a7a60, ``make signoff`` in L1's build folder (slice stages current by content)
+     - mfd_slice
+     - ``signoff run``: SIGNOFF OPEN (electrical), figures equal to L1's
+     - +0.037 (sign-off)
+     - 0.00
+     - +0.042 (sign-off)
+     - n/a (CUGR)
+     - 0; DRC and LVS clean
+     - 2 pins over 300 fF (317.3 and 314.1 fF)
+     - m1_make_signoff.rst
+   * - M1
+     - 18a7a60, ``make signoff`` in L1's build folder
+     - mfd_top
+     - final layout, ``signoff run``: SIGNOFF FAIL (gatesim, crossings; slack, clocks, electrical open); flat timing FAIL
+     - -0.370 (sign-off)
+     - -3.755
+     - +0.045 (sign-off); flat -0.004
+     - 79 (FastRoute)
+     - 0 after eleven rounds and the ECO; DRC and LVS clean
+     - 771 hold buffers, 12,590 um2; port skew 1.063 ns
+     - m1_make_signoff.rst

@@ -173,6 +173,6 @@ reason = "replica FIFO words, read in the clk domain only below the synchronised
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_regs.u_replica_fifo.storage"]
+from = ["u_ahb_regs.missed_size"]
 to = ["scan_out"]
-reason = "the last hclk flop of a scan chain drives its scan_out pin; with scan_en at 0 outside shift the pin carries no functional data"
+reason = "the last hclk flop of a scan chain drives its scan_out pin; with scan_en at 0 outside shift the pin carries no functional data. Stitching by location picks that flop, so the entry follows the layout: a replica FIFO word in run H1, missed_size[1] from run M1 on"
