@@ -8,7 +8,9 @@ so the slice's layout was not redone. Its placement was rebuilt once under
 the new ``place.tcl`` and came out byte-identical, and its timing views had
 been written with ``test_mode`` held at 0 (commit 0b02447) in a stopped run
 of the same folder. The slice's ``signoff run`` and the whole top ran anew.
-It is therefore not a run from a clean checkout.
+It is therefore not a run from a clean checkout. ``scripts/signoff.sh``
+ended with 13 steps passed and 3 failed: the slice's and the top's
+``signoff run`` (the slice's OPEN counts as a failed step) and flat timing.
 
 Slice
 =====
@@ -93,24 +95,64 @@ mfd_top:routing:*: remove the row``). Failed or open:
   synchronized reset. With a random start the top's reset synchronizer
   can begin at 0, so the slice's ``rst_n`` never falls, its synchronizer
   takes the reset only at the first clock edge, and the assertion judges
-  that edge from random state. The assertion needs the slice's reset input
-  as a second disable. This is a diagnosis from the logs, not yet shown by
-  a rerun.
+  that edge from random state. With the slice's reset input added as a
+  second disable to the slice's own three assertions (scratch clone,
+  ``--only gatesim`` on M1's final netlist), the same runs failed instead on
+  the transform engine's ``stage0_product`` at the same edge, so every
+  assertion inside the slice needs that guard. The change was not kept.
 * ``drc``: see below.
 
 Hold passes at every corner and mode. The hold buffers (12,590 um2) are
 within the 13,000 um2 budget.
 
-Scratch ECO with clock skew
-===========================
+Clock skew at the top
+=====================
 
-A scratch copy of the ECO stage (6 threads, on M1's routed database) added
-a delay cell at the clock pin of each register that still missed setup
-after the ECO's sizing, where its hold slack and the paths it launches
-allowed. Five cells went in, the ECO predicted +0.05 ns, and after routing
-again and extraction the top read -0.31 ns against M1's -0.37 ns. The
-rerouted nets read worse than the ECO's estimate, so the skew step aims at
-the wrong set. It was not committed.
+Both setup and port skew come from the spread of the top's clock
+arrivals. At slow the registers of the ``clk`` domain see the clock from
+about 3.4 to 5.1 ns, the candidate list at 4.06 ns on average (its gated
+registers 4.26 ns) and refinement at 3.66 ns. A scratch copy of the clock
+tree stage (8 threads, M1's stitched database) printed the arrivals after
+each of its steps::
+
+    SPREAD after_cts              median 3.716 p90 4.314 max 4.502
+    SPREAD after_wires1           median 3.986 p90 4.433 max 4.921
+    SPREAD after_gate_balance     median 4.006 p90 4.415 max 4.921
+    SPREAD after_wires2           median 4.060 p90 4.470 max 5.125
+
+(the lowest tenth are ``hclk`` registers). The two rounds of
+``repair_clock_nets -max_wire_length 400`` after the tree add 0.4 to 0.6 ns
+to the longest branches, so the tree that the builder balanced is
+unbalanced again, and the gate balancing stops after six rounds with the
+candidate list's slot gates still 0.15 to 0.37 ns late.
+
+Two scratch copies of the ECO stage (6 threads, M1's routed database) put
+a delay cell at the clock pin of capture registers that missed setup after
+the ECO's sizing, where their hold slack and the paths they launch allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Delay cells
+     - ECO's own estimate
+     - After routing again and extraction
+   * - M1's ECO, no delay cells
+     - 0
+     - -0.08 ns
+     - -0.370 ns, hold +0.05 ns
+   * - registers below 0 ns
+     - 5
+     - +0.05 ns
+     - -0.31 ns, hold +0.05 ns
+   * - registers below +0.35 ns
+     - 84
+     - +0.06 ns
+     - -0.20 ns, hold +0.05 ns
+
+The rerouted nets read worse than the ECO estimates, and the delay cells
+treat the skew's symptom. Neither variant was committed. The fix belongs in
+the clock tree stage.
 
 Project checks
 ==============
@@ -129,4 +171,8 @@ flagged where the flat figures exceed them::
 
 The targets of both final layouts passed, and the scan shift passed through
 all 60 chains (slice chains of 165 and 166 flops, the top's own 12 of 408
-and 409).
+and 409). The gate-level memory test passed on both final netlists in
+20,501 cycles, clean and with one planted fault in a macro of each type,
+each reported on its own bit only (``MBIST_FAIL`` 0x00008, 0x00100,
+0x04000). The four-state reset check, the replica latency check and the
+off-grid check of the top's GDS passed.
