@@ -154,6 +154,19 @@ The rerouted nets read worse than the ECO estimates, and the delay cells
 treat the skew's symptom. Neither variant was committed. The fix belongs in
 the clock tree stage.
 
+A scratch clock tree stage without the clock-wire repair at the top (X1,
+8 threads, M1's stitched database) kept the builder's spread (median
+3.753 ns, 90th percentile 4.152 ns, maximum 4.651 ns after the leaf
+buffers, against 4.065, 4.471 and 5.125 ns) but repaired to -0.27 ns setup
+and -0.29 ns hold against M1's -0.20 and +0.03 ns, and was not kept. Right
+after ``clock_tree_synthesis`` the spread is already 0.8 ns from median to
+maximum. In M1's layout after the ECO the late registers belong to the
+large units (spectrum receiver up to 5.1 ns, bank crossbar, accumulator,
+candidate list, 3.9 to 4.3 ns on average) and the early ones to small units
+(refinement, report transmitter, sequencer, about 3.5 to 3.7 ns), with the
+report transmitter early although it stands in the east strip beside the
+candidate list.
+
 Project checks
 ==============
 
