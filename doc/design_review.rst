@@ -260,7 +260,7 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
      - The views are written with ``test_mode`` held at 0 (arc -0.48 ns
        at slow on L1's slice). Paths that exist only in test mode are left
        to flat timing in the shift mode.
-     - not yet built through a run
+     - run M1 (the slices' ``rst_n`` is no longer among the top's misses)
    * - C15
      - The candidate list stood on both sides of the replica bank row, and
        116 nets, 46 of them clock nets, crossed bank 3 on TopMetal1 after

@@ -329,3 +329,26 @@ corner.
 ``build/handoff/manifest.txt`` lists every view with its size and the commit
 that built it. The top's LEF blocks every layer over its whole outline, so
 check pin access at chip level with your router.
+
+Open items
+==========
+
+The block is not signed off. ``signoff/pending`` lists every open item with
+its figure, and ``runs/m1_make_signoff.rst`` gives the last full run. In
+short:
+
+* The top misses setup by 0.370 ns at slow on 21 refinement endpoints, and
+  its port skew is 1.063 ns against 0.5 ns, both from the spread of the
+  top's clock arrivals.
+* The ``test_mode`` net is slow at the reset synchronizers' bypass muxes
+  (2.796 ns against 2.507 ns), and one bit-mask net of a replica bank drives
+  27 pins against a fanout limit of 8.
+* The final top netlist fails simulation from two of three random starts
+  at the first clock edge, before reset has acted, in the slice's RTL
+  assertions.
+* Two read registers of each slice's spectrum store drive 317.3 and
+  314.1 fF against 300 fF.
+* Flat timing repeats the top's setup miss and misses hold by 4 ps at fast
+  on one slice port path.
+
+No hand-off views have been built from a signed-off run.
