@@ -532,3 +532,25 @@ parasitics.
      - 0 after eleven rounds and the ECO; DRC and LVS clean
      - 771 hold buffers, 12,590 um2; port skew 1.063 ns
      - m1_make_signoff.rst
+   * - M1e
+     - scratch, M1's routed top with clock delay cells on late capture registers in the ECO (5, then 84 cells), not kept
+     - mfd_top
+     - ECO, routed again and extracted
+     - -0.31 and -0.20 (extracted)
+     - -0.84 (84 cells)
+     - +0.05
+     - n/a
+     - 0
+     - ECO estimates +0.05 and +0.06 ns
+     - m1_make_signoff.rst
+   * - X1
+     - scratch, M1's stitched top without the clock-wire repair after the tree, not kept
+     - mfd_top
+     - global route
+     - -0.27 (after repair)
+     - -54.8
+     - -0.29
+     - n/a
+     - n/a
+     - clock arrivals median 3.753, maximum 4.651 ns
+     - m1_make_signoff.rst
