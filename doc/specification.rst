@@ -1129,6 +1129,20 @@ Slice reset release
    a spectrum write needs ENABLE set over AHB-Lite after the release, and an
    MBIST start needs a write that crosses from ``hclk``. No schedule changes.
 
+Slice checks after a random start
+   The top's gate-level simulation of the final netlist failed every test of
+   the first and second random starts at the first ``clk`` edge (run M1),
+   with ``replica_alignment`` in ``mfd_slice``. The top's reset synchronizer
+   can start at 0, so the slice's ``rst_n`` is low from time zero and never
+   falls, and the slice's own synchronized reset can read high at that first
+   edge: the checks, disabled only by that reset, judged the edge from the
+   registers' starting values. The ten concurrent assertions of ``mfd_slice``,
+   ``fft_engine`` and ``slice_ctrl`` now also wait for a flag that is set at
+   the first ``clk`` edge that sees the module's reset low. The flag and the
+   assertions stand under ``ifndef SYNTHESIS``, so the slice's synthesized
+   netlist is byte-identical to the one before the change. The logic is
+   unchanged.
+
 One behaviour is kept as it is. A replica write that waits for FIFO space when
 ``rst_n`` asserts completes with OKAY, and its word is lost (*Interface*,
 Resets). The FIFO fills only while ``clk`` runs slower than specified, so the

@@ -460,37 +460,50 @@ module fft_engine (
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge the checks below only after a reset seen at a clock edge
+  // The reset synchronizer starts at any value in a simulation. Where the
+  // reset input is low from time zero and never falls, the synchronized reset
+  // can read high at the first clock edge, and the checks would judge that
+  // edge from the registers' starting values. Synthesis reads none of this.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // Check that stage 0 meets its product
   stage0_product: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !stage0_line[1] || product_valid
   );
 
   // Check that every phase starts at butterfly 0
   stage0_from_zero: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !stage0_issue || issue_stage0 || count == 9'd0
   );
 
   transform_from_zero: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !transform_start || (stage0_issue && count == 9'd511)
   );
 
   readout_from_zero: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !readout_start || (!issue && count == 9'd0)
   );
 
   // Check that no word is read on the edge that writes it
   bank0_no_collision: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !(read_enable && write_enable && read_row0 == write_row0)
   );
 
   bank1_no_collision: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !(read_enable && write_enable && read_row1 == write_row1)
   );
+
+`endif
 
 endmodule

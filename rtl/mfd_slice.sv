@@ -229,10 +229,21 @@ module mfd_slice (
   // Scan chains are stitched at scan insertion
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // Judge the checks below only after a reset seen at a clock edge
+  // The reset synchronizer starts at any value in a simulation. Where the
+  // reset input is low from time zero and never falls, the synchronized reset
+  // can read high at the first clock edge, and the checks would judge that
+  // edge from the registers' starting values. Synthesis reads none of this.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!slice_rst_n) checks_armed <= 1'b1;
+  end
+
   // Check the slice's two edges of the replica latency
   // The multiplier input register holds rr, rr + ri and rr - ri of the word.
   replica_latency: assert property (
-    @(posedge clk) disable iff (!slice_rst_n)
+    @(posedge clk) disable iff (!slice_rst_n || !checks_armed)
     !$past(rep_valid, 2)
     || (u_mult.rep_real_q == $past(rep_data[15:0], 2)
         && u_mult.rep_sum == $past(17'(signed'(rep_data[15:0])) + 17'(signed'(rep_data[31:16])), 2)
@@ -241,14 +252,16 @@ module mfd_slice (
 
   // Check that spectrum writes keep out of the multiply phase
   spectrum_write_outside_read: assert property (
-    @(posedge clk) disable iff (!slice_rst_n)
+    @(posedge clk) disable iff (!slice_rst_n || !checks_armed)
     !(spw_valid_q && spec_read)
   );
 
   // Check that replica bin k meets spectrum bin k
   replica_alignment: assert property (
-    @(posedge clk) disable iff (!slice_rst_n)
+    @(posedge clk) disable iff (!slice_rst_n || !checks_armed)
     rep_valid_q == $past(spec_read, 2)
   );
+
+`endif
 
 endmodule

@@ -84,10 +84,23 @@ module slice_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge the checks below only after a reset seen at a clock edge
+  // The reset synchronizer starts at any value in a simulation. Where the
+  // reset input is low from time zero and never falls, the synchronized reset
+  // can read high at the first clock edge, and the checks would judge that
+  // edge from the registers' starting values. Synthesis reads none of this.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // Check that a scale starts only while idle
   start_when_idle: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     !start || phase == IDLE
   );
+
+`endif
 
 endmodule

@@ -281,6 +281,10 @@ source $flow_dir/common/rebuffer.tcl
 remove_rebuffer_chains
 estimate_parasitics -placement
 repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20
+
+# Split the nets over the fanout limit that the wire repair leaves
+source $flow_dir/common/fanout.tcl
+while {[split_fanout 8]} {}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
 detailed_placement

@@ -73,6 +73,10 @@ dict for {name nets} $slow_nets {
     -buffer_name eco_slew_$slew_index -net_name eco_slew_net_$slew_index
 }
 puts "ECO: $slew_index drivers of over-slew wires buffered"
+
+# Split the nets over the fanout limit that the repairs leave
+source $flow_dir/common/fanout.tcl
+while {[split_fanout 8]} {}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 

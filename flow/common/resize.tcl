@@ -8,6 +8,21 @@ estimate_parasitics -placement
 # buffer_ports leaves them alone.
 buffer_ports -inputs -outputs
 
+# Buffer test_mode at the top
+# buffer_ports leaves it alone under case analysis, and so does repair_design
+# for a net held at a constant. At the top it runs from its pin to the four
+# slices and the reset synchronizers, and in run M1 its slew reached 2.80 ns
+# against 2.507 ns at sign-off. It gets a buffer at its pin, and the
+# resizer's repair of one net, which does not ask whether the net is held,
+# buffers the wire behind it (2 buffers in the scratch run, no slew left).
+if {$level eq "mfd_top"} {
+  set box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets test_mode] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name test_mode_buf -net_name test_mode_buffered
+  rsz::repair_net_cmd [get_nets test_mode_buffered*] 0 20 20
+}
+
 # Repair slew, capacitance and fanout with a margin
 # Repaired to the bare limits, routed wires ended up to 6% over the slew limit
 # and 36% over the capacitance limit at sign-off (run G3), so every repair
