@@ -3,7 +3,7 @@ Design review
 ===============
 
 The plan was reviewed from the requirements and the plan alone, by working
-concrete cases through it. Rows C1 to C15 are the findings of the closure
+concrete cases through it. Rows C1 to C19 are the findings of the closure
 runs after RTL freeze, each with the run that showed it. Every fault below was shown with its failing case,
 and the specification carries the fix. Bench runs are named by their
 ``+test`` plusarg: ``workload``, ``mbist``, ``framing``, ``resets``,
@@ -276,3 +276,50 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        memory-test read paths at slow, the clock trunk's crossing and hold at
        fast, and the slices' result budgets over the 3 mm to the strip.
      - runs N10 and M1 (global routes and later)
+   * - C16
+     - ``test_mode`` is held by case analysis in every functional mode, so
+       ``buffer_ports`` and ``repair_design`` leave its net alone, and the
+       ECO's slew repair skips nets that a port drives. At the top the net
+       runs 3 mm from its pin to the slices and the reset synchronizers:
+       2.80 ns of slew against 2.507 ns at sign-off (run M1).
+     - moderate
+     - The top's placement repair puts a buffer at the pin and repairs the net
+       behind it with the resizer's one-net repair, which does not ask
+       whether the net is held (2 buffers, no slew left in run Y3).
+     - run V1 (electrical)
+   * - C17
+     - The resizer's wire repair does not count loads: in run M1 it left
+       seven drivers over the kit's fanout limit of 8 (27 loads on replica
+       bank 0's bit-mask pins). Setting the limit in the flow SDC made the
+       placement repair buffer 380 nets and still left the wire buffers at
+       up to 32 loads.
+     - moderate
+     - ``flow/common/fanout.tcl`` groups each such net's loads by eights
+       behind buffers, after the clock tree stage's repair and after the
+       ECO's (6 nets in run Y3, none left).
+     - run V1 (electrical)
+   * - C18
+     - The top's reset synchronizer can start at 0 in a simulation, so the
+       slice's ``rst_n`` never falls, and the slice's synchronized reset can
+       read high at the first clock edge: the slice's assertions judged that
+       edge from random register values, and the final netlist failed two of
+       three random starts (run M1).
+     - moderate (simulation only)
+     - The slice's ten assertions also wait for a flag set at the first clock
+       edge that sees the reset low, outside synthesis; the slice netlist is
+       byte-identical.
+     - ``signoff run --only gatesim`` on M1's final netlist (25 of 25);
+       run V1 (gatesim)
+   * - C19
+     - The top's register tree spreads its arrivals over 1.6 ns at slow: the
+       branch to the spectrum receiver's port registers at the west edge
+       detours 2.4 mm east and south of the root, while refinement and the
+       transmitter sit near it. Setup misses by 0.37 ns into refinement and
+       port skew reaches 1.06 ns against 0.5 ns (run M1).
+     - serious
+     - Open. Delaying the early branches (runs Y1, Y2) moved the port
+       budgets' reference and broke clock-gate checks; clock delay cells on
+       capture registers in the ECO (M1e) and a tree without the clock-wire
+       repair (X1) fell short. A branch of its own for the late registers is
+       the next step.
+     - runs M1, M1e, X1, Y1 to Y3, V1
