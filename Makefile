@@ -18,7 +18,8 @@ MODES := func mbist shift
 RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/gen/*.sv))
 # Scripts that a stage sources besides its own
 STAGE_SOURCES_3_2_place := flow/common/read_regs.tcl
-STAGE_SOURCES_4_1_cts := flow/common/rebuffer.tcl flow/common/hold_count.tcl flow/common/fanout.tcl
+STAGE_SOURCES_4_1_cts := flow/common/rebuffer.tcl flow/common/hold_count.tcl flow/common/fanout.tcl \
+  flow/common/late_branch.tcl flow/common/clock_lift.tcl
 STAGE_SOURCES_4_2_estimate := flow/common/grt_setup.tcl flow/common/extract.tcl
 STAGE_SOURCES_4_3_repair := flow/common/hold_count.tcl
 STAGE_SOURCES_5_1_grt := flow/common/grt_setup.tcl

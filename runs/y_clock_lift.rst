@@ -1,12 +1,13 @@
-====================================================
-Y1 to Y3: lifting the early branches of the top tree
-====================================================
+===========================================
+Y1 to Y5: narrowing the top's register tree
+===========================================
 
 Scratch runs of the top's clock tree stage and the two stages after it, all at
 8 threads, from the placement of the top at commit 5d8c266's flow (the
 ``test_mode`` buffer and the fanout split of that commit included), with the
 slice views of run M1. They test one cause of the top's setup miss and port
-skew in M1: the spread of the register tree's clock arrivals. None is kept.
+skew in M1: the spread of the register tree's clock arrivals. Y5 is kept
+(commit of run V2); the others are not.
 Figures are the flow's own, at slow, from placement parasitics (clock tree
 stage), the estimate stage's global routes and the repair stage after it.
 
@@ -34,8 +35,8 @@ Runs
 ====
 
 Y1 lifts every branch towards the latest arrival less 0.35 ns. After the gate
-balancing, a script (``runs/scripts/clock_lift.tcl``, sourced by the block in
-``runs/scripts/clock_lift_cts.tcl``) walks the register tree from
+balancing, a script (``flow/common/clock_lift.tcl`` as later committed, sourced by
+the block in ``runs/scripts/clock_lift_cts.tcl``) walks the register tree from
 the clock pin, finds the highest nets whose registers all lie more than
 0.1 ns below the target, and puts ``sg13g2_buf_2`` ahead of them, one for
 each 0.2 ns missing, round after round. The slices' clock pins then get
@@ -103,6 +104,59 @@ mean and the gates stay where they are. It is not yet tried.
 
 The clock-gate checks and the ``scan_en`` bound are why Y1 and Y2 were not
 taken further than the repair stage.
+
+Y4 and Y5: a branch of its own for the late leaves
+==================================================
+
+Y4 takes every leaf buffer that drives only registers, outside any clock
+gate, and whose latest register lies more than 0.4 ns after the mean, off
+its branch (37 leaves after 4.280 ns), hangs them in five groups of up to 8
+on a new branch from the clock pin (``flow/common/late_branch.tcl``), lets
+the clock-wire repair buffer it, and pads the branch root and then each
+group until its registers reach the mean (47 buffers in six rounds; gaps at
+the end -0.013 to 0.069 ns). Y5 adds the lift of Y2 after it. Both at 4
+threads; the scripts give the same result at any thread count only where
+the stages do, so V2 repeats Y5's stages at 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree stage: WNS / TNS (ns), hold buffers
+     - Estimate: WNS / TNS
+     - Repair: WNS / TNS, hold, hold buffers
+     - Worst paths after repair (asynchronous, path delay, clk)
+   * - Y3
+     - -0.13 / -0.96, 617 (10,075 um2)
+     - -0.44 / -5.22
+     - -0.20 / -4.72, -0.00, 744 (12,149 um2)
+     - +0.076, -0.200 (``scan_in[54]``), -0.132 (``u_slice0`` to
+       ``u_mag_accum``)
+   * - Y4
+     - -0.19 / -3.17, 557 (9,096 um2)
+     - -0.74 / -20.36
+     - -0.26 / -7.96, +0.03
+     - -0.138, -0.205, -0.265 (candidate list to refinement)
+   * - Y5
+     - -0.17 / -1.23 (mean 4.007 ns, latest 4.652 ns after 94 lift
+       buffers)
+     - -0.50 / -13.04
+     - -0.33 / -50.92, +0.02, 592 (9,667 um2)
+     - -0.110 (reset into the candidate list), -0.330 (``scan_en``),
+       -0.134 (``u_slice0`` to ``u_mag_accum``)
+
+Y4 alone brings the late registers to the mean but leaves refinement early,
+and refinement's path from the candidate list is again the worst (-0.265 ns
+after repair). With both ends narrowed (Y5) the ``clk`` group's worst path
+after repair is the same as without (-0.134 against -0.132 ns), refinement
+is off the list, the spectrum receiver's port registers sit at the mean, and
+the hold buffers fall by 152 (2,482 um2). What is worse is flow-only or
+small: the ``path delay`` group holds the scan ports' paths to the AHB side
+under the crossing bound of 8.474 ns, while the signed-off modes hold
+``scan_en`` by case analysis and bound the shift mode's crossings at
+40 ns, and recovery into the
+candidate list's entry registers misses by 0.11 ns after their leaves moved
+earlier. Y5's flow is what run V2 uses.
 
 Other figures of Y3
 ===================

@@ -198,6 +198,71 @@ for {set round 1} {$round <= 6} {incr round} {
 repair_clock_wires
 estimate_parasitics -placement
 
+# Narrow the top's register tree from both ends
+# In run M1 the arrivals spread over 1.6 ns at slow: the spectrum receiver's
+# port registers at the west edge, at the far end of a detoured branch, got
+# the clock 1.0 ns after the mean (port skew 1.063 ns at sign-off), and
+# refinement, near the root, 0.4 ns before it (setup -0.370 ns from the
+# candidate list). First the late leaves move to a branch of their own,
+# padded to the mean; then the early branches are delayed to the mean (run
+# Y5: mean 4.007 ns, latest 4.652 ns, hold buffers 592 against 744). A lift
+# to the latest arrival instead moved the port budgets' reference and broke
+# clock-gate checks (run Y1).
+if {$level eq "mfd_top"} {
+  source $flow_dir/common/late_branch.tcl
+  late_branch $clock_net 0.4
+  set register_mean [mean_clock_arrival clk slow]
+  puts [format "after the late branch: register mean %.3f ns" $register_mean]
+}
+
+# The slices' clock pins keep their offset from the registers' mean, so that
+# the paths between the slices and the top keep their timing.
+if {$level eq "mfd_top"} {
+  source $flow_dir/common/clock_lift.tcl
+  set register_mean [mean_clock_arrival clk slow]
+  set slice_offsets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mfd_slice"} {
+      dict set slice_offsets [$inst getName] [expr {[pin_arrival [$inst getName]/clk] - $register_mean}]
+    }
+  }
+  set ::lift_latest {}
+  set latest [lift_latest $clock_net]
+  set target $register_mean
+  puts [format "register mean %.3f ns, latest %.3f ns, lift target %.3f ns" $register_mean $latest $target]
+  set ::lift_index 0
+  lift_early_branches $clock_net $target 0.1 0.2 10
+
+  for {set round 1} {$round <= 8} {incr round} {
+    set register_mean [mean_clock_arrival clk slow]
+    set moved 0
+    dict for {name offset} $slice_offsets {
+      set gap [expr {$register_mean + $offset - [pin_arrival $name/clk]}]
+      if {$gap <= 0.075} {
+        continue
+      }
+      for {set k 0} {$k < max(1, int(floor($gap / 0.2)))} {incr k} {
+        incr ::lift_index
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/clk] \
+          -buffer_name clk_lift_$::lift_index -net_name clk_lift_net_$::lift_index
+        incr moved
+      }
+      puts [format "slice round %d: %s %.3f ns late of its offset" $round $name $gap]
+    }
+    if {!$moved} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set register_mean [mean_clock_arrival clk slow]
+  set ::lift_latest {}
+  puts [format "after the lift: register mean %.3f ns, latest %.3f ns, %d buffers" $register_mean [lift_latest $clock_net] $::lift_index]
+  dict for {name offset} $slice_offsets {
+    puts [format "slice %s offset %.3f ns, was %.3f ns" $name [expr {[pin_arrival $name/clk] - $register_mean}] $offset]
+  }
+}
+
 # Trim the SRAM lead
 # Where a macro's clock leads its registers by more than 1.2 ns, buffers of
 # about 0.15 ns each go ahead of its branch buffer, so the lead stays near the

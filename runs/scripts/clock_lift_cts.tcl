@@ -1,4 +1,4 @@
-# Scratch block of runs Y1 and Y2 (runs/y_clock_lift.rst); not part of the flow.
+# Scratch block of runs Y1 and Y2 (runs/y_clock_lift.rst), as they ran.
 # It stood in flow/common/cts.tcl between the gate balancing and the SRAM
 # lead trim. Y1 set the target as below; Y2 set it to $register_mean.
 

@@ -1,18 +1,12 @@
-# Scratch script of runs Y1 and Y2 (runs/y_clock_lift.rst); not part of the flow.
-# flow/common/cts.tcl sourced it after the gate balancing, through the block in
-# clock_lift_cts.tcl beside it.
-#
 # Lift the early branches of a built register tree
 #
-# The tree builder balances its clusters coarsely: at the top, in run M1, the
-# registers of the large units got the clock up to 1.6 ns after those of the
-# small ones (3.50 to 5.13 ns at slow, placement parasitics), wherever they
-# stood. The latest are the spectrum receiver's port registers at the west
-# edge, on the longest branches. The clock cannot reach them sooner without a
-# new tree, so the early branches are delayed instead: each round finds the
-# highest tree nets whose registers all lie more than a tolerance below the
-# target and puts buffers ahead of them. Registers on a net with late
-# neighbours get a buffer of their own.
+# At the top, in run M1, the registers near the tree's root (refinement, the
+# report transmitter, the sequencer) got the clock up to 0.4 ns before the
+# registers' mean at slow. Each round finds the highest tree nets whose
+# registers all lie more than a tolerance below the target and puts buffers
+# ahead of them; registers on a net with later neighbours get a buffer of
+# their own. cts.tcl lifts to the mean, after late_branch.tcl has brought the
+# latest leaves down to it.
 #
 # Needs pin_arrival from cts.tcl.
 
