@@ -114,9 +114,9 @@ its branch (37 leaves after 4.280 ns), hangs them in five groups of up to 8
 on a new branch from the clock pin (``flow/common/late_branch.tcl``), lets
 the clock-wire repair buffer it, and pads the branch root and then each
 group until its registers reach the mean (47 buffers in six rounds; gaps at
-the end -0.013 to 0.069 ns). Y5 adds the lift of Y2 after it. Both at 4
-threads; the scripts give the same result at any thread count only where
-the stages do, so V2 repeats Y5's stages at 8.
+the end -0.013 to 0.069 ns). Y5 adds the lift of Y2 after it. Both ran at 4
+threads; run V2's clock tree stage at 8 threads reported the same figures as
+Y5's (457 hold buffers, -0.17 / -1.23 ns), and run V1's the same as Y3's.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +138,8 @@ the stages do, so V2 repeats Y5's stages at 8.
      - -0.26 / -7.96, +0.03
      - -0.138, -0.205, -0.265 (candidate list to refinement)
    * - Y5
-     - -0.17 / -1.23 (mean 4.007 ns, latest 4.652 ns after 94 lift
-       buffers)
+     - -0.17 / -1.23, 457 (7,463 um2); mean 4.007 ns, latest 4.652 ns
+       after 94 lift buffers
      - -0.50 / -13.04
      - -0.33 / -50.92, +0.02, 592 (9,667 um2)
      - -0.110 (reset into the candidate list), -0.330 (``scan_en``),
