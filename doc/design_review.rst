@@ -286,7 +286,7 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
      - The top's placement repair puts a buffer at the pin and repairs the net
        behind it with the resizer's one-net repair, which does not ask
        whether the net is held (2 buffers, no slew left in run Y3).
-     - run V1 (electrical)
+     - runs V1 and V2 (no slew left on ``test_mode``)
    * - C17
      - The resizer's wire repair does not count loads: in run M1 it left
        seven drivers over the kit's fanout limit of 8 (27 loads on replica
@@ -297,7 +297,7 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
      - ``flow/common/fanout.tcl`` groups each such net's loads by eights
        behind buffers, after the clock tree stage's repair and after the
        ECO's (6 nets in run Y3, none left).
-     - run V1 (electrical)
+     - runs V1 and V2 (fanout passes)
    * - C18
      - The top's reset synchronizer can start at 0 in a simulation, so the
        slice's ``rst_n`` never falls, and the slice's synchronized reset can
@@ -309,7 +309,7 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        edge that sees the reset low, outside synthesis; the slice netlist is
        byte-identical.
      - ``signoff run --only gatesim`` on M1's final netlist (25 of 25);
-       run V1 (gatesim)
+       runs V1 and V2 (gatesim passes, 24 of 24)
    * - C19
      - The top's register tree spreads its arrivals over 1.6 ns at slow: the
        branch to the spectrum receiver's port registers at the west edge
@@ -317,9 +317,12 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        transmitter sit near it. Setup misses by 0.37 ns into refinement and
        port skew reaches 1.06 ns against 0.5 ns (run M1).
      - serious
-     - Open. Delaying the early branches (runs Y1, Y2) moved the port
-       budgets' reference and broke clock-gate checks; clock delay cells on
-       capture registers in the ECO (M1e) and a tree without the clock-wire
-       repair (X1) fell short. A branch of its own for the late registers is
-       the next step.
-     - runs M1, M1e, X1, Y1 to Y3, V1
+     - Partly closed. The late leaves move to a branch of their own padded
+       to the mean, and the early branches are then lifted to the mean
+       (``late_branch.tcl``, ``clock_lift.tcl``). Setup -0.176 ns and port
+       skew 0.655 ns remain (V2, against -0.391 ns and 1.048 ns in V1).
+       Lifting every branch to the latest arrival (Y1) moved the port
+       budgets' reference and broke clock-gate checks; clock delay cells
+       in the ECO (M1e) and a tree without the clock-wire repair (X1) fell
+       short.
+     - runs M1, M1e, X1, Y1 to Y5, V1, V2

@@ -102,6 +102,92 @@ every port. The reset ``rst_n`` reaches only the slice's own reset
 synchronizer. The final check is flat timing across both levels with
 extracted parasitics.
 
+The table gives each slice port group with its budget and what flat timing
+of run V2 shows against it in the functional mode: the worst slack of the
+group's paths through the four slices at slow (setup) and fast (hold), and
+the part of the worst path outside the slice. "Hold outside" flags a group
+whose path outside the slice is shorter than the budget's minimum, which the
+slice's own hold margin then covers; "setup outside" one whose path outside
+is longer than the budget. The figures come from ``make flat-timing``
+(``build/h_flat/summary.rst``); the memory-test and shift modes give the same
+flags, and the shift mode bounds the scan ports at 13.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 10 26 11 11 22
+
+   * - Group
+     - Dir.
+     - Budget outside (ns)
+     - Reason
+     - Flat setup, slow (ns)
+     - Flat hold, fast (ns)
+     - Flags (V2)
+   * - ``ctl_start``, ``ctl_busy``
+     - in, out
+     - 5.0
+     - one-cycle handshake with the sequencer
+     - +3.877, +4.033
+     - +0.567, +0.497
+     - none
+   * - ``spw_valid``, ``spw_addr``, ``spw_data``
+     - in
+     - 5.0
+     - spectrum writes from the receiver, registered at both ends
+     - +3.822, +4.040, +4.622
+     - +0.170, +0.110, +0.038
+     - hold outside (0.12 to 0.34 ns short at slow)
+   * - ``rep_valid``, ``rep_data``
+     - in
+     - 5.0
+     - replica broadcast, four cycles from the bank's read
+     - +4.570, +4.518
+     - +0.479, +0.391
+     - none
+   * - ``res_valid``, ``res_data``
+     - out
+     - 5.0
+     - magnitudes to the accumulator in the east strip, 3 mm away
+     - +0.209, +0.976
+     - +1.757, +0.946
+     - none (flagged in M1)
+   * - ``bist_*`` inputs
+     - in
+     - 5.0
+     - memory-test bus from the top's controller, captured by each collar
+     - +3.744 (``bist_clr``) to +4.085
+     - +0.286 to +0.357
+     - hold outside on ``bist_clr``, ``bist_port``, ``bist_re``,
+       ``bist_we`` (at most 0.03 ns short)
+   * - ``bist_fail``
+     - out
+     - 5.0
+     - sticky fail flags, read by the controller
+     - +5.261
+     - +0.285
+     - none
+   * - ``rst_n``
+     - in
+     - 5.0
+     - reaches only the slice's reset synchronizer (recovery)
+     - +3.192
+     - +1.182
+     - none
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5.0 (13.0 in shift)
+     - data only in shift, at 25 MHz
+     - +0.460, +1.052
+     - +0.875, +1.015
+     - setup outside on ``scan_in`` (5.317 ns against 5.0)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held by case analysis
+     - mode controls
+     - n/a
+     - n/a
+     - n/a
+
 
 Power
 =====
@@ -334,21 +420,51 @@ Open items
 ==========
 
 The block is not signed off. ``signoff/pending`` lists every open item with
-its figure, and ``runs/m1_make_signoff.rst`` gives the last full run. In
-short:
+its figure, and ``runs/v_make_signoff.rst`` gives the last full runs (V1
+from a clean checkout, V2 with the narrowed clock tree, whose layout is
+handed off). In short:
 
-* The top misses setup by 0.370 ns at slow on 21 refinement endpoints, and
-  its port skew is 1.063 ns against 0.5 ns, both from the spread of the
-  top's clock arrivals.
-* The ``test_mode`` net is slow at the reset synchronizers' bypass muxes
-  (2.796 ns against 2.507 ns), and one bit-mask net of a replica bank drives
-  27 pins against a fanout limit of 8.
-* The final top netlist fails simulation from two of three random starts
-  at the first clock edge, before reset has acted, in the slice's RTL
-  assertions.
+* The top misses setup by 0.176 ns at slow on 23 refinement endpoints from
+  the candidate list, and its port skew is 0.655 ns against 0.5 ns on 9 of
+  the spectrum link's registers.
+* The top misses hold by 0.105 ns at slow (0.014 ns at fast) on two bits of
+  the memory-test address into replica bank 3.
+* Two memory-test data pins of replica bank 2 see 0.627 ns of slew against
+  the macro's 0.595 ns.
 * Two read registers of each slice's spectrum store drive 317.3 and
   314.1 fF against 300 fF.
-* Flat timing repeats the top's setup miss and misses hold by 4 ps at fast
-  on one slice port path.
+* Flat timing repeats the top's setup and hold misses.
 
-No hand-off views have been built from a signed-off run.
+The hand-off views below come from run V2, which is not signed off.
+
+.. code-block:: text
+
+   file                                    bytes  commit
+   mfd_slice/fast_1p32V_m40C.spef       23336962  b384c3821a22
+   mfd_slice/mfd_slice.func.sdc            81100  05a770fff375+changes
+   mfd_slice/mfd_slice.gds              34501476  b384c3821a22
+   mfd_slice/mfd_slice.lef                 35848  b384c3821a22
+   mfd_slice/mfd_slice.mbist.sdc           81448  05a770fff375+changes
+   mfd_slice/mfd_slice.shift.sdc           81125  05a770fff375+changes
+   mfd_slice/mfd_slice.v                 2842604  05a770fff375+changes
+   mfd_slice/mfd_slice_fast.lib           129179  b384c3821a22
+   mfd_slice/mfd_slice_slow.lib           129174  b384c3821a22
+   mfd_slice/mfd_slice_typ.lib            129174  b384c3821a22
+   mfd_slice/slow_1p08V_125C.spef       23336962  b384c3821a22
+   mfd_slice/typ_1p20V_25C.spef         23336959  b384c3821a22
+   mfd_top/fast_1p32V_m40C.spef         39623478  05a770fff375
+   mfd_top/mfd_top.func.sdc               188099  05a770fff375+changes
+   mfd_top/mfd_top.gds                  89077268  05a770fff375
+   mfd_top/mfd_top.lef                     74894  05a770fff375+changes
+   mfd_top/mfd_top.mbist.sdc              188551  05a770fff375+changes
+   mfd_top/mfd_top.shift.sdc              188223  05a770fff375+changes
+   mfd_top/mfd_top.v                     4005065  05a770fff375+changes
+   mfd_top/mfd_top_fast.lib               295640  05a770fff375+changes
+   mfd_top/mfd_top_slow.lib               295630  05a770fff375+changes
+   mfd_top/slow_1p08V_125C.spef         39623478  05a770fff375
+   mfd_top/typ_1p20V_25C.spef           39623475  05a770fff375
+
+The slice's views carry commit b384c38, where run V1 built them; its inputs
+are the same at 05a770f. "+changes" marks views written while the clone's
+``runs/signoff.csv`` held the sign-off run's new figures; no design or flow
+file differed from the commit.

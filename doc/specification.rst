@@ -620,6 +620,25 @@ than eight loads, and the wires to moved gates are buffered, because in run
 E1 the eight slot gates ended on one net 1,089 um across. The measured hold
 buffers are in ``runs/``.
 
+At the top, the register tree is then narrowed from both ends, after the
+gate balancing and before the SRAM lead is trimmed. The tree builder's
+branch to the west edge detours about 2.4 mm east and south of its root, so
+the spectrum receiver's port registers there got the clock 1.0 ns after the
+registers' mean, while refinement, near the root, got it 0.4 ns before
+(run M1; ``runs/y_clock_lift.rst``). Every leaf buffer that drives only
+registers, outside any clock gate, whose latest register lies more than
+0.4 ns after the mean, moves to a branch of its own: a buffer at the ``clk``
+pin, group buffers for up to eight leaves, the clock-wire repair between
+them, and buffers ahead of the branch and each group until its registers
+reach the mean (``flow/common/late_branch.tcl``). Then the highest tree nets
+whose registers all lie more than 0.1 ns before the mean get buffers ahead
+of them, round by round, until they reach it
+(``flow/common/clock_lift.tcl``), and the slices' clock pins get buffers
+until each keeps its offset from the mean, so that the paths between the
+slices and the top keep their timing. In run V2 this took the top's setup
+miss from -0.391 ns to -0.176 ns, its port skew from 1.048 ns to 0.655 ns
+and its hold buffers from 843 to 655.
+
 The two clock domains meet only in ``ahb_regs``, through these crossings:
 
 * the replica write FIFO, eight entries with Gray-coded pointers,

@@ -8,7 +8,7 @@ with ``--release``. The top's detailed route ended its eleven rounds with
 202 violations, its last rounds taking 18 to 41 minutes each. The ECO and
 finish stages allow ten rounds each and would have taken hours more at that
 count, so the run was stopped when the ECO stage began.
-The picture ``runs/mfd_top_routed.png`` is its routed top. The top was not signed off, and flat timing, the
+The picture ``runs/mfd_top_routed.png`` showed its routed top until later runs replaced it. The top was not signed off, and flat timing, the
 scan shift, the gate-level MBIST, the hand-off views and the top's release
 run did not run.
 

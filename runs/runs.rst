@@ -554,3 +554,91 @@ parasitics.
      - n/a
      - clock arrivals median 3.753, maximum 4.651 ns
      - m1_make_signoff.rst
+   * - Y1
+     - scratch, flow of 5d8c266 with every early tree branch lifted to the latest arrival less 0.35 ns, not kept
+     - mfd_top
+     - repair after global-route estimate
+     - -0.68
+     - -187.24
+     - +0.04
+     - n/a
+     - n/a
+     - 551 hold buffers, 8,998 um2; mean arrival 3.880 to 4.515 ns
+     - y_clock_lift.rst
+   * - Y2
+     - scratch, as Y1 with the lift to the mean, not kept
+     - mfd_top
+     - repair after global-route estimate
+     - -0.35
+     - -10.17
+     - +0.05
+     - n/a
+     - n/a
+     - 605 hold buffers, 9,879 um2
+     - y_clock_lift.rst
+   * - Y3
+     - scratch, flow of 5d8c266 without a lift (V1's flow)
+     - mfd_top
+     - repair after global-route estimate
+     - -0.20
+     - -4.72
+     - -0.00
+     - n/a
+     - n/a
+     - 744 hold buffers, 12,149 um2
+     - y_clock_lift.rst
+   * - Y4
+     - scratch, late leaves on a branch of their own, not kept alone
+     - mfd_top
+     - repair after global-route estimate
+     - -0.26
+     - -7.96
+     - +0.03
+     - n/a
+     - n/a
+     - 37 leaves moved, 47 pad buffers
+     - y_clock_lift.rst
+   * - Y5
+     - scratch, late branch and lift to the mean (flow of 05a770f)
+     - mfd_top
+     - repair after global-route estimate
+     - -0.33 (``clk`` group -0.134)
+     - -50.92
+     - +0.02
+     - n/a
+     - n/a
+     - 592 hold buffers, 9,667 um2
+     - y_clock_lift.rst
+   * - V1
+     - b384c38, ``make signoff`` from a clean clone and an empty build folder
+     - mfd_slice
+     - ``signoff run``: SIGNOFF OPEN (electrical); ``--release`` SIGNOFF FAIL (electrical)
+     - +0.037 (sign-off)
+     - 0.00
+     - +0.042 (sign-off)
+     - n/a (CUGR)
+     - 0; DRC and LVS clean
+     - 2 pins over 300 fF (317.3 and 314.1 fF)
+     - v_make_signoff.rst
+   * - V1
+     - b384c38, ``make signoff`` from a clean clone and an empty build folder
+     - mfd_top
+     - final layout, ``signoff run``: SIGNOFF FAIL (electrical; slack, clocks, levels open); flat timing FAIL
+     - -0.391 (sign-off)
+     - -2.330
+     - +0.011 (sign-off)
+     - 109 (FastRoute)
+     - 0 after eight rounds and the ECO; DRC and LVS clean
+     - 843 hold buffers, 13,766 um2; port skew 1.048 ns; slew 0.617 ns on 2 macro pins
+     - v_make_signoff.rst
+   * - V2
+     - 05a770f, the top from its clock tree stage in a copy of V1's build folder (not a clean checkout)
+     - mfd_top
+     - final layout, ``signoff run``: SIGNOFF FAIL (electrical; slack, clocks, levels open); flat timing FAIL
+     - -0.176 (sign-off)
+     - -1.733
+     - -0.105 (sign-off, 2 endpoints)
+     - 114 (FastRoute)
+     - 0 after eleven rounds and the ECO; DRC and LVS clean
+     - 655 hold buffers, 10,696 um2; port skew 0.655 ns; slew 0.627 ns on 2 macro pins
+     - v_make_signoff.rst

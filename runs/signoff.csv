@@ -17,16 +17,16 @@ mfd_slice,wire_length_um,1.3916e+06
 mfd_top,bench_block_cycles,41814
 mfd_top,bench_mbist_cycles,20506
 mfd_top,bench_scale_cycles,5142
-mfd_top,cell_area_um2,593294
+mfd_top,cell_area_um2,656252
 mfd_top,core_area_um2,1.02471e+07
 mfd_top,die_area_um2,1.05023e+07
-mfd_top,excepted_endpoints,11048
+mfd_top,excepted_endpoints,11168
 mfd_top,exceptions,13
-mfd_top,hold_slack_ns,-0.022615
+mfd_top,hold_slack_ns,-0.104564
 mfd_top,max_delays_ns,48.474
 mfd_top,period_ns,8.474
-mfd_top,power_mw,171.979
-mfd_top,setup_slack_ns,-1.40823
-mfd_top,synth_cells,17766
-mfd_top,timed_endpoints,47857
-mfd_top,wire_length_um,3.04185e+06
+mfd_top,power_mw,186.237
+mfd_top,setup_slack_ns,-0.17556
+mfd_top,synth_cells,18177
+mfd_top,timed_endpoints,48488
+mfd_top,wire_length_um,3.86927e+06
