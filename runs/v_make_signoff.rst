@@ -133,11 +133,13 @@ Flat timing and the project's own checks
      - pass
      - pass
    * - gate-level MBIST (``make mbist-gate``)
-     - pass
-     - see the runs table
+     - pass: 20,501 cycles; planted faults read 0x00008 (spectrum store),
+       0x00100 (transform bank), 0x04000 (replica bank), each on its own
+       macro's bit only
+     - pass, the same figures
    * - reset X check, replica latency, off-grid check and its self-test
      - pass
-     - see the runs table
+     - pass
 
 The slice port budgets that flat timing flags in V2's functional mode are
 listed with their figures in *Integration notes*, Slice abstracts and
