@@ -634,7 +634,7 @@ parasitics.
    * - V2
      - 05a770f, the top from its clock tree stage in a copy of V1's build folder (not a clean checkout)
      - mfd_top
-     - final layout, ``signoff run``: SIGNOFF FAIL (electrical; slack, clocks, levels open); flat timing FAIL
+     - final layout, ``signoff run``: SIGNOFF FAIL (electrical; slack, clocks, levels open); ``--release`` SIGNOFF FAIL (27 pass); flat timing FAIL
      - -0.176 (sign-off)
      - -1.733
      - -0.105 (sign-off, 2 endpoints)

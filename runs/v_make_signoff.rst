@@ -151,8 +151,10 @@ Release runs
 ``signoff run signoff/mfd_slice.toml --release`` on the slice (at commit
 05a770f, V1's slice): SIGNOFF FAIL, 29 passed, failed electrical (the two
 read registers' capacitance, which the release bars do not let stand open).
-``signoff run signoff/mfd_top.toml --release`` on V2's top: see the runs
-table.
+``signoff run signoff/mfd_top.toml --release`` on V2's top (at commit
+05a770f): SIGNOFF FAIL, 27 passed; failed slack, clocks, electrical and
+levels, with the figures of the sign-off run above (setup -0.176 ns, hold
+-0.105 ns, port skew 0.655 ns, slew 0.627 ns, the slice OPEN).
 
 Hand-off
 ========
