@@ -642,3 +642,14 @@ parasitics.
      - 0 after eleven rounds and the ECO; DRC and LVS clean
      - 655 hold buffers, 10,696 um2; port skew 0.655 ns; slew 0.627 ns on 2 macro pins
      - v_make_signoff.rst
+   * - V2e
+     - scratch, V2's routed top through the ECO with a second round after the reroute, not yet in the flow
+     - mfd_top
+     - ECO, routed again and extracted
+     - -0.17 (extracted)
+     - -1.62
+     - +0.05
+     - n/a
+     - 0
+     - no slew, capacitance or fanout misses left
+     - v_make_signoff.rst

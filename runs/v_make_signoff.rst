@@ -165,3 +165,23 @@ on the renamed port, as it must. The manifest is listed in *Integration
 notes*. The netlist and SDC files carry commit 05a770f with "+changes", since
 the sign-off run's ``--record`` had rewritten ``runs/signoff.csv`` in the
 clone; no flow file differed.
+
+V2e: a second ECO round (scratch)
+=================================
+
+Both of V2's remaining hold and slew misses were repaired by the ECO before
+its reroute and came back after it. A scratch ECO stage ran V2's ECO again
+on V2's routed top and then, with the rerouted wires extracted, a second
+round (``runs/scripts/eco_second_round.tcl``): a buffer at each macro pin
+still over the slew limit, hold repair, the same legalization of the changed
+cells, and a reroute of the 258 touched nets.
+
+- after the first round, as in V2: setup -0.17 ns, hold -0.10 ns, 2 slew
+  pins (``A_BIST_DIN[41]``, ``[59]`` of replica bank 2 at 0.63 ns)
+- after the second round: setup -0.17 ns, hold +0.05 ns, no pin over the
+  slew, capacitance or fanout limits; 3 more hold buffers; detailed route
+  114, 16, 0 violations; 22 min for the stage against 15
+
+These are the flow's own figures with extracted wires, not sign-off. The
+second round belongs in ``flow/common/eco.tcl`` as a loop over the same
+steps, for the next run.
