@@ -65,7 +65,7 @@ Sign-off
 Slice (V1's run, used by both): SIGNOFF OPEN, 28 checks pass, open on
 electrical only: ``u_store.u_spec_store.rdata[1]`` 317.3 fF and ``rdata[5]``
 314.1 fF against 300 fF, as in L1 and M1. Setup +0.037 ns, hold +0.042 ns.
-The slice's database is the same as L1's.
+The slice's final database is byte-identical to the one of L1 and M1 (``cmp``); its GDS was streamed again, and its header dates differ.
 
 .. list-table::
    :header-rows: 1
