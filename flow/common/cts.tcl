@@ -208,18 +208,15 @@ estimate_parasitics -placement
 # Y5: mean 4.007 ns, latest 4.652 ns, hold buffers 592 against 744). A lift
 # to the latest arrival instead moved the port budgets' reference and broke
 # clock-gate checks (run Y1).
-if {$level eq "mfd_top"} {
-  source $flow_dir/common/late_branch.tcl
-  late_branch $clock_net 0.4
-  set register_mean [mean_clock_arrival clk slow]
-  puts [format "after the late branch: register mean %.3f ns" $register_mean]
-}
-
 # The slices' clock pins keep their offset from the registers' mean, so that
 # the paths between the slices and the top keep their timing.
 if {$level eq "mfd_top"} {
   source $flow_dir/common/clock_lift.tcl
+  source $flow_dir/common/late_branch.tcl
+  late_branch $clock_net 0.4
   set register_mean [mean_clock_arrival clk slow]
+  puts [format "after the late branch: register mean %.3f ns" $register_mean]
+
   set slice_offsets {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "mfd_slice"} {

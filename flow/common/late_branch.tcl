@@ -11,10 +11,31 @@
 # group's registers to the mean, as the SRAM branches are brought to their
 # lead.
 #
-# Needs pin_arrival and repair_clock_wires from cts.tcl.
+# Needs pin_arrival and repair_clock_wires from cts.tcl, and
+# lift_is_register from clock_lift.tcl.
 
-proc late_is_register {inst} {
-  return [regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]
+# Hang instances on a new clock buffer placed at their centre
+# The buffer drives a new net with the instances' A pins and takes its input
+# from the parent net.
+proc late_hang {parent_net net_name buffer_name master insts} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $buffer_name]
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm X] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    set in [$inst findITerm A]
+    $in disconnect
+    $in connect $net
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
 }
 
 # Whether a clock gate lies between a tree buffer and the clock pin
@@ -78,7 +99,7 @@ proc late_branch {clock_net threshold} {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      if {![late_is_register [$iterm getInst]]} {
+      if {![lift_is_register [$iterm getInst]]} {
         set pure 0
         break
       }
@@ -124,54 +145,24 @@ proc late_branch {clock_net threshold} {
   set late [lsort -integer -index 0 [lsort -integer -index 1 $late]]
   set groups {}
   for {set first 0} {$first < [llength $late]} {incr first 8} {
-    set members [lrange $late $first [expr {$first + 7}]]
+    set leaves [lmap member [lrange $late $first [expr {$first + 7}]] {lindex $member 2}]
     set index [llength $groups]
-    set net [odb::dbNet_create $block clk_late_$index]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_late_buf_$index]
-    [$buffer findITerm A] connect $branch_net
-    [$buffer findITerm X] connect $net
-    set sum_x 0
-    set sum_y 0
+    late_hang $branch_net clk_late_$index clk_late_buf_$index sg13g2_buf_8 $leaves
     set pins {}
-    foreach member $members {
-      lassign $member x y leaf
-      set in [$leaf findITerm A]
-      $in disconnect
-      $in connect $net
-      incr sum_x $x
-      incr sum_y $y
+    foreach leaf $leaves {
       lappend pins {*}[late_leaf_pins $leaf]
     }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
     lappend groups [list clk_late_buf_$index $pins]
   }
+
   # Keep the branch net within the fanout limit
   # Above 8 groups, middle buffers take up to 8 group buffers each.
-  set group_buffers [lmap group $groups {lindex $group 0}]
+  set group_buffers [lmap group $groups {$block findInst [lindex $group 0]}]
   if {[llength $group_buffers] > 8} {
     for {set first 0} {$first < [llength $group_buffers]} {incr first 8} {
-      set members [lrange $group_buffers $first [expr {$first + 7}]]
       set index [expr {$first / 8}]
-      set net [odb::dbNet_create $block clk_late_mid_$index]
-      $net setSigType CLOCK
-      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clk_late_mid_buf_$index]
-      [$buffer findITerm A] connect $branch_net
-      [$buffer findITerm X] connect $net
-      set sum_x 0
-      set sum_y 0
-      foreach name $members {
-        set inst [$block findInst $name]
-        set in [$inst findITerm A]
-        $in disconnect
-        $in connect $net
-        lassign [$inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-      $buffer setPlacementStatus PLACED
+      late_hang $branch_net clk_late_mid_$index clk_late_mid_buf_$index sg13g2_buf_16 \
+        [lrange $group_buffers $first [expr {$first + 7}]]
     }
   }
   puts "late branch: [llength $groups] group buffers, clock pin net loads [llength [$clock_net getITerms]]"
