@@ -198,6 +198,51 @@ for {set round 1} {$round <= 6} {incr round} {
 repair_clock_wires
 estimate_parasitics -placement
 
+# Give each register on a branch net a leaf buffer of its own
+# The tree builder leaves a register now and then on a net that also feeds
+# tree buffers. In run J1 such a net ran from above the spectrum store around
+# it to the store's read registers, and one of them saw a clock slew of
+# 359 ps at the typical corner, against sign-off's 150 ps.
+set ::leaf_index 0
+proc own_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sg13g2_s?dfr} [$master getName]]} {
+        lappend registers $iterm
+      } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
+        incr buffers
+      }
+    }
+    if {!$buffers} {
+      continue
+    }
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      incr ::leaf_index
+      incr added
+      insert_buffer -buffer_cell sg13g2_buf_4 \
+        -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clk_leaf_$::leaf_index -net_name clk_leaf_net_$::leaf_index
+    }
+  }
+  puts "registers given a leaf buffer of their own: $added"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Narrow the top's register tree from both ends
 # In run M1 the arrivals spread over 1.6 ns at slow: the spectrum receiver's
 # port registers at the west edge, at the far end of a detoured branch, got
@@ -208,11 +253,16 @@ estimate_parasitics -placement
 # Y5: mean 4.007 ns, latest 4.652 ns, hold buffers 592 against 744). A lift
 # to the latest arrival instead moved the port budgets' reference and broke
 # clock-gate checks (run Y1).
+# Registers that the tree builder left on branch nets get their leaf buffers
+# first, so that the late branch can take them: in run V2 five of the
+# spectrum receiver's port registers hung on such a net, and their own leaves,
+# added after the late branch, put them 0.66 ns after the mean at sign-off.
 # The slices' clock pins keep their offset from the registers' mean, so that
 # the paths between the slices and the top keep their timing.
 if {$level eq "mfd_top"} {
   source $flow_dir/common/clock_lift.tcl
   source $flow_dir/common/late_branch.tcl
+  own_leaf_buffers
   late_branch $clock_net 0.4
   set register_mean [mean_clock_arrival clk slow]
   puts [format "after the late branch: register mean %.3f ns" $register_mean]
@@ -285,45 +335,8 @@ for {set round 1} {$round <= 12} {incr round} {
   estimate_parasitics -placement
 }
 
-# Give each register on a branch net a leaf buffer of its own
-# The tree builder leaves a register now and then on a net that also feeds
-# tree buffers. In run J1 such a net ran from above the spectrum store around
-# it to the store's read registers, and one of them saw a clock slew of
-# 359 ps at the typical corner, against sign-off's 150 ps.
-set leaf_index 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set registers {}
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^sg13g2_s?dfr} [$master getName]]} {
-      lappend registers $iterm
-    } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
-      incr buffers
-    }
-  }
-  if {!$buffers} {
-    continue
-  }
-  foreach iterm $registers {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    incr leaf_index
-    insert_buffer -buffer_cell sg13g2_buf_4 \
-      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clk_leaf_$leaf_index -net_name clk_leaf_net_$leaf_index
-  }
-}
-puts "registers given a leaf buffer of their own: $leaf_index"
-detailed_placement
-estimate_parasitics -placement
+own_leaf_buffers
+
 
 # Report the SRAM lead
 set register_mean [mean_clock_arrival clk slow]

@@ -4,6 +4,18 @@
 # capacitance by buffering, setup by sizing, and hold. Only the nets whose
 # pins changed are routed again, and the router clears its own markers with
 # them. Antennas and fill follow in the next stage.
+#
+# The repairs run in rounds. The rerouted wires can end over a limit again:
+# in run V2 the top's ECO buffered two memory-test data pins' driver and
+# repaired hold to +0.05 ns before its reroute, and after it the two pins
+# read 0.63 ns against 0.595 ns and hold -0.10 ns. A second round on the
+# rerouted wires cleared both (scratch run V2e). A further round starts
+# while the extracted wires show a hold, slew or capacitance miss, three
+# rounds in all at most. Setup is repaired in the first round only: on V2's
+# routed top a second round that sized for setup again reached +0.03 ns
+# before its reroute of 577 nets and -0.25 ns after it, against -0.17 ns
+# before the round (scratch run W1); V2e's second round without it left
+# setup where it was.
 
 source $::env(FLOW_DIR)/common/open_built.tcl
 
@@ -28,21 +40,10 @@ proc cell_states {} {
   return $states
 }
 
-# Repair
-remove_fillers
-set before [cell_states]
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin 10 -cap_margin 10
-
-# Buffer the drivers of wires over the slew limit
-# repair_design judges a wire by its own estimate, not by the extracted
-# parasitics, and passed over gates that drive a detour around the lower
-# bank. After the ECO of run G1, 25 pins were still over the slew limit, up to
-# 4.07 ns on an o21ai_1's wire. Each driver of such a wire gets an
-# sg13g2_buf_8 beside it that takes all of its loads.
-proc slew_violators {} {
+# Pins over a limit, by report_check_types: -max_slew or -max_capacitance
+proc limit_violators {check} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types $check -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
@@ -52,84 +53,174 @@ proc slew_violators {} {
   }
   return $pins
 }
-set slow_nets {}
-foreach name [slew_violators] {
+
+proc worst_slack {path_delay} {
+  sta::redirect_string_begin
+  report_worst_slack $path_delay
+  set text [sta::redirect_string_end]
+  if {![regexp {worst slack (?:max|min) (\S+)} $text -> slack]} {
+    error "no worst slack in: $text"
+  }
+  return $slack
+}
+
+# The signal net on a pin, with its database net, or "" where it has none
+proc pin_signal_net {name} {
   set net [get_nets -quiet -of_objects [get_pins $name]]
   if {$net eq ""} {
-    continue
+    return ""
   }
   set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] eq "SIGNAL" && [$db_net getFirstOutput] ne "NULL"} {
-    dict set slow_nets [get_full_name $net] [list $net $db_net]
+  if {[$db_net getSigType] ne "SIGNAL" || [$db_net getFirstOutput] eq "NULL"} {
+    return ""
   }
+  return [list $net $db_net]
 }
-set slew_index 0
-dict for {name nets} $slow_nets {
-  lassign $nets net db_net
+
+# Put an sg13g2_buf_8 beside a net's driver that takes all of its loads
+proc buffer_driver {net db_net} {
   lassign [[[$db_net getFirstOutput] getInst] getLocation] x y
-  incr slew_index
+  incr ::slew_index
   insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_slew_$slew_index -net_name eco_slew_net_$slew_index
+    -buffer_name eco_slew_$::slew_index -net_name eco_slew_net_$::slew_index
 }
-puts "ECO: $slew_index drivers of over-slew wires buffered"
+set ::slew_index 0
 
-# Split the nets over the fanout limit that the repairs leave
 source $flow_dir/common/fanout.tcl
-while {[split_fanout 8]} {}
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
-repair_timing -hold -hold_margin 0.05 -repair_tns 100
+set route_options [list -output_drc $build_dir/5_3_eco.drc.rpt -or_seed 42 -droute_end_iter 10 -verbose 1]
 
-# Legalize the new and resized cells alone
-# Unchanged cells are locked, so the legalizer moves none of their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# Route again every net of a cell that was added, resized or moved
-set after [cell_states]
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+for {set round 1} {$round <= 3} {incr round} {
+  if {$round > 1} {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    set slew_over [limit_violators -max_slew]
+    set cap_over [limit_violators -max_capacitance]
+    set over [concat $slew_over $cap_over]
+    puts "ECO round $round: setup $setup ns, hold $hold ns, [llength $over] pins over the slew or capacitance limit"
+    if {$hold >= 0 && ![llength $over]} {
+      break
     }
   }
-}
 
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  # Repair
+  remove_fillers
+  set before [cell_states]
+  global_route -start_incremental -allow_congestion
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # Buffer the wires over the slew and capacitance limits
+  # repair_design judges a wire by its own estimate, not by the extracted
+  # parasitics, and passed over gates that drive a detour around the lower
+  # bank. After the ECO of run G1, 25 pins were still over the slew limit, up
+  # to 4.07 ns on an o21ai_1's wire. In the first round each driver of such a
+  # wire gets an sg13g2_buf_8 beside it that takes all of its loads. In later
+  # rounds an input still over the slew limit is far from that buffer, at the
+  # end of a rerouted wire, and gets an sg13g2_buf_4 at the pin (run V2e); a
+  # driver over the slew or capacitance limit gets the sg13g2_buf_8. Later
+  # rounds take the pins found before repair_design: on V2's routed top, the
+  # two pins over the slew limit after the first reroute no longer showed
+  # once repair_design had run, and a second round that looked for them
+  # there buffered none (scratch run W1).
+  set buffered 0
+  if {$round == 1} {
+    set slow_nets {}
+    foreach name [limit_violators -max_slew] {
+      set nets [pin_signal_net $name]
+      if {[llength $nets]} {
+        dict set slow_nets [get_full_name [lindex $nets 0]] $nets
+      }
+    }
+    dict for {name nets} $slow_nets {
+      buffer_driver {*}$nets
+      incr buffered
+    }
+  } else {
+    set drivers {}
+    foreach name $over {
+      set nets [pin_signal_net $name]
+      if {![llength $nets]} {
+        continue
+      }
+      set pin [get_pins $name]
+      if {[get_property $pin direction] eq "input"} {
+        set slash [string last / $name]
+        set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+        set box [$iterm getBBox]
+        incr ::slew_index
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+          -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+          -buffer_name eco_slew_$::slew_index -net_name eco_slew_net_$::slew_index
+        incr buffered
+      } else {
+        dict set drivers [get_full_name [lindex $nets 0]] $nets
+      }
+    }
+    dict for {name nets} $drivers {
+      buffer_driver {*}$nets
+      incr buffered
+    }
   }
+  puts "ECO round $round: $buffered wires over the slew or capacitance limit buffered"
+
+  # Split the nets over the fanout limit that the repairs leave
+  while {[split_fanout 8]} {}
+  if {$round == 1} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
+  }
+  repair_timing -hold -hold_margin 0.05 -repair_tns 100
+
+  # Legalize the new and resized cells alone
+  # Unchanged cells are locked, so the legalizer moves none of their wires.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # Route again every net of a cell that was added, resized or moved
+  set after [cell_states]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO round $round: [expr {[dict size $after] - [dict size [dict filter $before script {k v} {dict exists $after $k}]]}] cells added, [dict size $touched] nets to route again"
+  report_worst_slack -max
+  report_worst_slack -min
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_options
+
+  # Save, then extract: extraction reorders the wires in memory (extract.tcl)
+  # The next round's router then reads them back; run V2e's second round
+  # routed so to 0 violations.
+  source $flow_dir/common/save.tcl
+  write_def [file rootname $output].def
+  extract_routed [file rootname $output].spef
+  report_routed "after ECO round $round"
 }
-puts "ECO: [expr {[dict size $after] - [dict size [dict filter $before script {k v} {dict exists $after $k}]]}] cells added, [dict size $touched] nets to route again"
-report_worst_slack -max
-report_worst_slack -min
-global_route -end_incremental -allow_congestion
-
-set route_options [list -output_drc $build_dir/5_3_eco.drc.rpt -or_seed 42 -droute_end_iter 10 -verbose 1]
-detailed_route {*}$route_options
-source $flow_dir/common/save.tcl
-write_def [file rootname $output].def
-
-# Report the patched design
-extract_routed [file rootname $output].spef
-report_routed "after the ECO"
 report_design_area

@@ -6,8 +6,11 @@
 # Here every leaf buffer whose registers all hang on it, outside any clock
 # gate, and whose latest register lies more than a threshold after the mean,
 # is taken off its branch and hung on a new one: a buffer at the clock pin,
-# group buffers for up to 8 leaves each, and the clock-wire repair between
-# them. The new branch arrives early, and buffers ahead of it bring each
+# group buffers for up to 8 neighbouring leaves each, and the clock-wire
+# repair between them. The tree builder's dummy loads (inverters with no
+# output net) on a leaf do not count against it: in run V2 the 4 leaves of
+# the spectrum receiver's port registers that stayed 0.6 to 0.9 ns late all
+# carried one. The new branch arrives early, and buffers ahead of it bring each
 # group's registers to the mean, as the SRAM branches are brought to their
 # lead.
 #
@@ -58,11 +61,20 @@ proc late_is_gated {inst} {
   return 1
 }
 
+# Whether a cell is a dummy load of the tree builder: an inverter whose
+# output drives nothing
+proc late_is_dummy_load {inst} {
+  if {![regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[[$inst findITerm Y] getNet] eq "NULL"}]
+}
+
 # Registers' clock pins on the net that a leaf buffer drives
 proc late_leaf_pins {leaf} {
   set pins {}
   foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
+    if {[$iterm getIoType] eq "INPUT" && [lift_is_register [$iterm getInst]]} {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
   }
@@ -75,6 +87,20 @@ proc late_mean {pins} {
     set total [expr {$total + [pin_arrival $pin]}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+proc late_order {column a b} {
+  set column_a [expr {[lindex $a 0] / $column}]
+  set column_b [expr {[lindex $b 0] / $column}]
+  if {$column_a != $column_b} {
+    return [expr {$column_a < $column_b ? -1 : 1}]
+  }
+  set ya [lindex $a 1]
+  set yb [lindex $b 1]
+  if {$column_a % 2} {
+    lassign [list $yb $ya] ya yb
+  }
+  return [expr {$ya < $yb ? -1 : ($ya > $yb ? 1 : 0)}]
 }
 
 proc late_branch {clock_net threshold} {
@@ -97,6 +123,9 @@ proc late_branch {clock_net threshold} {
     set pure 1
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[late_is_dummy_load [$iterm getInst]]} {
         continue
       }
       if {![lift_is_register [$iterm getInst]]} {
@@ -142,7 +171,11 @@ proc late_branch {clock_net threshold} {
   $root setLocation [expr {[$port_box xMax] + 12 * $dbu}] [expr {[$port_box yMax] + 8 * $dbu}]
   $root setPlacementStatus PLACED
 
-  set late [lsort -integer -index 0 [lsort -integer -index 1 $late]]
+  # Order the leaves in columns 300 um wide, up one column and down the next,
+  # so that each group of 8 holds neighbours. Ordered by x alone, groups at
+  # the west edge, where the leaves share an x, ran over 700 um in y.
+  set column [expr {300 * $dbu}]
+  set late [lsort -command [list late_order $column] $late]
   set groups {}
   for {set first 0} {$first < [llength $late]} {incr first 8} {
     set leaves [lmap member [lrange $late $first [expr {$first + 7}]] {lindex $member 2}]
