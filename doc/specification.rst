@@ -625,12 +625,18 @@ gate balancing and before the SRAM lead is trimmed. The tree builder's
 branch to the west edge detours about 2.4 mm east and south of its root, so
 the spectrum receiver's port registers there got the clock 1.0 ns after the
 registers' mean, while refinement, near the root, got it 0.4 ns before
-(run M1; ``runs/y_clock_lift.rst``). Every leaf buffer that drives only
-registers, outside any clock gate, whose latest register lies more than
-0.4 ns after the mean, moves to a branch of its own: a buffer at the ``clk``
-pin, group buffers for up to eight leaves, the clock-wire repair between
-them, and buffers ahead of the branch and each group until its registers
-reach the mean (``flow/common/late_branch.tcl``). Then the highest tree nets
+(run M1; ``runs/y_clock_lift.rst``). Registers that the tree builder left
+on branch nets first get leaf buffers of their own. Then every leaf buffer
+that drives only registers (the tree builder's dummy-load inverters aside),
+outside any clock gate, whose latest register lies more than 0.4 ns after
+the mean, moves to a branch of its own: a buffer at the ``clk`` pin, group
+buffers for up to eight neighbouring leaves, taken in columns 300 um wide,
+the clock-wire repair between them, and buffers ahead of the branch and
+each group until its registers reach the mean
+(``flow/common/late_branch.tcl``). In run V2 the late branch still missed
+nine of the spectrum receiver's port registers, on a branch net or on
+leaves with a dummy load, and its groups ran up to 461 um along the west
+edge (``runs/w_eco_rounds.rst``). Then the highest tree nets
 whose registers all lie more than 0.1 ns before the mean get buffers ahead
 of them, round by round, until they reach it
 (``flow/common/clock_lift.tcl``), and the slices' clock pins get buffers

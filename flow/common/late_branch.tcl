@@ -9,8 +9,8 @@
 # group buffers for up to 8 neighbouring leaves each, and the clock-wire
 # repair between them. The tree builder's dummy loads (inverters with no
 # output net) on a leaf do not count against it: in run V2 the 4 leaves of
-# the spectrum receiver's port registers that stayed 0.6 to 0.9 ns late all
-# carried one. The new branch arrives early, and buffers ahead of it bring each
+# the spectrum receiver's port registers that stayed 0.7 to 0.9 ns after
+# the mean at the clock tree stage each carried one. The new branch arrives early, and buffers ahead of it bring each
 # group's registers to the mean, as the SRAM branches are brought to their
 # lead.
 #
@@ -172,8 +172,8 @@ proc late_branch {clock_net threshold} {
   $root setPlacementStatus PLACED
 
   # Order the leaves in columns 300 um wide, up one column and down the next,
-  # so that each group of 8 holds neighbours. Ordered by x alone, groups at
-  # the west edge, where the leaves share an x, ran over 700 um in y.
+  # so that each group of 8 holds neighbours. Ordered by x alone, V2's first
+  # group, at the west edge where the leaves share an x, ran 461 um in y.
   set column [expr {300 * $dbu}]
   set late [lsort -command [list late_order $column] $late]
   set groups {}

@@ -1,0 +1,107 @@
+==============================================================
+W1 to W4: ECO rounds, and the late leaves that the branch missed
+==============================================================
+
+Scratch runs at 8 threads after run V2 (``runs/v_make_signoff.rst``). They
+test the two changes of commit 9d7bb55: the ECO stage in rounds, and the
+top's clock tree stage giving its late port registers to the late branch.
+Figures are the flow's own, at slow, with the stage's parasitics: placement
+estimates at the clock tree stage, global routes at the estimate and repair
+stages and at global route, extracted wires in the ECO.
+
+W1 and W2: the ECO in rounds
+============================
+
+V2's ECO repaired hold to +0.05 ns and the slew of two memory-test data pins
+of replica bank 2 before its reroute; after it, the flow read hold
+-0.10 ns and both pins at 0.63 ns against 0.595 ns, and sign-off agreed
+(-0.105 ns, 0.627 ns). Scratch run V2e showed that a second round on the
+rerouted wires cleared both. ``flow/common/eco.tcl`` now repeats its
+legalize-and-reroute round while the extracted wires show a miss.
+
+- **W1**, V2's routed top (``5_2_route.odb`` of V2) through the ECO with
+  setup sizing in every round. Round 1 equalled V2's ECO (setup -0.17 ns,
+  hold -0.10 ns after the reroute, the same 2 slew pins). Round 2 reached
+  +0.03 ns setup and +0.05 ns hold before its reroute of 577 nets, and read
+  -0.25 ns setup and +0.05 ns hold after it; the 2 slew pins remained,
+  because round 2 looked for them after ``repair_design``, where they no
+  longer showed, and buffered none. Round 3 sized again (+0.05 ns before
+  its reroute of 552 nets); the run was stopped during that reroute.
+- **W2**, V2's routed slice (V1's, byte-identical) through the same
+  script. Round 1 equalled V1's ECO: setup +0.06 ns, hold +0.05 ns, and 4
+  pins over a limit after the reroute (``wire10583/A`` and ``_30971_/Y``
+  at 2.66 ns against 2.51 ns; ``u_store.u_spec_store.rdata[1]`` at 0.33 pF
+  and ``rdata[5]`` at 0.31 pF against 0.30 pF, the two registers that
+  sign-off has flagged since J3). Round 2 buffered the 4 (an input pin at
+  the pin, a driver beside it) and routed 341 nets again: detailed route
+  471, ..., 11, 0 violations. After it: setup +0.06 ns, hold +0.05 ns, no
+  pin over the slew, capacitance or fanout limit. Round 3 did not start.
+  The stage took 992 s against V1's 312 s, with W1 and W4 running beside
+  it.
+
+Kept (commit 9d7bb55): rounds while hold, slew or capacitance miss, three
+at most; later rounds take the pins found before ``repair_design`` and
+size for setup no more, since W1's second setup sizing cost 0.08 ns after
+its reroute, while V2e's second round without it left setup at -0.17 ns.
+
+W3 and W4: the late leaves
+==========================
+
+At sign-off V2's port skew was 0.655 ns: 9 of the spectrum receiver's port
+registers at the west edge were late (``u_spec_rx.spw_data[11]`` at
+4.60 ns against a mean of 3.944 ns). Read on V2's clock tree stage
+(``4_1_cts.odb``, placement parasitics; ``spw_data[11]`` at 5.02 ns against
+a mean of 4.015 ns):
+
+- ``spw_data[11]`` to ``[15]`` hung on a branch net that also fed tree
+  buffers. Each got its own leaf buffer in the step after the late branch,
+  so the late branch never saw them.
+- ``spw_data[0]`` to ``[3]`` (4.88 ns, leaf ``clkbuf_leaf_464``), and
+  the registers of the leaves ``clkbuf_leaf_21``, ``_16`` and ``_14``
+  (``spw_data`` bits from 32 to 37 and 88 to 95, 4.72 to 4.73 ns) and
+  ``_9`` (replica bank 0's read data, 4.65 ns), hung on leaves that also
+  carried one of the tree builder's dummy loads (``clkload58`` and others:
+  an inverter with no output net). The late branch takes only leaves whose
+  loads are all registers, so it passed them over.
+- The late branch sorted its leaves by x and grouped them by eight. The
+  west edge's leaves share an x, so V2's first group ran 461 um in y
+  (x 35 to 187 um).
+
+- **W3**: the leaf-of-its-own step also runs before the late branch at the
+  top (``own_leaf_buffers``). 197 registers got their leaves there and
+  72 leaves went to the late branch (37 in V2), but the latest register
+  stayed at 4.650 ns; WNS -0.18 ns, 441 hold buffers at the clock tree
+  stage. Stopped after that stage.
+- **W4**: W3 and the late branch ignoring dummy loads, with leaves ordered
+  in columns 300 um wide, up one column and down the next. 90 leaves in 12
+  groups; latest register 4.340 ns against a mean of 3.997 ns (V2 4.652
+  against 4.011).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree stage: WNS / TNS (ns), hold buffers
+     - Estimate: WNS / TNS
+     - Repair: WNS / TNS, hold, hold buffers; worst clk path
+     - Global route: WNS / TNS, hold, overflow; worst clk path
+   * - V2
+     - -0.17 / -1.23, 457 (7,463 um2)
+     - -0.50 / -13.04
+     - -0.33 / -50.92, +0.02, 592 (9,667 um2); -0.134
+     - -0.11 / -0.33, -0.05, 114; -0.112
+   * - W4
+     - -0.11 / -0.79, 352 (5,748 um2)
+     - -0.76 / -335.57
+     - -0.14 / -0.28, +0.05, 437 (7,136 um2); -0.075 (``u_slice0`` to
+       ``u_mag_accum``)
+     - -0.64 / -178.11, -0.05, 143; -0.204 (``u_refine.state`` to the
+       divider's divisor)
+
+W4's worst paths at the estimate and at global route are in the flow-only
+``path delay`` group: ``scan_en`` to the AHB side's status synchronizer
+under the crossing bound of 8.474 ns (-0.765 and -0.643 ns), which the
+signed-off modes do not have (``scan_en`` is held at 0 in ``func`` and
+``mbist``, and the shift mode bounds its crossings at 40 ns). The ``clk``
+group is better than V2's at the repair stage and worse at global route.
+W4's flow is the one of the next clean run.
