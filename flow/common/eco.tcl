@@ -10,12 +10,13 @@
 # repaired hold to +0.05 ns before its reroute, and after it the two pins
 # read 0.63 ns against 0.595 ns and hold -0.10 ns. A second round on the
 # rerouted wires cleared both (scratch run V2e). A further round starts
-# while the extracted wires show a hold, slew or capacitance miss, three
-# rounds in all at most. Setup is repaired in the first round only: on V2's
-# routed top a second round that sized for setup again reached +0.03 ns
-# before its reroute of 577 nets and -0.25 ns after it, against -0.17 ns
-# before the round (scratch run W1); V2e's second round without it left
-# setup where it was.
+# while the extracted wires show a setup miss in the clk group, or a hold,
+# slew or capacitance miss, three rounds in all at most. Setup is sized in
+# the first round only: on V2's routed top a second round that sized for
+# setup again reached +0.03 ns before its reroute of 577 nets and -0.25 ns
+# after it, against -0.17 ns before the round (scratch run W1). Later
+# rounds delay the clock of the registers that capture the remaining
+# misses instead (useful_skew.tcl), which touches a few clock leaves.
 
 source $::env(FLOW_DIR)/common/open_built.tcl
 
@@ -88,17 +89,18 @@ proc buffer_driver {net db_net} {
 set ::slew_index 0
 
 source $flow_dir/common/fanout.tcl
+source $flow_dir/common/useful_skew.tcl
 set route_options [list -output_drc $build_dir/5_3_eco.drc.rpt -or_seed 42 -droute_end_iter 10 -verbose 1]
 
 for {set round 1} {$round <= 3} {incr round} {
   if {$round > 1} {
-    set setup [worst_slack -max]
+    set setup_misses [llength [skew_failing_endpoints]]
     set hold [worst_slack -min]
     set slew_over [limit_violators -max_slew]
     set cap_over [limit_violators -max_capacitance]
     set over [concat $slew_over $cap_over]
-    puts "ECO round $round: setup $setup ns, hold $hold ns, [llength $over] pins over the slew or capacitance limit"
-    if {$hold >= 0 && ![llength $over]} {
+    puts "ECO round $round: setup [worst_slack -max] ns ($setup_misses clk endpoints missing), hold $hold ns, [llength $over] pins over the slew or capacitance limit"
+    if {!$setup_misses && $hold >= 0 && ![llength $over]} {
       break
     }
   }
@@ -144,9 +146,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       set pin [get_pins $name]
       if {[get_property $pin direction] eq "input"} {
-        set slash [string last / $name]
-        set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
-        set box [$iterm getBBox]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
         incr ::slew_index
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
           -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
@@ -167,6 +167,8 @@ for {set round 1} {$round <= 3} {incr round} {
   while {[split_fanout 8]} {}
   if {$round == 1} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
+  } elseif {$setup_misses} {
+    useful_skew 0.05 0.4 0.09
   }
   repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
