@@ -645,6 +645,19 @@ slices and the top keep their timing. In run V2 this took the top's setup
 miss from -0.391 ns to -0.176 ns, its port skew from 1.048 ns to 0.655 ns
 and its hold buffers from 843 to 655.
 
+The balance holds on placement parasitics only. Routed, the candidate
+list's gated branches arrive about 0.37 ns after the registers' mean and
+refinement about 0.15 ns before it (scratch run W4), and the paths from
+the candidate list into refinement miss setup by up to 0.37 ns after the
+ECO's first round. The ECO (``flow/common/eco.tcl``) therefore runs in up
+to three rounds on the extracted wires: the first sizes for setup and
+repairs slew, capacitance, fanout and hold; each later round buffers the
+pins still over a limit, repairs hold, and puts ``sg13g2_buf_2`` cells
+ahead of each clock leaf whose registers capture a setup miss, by the miss
+and 0.05 ns, as far as the paths that those registers launch allow and no
+more than 0.4 ns after the mean (``flow/common/useful_skew.tcl``). Every
+round routes again only the nets of the cells it changed.
+
 The two clock domains meet only in ``ahb_regs``, through these crossings:
 
 * the replica write FIFO, eight entries with Gray-coded pointers,

@@ -1,10 +1,11 @@
-==============================================================
-W1 to W4: ECO rounds, and the late leaves that the branch missed
-==============================================================
+=================================================
+W1 to W6: ECO rounds, late leaves and useful skew
+=================================================
 
 Scratch runs at 8 threads after run V2 (``runs/v_make_signoff.rst``). They
-test the two changes of commit 9d7bb55: the ECO stage in rounds, and the
-top's clock tree stage giving its late port registers to the late branch.
+test the changes of commits 9d7bb55 and c178e97: the ECO stage in rounds,
+the top's clock tree stage giving its late port registers to the late
+branch, and useful skew in the ECO's later rounds.
 Figures are the flow's own, at slow, with the stage's parasitics: placement
 estimates at the clock tree stage, global routes at the estimate and repair
 stages and at global route, extracted wires in the ECO.
@@ -105,3 +106,41 @@ signed-off modes do not have (``scan_en`` is held at 0 in ``func`` and
 ``mbist``, and the shift mode bounds its crossings at 40 ns). The ``clk``
 group is better than V2's at the repair stage and worse at global route.
 W4's flow is the one of the next clean run.
+
+W5 and W6: useful skew in the later ECO rounds
+==============================================
+
+W4's routed top went on through the ECO of commit 9d7bb55 (scratch, with
+V2's slice views). After round 1 the flow read setup -0.37 ns on 25
+``clk`` endpoints, all but a few of them refinement registers captured
+from the candidate list, and the second round, which no longer sizes for
+setup, left it there (-0.37 ns after its reroute; hold +0.05 ns, no pin
+over a limit). Read on the round-1 database with its extracted wires
+(``u_cand_list.entry_scale[2]`` to ``u_refine.minus_offset[1]``,
+-0.366 ns): the launch register gets the clock at 4.386 ns and the capture
+register at 3.782 ns, against a register mean of 3.928 ns. By unit, the
+candidate list's registers average 4.301 ns (up to 4.634 ns), refinement's
+3.867 ns; at the clock tree stage, on placement parasitics, refinement's
+registers read 4.080 ns against a mean of 3.999 ns. The lift and the gate
+balancing hold on placement parasitics; routed, the candidate list's gated
+branches come out late and refinement early.
+
+``flow/common/useful_skew.tcl`` (commit c178e97) delays the clock leaves of
+the capturing registers in rounds 2 and 3.
+
+- **W5**, the same ECO from W4's routed top: round 1 equalled W4's;
+  round 2 delayed no leaf, because the report's register names did not
+  match the database's, which escapes the brackets. Stopped; the names
+  now go through the timer (``sta::sta_to_db_pin``).
+- **W6**, round 2 and 3 alone on W5's round-1 database (a scratch copy of
+  ``eco.tcl`` whose loop starts at round 2). Round 2 put 29 buffers on 9
+  leaves (refinement's seven, two candidate-list entry leaves; 2 to 5
+  each, room 0.29 to 0.55 ns), repaired hold, buffered the 17 pins over a
+  limit, and routed 586 nets again. After the reroute: setup -0.19 ns,
+  TNS -0.19 ns, one ``clk`` endpoint left, which round 3's script passed
+  over as no register's (the clock-gate enable of
+  ``u_cand_list.g_entry[7]`` read -0.188 ns on the round-1 database; the
+  endpoint's name was not printed), hold +0.03 ns, 2 pins over a limit;
+  round 3 buffered those 2 and repaired hold. After round 3's reroute:
+  setup -0.19 ns (TNS -0.19 ns), hold +0.05 ns, route 0 violations; the
+  two rounds took 1,408 s.
