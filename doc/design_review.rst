@@ -3,7 +3,7 @@ Design review
 ===============
 
 The plan was reviewed from the requirements and the plan alone, by working
-concrete cases through it. Rows C1 to C19 are the findings of the closure
+concrete cases through it. Rows C1 to C21 are the findings of the closure
 runs after RTL freeze, each with the run that showed it. Every fault below was shown with its failing case,
 and the specification carries the fix. Bench runs are named by their
 ``+test`` plusarg: ``workload``, ``mbist``, ``framing``, ``resets``,
@@ -320,9 +320,38 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
      - Partly closed. The late leaves move to a branch of their own padded
        to the mean, and the early branches are then lifted to the mean
        (``late_branch.tcl``, ``clock_lift.tcl``). Setup -0.176 ns and port
-       skew 0.655 ns remain (V2, against -0.391 ns and 1.048 ns in V1).
+       skew 0.655 ns remained (V2, against -0.391 ns and 1.048 ns in V1);
+       port skew passes since C20's fix (V3), setup is C21.
        Lifting every branch to the latest arrival (Y1) moved the port
        budgets' reference and broke clock-gate checks; clock delay cells
        in the ECO (M1e) and a tree without the clock-wire repair (X1) fell
        short.
-     - runs M1, M1e, X1, Y1 to Y5, V1, V2
+     - runs M1, M1e, X1, Y1 to Y5, V1, V2, W3, W4, V3
+   * - C20
+     - The late branch missed nine late port registers of the spectrum
+       receiver: five hung on a branch net and got leaf buffers of their own
+       only after it, four leaves carried one of the tree builder's dummy
+       loads, and groups formed along x ran 461 um up the west edge. Port
+       skew stayed at 0.655 ns against 0.5 ns (run V2).
+     - serious
+     - Closed. Branch-net registers get their leaves before the late
+       branch, dummy loads no longer count against a leaf, and leaves are
+       grouped in 300 um columns (``cts.tcl``, ``late_branch.tcl``). Port
+       skew 0.400 ns at sign-off (V3).
+     - runs V2, W3, W4, V3 (clocks passes)
+   * - C21
+     - The clock tree is balanced on placement parasitics, and routed, the
+       candidate list's gated branches arrive about 0.37 ns after the
+       registers' mean and refinement about 0.15 ns before it. After the
+       ECO's first round setup missed by 0.37 ns on 25 refinement
+       endpoints, and sizing again in a second round cost more after its
+       reroute than it gained (runs W1, W4). The ECO's reroute also brought
+       hold and slew misses back (V2: hold -0.105 ns, slew 0.627 ns).
+     - serious
+     - Partly closed. The ECO runs in up to three rounds; later rounds
+       buffer pins still over a limit, repair hold, and delay the clock
+       leaves of registers that capture setup misses
+       (``useful_skew.tcl``). Hold, slew and capacitance pass at both
+       levels (V3). Setup -0.110 ns remains on 3 top endpoints, two of them
+       clock-gate enables, which the script does not delay.
+     - runs V2e, W1, W2, W5, W6, V3

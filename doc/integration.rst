@@ -103,14 +103,16 @@ synchronizer. The final check is flat timing across both levels with
 extracted parasitics.
 
 The table gives each slice port group with its budget and what flat timing
-of run V2 shows against it in the functional mode: the worst slack of the
+of run V3 shows against it in the functional mode: the worst slack of the
 group's paths through the four slices at slow (setup) and fast (hold), and
 the part of the worst path outside the slice. "Hold outside" flags a group
 whose path outside the slice is shorter than the budget's minimum, which the
 slice's own hold margin then covers; "setup outside" one whose path outside
-is longer than the budget. The figures come from ``make flat-timing``
-(``build/h_flat/summary.rst``); the memory-test and shift modes give the same
-flags, and the shift mode bounds the scan ports at 13.0 ns.
+is longer than the budget; "hold slack" or "setup slack" one whose flat
+slack is below the slice's own sign-off slack for that group. The figures
+come from ``make flat-timing`` (``build/h_flat/summary.rst``); the
+memory-test and shift modes give the same flags, and the shift mode bounds
+the scan ports at 13.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -122,64 +124,66 @@ flags, and the shift mode bounds the scan ports at 13.0 ns.
      - Reason
      - Flat setup, slow (ns)
      - Flat hold, fast (ns)
-     - Flags (V2)
+     - Flags (V3)
    * - ``ctl_start``, ``ctl_busy``
      - in, out
      - 5.0
      - one-cycle handshake with the sequencer
-     - +3.877, +4.033
-     - +0.567, +0.497
+     - +3.847, +3.778
+     - +0.539, +0.500
      - none
    * - ``spw_valid``, ``spw_addr``, ``spw_data``
      - in
      - 5.0
      - spectrum writes from the receiver, registered at both ends
-     - +3.822, +4.040, +4.622
-     - +0.170, +0.110, +0.038
-     - hold outside (0.12 to 0.34 ns short at slow)
+     - +3.781, +3.805, +4.476
+     - +0.160, +0.093, +0.025
+     - hold outside (0.14 to 0.37 ns short at slow); hold slack at fast,
+       and at slow on ``spw_addr`` and ``spw_data``
    * - ``rep_valid``, ``rep_data``
      - in
      - 5.0
      - replica broadcast, four cycles from the bank's read
-     - +4.570, +4.518
-     - +0.479, +0.391
+     - +4.541, +4.488
+     - +0.523, +0.421
      - none
    * - ``res_valid``, ``res_data``
      - out
      - 5.0
      - magnitudes to the accumulator in the east strip, 3 mm away
-     - +0.209, +0.976
-     - +1.757, +0.946
-     - none (flagged in M1)
+     - +0.315, +0.828
+     - +1.738, +0.879
+     - none
    * - ``bist_*`` inputs
      - in
      - 5.0
      - memory-test bus from the top's controller, captured by each collar
-     - +3.744 (``bist_clr``) to +4.085
-     - +0.286 to +0.357
+     - +3.823 (``bist_clr``) to +4.148
+     - +0.266 to +0.356
      - hold outside on ``bist_clr``, ``bist_port``, ``bist_re``,
-       ``bist_we`` (at most 0.03 ns short)
+       ``bist_we`` (at most 0.05 ns short); hold slack at fast on
+       ``bist_en``, ``bist_port``, ``bist_re``, ``bist_we``
    * - ``bist_fail``
      - out
      - 5.0
      - sticky fail flags, read by the controller
-     - +5.261
-     - +0.285
+     - +5.237
+     - +0.263
      - none
    * - ``rst_n``
      - in
      - 5.0
      - reaches only the slice's reset synchronizer (recovery)
-     - +3.192
-     - +1.182
+     - +3.243
+     - +1.240
      - none
    * - ``scan_in``, ``scan_out``
      - in, out
      - 5.0 (13.0 in shift)
      - data only in shift, at 25 MHz
-     - +0.460, +1.052
-     - +0.875, +1.015
-     - setup outside on ``scan_in`` (5.317 ns against 5.0)
+     - +0.311, +0.993
+     - +0.850, +0.981
+     - setup outside on ``scan_in`` (5.461 ns against 5.0), setup slack
    * - ``scan_en``, ``test_mode``
      - in
      - held by case analysis
@@ -419,23 +423,18 @@ check pin access at chip level with your router.
 Open items
 ==========
 
-The block is not signed off. ``signoff/pending`` lists every open item with
-its figure, and ``runs/v_make_signoff.rst`` gives the last full runs (V1
-from a clean checkout, V2 with the narrowed clock tree, whose layout is
-handed off). In short:
+The slice is signed off; the top is not. ``signoff/pending`` lists every
+open item with its figure, and ``runs/v3_make_signoff.rst`` gives the last
+full run (V3), whose layout is handed off. In short:
 
-* The top misses setup by 0.176 ns at slow on 23 refinement endpoints from
-  the candidate list, and its port skew is 0.655 ns against 0.5 ns on 9 of
-  the spectrum link's registers.
-* The top misses hold by 0.105 ns at slow (0.014 ns at fast) on two bits of
-  the memory-test address into replica bank 3.
-* Two memory-test data pins of replica bank 2 see 0.627 ns of slew against
-  the macro's 0.595 ns.
-* Two read registers of each slice's spectrum store drive 317.3 and
-  314.1 fF against 300 fF.
-* Flat timing repeats the top's setup and hold misses.
+* The top misses setup by 0.110 ns at slow in the func and mbist modes on
+  3 endpoints: the clock-gate enables of the candidate list's entries 7
+  and 5, from the accumulator, and ``spec_last`` into the spectrum
+  receiver's drop count. Flat timing shows the same miss.
+* The slice port budgets that flat timing flags are in the table above;
+  every flagged path meets timing flat.
 
-The hand-off views below come from run V2, which is not signed off.
+The hand-off views below come from run V3.
 
 .. code-block:: text
 

@@ -653,3 +653,58 @@ parasitics.
      - 0
      - no slew, capacitance or fanout misses left
      - v_make_signoff.rst
+   * - W1, W2
+     - scratch, V2's routed top and slice through the ECO in rounds (commit 9d7bb55's ECO, with setup sizing in every round)
+     - both
+     - ECO, routed again and extracted
+     - top -0.25 after round 2 (-0.17 after round 1); slice +0.06
+     - top -4.38 after round 1
+     - +0.05
+     - n/a
+     - 0
+     - slice: the 2 read registers' capacitance and 2 slew pins cleared by round 2
+     - w_eco_rounds.rst
+   * - W3, W4
+     - scratch, the top from V2's placement: own leaves before the late branch (W3), then dummy loads ignored and leaves grouped in columns (W4)
+     - mfd_top
+     - W3 clock tree; W4 global route
+     - W4 -0.68 at global route (flow-only scan group; ``clk`` -0.335)
+     - -178.11
+     - -0.05
+     - 143 (FastRoute)
+     - n/a
+     - latest register 4.340 ns against a mean of 3.997 ns at the clock tree stage (V2 4.652)
+     - w_eco_rounds.rst
+   * - W5, W6
+     - scratch, W4's routed top through the ECO with useful skew in the later rounds (W6: rounds 2 and 3 alone)
+     - mfd_top
+     - ECO, routed again and extracted
+     - -0.19 (extracted)
+     - -0.19
+     - +0.05
+     - n/a
+     - 0
+     - 29 skew buffers on 9 clock leaves
+     - w_eco_rounds.rst
+   * - V3
+     - 9d7bb55 from a clean clone and an empty build folder; the top's ECO at c178e97 (see the record)
+     - mfd_slice
+     - ``signoff run``: SIGNOFF PASS (29); ``--release`` SIGNOFF PASS (30)
+     - +0.037 (sign-off)
+     - 0.00
+     - +0.048 (sign-off)
+     - n/a (CUGR)
+     - 0; DRC and LVS clean
+     - 223 hold buffers, 3,642 um2; worst capacitance 297.1 fF
+     - v3_make_signoff.rst
+   * - V3
+     - 9d7bb55 from a clean clone and an empty build folder; the top's ECO at c178e97 (see the record)
+     - mfd_top
+     - final layout, ``signoff run``: SIGNOFF OPEN (slack); ``--release`` RELEASE_TOP; flat timing FAIL (setup)
+     - -0.110 (sign-off)
+     - -0.170
+     - +0.051 (sign-off)
+     - 136 (FastRoute)
+     - 0 after ten router iterations and three ECO rounds; DRC and LVS clean
+     - 572 hold buffers, 9,341 um2; port skew 0.400 ns; no slew, capacitance or fanout miss
+     - v3_make_signoff.rst
