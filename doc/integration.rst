@@ -439,31 +439,34 @@ The hand-off views below come from run V3.
 .. code-block:: text
 
    file                                    bytes  commit
-   mfd_slice/fast_1p32V_m40C.spef       23336962  b384c3821a22
-   mfd_slice/mfd_slice.func.sdc            81100  05a770fff375+changes
-   mfd_slice/mfd_slice.gds              34501476  b384c3821a22
-   mfd_slice/mfd_slice.lef                 35848  b384c3821a22
-   mfd_slice/mfd_slice.mbist.sdc           81448  05a770fff375+changes
-   mfd_slice/mfd_slice.shift.sdc           81125  05a770fff375+changes
-   mfd_slice/mfd_slice.v                 2842604  05a770fff375+changes
-   mfd_slice/mfd_slice_fast.lib           129179  b384c3821a22
-   mfd_slice/mfd_slice_slow.lib           129174  b384c3821a22
-   mfd_slice/mfd_slice_typ.lib            129174  b384c3821a22
-   mfd_slice/slow_1p08V_125C.spef       23336962  b384c3821a22
-   mfd_slice/typ_1p20V_25C.spef         23336959  b384c3821a22
-   mfd_top/fast_1p32V_m40C.spef         39623478  05a770fff375
-   mfd_top/mfd_top.func.sdc               188099  05a770fff375+changes
-   mfd_top/mfd_top.gds                  89077268  05a770fff375
-   mfd_top/mfd_top.lef                     74894  05a770fff375+changes
-   mfd_top/mfd_top.mbist.sdc              188551  05a770fff375+changes
-   mfd_top/mfd_top.shift.sdc              188223  05a770fff375+changes
-   mfd_top/mfd_top.v                     4005065  05a770fff375+changes
-   mfd_top/mfd_top_fast.lib               295640  05a770fff375+changes
-   mfd_top/mfd_top_slow.lib               295630  05a770fff375+changes
-   mfd_top/slow_1p08V_125C.spef         39623478  05a770fff375
-   mfd_top/typ_1p20V_25C.spef           39623475  05a770fff375
+   mfd_slice/fast_1p32V_m40C.spef       23342750  9d7bb55890f6
+   mfd_slice/mfd_slice.func.sdc            81100  3388c59b8429+changes
+   mfd_slice/mfd_slice.gds              34507560  9d7bb55890f6
+   mfd_slice/mfd_slice.lef                 35848  9d7bb55890f6
+   mfd_slice/mfd_slice.mbist.sdc           81448  3388c59b8429+changes
+   mfd_slice/mfd_slice.shift.sdc           81125  3388c59b8429+changes
+   mfd_slice/mfd_slice.v                 2843211  3388c59b8429+changes
+   mfd_slice/mfd_slice_fast.lib           129179  9d7bb55890f6
+   mfd_slice/mfd_slice_slow.lib           129173  9d7bb55890f6
+   mfd_slice/mfd_slice_typ.lib            129173  9d7bb55890f6
+   mfd_slice/slow_1p08V_125C.spef       23342750  9d7bb55890f6
+   mfd_slice/typ_1p20V_25C.spef         23342747  9d7bb55890f6
+   mfd_top/fast_1p32V_m40C.spef         39781774  3388c59b8429+changes
+   mfd_top/mfd_top.func.sdc               185535  3388c59b8429+changes
+   mfd_top/mfd_top.gds                  89274978  3388c59b8429+changes
+   mfd_top/mfd_top.lef                     74894  3388c59b8429+changes
+   mfd_top/mfd_top.mbist.sdc              185987  3388c59b8429+changes
+   mfd_top/mfd_top.shift.sdc              185659  3388c59b8429+changes
+   mfd_top/mfd_top.v                     4022376  3388c59b8429+changes
+   mfd_top/mfd_top_fast.lib               295640  3388c59b8429+changes
+   mfd_top/mfd_top_slow.lib               295630  3388c59b8429+changes
+   mfd_top/slow_1p08V_125C.spef         39781774  3388c59b8429+changes
+   mfd_top/typ_1p20V_25C.spef           39781771  3388c59b8429+changes
 
-The slice's views carry commit b384c38, where run V1 built them; its inputs
-are the same at 05a770f. "+changes" marks views written while the clone's
-``runs/signoff.csv`` held the sign-off run's new figures; no design or flow
-file differed from the commit.
+The slice's views carry commit 9d7bb55, where run V3 built them; the top's
+carry 3388c59, the commit at which its final database and the hand-off
+were written (the top's ECO ran at c178e97; at 3388c59 the four stages
+whose inputs had changed ran again with byte-identical databases;
+``runs/v3_make_signoff.rst``). "+changes" marks views
+written while the clone's ``runs/signoff.csv`` held the sign-off runs' new
+figures; no design or flow file differed from the commit.

@@ -700,7 +700,7 @@ parasitics.
    * - V3
      - 9d7bb55 from a clean clone and an empty build folder; the top's ECO at c178e97 (see the record)
      - mfd_top
-     - final layout, ``signoff run``: SIGNOFF OPEN (slack); ``--release`` RELEASE_TOP; flat timing FAIL (setup)
+     - final layout, ``signoff run``: SIGNOFF OPEN (slack); ``--release`` SIGNOFF FAIL (30 pass; slack); flat timing FAIL (setup)
      - -0.110 (sign-off)
      - -0.170
      - +0.051 (sign-off)

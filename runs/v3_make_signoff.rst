@@ -174,6 +174,41 @@ path across a slice boundary +0.091 ns (setup, ``scan_in[37]`` into slice
 3) and +0.021 ns (hold, ``u_spec_rx.spw_data[106]`` into slice 3 at fast).
 The slice port flags are in *Integration notes*.
 
-The project's own checks, on V3's final databases: the targets of both
-final layouts pass, and the scan shift passes through all 60 chains
-(longest 409 flops).
+The project's own checks, on V3's final databases (``make -o`` as above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - targets of both final layouts (``mfd_slice-targets-final``,
+       ``mfd_top-targets-final``)
+     - pass
+   * - scan shift through both final netlists (``make scan-shift``)
+     - pass, 60 chains, longest 409 flops
+   * - MBIST on the final netlists (``make mbist-gate``)
+     - pass: 20,501 cycles; clean case no fail bit; a planted fault in the
+       spectrum store, an FFT bank and replica bank 2 sets only that
+       macro's bit (0x00008, 0x00100, 0x04000). The step took 68 min, most
+       of it the inner make's reruns above
+   * - reset X check, replica latency, off-grid check and its self-test
+     - pass
+
+Hand-off
+========
+
+``make handoff handoff-selftest`` in the clone at 3388c59, after the
+reruns above (no stage ran again): every SDC of both levels loads on the
+handed-over netlist, SPEF and Liberty (slice func: setup +0.037 ns, hold
++0.048 ns at slow), and the load check fails on the renamed port, as it
+must. The manifest is listed in *Integration notes*.
+
+Release runs
+============
+
+Both in the clone at commit 3388c59, each with its own ``--out``:
+``signoff run signoff/mfd_slice.toml --release``: **SIGNOFF PASS**, 30
+checks pass (mutants: 26 of 30 with the design's own bench alone, the
+release count, passes). ``signoff run signoff/mfd_top.toml --release``:
+SIGNOFF FAIL, 30 checks pass; slack fails on the setup miss above, which a
+release does not let stand open.
