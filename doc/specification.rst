@@ -656,7 +656,10 @@ pins still over a limit, repairs hold, and puts ``sg13g2_buf_2`` cells
 ahead of each clock leaf whose registers capture a setup miss, by the miss
 and 0.05 ns, as far as the paths that those registers launch allow and no
 more than 0.4 ns after the mean (``flow/common/useful_skew.tcl``). Every
-round routes again only the nets of the cells it changed.
+round routes again only the nets of the cells it changed. In run V3 the
+later rounds took the top from -0.28 ns on 36 endpoints to -0.12 ns on 3
+in the flow's figures, sign-off read -0.110 ns, and the port skew was
+0.400 ns (``runs/v3_make_signoff.rst``).
 
 The two clock domains meet only in ``ahb_regs``, through these crossings:
 
