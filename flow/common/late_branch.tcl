@@ -7,12 +7,12 @@
 # gate, and whose latest register lies more than a threshold after the mean,
 # is taken off its branch and hung on a new one: a buffer at the clock pin,
 # group buffers for up to 8 neighbouring leaves each, and the clock-wire
-# repair between them. The tree builder's dummy loads (inverters with no
-# output net) on a leaf do not count against it: in run V2 the 4 leaves of
-# the spectrum receiver's port registers that stayed 0.7 to 0.9 ns after
-# the mean at the clock tree stage each carried one. The new branch arrives early, and buffers ahead of it bring each
-# group's registers to the mean, as the SRAM branches are brought to their
-# lead.
+# repair between them. The new branch arrives early, and buffers ahead of it
+# bring each group's registers to the mean, as the SRAM branches are brought
+# to their lead. The tree builder's dummy loads (inverters with no output
+# net) on a leaf do not count against it: in run V2 the 4 leaves of the
+# spectrum receiver's port registers that stayed 0.7 to 0.9 ns after the
+# mean at the clock tree stage each carried one.
 #
 # Needs pin_arrival and repair_clock_wires from cts.tcl, and
 # lift_is_register from clock_lift.tcl.
@@ -89,6 +89,8 @@ proc late_mean {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Compare two late leaves {x y ...} for lsort: by column of the given
+# width, then by y, upwards in even columns and downwards in odd ones
 proc late_order {column a b} {
   set column_a [expr {[lindex $a 0] / $column}]
   set column_b [expr {[lindex $b 0] / $column}]
