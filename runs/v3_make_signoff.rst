@@ -54,9 +54,14 @@ How it ran
   the next stage's stamp), so no later stage ran, and V3's build folder is
   current for commit 3388c59 stage by stage.
 
+- After commit 35418dd, which rewraps comments of
+  ``flow/common/late_branch.tcl``, ``make mfd_slice-final mfd_top-final``
+  in the same build folder ran both clock tree stages again (2 and 9 min)
+  with byte-identical databases, and no stage after them.
+
 V3 was thus started as ``make signoff`` of 9d7bb55 and finished with the
-steps run one by one; every stage of its layout is what commit 3388c59's
-flow builds, as the reruns above show. Run time: slice to its
+steps run one by one; every stage of its layout is what the flow of commit
+35418dd and later builds, as the reruns above show. Run time: slice to its
 pins 2 min, slice layout 52 min (its ECO in two rounds), top layout 100
 min (its ECO in three rounds, 30 min), top sign-off (figures below).
 
