@@ -63,7 +63,8 @@ V3 was thus started as ``make signoff`` of 9d7bb55 and finished with the
 steps run one by one; every stage of its layout is what the flow of commit
 35418dd and later builds, as the reruns above show. Run time: slice to its
 pins 2 min, slice layout 52 min (its ECO in two rounds), top layout 100
-min (its ECO in three rounds, 30 min), top sign-off (figures below).
+min (its ECO in three rounds, 30 min), top sign-off 31 min (DRC the
+longest check, 1,870 s).
 
 Top layout
 ==========
