@@ -19,12 +19,13 @@ RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/gen/*.sv))
 # Scripts that a stage sources besides its own
 STAGE_SOURCES_3_2_place := flow/common/read_regs.tcl
 STAGE_SOURCES_4_1_cts := flow/common/rebuffer.tcl flow/common/hold_count.tcl flow/common/fanout.tcl \
-  flow/common/late_branch.tcl flow/common/clock_lift.tcl
+  flow/common/late_branch.tcl flow/common/clock_lift.tcl flow/common/clock_cells.tcl
 STAGE_SOURCES_4_2_estimate := flow/common/grt_setup.tcl flow/common/extract.tcl
 STAGE_SOURCES_4_3_repair := flow/common/hold_count.tcl
 STAGE_SOURCES_5_1_grt := flow/common/grt_setup.tcl
 STAGE_SOURCES_5_2_route := flow/common/extract.tcl
-STAGE_SOURCES_5_3_eco := flow/common/grt_setup.tcl flow/common/extract.tcl flow/common/fanout.tcl flow/common/useful_skew.tcl
+STAGE_SOURCES_5_3_eco := flow/common/grt_setup.tcl flow/common/extract.tcl flow/common/fanout.tcl flow/common/useful_skew.tcl \
+  flow/common/clock_cells.tcl
 STAGE_SOURCES_5_4_finish := flow/common/grt_setup.tcl flow/common/extract.tcl
 
 COMMON := flow/common/open.tcl flow/common/open_built.tcl flow/common/save.tcl flow/common/tracks.tcl flow/sdc/margins.tcl

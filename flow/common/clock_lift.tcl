@@ -8,22 +8,7 @@
 # their own. cts.tcl lifts to the mean, after late_branch.tcl has brought the
 # latest leaves down to it.
 #
-# Needs pin_arrival from cts.tcl.
-
-# The net that a tree cell drives, or "" for a sink
-proc lift_output_net {inst} {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_buf_} $master]} {
-    set net [[$inst findITerm X] getNet]
-  } elseif {[regexp {^sg13g2_inv_} $master]} {
-    set net [[$inst findITerm Y] getNet]
-  } elseif {$master eq "sg13g2_slgcp_1"} {
-    set net [[$inst findITerm GCLK] getNet]
-  } else {
-    return ""
-  }
-  return [expr {$net eq "NULL" ? "" : $net}]
-}
+# Needs pin_arrival from cts.tcl and clock_cells.tcl.
 
 # A register's clock arrival, or "" where clk does not reach it rising
 proc lift_arrival {pin} {
@@ -38,10 +23,6 @@ proc lift_arrival {pin} {
 }
 set ::lift_unknown {}
 
-proc lift_is_register {inst} {
-  return [regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]
-}
-
 # Latest register arrival below a net, memoized in ::lift_latest
 # Returns "" where no register hangs below.
 proc lift_latest {net} {
@@ -55,10 +36,10 @@ proc lift_latest {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[lift_is_register $inst]} {
+    if {[clock_is_register $inst]} {
       set arrival [lift_arrival [$inst getName]/[[$iterm getMTerm] getName]]
     } else {
-      set child [lift_output_net $inst]
+      set child [clock_output_net $inst]
       if {$child eq ""} {
         continue
       }
@@ -81,11 +62,11 @@ proc lift_collect {net target tolerance} {
     }
     set inst [$iterm getInst]
     set pin [$inst getName]/[[$iterm getMTerm] getName]
-    if {[lift_is_register $inst]} {
+    if {[clock_is_register $inst]} {
       set latest [lift_arrival $pin]
       set child ""
     } else {
-      set child [lift_output_net $inst]
+      set child [clock_output_net $inst]
       if {$child eq ""} {
         continue
       }

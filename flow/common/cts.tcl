@@ -96,30 +96,10 @@ estimate_parasitics -placement
 
 # Measure clock arrivals at the slow corner
 source /opt/signoff/sdc.tcl
+source $flow_dir/common/clock_cells.tcl
 proc pin_arrival {name} {
   set vertex [lindex [[sta::get_port_pin_error pin [get_pins $name]] vertices] 0]
   return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e9}]
-}
-
-# Collect the register clock pins below a clock net, through tree buffers
-proc clock_sinks {net} {
-  set sinks {}
-  if {$net eq "NULL"} {
-    return $sinks
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      lappend sinks {*}[clock_sinks [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]]
-    } elseif {[regexp {^sg13g2_s?dfr} $master]} {
-      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  return $sinks
 }
 
 # Balance the gated branches
@@ -130,7 +110,7 @@ proc clock_sinks {net} {
 # registers lie within 0.1 ns of the clock's mean.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+  if {[clock_is_gate $inst]} {
     lappend gates $inst
   }
 }
@@ -217,10 +197,9 @@ proc own_leaf_buffers {} {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^sg13g2_s?dfr} [$master getName]]} {
+      if {[clock_is_register [$iterm getInst]]} {
         lappend registers $iterm
-      } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
+      } elseif {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
         incr buffers
       }
     }

@@ -89,6 +89,7 @@ proc buffer_driver {net db_net} {
 set ::slew_index 0
 
 source $flow_dir/common/fanout.tcl
+source $flow_dir/common/clock_cells.tcl
 source $flow_dir/common/useful_skew.tcl
 set route_options [list -output_drc $build_dir/5_3_eco.drc.rpt -or_seed 42 -droute_end_iter 10 -verbose 1]
 

@@ -15,7 +15,7 @@
 # mean at the clock tree stage each carried one.
 #
 # Needs pin_arrival and repair_clock_wires from cts.tcl, and
-# lift_is_register from clock_lift.tcl.
+# clock_cells.tcl.
 
 # Hang instances on a new clock buffer placed at their centre
 # The buffer drives a new net with the instances' A pins and takes its input
@@ -51,7 +51,7 @@ proc late_is_gated {inst} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1"} {
+    if {[clock_is_gate $inst]} {
       return 1
     }
     if {![regexp {^sg13g2_buf_} $master]} {
@@ -61,20 +61,11 @@ proc late_is_gated {inst} {
   return 1
 }
 
-# Whether a cell is a dummy load of the tree builder: an inverter whose
-# output drives nothing
-proc late_is_dummy_load {inst} {
-  if {![regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  return [expr {[[$inst findITerm Y] getNet] eq "NULL"}]
-}
-
 # Registers' clock pins on the net that a leaf buffer drives
 proc late_leaf_pins {leaf} {
   set pins {}
   foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [lift_is_register [$iterm getInst]]} {
+    if {[$iterm getIoType] eq "INPUT" && [clock_is_register [$iterm getInst]]} {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
   }
@@ -127,10 +118,10 @@ proc late_branch {clock_net threshold} {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      if {[late_is_dummy_load [$iterm getInst]]} {
+      if {[clock_is_dummy_load [$iterm getInst]]} {
         continue
       }
-      if {![lift_is_register [$iterm getInst]]} {
+      if {![clock_is_register [$iterm getInst]]} {
         set pure 0
         break
       }
