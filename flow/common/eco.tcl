@@ -18,16 +18,14 @@
 # rounds delay the clock of the registers that capture the remaining
 # misses instead (useful_skew.tcl), which touches a few clock leaves.
 
+# Time with the routed stage's extracted parasitics
+set routed_input 1
 source $::env(FLOW_DIR)/common/open_built.tcl
 
 # Reroute with the routing stages' layer reserves
 source $flow_dir/common/grt_setup.tcl
 
-# Time with the routed stage's extracted parasitics
 source $flow_dir/common/extract.tcl
-foreach corner $corners {
-  read_spef -corner $corner [file rootname $input]_$corner.spef
-}
 report_routed "before the ECO"
 
 # Note every cell's master, place and pin nets, to find what the repairs touch

@@ -1,5 +1,8 @@
 # Antennas and fill
 
+# The ECO's extracted wires serve only to pick the port budgets' reference
+# register for the report at the end (open_built.tcl); nothing here is timed.
+set routed_input 1
 source $::env(FLOW_DIR)/common/open_built.tcl
 source $flow_dir/common/grt_setup.tcl
 
