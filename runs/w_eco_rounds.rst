@@ -1,5 +1,5 @@
 =================================================
-W1 to W6: ECO rounds, late leaves and useful skew
+W1 to W8: ECO rounds, late leaves and useful skew
 =================================================
 
 Scratch runs at 8 threads after run V2 (``runs/v_make_signoff.rst``). They
@@ -144,3 +144,74 @@ the capturing registers in rounds 2 and 3.
   round 3 buffered those 2 and repaired hold. After round 3's reroute:
   setup -0.19 ns (TNS -0.19 ns), hold +0.05 ns, route 0 violations; the
   two rounds took 1,408 s.
+
+W7 and W8: clock gates, and the port budgets' reference register
+================================================================
+
+V3's top ended on three setup misses at sign-off (``runs/v3_make_signoff.rst``):
+the clock-gate enables of candidate-list entries 7 and 5, which
+``useful_skew.tcl`` passed over as no register's, and ``spec_last`` to
+``u_spec_rx.drop_count[5]`` at -0.002 ns. Read on V3's ECO database with
+its extracted wires at slow (a scratch session): entry 7's gate gets the
+clock at 3.53 ns (3.19 ns on the capture path), its 29 registers at 4.11
+to 4.13 ns, the registers' mean is 3.97 ns; the paths that those registers
+launch have 1.39 ns of slack, the enable's hold 1.90 ns. Entry 5: gate
+3.44 ns, registers 4.03 to 4.05 ns, launched paths 1.14 ns, hold 1.75 ns.
+Each of the candidate list's gates clocks 29 (entries) or 131 (slots)
+registers.
+
+Commit b91576b gives ``useful_skew.tcl`` the gates: a gate whose enable
+misses setup gets ``sg13g2_buf_2`` cells at its clock pin, by the miss and
+0.05 ns, bounded by its registers' launched paths, by the enable's hold
+and by 0.4 ns after the mean for its latest register. The clock-cell tests
+moved into ``flow/common/clock_cells.tcl``; both levels' clock tree stages
+rerun with it gave databases byte-identical to V3's (``cmp``).
+
+- **W7**, the ECO of commit b91576b from V3's routed top (scratch, 8
+  threads, V3's slice views), then the finish stage. Round 1 equalled
+  V3's (-0.28 / -4.82 ns, 36 ``clk`` endpoints, hold +0.05 ns). Round 2
+  buffered 11 pins over a limit and put 29 buffers ahead of 9 leaves and
+  2 gates (entry 7: needs 0.160 ns, room 0.233 ns, 2 buffers; entry 5:
+  0.110 ns, room 0.322 ns, 2 buffers), and routed 601 nets again: -0.01 /
+  -0.01 ns, hold +0.01 ns. Round 3 delayed one leaf by one buffer: 0.00 /
+  0.00 ns, hold +0.05 ns; the ECO took 1,955 s. The finish stage repaired
+  23 antenna violations in one round. ``signoff run --only timing`` on it:
+  setup -0.00202 ns in ``func`` and ``mbist`` at slow, on one endpoint,
+  ``spec_last`` to ``u_spec_rx.drop_count[5]``; both gate enables met;
+  hold +0.051 ns; clocks, constrained, exceptions, electrical, corners,
+  parasitics and sdc passed.
+
+The last miss is the flow's view of the port budgets. They count from the
+register nearest the mean clock arrival, which the SDC helper picks when
+the SDC is read; the flow read the SDC right after the database, with no
+wires, and sign-off reads it with its extracted wires. On W7's finished
+top (scratch sessions, both corners, the finish stage's wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC read
+     - reference register
+     - ``spec_last`` to ``drop_count[5]``
+   * - before the wires (the flow up to W7)
+     - ``u_bank_xbar.u_surf_bank0.rdata[10]``
+     - -0.179 ns
+   * - after the wires
+     - ``u_mag_accum.mid_elem[57]``
+     - -0.010 ns
+   * - sign-off, slow alone
+     - ``u_mag_accum.mid_elem[15]``
+     - -0.002 ns
+
+The capturing register gets the clock at 3.46 ns on the capture path,
+early against the mean, so the path is a candidate for a leaf delay once
+the flow sees it as sign-off does. Commit 76cd342 makes the ECO and the
+finish stage read their input's extracted wires before the SDC
+(``flow/common/open_built.tcl``).
+
+``make signoff`` of b91576b from a clean clone (run V4, 22:19) built the
+slice to ``final.odb`` byte-identical to V3's at every stage (``cmp`` of
+``4_1_cts``, ``5_2_route``, ``5_3_eco``, ``5_4_finish`` and ``final``), and
+was stopped in the top's clock tree stage once commit 76cd342 changed the
+ECO; V4 has no other result. Run V5 is ``make signoff`` of 76cd342.
+
