@@ -655,11 +655,26 @@ repairs slew, capacitance, fanout and hold; each later round buffers the
 pins still over a limit, repairs hold, and puts ``sg13g2_buf_2`` cells
 ahead of each clock leaf whose registers capture a setup miss, by the miss
 and 0.05 ns, as far as the paths that those registers launch allow and no
-more than 0.4 ns after the mean (``flow/common/useful_skew.tcl``). Every
-round routes again only the nets of the cells it changed. In run V3 the
-later rounds took the top from -0.28 ns on 36 endpoints to -0.12 ns on 3
-in the flow's figures, sign-off read -0.110 ns, and the port skew was
-0.400 ns (``runs/v3_make_signoff.rst``).
+more than 0.4 ns after the mean (``flow/common/useful_skew.tcl``). A clock
+gate whose enable misses setup gets the buffers at its own clock pin, which
+delays the gate and all of its registers, bounded in the same way and by
+the enable's hold: the enable is checked at the gate's clock pin, which
+the tree reaches about 0.6 ns before the gate's registers. Every round
+routes again only the nets of the cells it changed. In run V3 the later
+rounds, then on register leaves alone, took the top from -0.28 ns on 36
+endpoints to -0.12 ns on 3 in the flow's figures, sign-off read -0.110 ns
+on two gate enables and one port path, and the port skew was 0.400 ns
+(``runs/v3_make_signoff.rst``); with the gates, the same routed top ended
+at -0.002 ns on the port path alone (scratch run W7,
+``runs/w_eco_rounds.rst``).
+
+The port budgets count from the register nearest the registers' mean clock
+arrival, which the SDC picks when it is read. Sign-off picks it on the
+extracted wires, so the ECO and the finish stage read their input's
+extracted wires before the SDC (``flow/common/open_built.tcl``); picked
+without wires on W7's finished top, the register put ``spec_last`` to
+``u_spec_rx.drop_count[5]`` at -0.179 ns against sign-off's -0.002 ns, and
+picked on them at -0.010 ns.
 
 The two clock domains meet only in ``ahb_regs``, through these crossings:
 
