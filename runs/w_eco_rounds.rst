@@ -204,10 +204,25 @@ top (scratch sessions, both corners, the finish stage's wires):
      - -0.002 ns
 
 The capturing register gets the clock at 3.46 ns on the capture path,
-early against the mean, so the path is a candidate for a leaf delay once
-the flow sees it as sign-off does. Commit 76cd342 makes the ECO and the
-finish stage read their input's extracted wires before the SDC
+early against the mean. Commit 76cd342 makes the ECO and the finish stage
+read their input's extracted wires before the SDC
 (``flow/common/open_built.tcl``).
+
+- **W8**, the ECO and finish stage of commit 76cd342 from V3's routed top
+  (scratch, 4 threads, V3's slice views). Picked on V3's routed wires, the
+  reference register is ``u_mag_accum.in_elem[57]`` (4.165 ns at slow),
+  and the flow reads the path to ``drop_count[5]`` at +0.007 ns before
+  the ECO, inside the 0.05 ns setup margin of round 1, which sized
+  ``wire7269`` from ``sg13g2_buf_4`` to ``sg13g2_buf_8`` on it (the
+  ECO's database reads it at +0.14 ns). Rounds 2 and 3 took the same
+  decisions as W7's. The finish stage reported +0.01 ns and hold
+  +0.05 ns. ``signoff run --only timing``: setup **+0.0136 ns**, hold
+  **+0.051 ns**, every mode; the slack check failed only on the pending
+  row for the top's slack, under which nothing failed any more, and the
+  row was removed.
+- **W9**, W8 with useful skew also for endpoints that meet setup by less
+  than the 0.05 ns margin: stopped in its second round once W8 had met
+  timing, with no result. The change is not in the flow.
 
 ``make signoff`` of b91576b from a clean clone (run V4, 22:19) built the
 slice to ``final.odb`` byte-identical to V3's at every stage (``cmp`` of
