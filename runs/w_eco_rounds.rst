@@ -221,8 +221,11 @@ read their input's extracted wires before the SDC
   row for the top's slack, under which nothing failed any more, and the
   row was removed.
 - **W9**, W8 with useful skew also for endpoints that meet setup by less
-  than the 0.05 ns margin: stopped in its second round once W8 had met
-  timing, with no result. The change is not in the flow.
+  than the 0.05 ns margin. Its round 2 delayed 20 leaves and gates with
+  38 buffers, none of them ``drop_count[5]``'s leaf, which the flow then
+  read above the margin after round 1's sizing. Stopped in round 2's
+  reroute once W8's ECO database showed that sizing, with no result; the
+  change is not in the flow.
 
 ``make signoff`` of b91576b from a clean clone (run V4, 22:19) built the
 slice to ``final.odb`` byte-identical to V3's at every stage (``cmp`` of
