@@ -708,3 +708,47 @@ parasitics.
      - 0 after ten router iterations and three ECO rounds; DRC and LVS clean
      - 572 hold buffers, 9,341 um2; port skew 0.400 ns; no slew, capacitance or fanout miss
      - v3_make_signoff.rst
+   * - W7
+     - scratch, b91576b's ECO (useful skew on clock gates) and finish stage on V3's routed top
+     - mfd_top
+     - finish stage; ``signoff run --only timing``
+     - -0.002 (sign-off; ``spec_last`` to ``u_spec_rx.drop_count[5]`` alone)
+     - -0.002
+     - +0.051 (sign-off)
+     - n/a
+     - 0
+     - 29 skew buffers on 9 leaves and 2 gates in round 2, 1 in round 3
+     - w_eco_rounds.rst
+   * - V4
+     - b91576b, ``make signoff`` from a clean clone
+     - mfd_slice
+     - stopped in the top's clock tree stage when 76cd342 changed the ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice byte-identical to V3's at every stage to ``final.odb``
+     - w_eco_rounds.rst
+   * - W8
+     - scratch, 76cd342's ECO (reference register picked on the wires) and finish stage on V3's routed top
+     - mfd_top
+     - finish stage; ``signoff run --only timing``
+     - +0.014 (sign-off)
+     - 0.00
+     - +0.051 (sign-off)
+     - n/a
+     - 0
+     - timing met in every mode
+     - w_eco_rounds.rst
+   * - W9
+     - scratch, W8 with useful skew for endpoints under the 0.05 ns margin
+     - mfd_top
+     - stopped in the ECO's round 2, no result
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not in the flow
+     - w_eco_rounds.rst
