@@ -11,7 +11,10 @@
 # read 0.63 ns against 0.595 ns and hold -0.10 ns. A second round on the
 # rerouted wires cleared both (scratch run V2e). A further round starts
 # while the extracted wires show a setup miss in the clk group, or a hold,
-# slew or capacitance miss, three rounds in all at most. Setup is sized in
+# slew or capacitance miss, five rounds in all at most (three up to run V5,
+# whose top ended its third round with 9 memory-test data pins of replica
+# banks 2 and 0 over the slew limit, up to 0.648 ns against 0.595 ns at
+# sign-off, after that round's reroute). Setup is sized in
 # the first round only: on V2's routed top a second round that sized for
 # setup again reached +0.03 ns before its reroute of 577 nets and -0.25 ns
 # after it, against -0.17 ns before the round (scratch run W1). Later
@@ -91,7 +94,7 @@ source $flow_dir/common/clock_cells.tcl
 source $flow_dir/common/useful_skew.tcl
 set route_options [list -output_drc $build_dir/5_3_eco.drc.rpt -or_seed 42 -droute_end_iter 10 -verbose 1]
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   if {$round > 1} {
     set setup_misses [llength [skew_failing_endpoints]]
     set hold [worst_slack -min]
