@@ -3,7 +3,7 @@ Design review
 ===============
 
 The plan was reviewed from the requirements and the plan alone, by working
-concrete cases through it. Rows C1 to C21 are the findings of the closure
+concrete cases through it. Rows C1 to C23 are the findings of the closure
 runs after RTL freeze, each with the run that showed it. Every fault below was shown with its failing case,
 and the specification carries the fix. Bench runs are named by their
 ``+test`` plusarg: ``workload``, ``mbist``, ``framing``, ``resets``,
@@ -348,10 +348,30 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        reroute than it gained (runs W1, W4). The ECO's reroute also brought
        hold and slew misses back (V2: hold -0.105 ns, slew 0.627 ns).
      - serious
-     - Partly closed. The ECO runs in up to three rounds; later rounds
-       buffer pins still over a limit, repair hold, and delay the clock
-       leaves of registers that capture setup misses
-       (``useful_skew.tcl``). Hold, slew and capacitance pass at both
-       levels (V3). Setup -0.110 ns remains on 3 top endpoints, two of them
-       clock-gate enables, which the script does not delay.
-     - runs V2e, W1, W2, W5, W6, V3
+     - Closed. The ECO runs in up to five rounds; later rounds buffer pins
+       still over a limit, repair hold, and delay the clock leaves of
+       registers that capture setup misses, and the clock pins of gates
+       whose enables miss (``useful_skew.tcl``). Top setup +0.062 ns
+       at sign-off (V5e).
+     - runs V2e, W1, W2, W5, W6, V3, W7, V5, V5e
+   * - C22
+     - The port budgets count from the register nearest the mean clock
+       arrival, which the SDC picks when it is read. The ECO read the SDC
+       before the routed wires, and on W7's finished top its pick put
+       ``spec_last`` to ``u_spec_rx.drop_count[5]`` at -0.179 ns where
+       sign-off, picking on the wires, read -0.002 ns; the ECO passed over
+       the path that sign-off failed.
+     - moderate
+     - The ECO and the finish stage read their input's extracted wires
+       before the SDC (``open_built.tcl``, 76cd342). On V3's routed top the
+       ECO's first round then sized the path, and sign-off read +0.014 ns
+       (W8).
+     - runs W7, W8, V5
+   * - C23
+     - The ECO stopped after three rounds although its third reroute left
+       9 memory-test data pins of replica banks 2 and 0 over the slew
+       limit (0.648 ns against 0.595 ns at sign-off, V5).
+     - moderate
+     - Up to five rounds (1aeb5b1); round 4 buffered the 9 pins and left
+       none over a limit (V5e).
+     - runs V5, V5e

@@ -103,7 +103,7 @@ synchronizer. The final check is flat timing across both levels with
 extracted parasitics.
 
 The table gives each slice port group with its budget and what flat timing
-of run V3 shows against it in the functional mode: the worst slack of the
+of run V5e shows against it in the functional mode: the worst slack of the
 group's paths through the four slices at slow (setup) and fast (hold), and
 the part of the worst path outside the slice. "Hold outside" flags a group
 whose path outside the slice is shorter than the budget's minimum, which the
@@ -124,66 +124,70 @@ the scan ports at 13.0 ns.
      - Reason
      - Flat setup, slow (ns)
      - Flat hold, fast (ns)
-     - Flags (V3)
+     - Flags (V5e)
    * - ``ctl_start``, ``ctl_busy``
      - in, out
      - 5.0
      - one-cycle handshake with the sequencer
-     - +3.847, +3.778
-     - +0.539, +0.500
+     - +3.832, +3.802
+     - +0.532, +0.494
      - none
    * - ``spw_valid``, ``spw_addr``, ``spw_data``
      - in
      - 5.0
      - spectrum writes from the receiver, registered at both ends
-     - +3.781, +3.805, +4.476
-     - +0.160, +0.093, +0.025
-     - hold outside (0.14 to 0.37 ns short at slow); hold slack at fast,
-       and at slow on ``spw_addr`` and ``spw_data``
+     - +3.970, +3.873, +4.363
+     - +0.141, +0.086, +0.023
+     - ``spw_valid``: hold outside slow, hold slack slow, hold outside
+       fast, hold slack fast; ``spw_addr``: hold outside slow, hold slack
+       slow, hold outside fast, hold slack fast; ``spw_data``: hold
+       outside slow, hold slack slow, hold outside fast, hold slack fast
    * - ``rep_valid``, ``rep_data``
      - in
      - 5.0
      - replica broadcast, four cycles from the bank's read
-     - +4.541, +4.488
-     - +0.523, +0.421
+     - +4.543, +4.596
+     - +0.499, +0.402
      - none
    * - ``res_valid``, ``res_data``
      - out
      - 5.0
      - magnitudes to the accumulator in the east strip, 3 mm away
-     - +0.315, +0.828
-     - +1.738, +0.879
-     - none
+     - +0.025, +0.996
+     - +1.883, +0.989
+     - ``res_valid``: setup slack slow
    * - ``bist_*`` inputs
      - in
      - 5.0
      - memory-test bus from the top's controller, captured by each collar
-     - +3.823 (``bist_clr``) to +4.148
-     - +0.266 to +0.356
-     - hold outside on ``bist_clr``, ``bist_port``, ``bist_re``,
-       ``bist_we`` (at most 0.05 ns short); hold slack at fast on
-       ``bist_en``, ``bist_port``, ``bist_re``, ``bist_we``
+     - +3.775 (``bist_clr``) to +4.184
+     - +0.256 to +0.333
+     - ``bist_clr``: hold outside slow, hold outside fast, hold slack
+       fast; ``bist_en``: hold slack fast; ``bist_port``: hold outside
+       slow, hold outside fast, hold slack fast; ``bist_re``: hold
+       outside slow, hold outside fast, hold slack fast; ``bist_we``:
+       hold outside slow, hold outside fast, hold slack fast
    * - ``bist_fail``
      - out
      - 5.0
      - sticky fail flags, read by the controller
-     - +5.237
-     - +0.263
+     - +5.156
+     - +0.281
      - none
    * - ``rst_n``
      - in
      - 5.0
      - reaches only the slice's reset synchronizer (recovery)
-     - +3.243
-     - +1.240
+     - +3.213
+     - +1.197
      - none
    * - ``scan_in``, ``scan_out``
      - in, out
      - 5.0 (13.0 in shift)
      - data only in shift, at 25 MHz
-     - +0.311, +0.993
-     - +0.850, +0.981
-     - setup outside on ``scan_in`` (5.461 ns against 5.0), setup slack
+     - +0.157, +0.964
+     - +0.885, +0.975
+     - ``scan_in``: setup outside slow, setup slack slow
    * - ``scan_en``, ``test_mode``
      - in
      - held by case analysis
@@ -423,50 +427,50 @@ check pin access at chip level with your router.
 Open items
 ==========
 
-The slice is signed off; the top is not. ``signoff/pending`` lists every
-open item with its figure, and ``runs/v3_make_signoff.rst`` gives the last
-full run (V3), whose layout is handed off. In short:
+Both levels are signed off. ``signoff/pending`` lists every open item with
+its figure, and ``runs/v5_make_signoff.rst`` gives the last full run (V5,
+with the top's ECO and later stages run again as V5e), whose layout is
+handed off. In short:
 
-* The top misses setup by 0.110 ns at slow in the func and mbist modes on
-  3 endpoints: the clock-gate enables of the candidate list's entries 7
-  and 5, from the accumulator, and ``spec_last`` into the spectrum
-  receiver's drop count. Flat timing shows the same miss.
-* The slice port budgets that flat timing flags are in the table above;
-  every flagged path meets timing flat.
+* Flat timing misses setup by 0.048 ns at slow in the func and mbist
+  modes on one endpoint: ``scan_in[37]`` to the first scan flop of slice
+  3, through the scan port's budget outside shift (2.12 ns) and 1.7 ns of
+  buffered wire inside the slice. The path carries data only in shift,
+  where it meets setup by 19.4 ns. Hold passes at slow and fast.
+* The slice port budgets that flat timing flags are in the table above.
 
-The hand-off views below come from run V3.
+The hand-off views below come from run V5e.
 
 .. code-block:: text
 
    file                                    bytes  commit
-   mfd_slice/fast_1p32V_m40C.spef       23342750  9d7bb55890f6
-   mfd_slice/mfd_slice.func.sdc            81100  3388c59b8429+changes
-   mfd_slice/mfd_slice.gds              34507560  9d7bb55890f6
-   mfd_slice/mfd_slice.lef                 35848  9d7bb55890f6
-   mfd_slice/mfd_slice.mbist.sdc           81448  3388c59b8429+changes
-   mfd_slice/mfd_slice.shift.sdc           81125  3388c59b8429+changes
-   mfd_slice/mfd_slice.v                 2843211  3388c59b8429+changes
-   mfd_slice/mfd_slice_fast.lib           129179  9d7bb55890f6
-   mfd_slice/mfd_slice_slow.lib           129173  9d7bb55890f6
-   mfd_slice/mfd_slice_typ.lib            129173  9d7bb55890f6
-   mfd_slice/slow_1p08V_125C.spef       23342750  9d7bb55890f6
-   mfd_slice/typ_1p20V_25C.spef         23342747  9d7bb55890f6
-   mfd_top/fast_1p32V_m40C.spef         39781774  3388c59b8429+changes
-   mfd_top/mfd_top.func.sdc               185535  3388c59b8429+changes
-   mfd_top/mfd_top.gds                  89274978  3388c59b8429+changes
-   mfd_top/mfd_top.lef                     74894  3388c59b8429+changes
-   mfd_top/mfd_top.mbist.sdc              185987  3388c59b8429+changes
-   mfd_top/mfd_top.shift.sdc              185659  3388c59b8429+changes
-   mfd_top/mfd_top.v                     4022376  3388c59b8429+changes
-   mfd_top/mfd_top_fast.lib               295640  3388c59b8429+changes
-   mfd_top/mfd_top_slow.lib               295630  3388c59b8429+changes
-   mfd_top/slow_1p08V_125C.spef         39781774  3388c59b8429+changes
-   mfd_top/typ_1p20V_25C.spef           39781771  3388c59b8429+changes
+   mfd_slice/fast_1p32V_m40C.spef       23341185  76cd34242237
+   mfd_slice/mfd_slice.func.sdc            81100  1aeb5b10e4ef+changes
+   mfd_slice/mfd_slice.gds              34501070  76cd34242237
+   mfd_slice/mfd_slice.lef                 35848  76cd34242237
+   mfd_slice/mfd_slice.mbist.sdc           81448  1aeb5b10e4ef+changes
+   mfd_slice/mfd_slice.shift.sdc           81125  1aeb5b10e4ef+changes
+   mfd_slice/mfd_slice.v                 2842887  1aeb5b10e4ef+changes
+   mfd_slice/mfd_slice_fast.lib           129179  76cd34242237
+   mfd_slice/mfd_slice_slow.lib           129175  76cd34242237
+   mfd_slice/mfd_slice_typ.lib            129175  76cd34242237
+   mfd_slice/slow_1p08V_125C.spef       23341185  76cd34242237
+   mfd_slice/typ_1p20V_25C.spef         23341182  76cd34242237
+   mfd_top/fast_1p32V_m40C.spef         39809185  1aeb5b10e4ef
+   mfd_top/mfd_top.func.sdc               186176  1aeb5b10e4ef+changes
+   mfd_top/mfd_top.gds                  89268110  1aeb5b10e4ef
+   mfd_top/mfd_top.lef                     74894  1aeb5b10e4ef
+   mfd_top/mfd_top.mbist.sdc              186628  1aeb5b10e4ef+changes
+   mfd_top/mfd_top.shift.sdc              186300  1aeb5b10e4ef+changes
+   mfd_top/mfd_top.v                     4018966  1aeb5b10e4ef+changes
+   mfd_top/mfd_top_fast.lib               295641  1aeb5b10e4ef
+   mfd_top/mfd_top_slow.lib               295635  1aeb5b10e4ef
+   mfd_top/slow_1p08V_125C.spef         39809185  1aeb5b10e4ef
+   mfd_top/typ_1p20V_25C.spef           39809182  1aeb5b10e4ef
 
-The slice's views carry commit 9d7bb55, where run V3 built them; the top's
-carry 3388c59, the commit at which its final database and the hand-off
-were written (the top's ECO ran at c178e97; at 3388c59 the four stages
-whose inputs had changed ran again with byte-identical databases;
-``runs/v3_make_signoff.rst``). "+changes" marks views
-written while the clone's ``runs/signoff.csv`` held the sign-off runs' new
+The slice's views carry commit 76cd342, where run V5 built them (1aeb5b1
+ran the slice's ECO again with a byte-identical database); the top's
+carry 1aeb5b1, where V5e built its final database and the hand-off was
+written (``runs/v5_make_signoff.rst``). "+changes" marks views written
+while the clone's ``runs/signoff.csv`` held the sign-off runs' new
 figures; no design or flow file differed from the commit.

@@ -650,7 +650,9 @@ list's gated branches arrive about 0.37 ns after the registers' mean and
 refinement about 0.15 ns before it (scratch run W4), and the paths from
 the candidate list into refinement miss setup by up to 0.37 ns after the
 ECO's first round. The ECO (``flow/common/eco.tcl``) therefore runs in up
-to three rounds on the extracted wires: the first sizes for setup and
+to five rounds on the extracted wires (three up to run V5, whose top
+ended its third round with 9 memory-test data pins of two replica banks
+over the slew limit): the first sizes for setup and
 repairs slew, capacitance, fanout and hold; each later round buffers the
 pins still over a limit, repairs hold, and puts ``sg13g2_buf_2`` cells
 ahead of each clock leaf whose registers capture a setup miss, by the miss

@@ -752,3 +752,36 @@ parasitics.
      - n/a
      - not in the flow
      - w_eco_rounds.rst
+   * - V5
+     - 76cd342, ``make signoff`` from a clean clone and an empty build folder (records and pending fast-forwarded to 7c91fd2 before the top's sign-off)
+     - mfd_slice
+     - ``signoff run``: SIGNOFF PASS (29); ``--release`` SIGNOFF PASS (30)
+     - +0.061 (sign-off)
+     - 0.00
+     - +0.046 (sign-off)
+     - n/a (CUGR)
+     - 0; DRC and LVS clean
+     - 223 hold buffers, 3,642 um2; worst capacitance 294.3 fF
+     - v5_make_signoff.rst
+   * - V5
+     - 76cd342, as above
+     - mfd_top
+     - ``signoff run``: SIGNOFF FAIL (29 pass; electrical: 9 slew pins); ``--release`` SIGNOFF FAIL (30 pass; electrical); flat timing FAIL (setup -0.048)
+     - +0.062 (sign-off)
+     - 0.00
+     - +0.049 (sign-off)
+     - 127 (FastRoute)
+     - 0 after three ECO rounds; DRC and LVS clean
+     - 523 hold buffers, 8,540 um2; port skew 0.428 ns; 9 replica-bank BIST data pins up to 0.648 ns slew (0.595)
+     - v5_make_signoff.rst
+   * - V5e
+     - 1aeb5b1, make in a copy of V5's build folder on the stages whose inputs changed (the top's ECO and later; the slice's ECO, byte-identical)
+     - mfd_top
+     - ``signoff run``: SIGNOFF PASS (30); ``--release`` SIGNOFF PASS (31); flat timing FAIL (setup -0.048, ``scan_in[37]`` into slice 3)
+     - +0.062 (sign-off)
+     - 0.00
+     - +0.049 (sign-off)
+     - 127 (FastRoute)
+     - 0 after four ECO rounds; DRC and LVS clean
+     - 523 hold buffers, 8,540 um2; port skew 0.428 ns; no slew, capacitance or fanout miss
+     - v5_make_signoff.rst

@@ -2,31 +2,31 @@ name,figure,value
 mfd_slice,bench_block_cycles,41814
 mfd_slice,bench_mbist_cycles,20506
 mfd_slice,bench_scale_cycles,5142
-mfd_slice,cell_area_um2,390455
+mfd_slice,cell_area_um2,390401
 mfd_slice,core_area_um2,1.49201e+06
 mfd_slice,die_area_um2,1.52205e+06
 mfd_slice,excepted_endpoints,0
 mfd_slice,exceptions,7
-mfd_slice,hold_slack_ns,0.048459
+mfd_slice,hold_slack_ns,0.046044
 mfd_slice,period_ns,8.474
-mfd_slice,power_mw,34.6446
-mfd_slice,setup_slack_ns,0.037346
+mfd_slice,power_mw,34.6513
+mfd_slice,setup_slack_ns,0.061389
 mfd_slice,synth_cells,28255
 mfd_slice,timed_endpoints,18675
-mfd_slice,wire_length_um,1.38894e+06
+mfd_slice,wire_length_um,1.3903e+06
 mfd_top,bench_block_cycles,41814
 mfd_top,bench_mbist_cycles,20506
 mfd_top,bench_scale_cycles,5142
-mfd_top,cell_area_um2,657159
+mfd_top,cell_area_um2,657932
 mfd_top,core_area_um2,1.02471e+07
 mfd_top,die_area_um2,1.05023e+07
 mfd_top,excepted_endpoints,11166
 mfd_top,exceptions,13
-mfd_top,hold_slack_ns,0.051316
+mfd_top,hold_slack_ns,0.049298
 mfd_top,max_delays_ns,48.474
 mfd_top,period_ns,8.474
-mfd_top,power_mw,187.235
-mfd_top,setup_slack_ns,-0.110099
+mfd_top,power_mw,187.194
+mfd_top,setup_slack_ns,0.061795
 mfd_top,synth_cells,18177
 mfd_top,timed_endpoints,48487
-mfd_top,wire_length_um,3.88141e+06
+mfd_top,wire_length_um,3.87873e+06
