@@ -676,7 +676,9 @@ extracted wires, so the ECO and the finish stage read their input's
 extracted wires before the SDC (``flow/common/open_built.tcl``); picked
 without wires on W7's finished top, the register put ``spec_last`` to
 ``u_spec_rx.drop_count[5]`` at -0.179 ns against sign-off's -0.002 ns, and
-picked on them at -0.010 ns.
+picked on them at -0.010 ns. With both changes the top met setup at
+sign-off by 0.062 ns and hold by 0.049 ns (run V5e,
+``runs/v5_make_signoff.rst``).
 
 The two clock domains meet only in ``ahb_regs``, through these crossings:
 
