@@ -434,8 +434,9 @@ handed off. In short:
 
 * Flat timing misses setup by 0.048 ns at slow in the func and mbist
   modes on one endpoint: ``scan_in[37]`` to the first scan flop of slice
-  3, through the scan port's budget outside shift (2.12 ns) and 1.7 ns of
-  buffered wire inside the slice. The path carries data only in shift,
+  3, through the scan port's budget outside shift (2.12 ns), 3.66 ns of
+  buffered wire from the port to slice 3's pin, and 1.7 ns more inside
+  the slice. The path carries data only in shift,
   where it meets setup by 19.4 ns. Hold passes at slow and fast.
 * The slice port budgets that flat timing flags are in the table above.
 

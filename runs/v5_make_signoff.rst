@@ -89,8 +89,9 @@ levels.
 Flat timing (``make flat-timing``): FAIL. Setup -0.048 ns at slow in the
 func and mbist modes on one endpoint: ``scan_in[37]`` to the first scan
 flop of slice 3 (``u_fft.imag_by_imag_low[18]``, pin SCD), through the
-scan port's budget outside shift (2.12 ns, a quarter of the period) and
-1.7 ns of buffered wire inside the slice. Hold +0.046 ns at slow and
+scan port's budget outside shift (2.12 ns, a quarter of the period),
+3.66 ns of buffered wire at the top from the port to slice 3's pin (12
+buffers), and 1.7 ns more inside the slice. Hold +0.046 ns at slow and
 +0.014 ns at fast; shift setup +19.42 ns. In V3 the same path read
 +0.091 ns.
 
