@@ -25,7 +25,7 @@ STAGE_SOURCES_4_3_repair := flow/common/hold_count.tcl
 STAGE_SOURCES_5_1_grt := flow/common/grt_setup.tcl
 STAGE_SOURCES_5_2_route := flow/common/extract.tcl
 STAGE_SOURCES_5_3_eco := flow/common/grt_setup.tcl flow/common/extract.tcl flow/common/fanout.tcl flow/common/useful_skew.tcl \
-  flow/common/clock_cells.tcl
+  flow/common/clock_cells.tcl $(wildcard flow/*/eco_margins.tcl)
 STAGE_SOURCES_5_4_finish := flow/common/grt_setup.tcl flow/common/extract.tcl
 
 COMMON := flow/common/open.tcl flow/common/open_built.tcl flow/common/save.tcl flow/common/tracks.tcl flow/sdc/margins.tcl

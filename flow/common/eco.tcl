@@ -25,6 +25,11 @@
 set routed_input 1
 source $::env(FLOW_DIR)/common/open_built.tcl
 
+# The level's own margins for this stage, where it has any
+if {[file exists $flow_dir/$level/eco_margins.tcl]} {
+  source $flow_dir/$level/eco_margins.tcl
+}
+
 # Reroute with the routing stages' layer reserves
 source $flow_dir/common/grt_setup.tcl
 
