@@ -40,6 +40,19 @@ status=$$?; cat $(3).out; \
 [ $$status -eq 0 ] && grep -q '^== $(1): PASS' $(3).out
 endef
 
+# Derates that the Liberty views leave out at each input group
+# Timed on the handed-over netlist, SPEF and functional SDC
+# (scripts/view_margins.tcl); the table goes with the views.
+# $(1) level
+define view_margins
+LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF)/$(1)/$(1).func.sdc OUTPUT=$(HANDOFF)/$(1)/$(1).view_margins.txt \
+  LIBERTY_slow="$($(1)_LIBERTY_slow)" LIBERTY_fast="$($(1)_LIBERTY_fast)" \
+  SPEF_slow="$$(echo $(HANDOFF)/$(1)/slow_*.spef)" SPEF_fast="$$(echo $(HANDOFF)/$(1)/fast_*.spef)" \
+  sta -no_init -no_splash -exit scripts/view_margins.tcl > $(BUILD)/$(1)/view_margins.log 2>&1 \
+  && grep '^== $(1): wrote' $(BUILD)/$(1)/view_margins.log \
+  || { tail $(BUILD)/$(1)/view_margins.log; exit 1; }
+endef
+
 # Collect the views of one level
 # The netlist leaves out fill cells. The parasitics are the sign-off run's,
 # which must have read this final database. Each mode's SDC is the project's
@@ -52,7 +65,7 @@ endef
 # $(1) level, $(2) abstract views
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(2) scripts/write_netlist.tcl scripts/write_sdc.tcl scripts/sdc_load_check.tcl
+handoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(2) scripts/write_netlist.tcl scripts/write_sdc.tcl scripts/sdc_load_check.tcl scripts/view_margins.tcl
 	@echo "== $(1): hand-off views"
 	test -n "$$$$(ls $(BUILD)/signoff/$(1)/parasitics/*.spef)" && test -f $(BUILD)/signoff/$(1)/report.json \
 	  || { echo "no sign-off parasitics for $(1): run signoff first"; exit 1; }
@@ -74,6 +87,7 @@ handoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(2) scripts/write
 	    $(OPENROAD) scripts/write_sdc.tcl 2>&1 | tee $(BUILD)/$(1)/handoff_sdc.$$$$mode.log | grep --line-buffered '^==' || exit 1; \
 	  $$(call sdc_load_check,$(1),$(HANDOFF)/$(1)/$(1).$$$$mode.sdc,$(BUILD)/$(1)/sdc_load.$$$$mode.log) || exit 1; \
 	done
+	$$(call view_margins,$(1))
 	for file in $(HANDOFF)/$(1)/*; do \
 	  case $$$$file in \
 	    *.gds) record=$(BUILD)/$(1)/final.gds.commit ;; \
