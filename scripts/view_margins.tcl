@@ -54,6 +54,11 @@ proc inside_delays {port path_delay corner} {
       set capture_clock $delay
     }
   }
+  # A path bounded by set_max_delay or set_min_delay (the resets into their
+  # synchronizers) has no capture clock: only its wire counts.
+  if {$capture_clock eq "" && [regexp -line {^\s+[-0-9.]+\s+[-0-9.]+\s+(max|min)_delay$} $text]} {
+    set capture_clock 0.0
+  }
   if {$pin_time eq "" || $arrival eq "" || $capture_clock eq ""} {
     error "unparsed path report from [get_full_name $port] at $corner:\n$text"
   }
