@@ -375,3 +375,22 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
      - Up to five rounds (1aeb5b1); round 4 buffered the 9 pins and left
        none over a limit (V5e).
      - runs V5, V5e
+   * - C24
+     - The slice's timing views carry no on-chip variation, so the top timed
+       the slice's inputs against setup and hold arcs that hold the slice's
+       own wire and clock tree at nominal delay. On V5e's top the view read
+       ``scan_in[37]`` into slice 3 at +0.120 ns and flat timing -0.048 ns,
+       and ``spw_data[10]``'s hold at +0.111 ns against +0.014 ns. The top's
+       own views, handed to chip integration, leave out the same part at its
+       inputs.
+     - serious
+     - The top's ECO times the paths that a slice captures with 0.20 ns more
+       setup and 0.10 ns more hold uncertainty at the slices' clock pins
+       (``flow/mfd_top/eco_margins.tcl``, derived from
+       ``scripts/view_margins.tcl`` on V5e's slice: 0.168 ns and 0.069 ns).
+       On V5e's routed top (scratch run X1) flat timing then passed: setup
+       +0.037 ns, ``scan_in[37]`` +0.282 ns, hold +0.012 ns; run V6
+       (``make signoff`` of 210159d) repeated it byte for byte. The
+       hand-off includes each level's table of the derates that its views
+       leave out, and the integration notes tell how to apply it.
+     - runs V5e, X1, V6 (flat timing passes)

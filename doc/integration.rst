@@ -103,7 +103,7 @@ synchronizer. The final check is flat timing across both levels with
 extracted parasitics.
 
 The table gives each slice port group with its budget and what flat timing
-of run V5e shows against it in the functional mode: the worst slack of the
+of run V6 shows against it in the functional mode: the worst slack of the
 group's paths through the four slices at slow (setup) and fast (hold), and
 the part of the worst path outside the slice. "Hold outside" flags a group
 whose path outside the slice is shorter than the budget's minimum, which the
@@ -124,44 +124,42 @@ the scan ports at 13.0 ns.
      - Reason
      - Flat setup, slow (ns)
      - Flat hold, fast (ns)
-     - Flags (V5e)
+     - Flags (V6)
    * - ``ctl_start``, ``ctl_busy``
      - in, out
      - 5.0
      - one-cycle handshake with the sequencer
-     - +3.832, +3.802
-     - +0.532, +0.494
+     - +3.832, +3.804
+     - +0.534, +0.493
      - none
    * - ``spw_valid``, ``spw_addr``, ``spw_data``
      - in
      - 5.0
      - spectrum writes from the receiver, registered at both ends
-     - +3.970, +3.873, +4.363
-     - +0.141, +0.086, +0.023
+     - +3.971, +3.888, +4.362
+     - +0.141, +0.365, +0.229
      - ``spw_valid``: hold outside slow, hold slack slow, hold outside
-       fast, hold slack fast; ``spw_addr``: hold outside slow, hold slack
-       slow, hold outside fast, hold slack fast; ``spw_data``: hold
-       outside slow, hold slack slow, hold outside fast, hold slack fast
+       fast, hold slack fast; ``spw_data``: hold outside fast
    * - ``rep_valid``, ``rep_data``
      - in
      - 5.0
      - replica broadcast, four cycles from the bank's read
-     - +4.543, +4.596
-     - +0.499, +0.402
+     - +4.544, +4.596
+     - +0.496, +0.402
      - none
    * - ``res_valid``, ``res_data``
      - out
      - 5.0
      - magnitudes to the accumulator in the east strip, 3 mm away
-     - +0.025, +0.996
-     - +1.883, +0.989
+     - +0.037, +0.993
+     - +1.874, +0.990
      - ``res_valid``: setup slack slow
    * - ``bist_*`` inputs
      - in
      - 5.0
      - memory-test bus from the top's controller, captured by each collar
-     - +3.775 (``bist_clr``) to +4.184
-     - +0.256 to +0.333
+     - +3.773 (``bist_clr``) to +4.185
+     - +0.253 to +0.333
      - ``bist_clr``: hold outside slow, hold outside fast, hold slack
        fast; ``bist_en``: hold slack fast; ``bist_port``: hold outside
        slow, hold outside fast, hold slack fast; ``bist_re``: hold
@@ -171,22 +169,22 @@ the scan ports at 13.0 ns.
      - out
      - 5.0
      - sticky fail flags, read by the controller
-     - +5.156
+     - +5.158
      - +0.281
      - none
    * - ``rst_n``
      - in
      - 5.0
      - reaches only the slice's reset synchronizer (recovery)
-     - +3.213
+     - +3.207
      - +1.197
      - none
    * - ``scan_in``, ``scan_out``
      - in, out
      - 5.0 (13.0 in shift)
      - data only in shift, at 25 MHz
-     - +0.157, +0.964
-     - +0.885, +0.975
+     - +0.221, +0.966
+     - +0.890, +0.973
      - ``scan_in``: setup outside slow, setup slack slow
    * - ``scan_en``, ``test_mode``
      - in
@@ -405,6 +403,23 @@ in test mode, such as ``rst_n`` through the reset synchronizers' bypass,
 which run at the 25 MHz shift clock. Time the shift mode on the netlist and
 SPEF, not on the views.
 
+The Liberty views carry no on-chip variation. A derate that your timer puts
+on the block's cells reaches the views' delay arcs (clock to output), but not
+their setup and hold arcs, which hold the block's own path from the pin to its
+first register, and that register's clock tree, at their nominal delays.
+Each level's hand-off therefore includes ``LEVEL.view_margins.txt``, written
+by ``scripts/view_margins.tcl`` on the handed-over netlist, SPEF and
+functional SDC: for each input group, the time that the block's 5% derates
+add inside it, at slow for setup and at fast for hold. Add it at the pin as
+margin when you time the views, or time the netlist and SPEF instead. On the
+top of run V6 it reaches 0.35 ns for setup on the spectrum and report links
+(``spec_last`` 0.352 ns, ``rpt_ready`` 0.348 ns), 0.22 ns on AHB-Lite and
+0.40 ns on ``scan_in``, and 0.16 ns for hold. For an input that a slice
+captures (``scan_in`` of the slice chains), add the slice's figure from
+``mfd_slice.view_margins.txt`` as well, since the top's table times the slice
+by its view. The top's own ECO applies the slice's figures in the same way
+(*Specification*, Clocks).
+
 The SDC files stand alone. The project's own constraints count the port
 budgets from the registers' mean clock arrival through a helper of its
 sign-off tool, so each mode's constraints are written by the timer with
@@ -427,51 +442,53 @@ check pin access at chip level with your router.
 Open items
 ==========
 
-Both levels are signed off. ``signoff/pending`` lists every open item with
-its figure, and ``runs/v5_make_signoff.rst`` gives the last full run (V5,
-with the top's ECO and later stages run again as V5e), whose layout is
-handed off. In short:
+Both levels and the flat run are signed off, from one ``make signoff`` of
+commit 210159d (run V6, ``runs/v6_make_signoff.rst``), whose layout is
+handed off; ``signoff/pending`` is empty. To note:
 
-* Flat timing misses setup by 0.048 ns at slow in the func and mbist
-  modes on one endpoint: ``scan_in[37]`` to the first scan flop of slice
-  3, through the scan port's budget outside shift (2.12 ns), 3.66 ns of
-  buffered wire from the port to slice 3's pin, and 1.7 ns more inside
-  the slice. The path carries data only in shift,
-  where it meets setup by 19.4 ns. Hold passes at slow and fast.
-* The slice port budgets that flat timing flags are in the table above.
+* Hold at fast is +0.012 ns at the top's sign-off and in flat timing, on a
+  scan hop inside refinement.
+* The Liberty views leave out the block's own on-chip variation at their
+  check arcs (above, and ``LEVEL.view_margins.txt``).
+* The slice port budgets that flat timing flags are in the table above;
+  flat timing passes on every one of them.
 
-The hand-off views below come from run V5e.
+The hand-off views below come from run V6.
 
 .. code-block:: text
 
    file                                    bytes  commit
-   mfd_slice/fast_1p32V_m40C.spef       23341185  76cd34242237
-   mfd_slice/mfd_slice.func.sdc            81100  1aeb5b10e4ef+changes
-   mfd_slice/mfd_slice.gds              34501070  76cd34242237
-   mfd_slice/mfd_slice.lef                 35848  76cd34242237
-   mfd_slice/mfd_slice.mbist.sdc           81448  1aeb5b10e4ef+changes
-   mfd_slice/mfd_slice.shift.sdc           81125  1aeb5b10e4ef+changes
-   mfd_slice/mfd_slice.v                 2842887  1aeb5b10e4ef+changes
-   mfd_slice/mfd_slice_fast.lib           129179  76cd34242237
-   mfd_slice/mfd_slice_slow.lib           129175  76cd34242237
-   mfd_slice/mfd_slice_typ.lib            129175  76cd34242237
-   mfd_slice/slow_1p08V_125C.spef       23341185  76cd34242237
-   mfd_slice/typ_1p20V_25C.spef         23341182  76cd34242237
-   mfd_top/fast_1p32V_m40C.spef         39809185  1aeb5b10e4ef
-   mfd_top/mfd_top.func.sdc               186176  1aeb5b10e4ef+changes
-   mfd_top/mfd_top.gds                  89268110  1aeb5b10e4ef
-   mfd_top/mfd_top.lef                     74894  1aeb5b10e4ef
-   mfd_top/mfd_top.mbist.sdc              186628  1aeb5b10e4ef+changes
-   mfd_top/mfd_top.shift.sdc              186300  1aeb5b10e4ef+changes
-   mfd_top/mfd_top.v                     4018966  1aeb5b10e4ef+changes
-   mfd_top/mfd_top_fast.lib               295641  1aeb5b10e4ef
-   mfd_top/mfd_top_slow.lib               295635  1aeb5b10e4ef
-   mfd_top/slow_1p08V_125C.spef         39809185  1aeb5b10e4ef
-   mfd_top/typ_1p20V_25C.spef           39809182  1aeb5b10e4ef
+   mfd_slice/fast_1p32V_m40C.spef       23341185  210159dd1d6e
+   mfd_slice/mfd_slice.func.sdc            81100  210159dd1d6e+changes
+   mfd_slice/mfd_slice.gds              34501070  210159dd1d6e
+   mfd_slice/mfd_slice.lef                 35848  210159dd1d6e
+   mfd_slice/mfd_slice.mbist.sdc           81448  210159dd1d6e+changes
+   mfd_slice/mfd_slice.shift.sdc           81125  210159dd1d6e+changes
+   mfd_slice/mfd_slice.v                 2842887  210159dd1d6e+changes
+   mfd_slice/mfd_slice.view_margins.txt         1914  210159dd1d6e+changes
+   mfd_slice/mfd_slice_fast.lib           129179  210159dd1d6e
+   mfd_slice/mfd_slice_slow.lib           129175  210159dd1d6e
+   mfd_slice/mfd_slice_typ.lib            129175  210159dd1d6e
+   mfd_slice/slow_1p08V_125C.spef       23341185  210159dd1d6e
+   mfd_slice/typ_1p20V_25C.spef         23341182  210159dd1d6e
+   mfd_top/fast_1p32V_m40C.spef         39832883  210159dd1d6e
+   mfd_top/mfd_top.func.sdc               184894  210159dd1d6e+changes
+   mfd_top/mfd_top.gds                  89281354  210159dd1d6e
+   mfd_top/mfd_top.lef                     74894  210159dd1d6e+changes
+   mfd_top/mfd_top.mbist.sdc              185346  210159dd1d6e+changes
+   mfd_top/mfd_top.shift.sdc              185018  210159dd1d6e+changes
+   mfd_top/mfd_top.v                     4019676  210159dd1d6e+changes
+   mfd_top/mfd_top.view_margins.txt         1722  210159dd1d6e+changes
+   mfd_top/mfd_top_fast.lib               295641  210159dd1d6e+changes
+   mfd_top/mfd_top_slow.lib               295635  210159dd1d6e+changes
+   mfd_top/slow_1p08V_125C.spef         39832883  210159dd1d6e
+   mfd_top/typ_1p20V_25C.spef           39832880  210159dd1d6e
 
-The slice's views carry commit 76cd342, where run V5 built them (1aeb5b1
-ran the slice's ECO again with a byte-identical database); the top's
-carry 1aeb5b1, where V5e built its final database and the hand-off was
-written (``runs/v5_make_signoff.rst``). "+changes" marks views written
-while the clone's ``runs/signoff.csv`` held the sign-off runs' new
-figures; no design or flow file differed from the commit.
+Every view carries commit 210159d, where run V6 built both levels, ran
+their sign-off and wrote the hand-off. The top's LEF and Liberty, written
+after its sign-off, carry "+changes", and so do the netlists, SDC files
+and tables written by the hand-off: the clone's
+``runs/signoff.csv`` then held the sign-off runs' new figures; no design or
+flow file differed from the commit. The two ``view_margins.txt`` lines
+stand four characters out of column, since their names are longer than the
+listing's first column.

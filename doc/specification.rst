@@ -680,6 +680,24 @@ picked on them at -0.010 ns. With both changes the top met setup at
 sign-off by 0.062 ns and hold by 0.049 ns (run V5e,
 ``runs/v5_make_signoff.rst``).
 
+The slice's timing views carry no on-chip variation: the top's timer derates
+their delay arcs, but a setup or hold arc at a slice input holds the slice's
+wire to its first register and its clock tree at nominal delay, where flat
+timing derates both by 5%. On V5e's top the view read ``scan_in[37]`` into
+slice 3 at +0.120 ns and flat timing at -0.048 ns, and ``spw_data[10]``'s
+hold at +0.111 ns against +0.014 ns. ``scripts/view_margins.tcl`` measures
+what the views leave out at each input on the slice's hand-off: 0.168 ns for
+setup on ``scan_in`` (1.72 ns from the pin to the chain's first flop, 1.63 ns
+of tree) and at most 0.130 ns on the other inputs at slow, and up to 0.069 ns
+for hold at fast. The top's ECO therefore times every path that a slice
+captures with 0.20 ns more setup uncertainty and 0.10 ns more hold
+uncertainty than the clock's own, set on the slices' clock pins
+(``flow/mfd_top/eco_margins.tcl``); sign-off keeps the constraints as they
+are, and flat timing checks the outcome. In run V6 (``make signoff`` of
+210159d) the top met setup at sign-off by 0.054 ns and hold by 0.012 ns,
+and flat timing passed: setup +0.037 ns, ``scan_in[37]`` +0.282 ns, hold
++0.012 ns at fast (``runs/v6_make_signoff.rst``).
+
 The two clock domains meet only in ``ahb_regs``, through these crossings:
 
 * the replica write FIFO, eight entries with Gray-coded pointers,

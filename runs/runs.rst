@@ -785,3 +785,36 @@ parasitics.
      - 0 after four ECO rounds; DRC and LVS clean
      - 523 hold buffers, 8,540 um2; port skew 0.428 ns; no slew, capacitance or fanout miss
      - v5_make_signoff.rst
+   * - X1
+     - 3ae5f04 (scratch), the ECO with the slice-boundary margins on V5e's routed top, then the finish stage, ``signoff run --only timing`` and flat timing
+     - mfd_top
+     - ``--only timing``: SIGNOFF PARTIAL, 8 of 8 pass; flat timing PASS (setup +0.037, ``scan_in[37]`` +0.282)
+     - +0.054 (sign-off)
+     - 0.00
+     - +0.012 (sign-off)
+     - 127 (FastRoute, as V5e)
+     - 0 after two ECO rounds
+     - 543 hold buffers, 8,867 um2; 31 useful-skew buffers
+     - v6_make_signoff.rst
+   * - V6
+     - 210159d, ``THREADS=8 make signoff`` from a clean clone, run to its end
+     - mfd_slice
+     - ``signoff run``: SIGNOFF PASS (29); ``--release`` SIGNOFF PASS (30)
+     - +0.061 (sign-off)
+     - 0.00
+     - +0.046 (sign-off)
+     - n/a (CUGR)
+     - 0; DRC and LVS clean
+     - final database byte-identical to V5's; 223 hold buffers, 3,642 um2
+     - v6_make_signoff.rst
+   * - V6
+     - 210159d, as above
+     - mfd_top
+     - ``signoff run``: SIGNOFF PASS (30); ``--release`` SIGNOFF PASS (31); flat timing PASS; own checks pass (16 of 16 steps)
+     - +0.054 (sign-off)
+     - 0.00
+     - +0.012 (sign-off)
+     - 127 (FastRoute)
+     - 0 after two ECO rounds; DRC and LVS clean
+     - final database byte-identical to X1's; 543 hold buffers, 8,867 um2; port skew 0.429 ns; worst slew 0.590 ns (0.595)
+     - v6_make_signoff.rst

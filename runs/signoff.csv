@@ -17,16 +17,16 @@ mfd_slice,wire_length_um,1.3903e+06
 mfd_top,bench_block_cycles,41814
 mfd_top,bench_mbist_cycles,20506
 mfd_top,bench_scale_cycles,5142
-mfd_top,cell_area_um2,657932
+mfd_top,cell_area_um2,658125
 mfd_top,core_area_um2,1.02471e+07
 mfd_top,die_area_um2,1.05023e+07
 mfd_top,excepted_endpoints,11166
 mfd_top,exceptions,13
-mfd_top,hold_slack_ns,0.049298
+mfd_top,hold_slack_ns,0.011598
 mfd_top,max_delays_ns,48.474
 mfd_top,period_ns,8.474
-mfd_top,power_mw,187.194
-mfd_top,setup_slack_ns,0.061795
+mfd_top,power_mw,187.217
+mfd_top,setup_slack_ns,0.054253
 mfd_top,synth_cells,18177
 mfd_top,timed_endpoints,48487
-mfd_top,wire_length_um,3.87873e+06
+mfd_top,wire_length_um,3.8791e+06
