@@ -166,6 +166,9 @@ view-margin tables (``mfd_slice.view_margins.txt``,
 AHB-Lite up to 0.223 ns for setup at slow, and up to 0.162 ns for hold at
 fast.
 
+CI: ``.ci/run`` on a clean clone of 7ece67f (210159d with this record and
+the documents) with an empty HOME: 17 of 17 steps pass, 12.2 minutes.
+
 What is left
 ============
 
