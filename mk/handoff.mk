@@ -28,13 +28,19 @@ mfd_top_LIBERTY_fast := $(STDCELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(HANDOFF)/mfd_slice/mfd_slice_fast.lib
 
+# The handed-over views of a level, as scripts/read_handoff.tcl reads them
+# $(1) level, $(2) SDC
+define handoff_views
+LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(2) \
+  LIBERTY_slow="$($(1)_LIBERTY_slow)" LIBERTY_fast="$($(1)_LIBERTY_fast)" \
+  SPEF_slow="$$(echo $(HANDOFF)/$(1)/slow_*.spef)" SPEF_fast="$$(echo $(HANDOFF)/$(1)/fast_*.spef)"
+endef
+
 # Load an SDC on the handed-over views of a level in a fresh timer
 # Only the verdict line counts as a pass, since an SDC can end the session early.
 # $(1) level, $(2) SDC, $(3) log
 define sdc_load_check
-LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(2) LOG=$(3) CORNERS="slow fast" \
-  LIBERTY_slow="$($(1)_LIBERTY_slow)" LIBERTY_fast="$($(1)_LIBERTY_fast)" \
-  SPEF_slow="$$(echo $(HANDOFF)/$(1)/slow_*.spef)" SPEF_fast="$$(echo $(HANDOFF)/$(1)/fast_*.spef)" \
+$(call handoff_views,$(1),$(2)) LOG=$(3) CORNERS="slow fast" \
   sta -no_init -no_splash -exit scripts/sdc_load_check.tcl > $(3).out 2>&1; \
 status=$$?; cat $(3).out; \
 [ $$status -eq 0 ] && grep -q '^== $(1): PASS' $(3).out
@@ -45,9 +51,7 @@ endef
 # (scripts/view_margins.tcl); the table goes with the views.
 # $(1) level
 define view_margins
-LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF)/$(1)/$(1).func.sdc OUTPUT=$(HANDOFF)/$(1)/$(1).view_margins.txt \
-  LIBERTY_slow="$($(1)_LIBERTY_slow)" LIBERTY_fast="$($(1)_LIBERTY_fast)" \
-  SPEF_slow="$$(echo $(HANDOFF)/$(1)/slow_*.spef)" SPEF_fast="$$(echo $(HANDOFF)/$(1)/fast_*.spef)" \
+$(call handoff_views,$(1),$(HANDOFF)/$(1)/$(1).func.sdc) OUTPUT=$(HANDOFF)/$(1)/$(1).view_margins.txt \
   sta -no_init -no_splash -exit scripts/view_margins.tcl > $(BUILD)/$(1)/view_margins.log 2>&1 \
   && grep '^== $(1): wrote' $(BUILD)/$(1)/view_margins.log \
   || { tail $(BUILD)/$(1)/view_margins.log; exit 1; }
@@ -65,7 +69,7 @@ endef
 # $(1) level, $(2) abstract views
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(2) scripts/write_netlist.tcl scripts/write_sdc.tcl scripts/sdc_load_check.tcl scripts/view_margins.tcl
+handoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(2) scripts/write_netlist.tcl scripts/write_sdc.tcl scripts/sdc_load_check.tcl scripts/view_margins.tcl scripts/read_handoff.tcl
 	@echo "== $(1): hand-off views"
 	test -n "$$$$(ls $(BUILD)/signoff/$(1)/parasitics/*.spef)" && test -f $(BUILD)/signoff/$(1)/report.json \
 	  || { echo "no sign-off parasitics for $(1): run signoff first"; exit 1; }

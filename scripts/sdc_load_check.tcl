@@ -10,19 +10,9 @@ puts "== $level: loading [file tail $::env(SDC)] on [file tail $::env(NETLIST)]"
 # Everything the session prints from here goes to the log alone, which is
 # judged below.
 sta::redirect_file_begin $log_file
+source [file join [file dirname [file normalize [info script]]] read_handoff.tcl]
 set failed [catch {
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach library $::env(LIBERTY_$corner) {
-      read_liberty -corner $corner $library
-    }
-  }
-  read_verilog $::env(NETLIST)
-  link_design $level
-  foreach corner $corners {
-    read_spef -corner $corner $::env(SPEF_$corner)
-  }
-  read_sdc $::env(SDC)
+  read_handoff_views $level $corners
 
   # Report the worst slack at each corner
   foreach corner $corners {

@@ -16,18 +16,8 @@ set level $::env(LEVEL)
 set corners {slow fast}
 set output $::env(OUTPUT)
 
-define_corners {*}$corners
-foreach corner $corners {
-  foreach library $::env(LIBERTY_$corner) {
-    read_liberty -corner $corner $library
-  }
-}
-read_verilog $::env(NETLIST)
-link_design $level
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF_$corner)
-}
-read_sdc $::env(SDC)
+source [file join [file dirname [file normalize [info script]]] read_handoff.tcl]
+read_handoff_views $level $corners
 
 # Part of the worst path from a pin inside the level: {data capture_clock}
 # The port's line gives the time at the pin, the first data arrival line the
