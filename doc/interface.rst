@@ -638,14 +638,15 @@ follows. Bursts are handled as a sequence of single transfers, and
 ``ahb_burst`` and ``ahb_prot`` are not used. Only ``ahb_addr[15:2]`` is
 decoded. ``ahb_rdata`` is 0 outside the data phase of a read.
 
-.. list-table:: Data phase, once the first status snapshot after a reset has arrived
+.. list-table:: Data phase in normal operation
    :header-rows: 1
    :widths: 42 58
 
    * - Transfer
      - Data phase
    * - IDLE or BUSY
-     - zero wait states, OKAY
+     - zero wait states, OKAY, also in reset and during the hold after it
+       (see Reset and ``ahb_readyout``)
    * - read of any register
      - zero wait states, OKAY
    * - write of THRESH, WINDOW, ERR or a read-only register
@@ -708,7 +709,11 @@ Reset and ``ahb_readyout``
 
 The slave takes no transfer into effect while its logic is in reset, and
 after either reset it holds the first transfer until status has crossed from
-the ``clk`` domain, so a read after a reset never shows stale status.
+the ``clk`` domain, so a read after a reset never shows stale status. The
+data phase of an IDLE or BUSY transfer, or of an address phase with
+``ahb_sel`` at 0, is never held. It completes at the next edge with OKAY, as
+the AMBA AHB protocol specification asks (section Transfer types). In
+release 1.0 the hold after a reset stretched these data phases too.
 
 While ``hresetn`` is low, ``ahb_readyout`` is 1 and ``ahb_resp`` is 0, as the
 AMBA AHB protocol specification asks of a slave in reset (section Reset). The
@@ -730,7 +735,7 @@ the ``hclk`` edges after ``hresetn`` rises.
 
 .. list-table:: ``ahb_readyout`` after ``hresetn``
    :header-rows: 1
-   :widths: 20 80
+   :widths: 28 72
 
    * - Edges
      - ``ahb_readyout`` at the pins
@@ -738,22 +743,30 @@ the ``hclk`` edges after ``hresetn`` rises.
      - 1. An address phase taken at h1, h2 or h3 is kept, ``ahb_readyout``
        is 0 from the next edge on, and the kept address phase is taken at
        h4. Otherwise an address phase can be taken at h4.
-   * - h5 to h8
-     - 0, because the first snapshot arrives at h7. A transfer taken at h4
-       that gets ERROR at its address completes at h6 all the same, and a
-       refused CTRL or MBIST write at h7.
+   * - h5 to h8, after a transfer taken at h4
+     - 0, because the first snapshot arrives at h7. The transfer completes
+       at h9. One that gets ERROR at its address completes at h6 all the
+       same, and a refused CTRL or MBIST write at h7.
+   * - h5 to h8, with no transfer taken at h4
+     - 1 while the data phase in flight is IDLE. A transfer taken at h5 to
+       h8 is kept in the same registers, ``ahb_readyout`` is 0 from the
+       next edge to h9, and the slave carries the transfer out at h9 as if
+       its address phase came then. A read completes at h10.
+   * - h5 to h8, with no transfer taken at h4, release 1.0
+     - 0, as after a transfer. The IDLE completes at h9, and the first
+       transfer is taken at h9 at the earliest.
    * - h9 on
-     - as in normal operation. The first transfer completes at h9.
+     - as in normal operation
 
-After ``rst_n`` alone the same hold applies. STATUS.CLK_RESET is set by the
-second ``hclk`` edge after ``rst_n`` falls and cleared by the second or third
-after it rises. ``ahb_readyout`` is then 0 at the four ``hclk`` edges after
-the one that clears CLK_RESET, because the first snapshot arrives at the
-third of them, and the first transfer completes at the fifth. While
-``rst_n`` alone is low, accesses go on with the usual wait states. Note
-that while ``ahb_readyout`` is held at 0 after either reset, an IDLE
-transfer waits too, although the AMBA AHB protocol specification (section
-Transfer types) asks for a zero-wait OKAY to IDLE.
+After ``rst_n`` alone the same hold applies, with the ``hclk`` edge c that
+clears STATUS.CLK_RESET in place of h4. CLK_RESET is set by the second
+``hclk`` edge after ``rst_n`` falls and cleared by the second or third after
+it rises. Up to edge c accesses go on with the usual wait states, and no
+address phase is kept. A transfer taken at c holds ``ahb_readyout`` at 0 at
+c+1 to c+4, because the first snapshot arrives at c+3, and completes at c+5.
+With no transfer taken at c, ``ahb_readyout`` stays 1, and a transfer taken
+at c+1 to c+4 is kept and carried out at c+5, so a read completes at c+6. In
+release 1.0, ``ahb_readyout`` is 0 at c+1 to c+4 in either case.
 
 The two registers that keep an address phase are cleared by the first two
 ``hclk`` edges of a reset. At power-on, and when ``hresetn`` falls within two

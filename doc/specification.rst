@@ -751,8 +751,10 @@ released by its own clock, so no pointer or toggle is left half reset.
    then stops. A running MBIST goes on. Its status, SCALE_CYCLES and
    BLOCK_COUNT are kept in the ``clk`` domain and read again once the first
    snapshot has arrived after the release. The slave drives ``ahb_readyout``
-   high during the reset and holds it low after the release until that
-   snapshot has arrived, as given in *Interface*.
+   high during the reset and holds the first transfer after the release
+   until that snapshot has arrived, as given in *Interface*. An IDLE data
+   phase completes at once meanwhile. In release 1.0 ``ahb_readyout``
+   stayed low until then, so an IDLE waited too.
 
 Minimum lengths
    ``rst_n`` must stay low for at least 12 ``clk`` cycles (101.7 ns), and
@@ -761,16 +763,16 @@ Minimum lengths
    of every crossing, so no clock edge is needed to clear the pipelines, the
    FIFO pointers or the handshakes. Two things still need clock edges while
    ``rst_n`` is low. The ``hclk`` side sees ``rst_n`` only through a two-flop
-   synchronizer (STATUS.CLK_RESET, and the hold of ``ahb_readyout`` after the
-   release), so ``rst_n`` must be sampled low by at least one ``hclk`` edge
-   even if the first sample goes metastable, which takes two ``hclk``
-   periods (40 ns). 12 ``clk`` cycles span five ``hclk`` edges. The SRAM
-   wrappers' ``BIST_EN`` registers have no reset and take the collars' reset
+   synchronizer (STATUS.CLK_RESET, and the hold of the first transfer
+   after the release), so ``rst_n`` must be sampled low by at least one
+   ``hclk`` edge even if the first sample goes metastable, which takes two
+   ``hclk`` periods (40 ns). 12 ``clk`` cycles span five ``hclk`` edges.
+   The SRAM wrappers' ``BIST_EN`` registers have no reset and take the collars' reset
    value within two ``clk`` edges, well inside the 12. ``hresetn`` needs no
    clock edge except for the AHB-Lite slave's two flags without reset that
-   mark an address phase taken as it leaves reset. They clear at the first
-   two ``hclk`` edges of the reset, so its 5 cycles still leave a wide
-   margin. The testbench applies both resets at these lengths.
+   mark a kept address phase. They clear at the first two ``hclk`` edges
+   of the reset, so its 5 cycles still leave a wide margin. The testbench
+   applies both resets at these lengths.
 
 
 Modes and constraints
@@ -1177,7 +1179,9 @@ BIST compare
    release, where it took the first transfer before. Every transfer after a
    reset still waits for the first status snapshot or gets ERROR under the
    usual rules, and the first transfer after ``hresetn`` completes at the
-   same edge as before.
+   same edge as before. In release 1.0 an IDLE data phase waited for that
+   snapshot too. From release 1.1 it completes at once, and the same
+   registers keep a transfer that arrives while the slave waits.
 
 Refinement report word
    At the routed top, setup missed by 1.41 ns on 182 endpoints from

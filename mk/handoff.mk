@@ -2,12 +2,26 @@
 
 HANDOFF := $(BUILD)/handoff
 
-# Top abstract
-# The top's views name the slow and fast corners only.
-TOP_VIEWS := $(addprefix $(BUILD)/mfd_top/abstract/,mfd_top.lef mfd_top_slow.lib mfd_top_fast.lib)
+# The released top
+# Release 1.1 is the top after its functional ECO (mk/eco1.mk), with release
+# 1.0's slice. HANDOFF_TOP=$(BUILD)/mfd_top HANDOFF_TOP_SIGNOFF=mfd_top hands
+# over release 1.0's top instead.
+HANDOFF_TOP ?= $(BUILD)/mfd_top_eco1
+HANDOFF_TOP_SIGNOFF ?= mfd_top_eco1
 
-$(TOP_VIEWS) &: $(BUILD)/mfd_top/final.odb flow/common/abstract.tcl $(COMMON) flow/mfd_top/views.tcl flow/sdc/mfd_top.abstract.sdc $(mfd_top_VIEWS)
-	$(call abstract_views,mfd_top,slow fast)
+# Top abstract
+# The top's views name the slow and fast corners only. Each is written in a
+# session of its own, as the slice's are.
+TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/abstract/,mfd_top.lef mfd_top_slow.lib mfd_top_fast.lib)
+
+$(TOP_VIEWS) &: $(HANDOFF_TOP)/final.odb flow/common/abstract.tcl $(COMMON) flow/mfd_top/views.tcl flow/sdc/mfd_top.abstract.sdc $(mfd_top_VIEWS)
+	mkdir -p $(HANDOFF_TOP)/abstract
+	for corner in slow fast; do \
+	  LEVEL=mfd_top FLOW_DIR=flow BUILD_DIR=$(HANDOFF_TOP) THREADS=$(THREADS) SDC=flow/sdc/mfd_top.abstract.sdc \
+	    INPUT=$(HANDOFF_TOP)/final.odb OUTPUT=$(HANDOFF_TOP)/abstract CORNERS=$$corner ROUTING_LAYERS=$(mfd_top_ROUTING_LAYERS) \
+	    $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(HANDOFF_TOP)/abstract.$$corner.log | grep --line-buffered '^==' || exit 1; \
+	done
+	$(call record_commit,$(HANDOFF_TOP)/abstract/mfd_top)
 
 .PHONY: mfd_top-abstract
 mfd_top-abstract: $(TOP_VIEWS)
@@ -49,12 +63,12 @@ endef
 # Derates that the Liberty views leave out at each input group
 # Timed on the handed-over netlist, SPEF and functional SDC
 # (scripts/view_margins.tcl); the table goes with the views.
-# $(1) level
+# $(1) level, $(2) build folder
 define view_margins
 $(call handoff_views,$(1),$(HANDOFF)/$(1)/$(1).func.sdc) OUTPUT=$(HANDOFF)/$(1)/$(1).view_margins.txt \
-  sta -no_init -no_splash -exit scripts/view_margins.tcl > $(BUILD)/$(1)/view_margins.log 2>&1 \
-  && grep '^== $(1): wrote' $(BUILD)/$(1)/view_margins.log \
-  || { tail $(BUILD)/$(1)/view_margins.log; exit 1; }
+  sta -no_init -no_splash -exit scripts/view_margins.tcl > $(2)/view_margins.log 2>&1 \
+  && grep '^== $(1): wrote' $(2)/view_margins.log \
+  || { tail $(2)/view_margins.log; exit 1; }
 endef
 
 # Collect the views of one level
@@ -66,45 +80,45 @@ endef
 # handed-over views. The list of views gives each its size and the commit that
 # built it: for the SPEF files that of the final database they were extracted
 # from, and for the netlist and the SDC files that of the hand-off itself.
-# $(1) level, $(2) abstract views
+# $(1) level, $(2) abstract views, $(3) build folder, $(4) sign-off configuration
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(2) scripts/write_netlist.tcl scripts/write_sdc.tcl scripts/sdc_load_check.tcl scripts/view_margins.tcl scripts/read_handoff.tcl
+handoff-$(1): $(3)/final.gds $(3)/final.odb $(2) scripts/write_netlist.tcl scripts/write_sdc.tcl scripts/sdc_load_check.tcl scripts/view_margins.tcl scripts/read_handoff.tcl
 	@echo "== $(1): hand-off views"
-	test -n "$$$$(ls $(BUILD)/signoff/$(1)/parasitics/*.spef)" && test -f $(BUILD)/signoff/$(1)/report.json \
+	test -n "$$$$(ls $(BUILD)/signoff/$(4)/parasitics/*.spef)" && test -f $(BUILD)/signoff/$(4)/report.json \
 	  || { echo "no sign-off parasitics for $(1): run signoff first"; exit 1; }
 	signed=$$$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
-	    $(BUILD)/signoff/$(1)/report.json $(BUILD)/$(1)/final.odb); \
-	  test "$$$$signed" = "$$$$(sha256sum < $(BUILD)/$(1)/final.odb | cut -d' ' -f1)" \
+	    $(BUILD)/signoff/$(4)/report.json $(3)/final.odb); \
+	  test "$$$$signed" = "$$$$(sha256sum < $(3)/final.odb | cut -d' ' -f1)" \
 	  || { echo "the sign-off parasitics of $(1) come from another final database: run signoff again"; exit 1; }
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	$$(call record_commit,$(BUILD)/$(1)/handoff)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	$$(call record_commit,$(3)/handoff)
+	cp $(3)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2) $(HANDOFF)/$(1)/
-	INPUT=$(BUILD)/$(1)/final.odb OUTPUT=$(HANDOFF)/$(1)/$(1).v openroad -no_init -exit scripts/write_netlist.tcl
-	cp $(BUILD)/signoff/$(1)/parasitics/*.spef $(HANDOFF)/$(1)/
+	INPUT=$(3)/final.odb OUTPUT=$(HANDOFF)/$(1)/$(1).v openroad -no_init -exit scripts/write_netlist.tcl
+	cp $(BUILD)/signoff/$(4)/parasitics/*.spef $(HANDOFF)/$(1)/
 	for mode in $(MODES); do \
-	  LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC=flow/sdc/$(1).$$$$mode.sdc \
-	    INPUT=$(BUILD)/$(1)/final.odb OUTPUT=$(HANDOFF)/$(1)/$(1).$$$$mode.sdc ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) \
-	    PARASITICS=$(BUILD)/signoff/$(1)/parasitics \
-	    $(OPENROAD) scripts/write_sdc.tcl 2>&1 | tee $(BUILD)/$(1)/handoff_sdc.$$$$mode.log | grep --line-buffered '^==' || exit 1; \
-	  $$(call sdc_load_check,$(1),$(HANDOFF)/$(1)/$(1).$$$$mode.sdc,$(BUILD)/$(1)/sdc_load.$$$$mode.log) || exit 1; \
+	  LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$(3) THREADS=$(THREADS) SDC=flow/sdc/$(1).$$$$mode.sdc \
+	    INPUT=$(3)/final.odb OUTPUT=$(HANDOFF)/$(1)/$(1).$$$$mode.sdc ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) \
+	    PARASITICS=$(BUILD)/signoff/$(4)/parasitics \
+	    $(OPENROAD) scripts/write_sdc.tcl 2>&1 | tee $(3)/handoff_sdc.$$$$mode.log | grep --line-buffered '^==' || exit 1; \
+	  $$(call sdc_load_check,$(1),$(HANDOFF)/$(1)/$(1).$$$$mode.sdc,$(3)/sdc_load.$$$$mode.log) || exit 1; \
 	done
-	$$(call view_margins,$(1))
+	$$(call view_margins,$(1),$(3))
 	for file in $(HANDOFF)/$(1)/*; do \
 	  case $$$$file in \
-	    *.gds) record=$(BUILD)/$(1)/final.gds.commit ;; \
-	    *.lef|*.lib) record=$(BUILD)/$(1)/abstract/$(1).commit ;; \
-	    *.spef) record=$(BUILD)/$(1)/final.odb.commit ;; \
-	    *) record=$(BUILD)/$(1)/handoff.commit ;; \
+	    *.gds) record=$(3)/final.gds.commit ;; \
+	    *.lef|*.lib) record=$(3)/abstract/$(1).commit ;; \
+	    *.spef) record=$(3)/final.odb.commit ;; \
+	    *) record=$(3)/handoff.commit ;; \
 	  esac; \
 	  printf '%-32s %12s  %s\n' $(1)/$$$$(basename $$$$file) $$$$(stat -c %s $$$$file) $$$$(cat $$$$record 2>/dev/null || echo unrecorded); \
-	done > $(BUILD)/$(1)/handoff.manifest
+	done > $(3)/handoff.manifest
 endef
 
-$(eval $(call handoff_rules,mfd_slice,$(SLICE_VIEWS)))
-$(eval $(call handoff_rules,mfd_top,$(TOP_VIEWS)))
+$(eval $(call handoff_rules,mfd_slice,$(SLICE_VIEWS),$(BUILD)/mfd_slice,mfd_slice))
+$(eval $(call handoff_rules,mfd_top,$(TOP_VIEWS),$(HANDOFF_TOP),$(HANDOFF_TOP_SIGNOFF)))
 
 # The top's load check reads the slice's handed-over Liberty
 handoff-mfd_top: handoff-mfd_slice
@@ -114,7 +128,7 @@ handoff-mfd_top: handoff-mfd_slice
 handoff: handoff-mfd_slice handoff-mfd_top
 	{ \
 	  printf '%-32s %12s  %s\n' file bytes commit; \
-	  cat $(BUILD)/mfd_slice/handoff.manifest $(BUILD)/mfd_top/handoff.manifest; \
+	  cat $(BUILD)/mfd_slice/handoff.manifest $(HANDOFF_TOP)/handoff.manifest; \
 	} > $(HANDOFF)/manifest.txt
 	cat $(HANDOFF)/manifest.txt
 

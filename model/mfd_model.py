@@ -488,6 +488,61 @@ def write_hex(path, values, digits):
     Path(path).write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
 
+# AHB-Lite hold after a reset
+
+RELEASES = ("1.0", "1.1")
+HRESET_CLEAR_EDGE = 4
+SNAPSHOT_HOLD = 4
+
+
+def hold_completion(edge, reset, clear_edge):
+    """Edge that completes a zero-wait transfer whose address phase is taken at edge."""
+    if edge > clear_edge + SNAPSHOT_HOLD or (edge < clear_edge and reset == "rst_n"):
+        return edge + 1
+
+    # Transfers up to c wait for the first snapshot, later ones are kept and replayed
+    if edge <= clear_edge:
+        return clear_edge + SNAPSHOT_HOLD + 1
+    return clear_edge + SNAPSHOT_HOLD + 2
+
+
+def ahb_hold(phases, release="1.1", reset="hresetn", clear_edge=HRESET_CLEAR_EDGE):
+    """Run address phases (True for a read, False for IDLE) from the first hclk edge after a release.
+
+    Each phase is held on the bus until ahb_readyout is 1. Edges count from 1 (h1,
+    or the first edge after rst_n rises), and clear_edge is the edge c that clears
+    CLK_RESET, h4 after hresetn. Returns ahb_readyout at each edge and the edge
+    that completes each transfer.
+    """
+    if release not in RELEASES:
+        raise ValueError(f"release must be one of {RELEASES}")
+    waiting = list(phases)
+    readyout = []
+    completions = []
+    due = None
+    edge = 0
+    while waiting or due is not None:
+        edge += 1
+
+        # Drive ahb_readyout for the data phase in flight
+        if due is not None:
+            ready = edge == due
+        else:
+            # Release 1.0 holds an IDLE data phase through the snapshot wait too
+            ready = not (release == "1.0" and clear_edge < edge <= clear_edge + SNAPSHOT_HOLD)
+        readyout.append(int(ready))
+        if not ready:
+            continue
+        if due is not None:
+            completions.append(due)
+            due = None
+
+        # Take the next address phase
+        if waiting and waiting.pop(0):
+            due = hold_completion(edge, reset, clear_edge)
+    return readyout, completions
+
+
 # Case check
 
 def check_case(folder):
@@ -724,6 +779,40 @@ def selftest_framing(test):
     test.expect("header", hex(header_word(0x1234, 3, 300, True)), hex(0x1234_03FF_C000_0000))
 
 
+def selftest_ahb_hold(test):
+    print("AHB-Lite hold after a reset")
+    idles = [False] * 8 + [True]
+    for release, want in (("1.0", [1, 1, 1, 1, 0, 0, 0, 0]), ("1.1", [1] * 8)):
+        readyout, _ = ahb_hold(idles, release)
+        test.expect(f"{release}: ahb_readyout at h1 to h8 under IDLE", readyout[:8], want)
+
+    # Check the first transfer after hresetn in both releases
+    for release in RELEASES:
+        test.expect(f"{release}: transfer at h1 completes at h9", ahb_hold([True], release)[1], [9])
+        test.expect(f"{release}: transfer at h4 completes at h9",
+                    ahb_hold([False] * 3 + [True], release)[1], [9])
+        test.expect(f"{release}: transfer after four IDLEs completes at h10",
+                    ahb_hold([False] * 4 + [True], release)[1], [10])
+    readyout, completions = ahb_hold([False] * 4 + [True], "1.1")
+    test.expect("1.1: transfer kept at h5 holds h6 to h9", (readyout[4:10], completions),
+                ([1, 0, 0, 0, 0, 1], [10]))
+    test.expect("1.1: transfer at h8 completes at h10",
+                ahb_hold([False] * 7 + [True, True], "1.1")[1], [10, 11])
+    test.expect("1.0: held IDLEs push the transfer to h14", ahb_hold(idles, "1.0")[1], [14])
+    test.expect("1.1: IDLEs to h8, transfer at h9 completes at h10", ahb_hold(idles, "1.1")[1], [10])
+
+    # Check rst_n alone with CLK_RESET cleared at c = 3
+    for release in RELEASES:
+        test.expect(f"{release}, rst_n: transfers at c-2 and c-1 end at once, at c at c+5",
+                    ahb_hold([True, True, True], release, "rst_n", 3)[1], [2, 3, 8])
+    readyout, completions = ahb_hold([False] * 3 + [True], "1.1", "rst_n", 3)
+    test.expect("1.1, rst_n: transfer kept at c+1 completes at c+6", (readyout[:4], completions),
+                ([1, 1, 1, 1], [9]))
+    readyout, completions = ahb_hold([False] * 3 + [True], "1.0", "rst_n", 3)
+    test.expect("1.0, rst_n: IDLE at c holds c+1 to c+4", (readyout[3:8], completions),
+                ([0, 0, 0, 0, 1], [9]))
+
+
 def selftest():
     test = SelfTest()
     selftest_twiddles(test)
@@ -734,6 +823,7 @@ def selftest():
     selftest_refinement(test)
     selftest_candidates(test)
     selftest_framing(test)
+    selftest_ahb_hold(test)
     print(f"selftest: {test.failures} failure(s)")
     return test.failures == 0
 

@@ -19,6 +19,9 @@ signoff run signoff/mfd_top.toml --only lock,design,bench,coverage,mutants > "$L
 top_function=$!
 signoff run signoff/mfd_slice.toml --only lock,design,bench,coverage,mutants > "$LOGS/signoff_slice_function.log" 2>&1 &
 slice_function=$!
+step eco1_patch_applies make eco1-src
+signoff run signoff/mfd_top_eco1.toml --only lock,design,bench,coverage,mutants > "$LOGS/signoff_eco1_function.log" 2>&1 &
+eco1_function=$!
 
 step slice_flow_to_placement make THREADS=8 mfd_slice-check
 step slice_targets make THREADS=8 mfd_slice-targets
@@ -36,5 +39,6 @@ step top_early signoff run signoff/mfd_top.toml --early build/mfd_top/1_synth.v
 echo "ci: waiting for the function checks of both levels"
 wait_step signoff_top_function $top_function
 wait_step signoff_slice_function $slice_function
+wait_step signoff_eco1_function $eco1_function
 
 summary

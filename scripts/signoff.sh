@@ -49,4 +49,7 @@ step replica_latency make replica-latency
 step top_offgrid make offgrid-check
 step top_offgrid_fails_on_bad_input make offgrid-selftest
 
+# Build release 1.1 from the top just signed off
+step release_1_1 scripts/eco1.sh
+
 summary
