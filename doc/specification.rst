@@ -1232,3 +1232,118 @@ case lies outside the specification.
 
 With the RTL frozen, the top outline is fixed at 3,969.12 x 2,646.00 um
 (10.50 mm2), derived under Floorplan from the measured slice outline.
+
+
+Release 1.1
+===========
+
+Release 1.0 (commit 210159d, run V6) is signed off at both levels and flat.
+Its AHB-Lite slave held the data phase of an IDLE transfer, or of an address
+phase with ``ahb_sel`` at 0, through the wait for the first status snapshot
+after a reset: at h5 to h8 after ``hresetn`` and at the four ``hclk`` edges
+after the one that clears CLK_RESET after ``rst_n`` alone. The AMBA AHB
+protocol specification (section Transfer types) asks for a zero-wait OKAY to
+every IDLE transfer. Release 1.1 completes such data phases at once and keeps
+a transfer taken meanwhile until the snapshot has arrived (*Interface*,
+Reset and ``ahb_readyout``). Everything else is release 1.0's.
+
+The change
+----------
+
+The slave now knows whether the data phase in flight belongs to a transfer.
+A new register, ``data_idle``, is set in reset and loaded with "no request"
+at every edge where the slave takes an address phase. ``ahb_readyout`` is 1
+while ``data_idle`` is 1, and an address phase taken while the slave waits
+for status with ``data_idle`` at 1 goes to the registers that already keep
+one taken while the slave leaves reset (``missed_*``), from which it is
+carried out once status has arrived. In reset the term waits for ``awake``,
+so a transfer cut off by a reset's first edge is not kept, as before.
+
+The change is a patch, ``eco/eco1.patch``, which ``make`` applies to a copy of
+``rtl/`` and ``tb/`` in ``build/mfd_top_eco1/src``. ``rtl/``, ``tb/`` and the
+flow scripts stay at release 1.0, so ``make signoff`` rebuilds release 1.0's
+databases byte for byte and then builds release 1.1 from them. The patch also
+adds the protocol check to the top testbench, at every ``hclk`` edge of every
+run, and sweeps of IDLE transfers at each edge of the hold after ``hresetn``,
+after ``rst_n`` and after both, each followed by a STATUS read that must wait
+for the snapshot and return current status. On release 1.0's RTL the check
+fails in the runs resets and mbist, at h5 to h8 and at c+1 to c+4.
+
+Functional ECO
+--------------
+
+Release 1.0's top is routed and signed off, so release 1.1 changes it in
+place rather than running the flow again. The layout has no spare cells, so a
+change of the metal layers alone is not possible: the ECO places new cells.
+
+1. Synthesis of the patched copy, with the top's own settings, gives the new
+   netlist (``build/mfd_top_eco1/1_synth.v``).
+2. ``eco/cone.py`` compares it with release 1.0's netlist at every register
+   input and output port. Registers keep their names. The mapper restructures
+   logic far from the patch, so 1,161 endpoints differ in structure. Random
+   simulation of both on shared values at the registers and inputs (4,096
+   patterns) leaves the 23 that differ in function: ``ahb_readyout``,
+   ``missed_q``, the 14 bits of ``missed_addr``, ``missed_size`` and
+   ``missed_write``, and the new register's data, clock and reset. The
+   sign-off's equivalence check proves the ECO'd layout against the new
+   netlist as a whole, so an endpoint wrongly taken as unchanged would fail
+   it.
+3. ``eco/functional_eco.tcl`` opens release 1.0's ``final.odb`` with its
+   extracted wires, copies the new netlist's fan-in cones of the changed
+   endpoints, moves each endpoint onto its new cone and removes the gates
+   that then drive nothing. The new register is the scan twin of its
+   synthesized flop. It takes the nearest clock leaf, reset and scan enable
+   nets of the registers that share its clock and reset that have room for
+   another load (the kit's fanout limit is 8), and joins a scan chain just
+   ahead of the nearest of them. Nets of the cones over the fanout limit are
+   split as the flow splits them. Every unchanged cell is locked while the
+   new cells are legalized. Only nets whose pins changed lose their wires
+   and are routed again, incrementally.
+4. The flow's finish stage repairs antennas, places fill and extracts the
+   wires; the GDS is streamed as for release 1.0.
+
+The slices, the clock trees' buffers, the pins, the power grid and the outline
+are not touched.
+
+Its figures are derived from the cones before the run:
+
+.. list-table:: Cells and nets that the ECO changes
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Figure
+     - Derived
+     - From
+   * - Cells added
+     - 92
+     - the new cones' 83 cells (26 inverters, 19 NAND2, 17 O21AI, 8 buffers,
+       6 NOR2, 4 A21OI, 2 NOR3, 1 NAND3), the register, and 8 buffers that
+       split the cones' four nets of 10 loads into groups of at most 8
+   * - Cells removed
+     - 45
+     - the 43 gates of release 1.0's netlist that drive only the old cones of
+       the changed endpoints, less 4 buffers that release 1.0's flow had
+       already removed, and 6 fanout buffers that it had added on those nets
+   * - Cells moved
+     - 0
+     - every start cell is locked during legalization
+   * - Nets rerouted
+     - 209, and up to 300
+     - 92 new nets (the cones' 83, the register's output, the 8 split nets),
+       the 45 output nets of the removed cells, and 72 nets that had wires
+       and lose them: those that reach a new cell (the cones' inputs, and the
+       clock leaf, reset, scan enable and scan chain nets that the register
+       joins) and those that only lost a removed cell. The detailed router
+       also rips up neighbouring wires to clear its violations and routes
+       them again, which the cones do not give: a first trial of the stage,
+       with the cones of a patch that lacked the reset term, moved 59 such
+       nets. The bound allows half as many again.
+
+The ECO's sign-off configuration, ``signoff/mfd_top_eco1.toml``, includes the
+same locked limits as the top's and repeats its entries, with the patched copy
+as the design, the new netlist as the synthesized one, and a frozen table that
+starts from release 1.0's ``final.odb`` and keeps ports, pins, pin order,
+outline, clock tree and placement. The register, the one new clock sink, and
+the 45 removed cells are listed there with their reason. Its goals bound the
+figures above: no cell moved, at most 92 cells added and 45 removed, and at
+most 300 nets rerouted.

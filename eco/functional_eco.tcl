@@ -389,11 +389,18 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
+set gained 0
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
+    foreach iterm [$net getITerms] {
+      if {![dict exists $before [[$iterm getInst] getName]]} {
+        incr gained
+        break
+      }
+    }
   }
 }
 set after [cell_states]
@@ -405,6 +412,10 @@ dict for {name state} $after {
   }
 }
 puts "ECO: [llength $added_names] cells added ([llength $added_registers] registers), [llength $removed] removed, $moved moved, [dict size $touched] nets to route, $rerouted of them routed before"
+puts "ECO: of the nets routed before, $gained reach a new cell and [expr {$rerouted - $gained}] only lost a removed one"
+set file [open [file rootname $output].nets w]
+puts $file [join [lsort [dict keys $touched]] "\n"]
+close $file
 foreach name $removed {
   puts "ECO: removed $name"
 }

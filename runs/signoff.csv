@@ -30,3 +30,19 @@ mfd_top,setup_slack_ns,0.054253
 mfd_top,synth_cells,18177
 mfd_top,timed_endpoints,48487
 mfd_top,wire_length_um,3.8791e+06
+mfd_top_eco1,bench_block_cycles,41814
+mfd_top_eco1,bench_mbist_cycles,20506
+mfd_top_eco1,bench_scale_cycles,5142
+mfd_top_eco1,cell_area_um2,658533
+mfd_top_eco1,core_area_um2,1.02471e+07
+mfd_top_eco1,die_area_um2,1.05023e+07
+mfd_top_eco1,excepted_endpoints,11168
+mfd_top_eco1,exceptions,13
+mfd_top_eco1,hold_slack_ns,0.011598
+mfd_top_eco1,max_delays_ns,48.474
+mfd_top_eco1,period_ns,8.474
+mfd_top_eco1,power_mw,187.22
+mfd_top_eco1,setup_slack_ns,0.053027
+mfd_top_eco1,synth_cells,18213
+mfd_top_eco1,timed_endpoints,48496
+mfd_top_eco1,wire_length_um,3.89111e+06
