@@ -3,8 +3,8 @@ Design review
 ===============
 
 The plan was reviewed from the requirements and the plan alone, by working
-concrete cases through it. Rows C1 to C23 are the findings of the closure
-runs after RTL freeze, each with the run that showed it. Every fault below was shown with its failing case,
+concrete cases through it. Rows C1 to C25 are the findings of the closure
+runs after RTL freeze and of release 1.1, each with the run that showed it. Every fault below was shown with its failing case,
 and the specification carries the fix. Bench runs are named by their
 ``+test`` plusarg: ``workload``, ``mbist``, ``framing``, ``resets``,
 ``mbist_conflict``, ``replica_conflict``, ``refine_edges`` (which also runs
@@ -394,3 +394,20 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        hand-off includes each level's table of the derates that its views
        leave out, and the integration notes tell how to apply it.
      - runs V5e, X1, V6 (flat timing passes)
+   * - C25
+     - Release 1.0's slave holds the data phase of an IDLE transfer, or of an
+       address phase with ``ahb_sel`` at 0, through the wait for status after
+       a reset, against the AMBA AHB protocol specification (section Transfer
+       types). With the bus idle after ``rst_n`` alone, ``ahb_readyout`` reads
+       0 at r4 to r7 when CLK_RESET clears at r3 (bench ``resets``, hclk edge
+       5928, and ``mbist``); after ``hresetn`` an IDLE with ``ahb_sel`` high
+       at h4 waits through h5 to h8. A bus monitor flags each wait state, and
+       a manager that issues IDLE between polls stalls on it.
+     - moderate
+     - Release 1.1: a register ``data_idle`` marks an IDLE data phase, which
+       completes at once; a transfer taken during the wait is kept and
+       replayed once status has arrived (*Specification*, Release 1.1). The
+       fix is a functional ECO on release 1.0's routed top.
+     - bench protocol check at every edge of every run, and IDLE sweeps in
+       ``resets`` (``eco/eco1.patch``); the ECO's sign-off fault
+       ``release_1_0_slave``; runs Q2, Q3
