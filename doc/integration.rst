@@ -47,7 +47,10 @@ AHB-Lite slave holds its first transfer until status has crossed from
 
 ``ahb_readyout`` is 1 while ``hresetn`` is low, as AMBA AHB-Lite requires.
 After either reset the first transfer to the block waits a few ``hclk``
-cycles (*Interface*, Resets at the ports).
+cycles (*Interface*, Resets at the ports). From release 1.1 on, IDLE
+transfers, and address phases that do not select the block, complete with
+zero wait states during that hold too; release 1.0 held them, which a bus
+monitor at chip level flags.
 
 In scan shift both clocks run at 25 MHz with ``test_mode`` and ``scan_en`` at
 1. With ``test_mode`` at 1 the reset synchronizers pass the raw reset ports.
@@ -369,7 +372,12 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels in ``build/handoff`` from
 the final databases and the sign-off run's parasitics, and refuses
-parasitics extracted from another final database.
+parasitics extracted from another final database. The top's views are
+release 1.1's, from the top after its functional ECO
+(``build/mfd_top_eco1``, *Specification*, Release 1.1); the slice is
+release 1.0's, which release 1.1 leaves as it is.
+``make handoff HANDOFF_TOP=build/mfd_top HANDOFF_TOP_SIGNOFF=mfd_top``
+hands over release 1.0's top instead.
 
 .. list-table::
    :header-rows: 1
@@ -411,10 +419,11 @@ Each level's hand-off therefore includes ``LEVEL.view_margins.txt``, written
 by ``scripts/view_margins.tcl`` on the handed-over netlist, SPEF and
 functional SDC: for each input group, the time that the block's 5% derates
 add inside it, at slow for setup and at fast for hold. Add it at the pin as
-margin when you time the views, or time the netlist and SPEF instead. On the
-top of run V6 it reaches 0.35 ns for setup on the spectrum and report links
-(``spec_last`` 0.352 ns, ``rpt_ready`` 0.348 ns), 0.22 ns on AHB-Lite and
-0.40 ns on ``scan_in``, and 0.16 ns for hold. For an input that a slice
+margin when you time the views, or time the netlist and SPEF instead. On
+release 1.1's top (run Q4) it reaches 0.35 ns for setup on the spectrum and
+report links (``spec_last`` 0.352 ns, ``rpt_ready`` 0.348 ns), 0.24 ns on
+AHB-Lite (``ahb_addr`` 0.236 ns; 0.223 ns in release 1.0) and 0.40 ns on
+``scan_in``, and 0.16 ns for hold. For an input that a slice
 captures (``scan_in`` of the slice chains), add the slice's figure from
 ``mfd_slice.view_margins.txt`` as well, since the top's table times the slice
 by its view. The top's own ECO applies the slice's figures in the same way
@@ -442,10 +451,17 @@ check pin access at chip level with your router.
 Open items
 ==========
 
-Both levels and the flat run are signed off, from one ``make signoff`` of
-commit 210159d (run V6, ``runs/v6_make_signoff.rst``), whose layout is
-handed off; ``signoff/pending`` is empty. To note:
+Release 1.1 is handed off: the top after its functional ECO, signed off
+with its own configuration, and release 1.0's slice, from run Q4 of commit
+2839ae4 (``runs/q_release_1_1.rst``). Release 1.0's two levels and its
+flat run were signed off from one ``make signoff`` of commit 210159d (run
+V6, ``runs/v6_make_signoff.rst``). ``signoff/pending`` is empty. To note:
 
+* Release 1.1 changes the AHB-Lite slave alone: IDLE transfers complete
+  with zero wait states during the hold after a reset (*Interface*). A
+  transfer that arrives during the hold is kept and completes at h10 (c+6
+  after ``rst_n`` alone), one edge after a transfer taken at h4. The top's
+  pins, outline, LEF and power grid are release 1.0's.
 * Hold at fast is +0.012 ns at the top's sign-off and in flat timing, on a
   scan hop inside refinement.
 * The Liberty views leave out the block's own on-chip variation at their
@@ -453,42 +469,41 @@ handed off; ``signoff/pending`` is empty. To note:
 * The slice port budgets that flat timing flags are in the table above;
   flat timing passes on every one of them.
 
-The hand-off views below come from run V6.
+The hand-off views below come from run Q4 (release 1.1).
 
 .. code-block:: text
 
    file                                    bytes  commit
    mfd_slice/fast_1p32V_m40C.spef       23341185  210159dd1d6e
-   mfd_slice/mfd_slice.func.sdc            81100  210159dd1d6e+changes
+   mfd_slice/mfd_slice.func.sdc            81100  2839ae40e236
    mfd_slice/mfd_slice.gds              34501070  210159dd1d6e
    mfd_slice/mfd_slice.lef                 35848  210159dd1d6e
-   mfd_slice/mfd_slice.mbist.sdc           81448  210159dd1d6e+changes
-   mfd_slice/mfd_slice.shift.sdc           81125  210159dd1d6e+changes
-   mfd_slice/mfd_slice.v                 2842887  210159dd1d6e+changes
-   mfd_slice/mfd_slice.view_margins.txt         1914  210159dd1d6e+changes
+   mfd_slice/mfd_slice.mbist.sdc           81448  2839ae40e236
+   mfd_slice/mfd_slice.shift.sdc           81125  2839ae40e236
+   mfd_slice/mfd_slice.v                 2842887  2839ae40e236
+   mfd_slice/mfd_slice.view_margins.txt         1914  2839ae40e236
    mfd_slice/mfd_slice_fast.lib           129179  210159dd1d6e
    mfd_slice/mfd_slice_slow.lib           129175  210159dd1d6e
    mfd_slice/mfd_slice_typ.lib            129175  210159dd1d6e
    mfd_slice/slow_1p08V_125C.spef       23341185  210159dd1d6e
    mfd_slice/typ_1p20V_25C.spef         23341182  210159dd1d6e
-   mfd_top/fast_1p32V_m40C.spef         39832883  210159dd1d6e
-   mfd_top/mfd_top.func.sdc               184894  210159dd1d6e+changes
-   mfd_top/mfd_top.gds                  89281354  210159dd1d6e
-   mfd_top/mfd_top.lef                     74894  210159dd1d6e+changes
-   mfd_top/mfd_top.mbist.sdc              185346  210159dd1d6e+changes
-   mfd_top/mfd_top.shift.sdc              185018  210159dd1d6e+changes
-   mfd_top/mfd_top.v                     4019676  210159dd1d6e+changes
-   mfd_top/mfd_top.view_margins.txt         1722  210159dd1d6e+changes
-   mfd_top/mfd_top_fast.lib               295641  210159dd1d6e+changes
-   mfd_top/mfd_top_slow.lib               295635  210159dd1d6e+changes
-   mfd_top/slow_1p08V_125C.spef         39832883  210159dd1d6e
-   mfd_top/typ_1p20V_25C.spef           39832880  210159dd1d6e
+   mfd_top/fast_1p32V_m40C.spef         39892399  2839ae40e236
+   mfd_top/mfd_top.func.sdc               184894  2839ae40e236
+   mfd_top/mfd_top.gds                  89356998  2839ae40e236
+   mfd_top/mfd_top.lef                     74894  2839ae40e236
+   mfd_top/mfd_top.mbist.sdc              185346  2839ae40e236
+   mfd_top/mfd_top.shift.sdc              185018  2839ae40e236
+   mfd_top/mfd_top.v                     4026290  2839ae40e236
+   mfd_top/mfd_top.view_margins.txt         1722  2839ae40e236
+   mfd_top/mfd_top_fast.lib               295649  2839ae40e236
+   mfd_top/mfd_top_slow.lib               295663  2839ae40e236
+   mfd_top/slow_1p08V_125C.spef         39892399  2839ae40e236
+   mfd_top/typ_1p20V_25C.spef           39892396  2839ae40e236
 
-Every view carries commit 210159d, where run V6 built both levels, ran
-their sign-off and wrote the hand-off. The top's LEF and Liberty, written
-after its sign-off, carry "+changes", and so do the netlists, SDC files
-and tables written by the hand-off: the clone's
-``runs/signoff.csv`` then held the sign-off runs' new figures; no design or
-flow file differed from the commit. The two ``view_margins.txt`` lines
-stand four characters out of column, since their names are longer than the
-listing's first column.
+The views that the hand-off wrote carry commit 2839ae4, where run Q4 built
+release 1.1 from a clean clone and wrote the hand-off; the slice's GDS, LEF,
+Liberty and SPEF carry 210159d, where run V6 built them. None carries
+"+changes": the run wrote no tracked file. The slice's netlist, SDC files
+and table equal release 1.0's byte for byte, and so does the top's LEF. The
+two ``view_margins.txt`` lines stand four characters out of column, since
+their names are longer than the listing's first column.

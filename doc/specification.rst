@@ -1347,3 +1347,10 @@ outline, clock tree and placement. The register, the one new clock sink, and
 the 45 removed cells are listed there with their reason. Its goals bound the
 figures above: no cell moved, at most 92 cells added and 45 removed, and at
 most 300 nets rerouted.
+
+Run Q4 (commit 2839ae4, ``runs/q_release_1_1.rst``) measured the figures as
+derived: 92 cells added, 45 removed, none moved, and 270 nets rerouted, of
+which 61 are the router's neighbours. The ECO'd top passes its sign-off in
+every mode with setup +0.053 ns and hold +0.012 ns, against +0.054 ns and
++0.012 ns in release 1.0, and flat timing with release 1.0's slices passes
+with setup +0.038 ns.

@@ -12,7 +12,7 @@ import os
 import re
 import sys
 
-CHECKS = {"setup": "max", "hold": "min"}
+CHECKS = {"setup": ("setup", "output setup", "latch setup"), "hold": ("hold", "output hold")}
 
 
 def slacks(folder, mode, corner):
@@ -21,18 +21,20 @@ def slacks(folder, mode, corner):
     if not os.path.exists(path):
         sys.exit("slack_compare: FAIL, %s is missing" % path)
     result = {check: {} for check in CHECKS}
+    kinds = {kind: check for check, names in CHECKS.items() for kind in names}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
-        if fields[0] != "slack" or fields[2] not in CHECKS:
+        if fields[0] != "slack" or fields[2] not in kinds:
             continue
         try:
             value = float(fields[4])
         except ValueError:
             sys.exit("slack_compare: FAIL, unreadable slack line in %s: %s" % (path, line.strip()))
         endpoint, start = fields[5], fields[6] if len(fields) > 6 else ""
-        known = result[fields[2]].get(endpoint)
+        check = kinds[fields[2]]
+        known = result[check].get(endpoint)
         if known is None or value < known[0]:
-            result[fields[2]][endpoint] = (value, start)
+            result[check][endpoint] = (value, start)
     if not result["setup"] or not result["hold"]:
         sys.exit("slack_compare: FAIL, no setup or hold slack in %s" % path)
     return result

@@ -818,3 +818,58 @@ parasitics.
      - 0 after two ECO rounds; DRC and LVS clean
      - final database byte-identical to X1's; 543 hold buffers, 8,867 um2; port skew 0.429 ns; worst slew 0.590 ns (0.595)
      - v6_make_signoff.rst
+   * - Q1
+     - before f7895a0 (scratch), the functional ECO on V6's routed top with a first patch's cones
+     - mfd_top
+     - ECO stage: 83 cells added, 45 removed, 155 nets routed; 0 router violations
+     - +0.05 (flow)
+     - 0.00
+     - +0.01 (flow)
+     - n/a (incremental)
+     - 0
+     - three cone buffers with 10 loads, one clock leaf, reset and scan enable net with 9: over the fanout limit of 8
+     - q_release_1_1.rst
+   * - Q2
+     - f7895a0 (scratch), the ECO, ``signoff run --record`` and the own checks
+     - mfd_top
+     - ``signoff run``: SIGNOFF FAIL, 29 pass, frozen and goals fail; flat timing PASS; own checks pass
+     - +0.053 (sign-off)
+     - 0.00
+     - +0.012 (sign-off)
+     - n/a (incremental)
+     - 0; DRC and LVS clean
+     - 92 cells added, 45 removed, 270 nets rerouted; the frozen table named the wrong cells, 270 nets against a bound of 200
+     - q_release_1_1.rst
+   * - Q3
+     - cc52359, release run from a clean clone
+     - mfd_top
+     - stopped at the ECO's sign-off: no macro entries in its configuration
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ECO stage as Q2
+     - q_release_1_1.rst
+   * - Q4
+     - 2839ae4, release 1.1 from a clean clone on V6's databases: ``scripts/eco1.sh``, ``make handoff``, ``make handoff-selftest``, run to the end
+     - mfd_top
+     - ``signoff run signoff/mfd_top_eco1.toml``: SIGNOFF PASS (33); flat timing PASS (setup +0.038); own checks pass (10 of 10); hand-off written, no view with +changes
+     - +0.053 (sign-off)
+     - 0.00
+     - +0.012 (sign-off)
+     - n/a (incremental)
+     - 0; DRC and LVS clean
+     - ECO and final databases byte-identical to Q2's; 92 cells added, 45 removed, 0 moved, 270 nets rerouted
+     - q_release_1_1.rst
+   * - Q5
+     - f7895a0, release 1.0's stages (``mfd_slice-final``, ``mfd_slice-abstract``, ``mfd_top-final``) from a clean clone and an empty build folder
+     - both
+     - final databases and views byte-identical to V6's; the GDS streams differ in their time stamps alone
+     - as V6
+     - as V6
+     - as V6
+     - as V6
+     - as V6
+     - as V6
+     - q_release_1_1.rst
