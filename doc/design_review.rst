@@ -410,4 +410,4 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        fix is a functional ECO on release 1.0's routed top.
      - bench protocol check at every edge of every run, and IDLE sweeps in
        ``resets`` (``eco/eco1.patch``); the ECO's sign-off fault
-       ``release_1_0_slave``; runs Q2, Q3
+       ``release_1_0_slave``; runs Q2, Q4
