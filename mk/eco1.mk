@@ -98,9 +98,16 @@ $(ECO1)/final.gds: $(ECO1)/final.odb $(ECO1)/klayout.lyt $(mfd_top_MACRO_GDS)
 $(ECO1)/final.png: $(ECO1)/final.odb flow/common/picture.tcl flow/common/picture.py
 	$(picture)
 
-.PHONY: eco1-layout eco1-picture
+# Draw the patch against release 1.0's layout
+$(ECO1)/patch.png: $(ECO1)/final.odb $(BUILD)/mfd_top/final.odb eco/patch_picture.tcl flow/common/picture.py
+	INPUT=$< START=$(BUILD)/mfd_top/final.odb PICTURE_SHAPES=$(ECO1)/patch.shapes \
+	  openroad -no_init -exit eco/patch_picture.tcl > $(ECO1)/patch_picture.log 2>&1
+	$(PYTHON_EXE) flow/common/picture.py $(ECO1)/patch.shapes $@
+
+.PHONY: eco1-layout eco1-picture eco1-patch-picture
 eco1-layout: $(ECO1)/final.odb $(ECO1)/final.gds
 eco1-picture: $(ECO1)/final.png
+eco1-patch-picture: $(ECO1)/patch.png
 
 # Run the ECO, its sign-off and the own checks
 # Release 1.0's databases must be built first (make signoff builds both).

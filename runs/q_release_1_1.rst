@@ -181,6 +181,10 @@ threads. Placed cells rose from 32,188 to 32,235, cell area from
 (0.3%): the cones' cells sit where their inputs and loads meet, across
 about 1.1 mm of the south band (``mfd_top_eco1_patch.png``).
 
+The pictures ``mfd_top_eco1_routed.png`` and ``mfd_top_eco1_patch.png``
+were drawn by the commands of ``make eco1-picture`` and
+``make eco1-patch-picture`` from Q2's final database, which equals Q4's.
+
 .. image:: mfd_top_eco1_patch.png
    :width: 600
    :alt: the patch in the south band: added cells as red marks, removed
