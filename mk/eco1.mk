@@ -116,44 +116,26 @@ eco1-signoff:
 	scripts/eco1.sh
 
 # Own checks on the patched copy and the ECO'd layout
-# Each reruns the release's check with the ECO's netlist, database or GDS.
-# The checks of the RTL take the patched copy by rules of their own, since
-# handing RTL to a second make would change the release's synthesis stamps.
+# Each reruns the release's check with the ECO's netlist, database, GDS or
+# patched RTL. RTL itself is never handed on, since the release's synthesis
+# stamps read it.
 ECO1_CHECK_VARS := SCAN_TOP_ODB=$(ECO1)/final.odb SCAN_WORK=$(ECO1)/scan MBIST_WORK=$(ECO1)/mbist \
                    FINAL_mfd_top=$(ECO1)/final.odb TARGETS_WORK=$(ECO1)/targets \
-                   FLAT_TOP=$(BUILD)/signoff/mfd_top_eco1 FLAT_WORK=$(ECO1)/flat
+                   FLAT_TOP=$(BUILD)/signoff/mfd_top_eco1 FLAT_WORK=$(ECO1)/flat OFFGRID_GDS=$(ECO1)/final.gds \
+                   XCHECK_RTL="$(ECO1_RTL)" REPLICA_RTL="$(ECO1_RTL)"
 
-.PHONY: eco1-flat-timing eco1-scan-shift eco1-mbist-gate eco1-reset-xcheck eco1-reset-xcheck-netlist
-.PHONY: eco1-reset-xcheck-rtl eco1-replica-latency eco1-targets eco1-offgrid-check eco1-offgrid-selftest
-eco1-flat-timing eco1-scan-shift eco1-mbist-gate eco1-reset-xcheck-netlist: eco1-%: $(ECO1)/final.odb
+ECO1_LAYOUT_CHECKS := eco1-flat-timing eco1-scan-shift eco1-mbist-gate eco1-reset-xcheck-netlist \
+                      eco1-offgrid-check eco1-offgrid-selftest
+ECO1_RTL_CHECKS := eco1-reset-xcheck-rtl eco1-replica-latency
+
+.PHONY: $(ECO1_LAYOUT_CHECKS) $(ECO1_RTL_CHECKS) eco1-reset-xcheck eco1-targets
+$(ECO1_LAYOUT_CHECKS): eco1-%: $(ECO1)/final.odb
+	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $*
+
+$(ECO1_RTL_CHECKS): eco1-%: $(ECO1_SRC)/patched
 	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $*
 
 eco1-reset-xcheck: eco1-reset-xcheck-rtl eco1-reset-xcheck-netlist
 
-eco1-reset-xcheck-rtl: tb/reset_xcheck_tb.sv $(ECO1_SRC)/patched $(SRAM_MODELS)
-	mkdir -p $(ECO1)/scan/xcheck_rtl
-	@echo "== reset check on the patched RTL"
-	$(IVERILOG) -o $(ECO1)/scan/xcheck_rtl/sim.vvp -s reset_xcheck_tb tb/reset_xcheck_tb.sv $(ECO1_RTL) $(SRAM_MODELS) \
-	  $(XCHECK_CELLS) > $(ECO1)/scan/xcheck_rtl/compile.log 2>&1 || { tail $(ECO1)/scan/xcheck_rtl/compile.log; exit 1; }
-	vvp -n $(ECO1)/scan/xcheck_rtl/sim.vvp | tee $(ECO1)/scan/xcheck_rtl/run.log
-	grep -q '^RESET XCHECK PASS' $(ECO1)/scan/xcheck_rtl/run.log
-
-eco1-replica-latency: tb/replica_latency_tb.sv $(ECO1_SRC)/patched
-	@echo "== replica read latency of the patched RTL"
-	$(call replica_latency_run,$(ECO1)/targets/replica_latency,$(ECO1_RTL))
-	grep -q '^replica_latency: PASS' $(ECO1)/targets/replica_latency/run.log
-
 eco1-targets: $(ECO1)/final.odb
 	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) mfd_top-targets-final
-
-eco1-offgrid-check: $(ECO1)/final.gds
-	$(PYTHON_EXE) scripts/offgrid_check.py $< --top mfd_top
-
-eco1-offgrid-selftest: $(ECO1)/final.gds
-	mkdir -p $(ECO1)/targets
-	if $(PYTHON_EXE) scripts/offgrid_check.py $< --top mfd_top --add-bad-shape > $(ECO1)/targets/offgrid_bad.log 2>&1; then \
-	  echo "the off-grid check passed a bad shape"; exit 1; \
-	fi
-	grep -q '^offgrid: FAIL, 1 Metal1' $(ECO1)/targets/offgrid_bad.log \
-	  || { echo "the off-grid check stopped without its verdict"; tail $(ECO1)/targets/offgrid_bad.log; exit 1; }
-	echo "the off-grid check fails on one bad shape, as it must"

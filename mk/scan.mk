@@ -57,7 +57,10 @@ XCHECK_CELLS := $(STDCELL_MODELS)/sg13g2_stdcell.v $(STDCELL_MODELS)/sg13g2_udp.
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-selftest
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
-reset-xcheck-rtl: tb/reset_xcheck_tb.sv $(RTL) $(SRAM_MODELS)
+# XCHECK_RTL names another copy of the RTL, such as release 1.1's patched one.
+XCHECK_RTL ?= $(RTL)
+
+reset-xcheck-rtl: tb/reset_xcheck_tb.sv $(XCHECK_RTL) $(SRAM_MODELS)
 	mkdir -p $(SCAN_WORK)/xcheck_rtl
 	@echo "== reset check on the RTL"
 	$(IVERILOG) -o $(SCAN_WORK)/xcheck_rtl/sim.vvp -s reset_xcheck_tb $^ $(XCHECK_CELLS) \

@@ -113,9 +113,12 @@ vvp -n $(1)/bench.vvp > $(1)/run.log 2>&1; status=$$?; cat $(1)/run.log; exit $$
 endef
 
 .PHONY: replica-latency replica-latency-selftest
-replica-latency: tb/replica_latency_tb.sv $(RTL)
+# REPLICA_RTL names another copy of the RTL, such as release 1.1's patched one.
+REPLICA_RTL ?= $(RTL)
+
+replica-latency: tb/replica_latency_tb.sv $(REPLICA_RTL)
 	@echo "== replica read latency of the RTL"
-	$(call replica_latency_run,$(TARGETS_WORK)/replica_latency,$(RTL))
+	$(call replica_latency_run,$(TARGETS_WORK)/replica_latency,$(REPLICA_RTL))
 	grep -q '^replica_latency: PASS' $(TARGETS_WORK)/replica_latency/run.log
 
 # Show that the bench fails on one register too many
@@ -141,12 +144,14 @@ replica-latency-selftest: tb/replica_latency_tb.sv $(RTL)
 # The kit's 1P SRAMs carry Metal1 pin shapes off the 5 nm grid. signoff
 # takes a kit macro as a black box only where the top places it, so its drc
 # counts those inside the slices. This check stands in for that one rule.
+OFFGRID_GDS ?= $(BUILD)/mfd_top/final.gds
+
 .PHONY: offgrid-check offgrid-selftest
-offgrid-check: $(BUILD)/mfd_top/final.gds
+offgrid-check: $(OFFGRID_GDS)
 	$(PYTHON_EXE) scripts/offgrid_check.py $< --top mfd_top
 
 # Show that the check fails on one off-grid pin shape in the top cell
-offgrid-selftest: $(BUILD)/mfd_top/final.gds
+offgrid-selftest: $(OFFGRID_GDS)
 	mkdir -p $(TARGETS_WORK)
 	if $(PYTHON_EXE) scripts/offgrid_check.py $< --top mfd_top --add-bad-shape > $(TARGETS_WORK)/offgrid_bad.log 2>&1; then \
 	  echo "the off-grid check passed a bad shape"; exit 1; \

@@ -22,13 +22,8 @@ done
 # The record is left as committed, so that the run leaves the checkout
 # clean and the hand-off names its commit alone. The record check compares
 # the figures with it all the same.
-verdict() {
-  signoff run "$1" -j "$2"
-  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-    "build/signoff/$(basename "$1" .toml)/report.json"
-}
 step eco1_layout make THREADS=$THREADS eco1-layout
-step eco1_signoff verdict signoff/mfd_top_eco1.toml 12
+step eco1_signoff verdict signoff/mfd_top_eco1.toml -j 12
 
 # Run the project's own checks on the ECO'd top
 step eco1_flat_timing make eco1-flat-timing

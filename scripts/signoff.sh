@@ -19,24 +19,18 @@ step slice_layout make THREADS=$THREADS mfd_slice-final mfd_slice-abstract
 wait_step top_placement $top_placement
 
 # Run the sign-off command on each level
-# A run that ends OPEN, with every miss on the pending list, exits 0 too, so
-# the verdict line decides. Each run records its figures in runs/signoff.csv.
-# The slice is signed off while the top is routed, and before the top's run,
-# which takes the slice's drc and lvs from it.
-verdict() {
-  signoff run "$1" -j "$2" --record
-  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-    "build/signoff/$(basename "$1" .toml)/report.json"
-}
+# Each run records its figures in runs/signoff.csv. The slice is signed off
+# while the top is routed, and before the top's run, which takes the slice's
+# drc and lvs from it.
 echo "$STEP_PREFIX: start signoff_slice"
-verdict signoff/mfd_slice.toml 6 > "$LOGS/signoff_slice.log" 2>&1 &
+verdict signoff/mfd_slice.toml -j 6 --record > "$LOGS/signoff_slice.log" 2>&1 &
 signoff_slice=$!
 step top_layout make THREADS=$THREADS mfd_top-final
 wait_step signoff_slice $signoff_slice
 
 # Check the top's committed supply points against its grid
 step power_sources_current make power-sources-check
-step signoff_top verdict signoff/mfd_top.toml 12
+step signoff_top verdict signoff/mfd_top.toml -j 12 --record
 
 # Run the project's own checks on the final layouts
 step flat_timing make flat-timing

@@ -39,6 +39,18 @@ wait_step() {
   record "$1" $status ""
 }
 
+# Run the sign-off command and pass on SIGNOFF PASS alone
+# A run that ends OPEN, with every miss on the pending list, exits 0 too, so
+# the verdict in its report decides. $1 is the configuration, the rest goes
+# to signoff run.
+verdict() {
+  local config=$1
+  shift
+  signoff run "$config" "$@"
+  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+    "build/signoff/$(basename "$config" .toml)/report.json"
+}
+
 # Print the totals and return the verdict
 summary() {
   echo
