@@ -3,15 +3,15 @@
 HANDOFF := $(BUILD)/handoff
 
 # The released top
-# Release 1.1 is the top after its functional ECO (mk/eco1.mk), with release
-# 1.0's slice. HANDOFF_TOP=$(BUILD)/mfd_top HANDOFF_TOP_SIGNOFF=mfd_top hands
-# over release 1.0's top instead.
+# Release 1.2 is release 1.1's top after its functional ECO (mk/eco1.mk) and
+# release 1.0's slice, with timing views that carry each level's own
+# variation (mk/liberty.mk), signed off on those views.
 HANDOFF_TOP ?= $(BUILD)/mfd_top_eco1
-HANDOFF_TOP_SIGNOFF ?= mfd_top_eco1
+HANDOFF_TOP_SIGNOFF ?= mfd_top_views
 
 # Top abstract
-# The top's views name the slow and fast corners only. Each is written in a
-# session of its own, as the slice's are.
+# Its Liberty views are release 1.1's and are not handed over; the LEF is.
+# Each is written in a session of its own, as the slice's are.
 TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/abstract/,mfd_top.lef mfd_top_slow.lib mfd_top_fast.lib)
 
 $(TOP_VIEWS) &: $(HANDOFF_TOP)/final.odb flow/common/abstract.tcl $(COMMON) flow/mfd_top/views.tcl flow/sdc/mfd_top.abstract.sdc $(mfd_top_VIEWS)
@@ -60,19 +60,28 @@ status=$$?; cat $(3).out; \
 [ $$status -eq 0 ] && grep -q '^== $(1): PASS' $(3).out
 endef
 
-# Derates that the Liberty views leave out at each input group
+# Derates that a view without the level's own variation would leave out
 # Timed on the handed-over netlist, SPEF and functional SDC
-# (scripts/view_margins.tcl); the table goes with the views.
+# (scripts/view_margins.tcl). Release 1.0's top took its ECO margins at the
+# slice pins from this table; the views handed over now carry the derates,
+# so the table stays in the build folder.
 # $(1) level, $(2) build folder
 define view_margins
-$(call handoff_views,$(1),$(HANDOFF)/$(1)/$(1).func.sdc) OUTPUT=$(HANDOFF)/$(1)/$(1).view_margins.txt \
+$(call handoff_views,$(1),$(HANDOFF)/$(1)/$(1).func.sdc) OUTPUT=$(BUILD)/views/$(1).view_margins.txt \
   sta -no_init -no_splash -exit scripts/view_margins.tcl > $(2)/view_margins.log 2>&1 \
   && grep '^== $(1): wrote' $(2)/view_margins.log \
   || { tail $(2)/view_margins.log; exit 1; }
 endef
 
+.PHONY: view-margins
+view-margins: handoff
+	mkdir -p $(BUILD)/views
+	$(call view_margins,mfd_slice,$(BUILD)/mfd_slice)
+	$(call view_margins,mfd_top,$(HANDOFF_TOP))
+
 # Collect the views of one level
-# The netlist leaves out fill cells. The parasitics are the sign-off run's,
+# The LEF comes from the level's abstract and the Liberty views from
+# mk/liberty.mk. The netlist leaves out fill cells. The parasitics are the sign-off run's,
 # which must have read this final database. Each mode's SDC is the project's
 # own as the timer holds it on the final layout, with the port budgets counted
 # from a register pin of the built trees, so chip integration needs no helper
@@ -80,10 +89,10 @@ endef
 # handed-over views. The list of views gives each its size and the commit that
 # built it: for the SPEF files that of the final database they were extracted
 # from, and for the netlist and the SDC files that of the hand-off itself.
-# $(1) level, $(2) abstract views, $(3) build folder, $(4) sign-off configuration
+# $(1) level, $(2) LEF and Liberty views, $(3) build folder, $(4) sign-off configuration
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): $(3)/final.gds $(3)/final.odb $(2) scripts/write_netlist.tcl scripts/write_sdc.tcl scripts/sdc_load_check.tcl scripts/view_margins.tcl scripts/read_handoff.tcl
+handoff-$(1): $(3)/final.gds $(3)/final.odb $(2) scripts/write_netlist.tcl scripts/write_sdc.tcl scripts/sdc_load_check.tcl scripts/read_handoff.tcl
 	@echo "== $(1): hand-off views"
 	test -n "$$$$(ls $(BUILD)/signoff/$(4)/parasitics/*.spef)" && test -f $(BUILD)/signoff/$(4)/report.json \
 	  || { echo "no sign-off parasitics for $(1): run signoff first"; exit 1; }
@@ -105,11 +114,11 @@ handoff-$(1): $(3)/final.gds $(3)/final.odb $(2) scripts/write_netlist.tcl scrip
 	    $(OPENROAD) scripts/write_sdc.tcl 2>&1 | tee $(3)/handoff_sdc.$$$$mode.log | grep --line-buffered '^==' || exit 1; \
 	  $$(call sdc_load_check,$(1),$(HANDOFF)/$(1)/$(1).$$$$mode.sdc,$(3)/sdc_load.$$$$mode.log) || exit 1; \
 	done
-	$$(call view_margins,$(1),$(3))
 	for file in $(HANDOFF)/$(1)/*; do \
 	  case $$$$file in \
 	    *.gds) record=$(3)/final.gds.commit ;; \
-	    *.lef|*.lib) record=$(3)/abstract/$(1).commit ;; \
+	    *.lef) record=$(3)/abstract/$(1).commit ;; \
+	    *.lib) record=$(BUILD)/views/$$$$(basename $$$$file).commit ;; \
 	    *.spef) record=$(3)/final.odb.commit ;; \
 	    *) record=$(3)/handoff.commit ;; \
 	  esac; \
@@ -117,8 +126,9 @@ handoff-$(1): $(3)/final.gds $(3)/final.odb $(2) scripts/write_netlist.tcl scrip
 	done > $(3)/handoff.manifest
 endef
 
-$(eval $(call handoff_rules,mfd_slice,$(SLICE_VIEWS),$(BUILD)/mfd_slice,mfd_slice))
-$(eval $(call handoff_rules,mfd_top,$(TOP_VIEWS),$(HANDOFF_TOP),$(HANDOFF_TOP_SIGNOFF)))
+HANDOFF_CORNERS := slow fast typ
+$(eval $(call handoff_rules,mfd_slice,$(BUILD)/mfd_slice/abstract/mfd_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/mfd_slice_$(corner).lib),$(BUILD)/mfd_slice,mfd_slice))
+$(eval $(call handoff_rules,mfd_top,$(HANDOFF_TOP)/abstract/mfd_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/mfd_top_$(corner).lib),$(HANDOFF_TOP),$(HANDOFF_TOP_SIGNOFF)))
 
 # The top's load check reads the slice's handed-over Liberty
 handoff-mfd_top: handoff-mfd_slice

@@ -13,6 +13,8 @@ step model_selftest python3 model/mfd_model.py --selftest
 step cases_current make cases-check
 step twiddle_current make twiddle-check
 step documents make doc-check
+step view_writer_fails_on_bad_input make view-writer-selftest
+step view_signoff_configurations bash -c 'signoff validate signoff/mfd_top_views.toml && signoff validate signoff/mfd_slice_budgets.toml'
 
 # Function checks and the slice flow side by side
 signoff run signoff/mfd_top.toml --only lock,design,bench,coverage,mutants > "$LOGS/signoff_top_function.log" 2>&1 &
