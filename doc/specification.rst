@@ -1354,3 +1354,77 @@ which 61 are the router's neighbours. The ECO'd top passes its sign-off in
 every mode with setup +0.053 ns and hold +0.012 ns, against +0.054 ns and
 +0.012 ns in release 1.0, and flat timing with release 1.0's slices passes
 with setup +0.038 ns.
+
+
+Release 1.2
+===========
+
+Release 1.1 (commit 2839ae4, run Q4) is signed off at both levels and flat,
+but its Liberty views leave out each level's own on-chip variation, and the
+slice was signed off against planning budgets that the top does not keep on
+every port. Release 1.2 hands over views that carry the variation, signs the
+slice off against the budgets of the top as built and signs the top off on
+the new slice views. No layout changes: both levels stay release 1.1's, byte
+for byte.
+
+Timing views
+------------
+
+A view is written for each level at slow, typical and fast, from the sign-off
+run's netlist and parasitics, in a timer session with one corner loaded. The
+slice's is written on its own netlist. The top's is written on the flat
+netlist, the top's with the four slices' netlists and parasitics under their
+instances, so every cell and net of both levels takes the same 5% derates
+once.
+
+``write_timing_model`` gives each view its ports, capacitances, load axes and
+clock tree arcs, but it sets the SDC's derates aside, so its arcs are
+nominal. ``scripts/view_arcs.tcl`` therefore times every arc again in the same
+session with the derates of ``flow/sdc/margins.tcl``, as the sign-off applies
+them (0.95 early and 1.05 late, on cells and nets):
+
+* a setup arc holds the latest data from the pin to a register less the
+  earliest capture clock, plus the register's setup time, worst over the
+  registers that the pin reaches;
+* a hold arc holds the latest capture clock less the earliest data, plus the
+  hold time;
+* a clock-to-output arc holds the latest, and a second copy the earliest,
+  arrival at the output after the clock pin's edge.
+
+Every input and edge is launched from a clock of its own, in a path group of
+its own, so one search gives every arc. The script first measures the nominal
+arcs the same way, and ``scripts/write_view.py`` refuses to write a view
+unless each equals the model's within 2 ps.
+
+The arcs are tables, not figures. A check arc is indexed by the slew at the
+data pin (0 to 0.8 ns) and at the clock pin (0 to 0.4 ns), and a
+clock-to-output arc by the clock pin's slew and the output's load: at the
+slow corner a data slew of 0.8 ns adds 0.3 ns to a slice input's setup arc,
+and a clock slew of 0.4 ns takes 0.06 ns from it. The data slew is swept at
+the least clock slew and the clock slew at the least data slew, and the table
+adds the two, since the data and clock paths share no cell near the pins.
+
+One view serves setup and hold at its corner. A check arc holds one side by
+its kind. The two copies of a clock-to-output arc are kept apart by their
+``sdf_cond`` labels, ``late`` and ``early``, and a timer takes the later for
+the latest arrival and the earlier for the earliest, as it does for any two
+arcs between the same pins. The view therefore carries the level's variation
+in full, and the integrator puts a derate of 1.0, early and late, on the cell
+delays of each view instance and no derate on its check arcs; a derate of
+0.95 and 1.05 there would count the level's variation twice. The nets
+outside the view keep the chip's derates. The top's sign-off on the slice
+views does exactly this (``flow/handoff/mfd_top.views.sdc``).
+
+Where an arc differs with ``test_mode``, the view holds one copy for each
+value with a ``when`` condition. Only the slice's ``rst_n`` differs: with
+``test_mode`` at 1 it reaches every register's reset through the
+synchronizers' bypass. A timer drops the unconditional arcs between two pins
+that also have conditional ones, so both the setup and the hold arc of such a
+pin carry the conditions. The views therefore serve the shift mode as well.
+
+A view lumps the level's wire behind each pin at the pin, which slows the
+outside driver more than the distributed wire does. So that no analysis is
+optimistic by it, each input pin, the clock included, has a capacitance range
+from 0 to its capacitance, and the earliest analysis sees none of it. The
+early copy of a clock-to-output arc is taken at the level's own load, with no
+part of the outside load.

@@ -64,35 +64,35 @@ views: mfd_slice-views mfd_top-views
 # The test block's view must time as its measurements say, in both test
 # modes, and its nominal model must not. A measured nominal arc that differs from write_timing_model's, and
 # margins whose cell and net derates differ, must each stop the writer.
-VIEW_CASE := tests/cases/view_writer
-VIEW_SELFTEST := $(VIEWS)/selftest
+VIEW_WRITER_CASE := tests/cases/view_writer
+VIEW_WRITER_SELFTEST := $(VIEWS)/selftest
 
 .PHONY: view-writer-selftest
-view-writer-selftest: scripts/write_view.py $(wildcard $(VIEW_CASE)/*)
-	rm -rf $(VIEW_SELFTEST)
-	mkdir -p $(VIEW_SELFTEST)
-	python3 scripts/write_view.py --work $(VIEW_CASE) --level blk --corner slow \
-	  --margins flow/sdc/margins.tcl --output $(VIEW_SELFTEST)/blk_slow.lib
-	VIEW=$(VIEW_SELFTEST)/blk_slow.lib sta -no_init -no_splash -exit $(VIEW_CASE)/check.tcl
-	if VIEW=$(VIEW_CASE)/nominal_test_mode_0.lib sta -no_init -no_splash -exit $(VIEW_CASE)/check.tcl \
-	     > $(VIEW_SELFTEST)/nominal.log 2>&1; then \
+view-writer-selftest: scripts/write_view.py $(wildcard $(VIEW_WRITER_CASE)/*)
+	rm -rf $(VIEW_WRITER_SELFTEST)
+	mkdir -p $(VIEW_WRITER_SELFTEST)
+	python3 scripts/write_view.py --work $(VIEW_WRITER_CASE) --level blk --corner slow \
+	  --margins flow/sdc/margins.tcl --output $(VIEW_WRITER_SELFTEST)/blk_slow.lib
+	VIEW=$(VIEW_WRITER_SELFTEST)/blk_slow.lib sta -no_init -no_splash -exit $(VIEW_WRITER_CASE)/check.tcl
+	if VIEW=$(VIEW_WRITER_CASE)/nominal_test_mode_0.lib sta -no_init -no_splash -exit $(VIEW_WRITER_CASE)/check.tcl \
+	     > $(VIEW_WRITER_SELFTEST)/nominal.log 2>&1; then \
 	  echo "the view check passed the nominal model"; exit 1; \
 	fi
-	grep '^FAIL setup of d rising, test_mode 0' $(VIEW_SELFTEST)/nominal.log
-	cp -r $(VIEW_CASE) $(VIEW_SELFTEST)/shifted
+	grep '^FAIL setup of d rising, test_mode 0' $(VIEW_WRITER_SELFTEST)/nominal.log
+	cp -r $(VIEW_WRITER_CASE) $(VIEW_WRITER_SELFTEST)/shifted
 	sed -i '0,/^nominal_check\t0\td\tsetup\tclk\trise\t0.0\t0.0\t-0.20000$$/s//nominal_check\t0\td\tsetup\tclk\trise\t0.0\t0.0\t-0.21000/' \
-	  $(VIEW_SELFTEST)/shifted/arcs.tsv
-	! cmp -s $(VIEW_CASE)/arcs.tsv $(VIEW_SELFTEST)/shifted/arcs.tsv
-	if python3 scripts/write_view.py --work $(VIEW_SELFTEST)/shifted --level blk --corner slow \
-	     --margins flow/sdc/margins.tcl --output $(VIEW_SELFTEST)/shifted.lib > $(VIEW_SELFTEST)/shifted.log 2>&1; then \
+	  $(VIEW_WRITER_SELFTEST)/shifted/arcs.tsv
+	! cmp -s $(VIEW_WRITER_CASE)/arcs.tsv $(VIEW_WRITER_SELFTEST)/shifted/arcs.tsv
+	if python3 scripts/write_view.py --work $(VIEW_WRITER_SELFTEST)/shifted --level blk --corner slow \
+	     --margins flow/sdc/margins.tcl --output $(VIEW_WRITER_SELFTEST)/shifted.lib > $(VIEW_WRITER_SELFTEST)/shifted.log 2>&1; then \
 	  echo "the view writer took a nominal arc 10 ps away from the model"; exit 1; \
 	fi
-	grep 'FAIL nominal arc differs from write_timing_model: test_mode 0 d setup rise' $(VIEW_SELFTEST)/shifted.log
-	sed 's/-late 1.05 -net_delay/-late 1.10 -net_delay/' flow/sdc/margins.tcl > $(VIEW_SELFTEST)/margins.tcl
-	! cmp -s flow/sdc/margins.tcl $(VIEW_SELFTEST)/margins.tcl
-	if python3 scripts/write_view.py --work $(VIEW_CASE) --level blk --corner slow \
-	     --margins $(VIEW_SELFTEST)/margins.tcl --output $(VIEW_SELFTEST)/margins.lib > $(VIEW_SELFTEST)/margins.log 2>&1; then \
+	grep 'FAIL nominal arc differs from write_timing_model: test_mode 0 d setup rise' $(VIEW_WRITER_SELFTEST)/shifted.log
+	sed 's/-late 1.05 -net_delay/-late 1.10 -net_delay/' flow/sdc/margins.tcl > $(VIEW_WRITER_SELFTEST)/margins.tcl
+	! cmp -s flow/sdc/margins.tcl $(VIEW_WRITER_SELFTEST)/margins.tcl
+	if python3 scripts/write_view.py --work $(VIEW_WRITER_CASE) --level blk --corner slow \
+	     --margins $(VIEW_WRITER_SELFTEST)/margins.tcl --output $(VIEW_WRITER_SELFTEST)/margins.lib > $(VIEW_WRITER_SELFTEST)/margins.log 2>&1; then \
 	  echo "the view writer took different cell and net derates"; exit 1; \
 	fi
-	grep 'FAIL .* does not set one late derate on cell and net delays' $(VIEW_SELFTEST)/margins.log
+	grep 'FAIL .* does not set one late derate on cell and net delays' $(VIEW_WRITER_SELFTEST)/margins.log
 	echo "the view writer builds the measured arcs and fails on a shifted nominal arc and on mixed derates, as it must"
