@@ -346,7 +346,7 @@ doc-check:
 	  echo "$$file parses"; \
 	done
 
-# Full sign-off of both levels
+# Full sign-off of every release
 # It builds every level from the committed files, so it runs for hours and
 # stays outside CI.
 .PHONY: signoff

@@ -3,8 +3,8 @@ Design review
 ===============
 
 The plan was reviewed from the requirements and the plan alone, by working
-concrete cases through it. Rows C1 to C25 are the findings of the closure
-runs after RTL freeze and of release 1.1, each with the run that showed it. Every fault below was shown with its failing case,
+concrete cases through it. Rows C1 to C27 are the findings of the closure
+runs after RTL freeze and of releases 1.1 and 1.2, each with the run that showed it. Every fault below was shown with its failing case,
 and the specification carries the fix. Bench runs are named by their
 ``+test`` plusarg: ``workload``, ``mbist``, ``framing``, ``resets``,
 ``mbist_conflict``, ``replica_conflict``, ``refine_edges`` (which also runs
@@ -411,3 +411,39 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
      - bench protocol check at every edge of every run, and IDLE sweeps in
        ``resets`` (``eco/eco1.patch``); the ECO's sign-off fault
        ``release_1_0_slave``; runs Q2, Q4
+   * - C26
+     - Release 1.1's Liberty views carry no on-chip variation: their check
+       arcs hold each level's path and clock tree at nominal delays, and one
+       table per clock-to-output arc holds the latest path, which a timer also
+       takes for hold. Timed on them, the top reads slice ports up to
+       0.209 ns better than flat timing for setup (``rep_data`` at slow) and
+       0.166 ns for hold (``scan_in``); the top's own view reads
+       ``spec_valid`` 0.309 ns better for setup, ``ahb_rdata`` 2.353 ns
+       better for hold, and the resets several ns better in shift, where
+       ``test_mode`` at 1 reaches every register (``make
+       view-check-release-1-1``).
+     - serious
+     - Release 1.2: views that carry each level's 5% derates in every arc,
+       with late and early clock-to-output copies, tables over pin slews,
+       arcs kept apart by the test controls where they differ, and the
+       level's clock latency left out where its constraints ignore it
+       (*Specification*, Release 1.2). The integrator puts 1.0 on the view
+       instances' cell delays.
+     - ``make view-check`` at every port bit, mode, check and corner; run
+       R1
+   * - C27
+     - The slice was signed off against planning budgets (5.0 ns outside,
+       0.0 ns minimum) that the top as built does not keep: flat timing of
+       release 1.1 shows the top's side of ``spw_valid``, ``spw_data``,
+       ``bist_clr``, ``bist_port``, ``bist_re`` and ``bist_we`` shorter than
+       the minimum (down to -0.168 ns on ``spw_valid`` at slow) and
+       ``scan_in`` longer than the maximum (5.548 ns). The slice's own
+       sign-off at those pins rests on budgets that the design does not meet.
+     - moderate
+     - Release 1.2: the budgets are measured on release 1.1's flat timing
+       and the slice is signed off against them, frozen, in every mode
+       (*Specification*, Release 1.2; *Integration notes*, Slice abstracts
+       and budgets).
+     - ``make slice-budgets``, ``make slice-budgets-check``,
+       ``signoff/mfd_slice_budgets.toml``; run R1
+

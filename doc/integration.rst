@@ -405,29 +405,49 @@ hands over release 1.0's top instead.
      - ``mfd_slice.func.sdc``, ``.mbist.sdc``, ``.shift.sdc``
      - ``mfd_top.func.sdc``, ``.mbist.sdc``, ``.shift.sdc``
 
-The Liberty views are written with ``test_mode`` held at 0, as in the
-functional and memory-test modes. They leave out the paths that exist only
-in test mode, such as ``rst_n`` through the reset synchronizers' bypass,
-which run at the 25 MHz shift clock. Time the shift mode on the netlist and
-SPEF, not on the views.
+Timing views
+------------
 
-The Liberty views carry no on-chip variation. A derate that your timer puts
-on the block's cells reaches the views' delay arcs (clock to output), but not
-their setup and hold arcs, which hold the block's own path from the pin to its
-first register, and that register's clock tree, at their nominal delays.
-Each level's hand-off therefore includes ``LEVEL.view_margins.txt``, written
-by ``scripts/view_margins.tcl`` on the handed-over netlist, SPEF and
-functional SDC: for each input group, the time that the block's 5% derates
-add inside it, at slow for setup and at fast for hold. Add it at the pin as
-margin when you time the views, or time the netlist and SPEF instead. On
-release 1.1's top (run Q4) it reaches 0.35 ns for setup on the spectrum and
-report links (``spec_last`` 0.352 ns, ``rpt_ready`` 0.348 ns), 0.24 ns on
-AHB-Lite (``ahb_addr`` 0.236 ns; 0.223 ns in release 1.0) and 0.40 ns on
-``scan_in``, and 0.16 ns for hold. For an input that a slice
-captures (``scan_in`` of the slice chains), add the slice's figure from
-``mfd_slice.view_margins.txt`` as well, since the top's table times the slice
-by its view. The top's own ECO applies the slice's figures in the same way
-(*Specification*, Clocks).
+Each level's Liberty view carries the level's own on-chip variation, the 5%
+derates of its sign-off (0.95 early, 1.05 late, on cells and nets), in every
+arc:
+
+* setup arcs take the level's data path late and its capture clock early,
+  hold arcs the other way round;
+* each clock-to-output arc comes twice, a copy labelled ``late`` with the
+  latest arrival and one labelled ``early`` with the earliest (its
+  ``sdf_cond``), and your timer takes the later copy for setup and the
+  earlier for hold;
+* check arcs are tables over the slews at the data and clock pins, and
+  clock-to-output arcs over the clock pin's slew and the output load.
+
+Put a derate of 1.0 on the cell delays of each view instance, early and late,
+and no derate on its timing checks, so that the level's variation is counted
+once. Keep your own derates on the nets that join the views. For the four
+slices in the top, as the top's sign-off sets it
+(``flow/handoff/mfd_top.views.sdc``):
+
+.. code-block:: tcl
+
+   set slice_instances [get_cells {u_slice0 u_slice1 u_slice2 u_slice3}]
+   set_timing_derate -cell_delay -early 1.0 $slice_instances
+   set_timing_derate -cell_delay -late 1.0 $slice_instances
+
+A derate of 0.95 and 1.05 on a view instance, as on the chip's own cells,
+makes the view pessimistic by the level's variation a second time. A
+``-cell_check`` derate does the same to its setup and hold arcs.
+
+Arcs that change with ``test_mode`` come twice, with ``when`` conditions:
+the slice's ``rst_n`` reaches every register's reset through the reset
+synchronizers' bypass when ``test_mode`` is 1. Hold ``test_mode`` by case
+analysis in each mode and the timer keeps the matching copy, so the views
+serve the shift mode too.
+
+Each input pin has a capacitance range from 0 to its capacitance. The view
+lumps the level's wire behind the pin at the pin, which slows your driver
+more than the real wire does, so the earliest analysis takes none of it. The
+early copy of a clock-to-output arc likewise takes the level's own load
+only.
 
 The SDC files stand alone. The project's own constraints count the port
 budgets from the registers' mean clock arrival through a helper of its

@@ -1415,16 +1415,28 @@ delays of each view instance and no derate on its check arcs; a derate of
 outside the view keep the chip's derates. The top's sign-off on the slice
 views does exactly this (``flow/handoff/mfd_top.views.sdc``).
 
-Where an arc differs with ``test_mode``, the view holds one copy for each
-value with a ``when`` condition. Only the slice's ``rst_n`` differs: with
-``test_mode`` at 1 it reaches every register's reset through the
+The test controls are held as the level's modes hold them: ``test_mode``
+and ``scan_en`` both at 0 in the functional and memory-test modes, both at 1
+in scan shift. Where an arc differs between the two, the view holds one copy
+for each with a ``when`` condition (``!test_mode & !scan_en`` and
+``test_mode & scan_en``). Only ``rst_n`` differs at the slice, and the resets
+at the top: in shift they reach every register's reset through the
 synchronizers' bypass. A timer drops the unconditional arcs between two pins
 that also have conditional ones, so both the setup and the hold arc of such a
-pin carry the conditions. The views therefore serve the shift mode as well.
+pin carry the conditions. The views serve all three modes, and no other
+state of the test controls.
+
+Where the level's own constraints bound a path with ``set_max_delay
+-ignore_clock_latency``, the arc leaves the level's clock latency out, as
+those constraints do: the top's ``rst_n`` and ``hresetn``, the scan inputs
+``scan_in[50]`` and ``scan_in[54]``, whose chains start on ``hclk`` flops
+but are timed against ``clk``, and ``scan_out[50]``, which ends one. A clocked
+arc there would meet a latency-free bound with the level's latency in hand.
 
 A view lumps the level's wire behind each pin at the pin, which slows the
 outside driver more than the distributed wire does. So that no analysis is
 optimistic by it, each input pin, the clock included, has a capacitance range
-from 0 to its capacitance, and the earliest analysis sees none of it. The
-early copy of a clock-to-output arc is taken at the level's own load, with no
-part of the outside load.
+from 0 to its capacitance, and the earliest analysis sees none of it. At an
+output, the model gives the slew at the level's driver; the late copy takes
+the larger slew that the level's wire gives the pin, and the early copy the
+smaller of the two.

@@ -66,15 +66,22 @@ foreach clock [all_clocks] {
 set data_inputs {}
 foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {$name ni $clock_ports && $name ne "test_mode"} { lappend data_inputs $name }
+    if {$name ni $clock_ports && $name ni {test_mode scan_en}} { lappend data_inputs $name }
 }
 set outputs [lmap port [all_outputs] { get_full_name $port }]
+
+# Hold the test controls as the level's modes do
+# test_mode and scan_en are both 0 in the functional and memory-test modes
+# and both 1 in scan shift.
+proc hold_test_controls {mode} {
+    set_case_analysis $mode [get_ports {test_mode scan_en}]
+}
 
 # Write the nominal models
 # write_timing_model sets the derates aside, so these hold the level's
 # nominal delays; their ports, capacitances and load axes are kept.
 foreach mode {0 1} {
-    set_case_analysis $mode [get_ports test_mode]
+    hold_test_controls $mode
     write_timing_model -library_name ${level}_$corner -cell_name $level $work/nominal_test_mode_$mode.lib
     puts "== $level $corner: nominal model with test_mode $mode"
 }
@@ -126,13 +133,13 @@ proc measure {mode data_slew clock_slew tag} {
                 set latency [$end target_clk_delay]
                 set margin [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
                 record ${tag}check $mode $pin [expr {$side eq "max" ? "setup" : "hold"}] $clock $rf $data_slew $clock_slew \
-                    [format %.5f [expr {$margin * 1e9}]]
+                    [format %.5f [expr {$margin * 1e9}]] [format %.5f [expr {$latency * 1e9}]]
             } elseif {$launch in $::capture_clocks && [$end is_output_delay]} {
                 # Every register launches on the rising edge at 0
                 set pin [get_full_name [$end pin]]
                 set rf [expr {[$end end_transition] eq "^" ? "rise" : "fall"}]
                 record ${tag}output $mode $pin $launch $rf [expr {$side eq "max" ? "late" : "early"}] $clock_slew \
-                    [format %.5f [expr {[$end data_arrival_time] * 1e9}]]
+                    [format %.5f [expr {[$end data_arrival_time] * 1e9}]] [format %.5f [expr {[$end source_clk_latency] * 1e9}]]
             }
         }
     }
@@ -146,10 +153,20 @@ proc set_slews {data_slew clock_slew} {
 
 # Measure the nominal arcs for comparison with the models
 foreach mode {0 1} {
-    set_case_analysis $mode [get_ports test_mode]
+    hold_test_controls $mode
     set_slews 0.0 0.0
     measure $mode 0.0 0.0 nominal_
     puts "== $level $corner: nominal arcs with test_mode $mode"
+}
+
+# Record the slew at each output port
+# The model's transition tables give the slew at the output's driver, which
+# the level's wire to the pin degrades.
+foreach pin $outputs {
+    foreach rf {rise fall} {
+        record slew $pin $rf [format %.5f [get_property [get_ports $pin] slew_max_$rf]] \
+            [format %.5f [get_property [get_ports $pin] slew_min_$rf]]
+    }
 }
 
 # Apply the level's derates
@@ -163,7 +180,7 @@ set_clock_uncertainty -hold 0.0 [all_clocks]
 # cell near the pins.
 set start [clock seconds]
 foreach mode {0 1} {
-    set_case_analysis $mode [get_ports test_mode]
+    hold_test_controls $mode
     set first_clock [lindex $clock_slews 0]
     foreach data_slew $data_slews {
         set_slews $data_slew $first_clock

@@ -46,9 +46,22 @@ proc view_lib {level corner} {
 }
 
 # Take the pessimism bound of a level and corner, in ns, or none
+# The word derived gives 0.10 of the latest clock path inside the level, from
+# the view's max_clock_tree_path arcs (which carry the late derate 1.05),
+# plus VIEW_BOUND_PIN_NS for the pin loads (doc/specification.rst, Release 1.2).
 proc bound {level corner} {
     set key [expr {$level eq "mfd_slice" ? "VIEW_SLICE_BOUND_$corner" : "VIEW_TOP_BOUND_$corner"}]
-    return [setting $key ""]
+    set value [setting $key ""]
+    if {$value ne "derived"} { return $value }
+    set channel [open [view_lib $level $corner]]
+    set text [read $channel]
+    close $channel
+    set latest 0.0
+    foreach {match body} [regexp -all -inline {timing_type : max_clock_tree_path;(.*?)\}\s*\}} $text] {
+        foreach number [regexp -all -inline {\d+\.\d+} $body] { if {$number > $latest} { set latest $number } }
+    }
+    if {$latest == 0.0} { error "[view_lib $level $corner] has no max_clock_tree_path arc to derive the bound from" }
+    return [format %.3f [expr {0.10 * $latest / 1.05 + [setting VIEW_BOUND_PIN_NS 0.05]}]]
 }
 
 # Name the port bits that may have no path on either side
@@ -75,6 +88,14 @@ proc liberty_files {corner} {
 proc session_base {kind mode corner} { return $::work/sessions/$mode.$corner.$kind }
 proc ports_sdc {mode corner} { return $::work/sessions/$mode.$corner.ports.sdc }
 
+# The top's constraints as the slice view session resolved them
+# The top's port delays count from the register nearest the mean clock
+# arrival. Flat, that mean takes in the slices' registers and picks another
+# register than with the slices as views, as the top's sign-off has them, so
+# the flat session reads the constraints as the view session resolved them.
+proc resolved_sdc {mode corner} { return $::work/sessions/$mode.$corner.slice_view.resolved.sdc }
+proc flat_reads_resolved {} { return [expr {"mfd_slice" in $::levels}] }
+
 # List every file that one session reads
 proc session_files {kind mode corner} {
     set spef_top $::top_dir/parasitics/$::corner_name($corner).spef
@@ -82,7 +103,10 @@ proc session_files {kind mode corner} {
     set files [liberty_files $corner]
     switch $kind {
         slice_view { lappend files [view_lib mfd_slice $corner] $::top_netlist $spef_top [from_root flow/sdc/mfd_top.$mode.sdc] }
-        slice_flat { lappend files $::slice_netlist $::top_netlist $spef_top $spef_slice [from_root flow/sdc/mfd_top.$mode.sdc] }
+        slice_flat {
+            lappend files $::slice_netlist $::top_netlist $spef_top $spef_slice [from_root flow/sdc/mfd_top.$mode.sdc]
+            if {[flat_reads_resolved]} { lappend files [resolved_sdc $mode $corner] }
+        }
         top_view { set files [list [lindex $files 0] [view_lib mfd_top $corner] [ports_sdc $mode $corner]] }
         top_flat { lappend files $::slice_netlist $::top_netlist $spef_top $spef_slice [ports_sdc $mode $corner] }
     }
@@ -241,7 +265,7 @@ if {[info exists ::env(VIEW_SESSION)]} {
             sta::set_path_divider /
         }
     }
-    if {$kind in {slice_view slice_flat}} {
+    if {$kind eq "slice_view" || ($kind eq "slice_flat" && ![flat_reads_resolved])} {
         puts "== $label: reading parasitics"
         read_parasitics
     }
@@ -252,9 +276,28 @@ if {[info exists ::env(VIEW_SESSION)]} {
     # constraints that need no inner pin are plain SDC.
     cd $root
     set sdc [expr {$kind in {slice_view slice_flat} ? [from_root flow/sdc/mfd_top.$mode.sdc] : [ports_sdc $mode $corner]}]
+    if {$kind eq "slice_flat" && [flat_reads_resolved]} { set sdc [resolved_sdc $mode $corner] }
     puts "== $label: constraints [shown $sdc]"
     set ::clock_tree_built 1
     if {![read_step "constraints [shown $sdc]" [list source $sdc]]} stop
+
+    # Write the constraints as resolved for the flat session
+    if {$kind eq "slice_view"} { write_sdc -no_timestamp [resolved_sdc $mode $corner] }
+
+    # Apply again the top's constraints on hierarchical pin patterns
+    # With the slices as views they reached the top's own cells alone, so the
+    # resolved file lacks them inside the slices.
+    if {$kind eq "slice_flat" && [flat_reads_resolved]} {
+        set channel [open [from_root flow/sdc/mfd_top.$mode.sdc]]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^\s*set_\w+ .*get_pins -hierarchical} $line]} {
+                puts "== $label: inside the slices too: [string trim $line]"
+                fact listed "hierarchical pins" [string trim $line] "applied again in the flat session, inside the slices too"
+                if {![read_step "constraint $line" [list uplevel #0 $line]]} stop
+            }
+        }
+        close $channel
+    }
     if {$kind in {slice_view top_view} && $extra_sdc ne ""} {
         puts "== $label: view constraints [shown $extra_sdc] on $view_instances"
         if {![read_step "view constraints [shown $extra_sdc]" [list source $extra_sdc]]} stop
@@ -266,8 +309,9 @@ if {[info exists ::env(VIEW_SESSION)]} {
 
     # Read the parasitics again
     # A port load set after the parasitics is timed wrongly until they are
-    # read again. The converted port constraints ask for no clock arrival, so
-    # the second flat session reads the parasitics here alone. Read twice with
+    # read again. The converted port constraints, and the constraints as the
+    # slice view session resolved them, ask for no clock arrival, so those
+    # flat sessions read the parasitics here alone. Read twice with
     # no timing update between, the wires under the slice instances came out
     # heavier, and a scan input path 0.9 ns slower.
     if {$kind ne "top_view"} {
@@ -549,8 +593,8 @@ file mkdir $work/sessions
 set queue {}
 foreach mode $modes {
     foreach corner $corners {
-        lappend queue [list slice_flat $mode $corner]
         if {"mfd_slice" in $levels} { lappend queue [list slice_view $mode $corner] }
+        lappend queue [list slice_flat $mode $corner]
     }
 }
 if {"mfd_top" in $levels} {
@@ -580,6 +624,7 @@ proc session_output {channel log name session} {
 
 proc ready {session} {
     lassign $session kind mode corner
+    if {$kind eq "slice_flat" && [flat_reads_resolved]} { return [expr {[list slice_view $mode $corner] in $::finished_sessions}] }
     if {$kind ni {top_flat top_view}} { return 1 }
     return [expr {[list slice_flat $mode $corner] in $::finished_sessions}]
 }

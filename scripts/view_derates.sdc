@@ -1,8 +1,8 @@
 # Derates of views that carry their level's on-chip variation
 
-# Scale the early delays of each view instance
-# The views' delay arcs hold the level's late delays and their check arcs its
-# derates, so only the early side is scaled, to 0.95 of the nominal delay
-# (0.95 / 1.05). The chip's net derates stay as the top's constraints set them.
-set_timing_derate -cell_delay -early 0.904762 [get_cells $view_instances]
+# Take the views' delay arcs as they stand
+# Each view holds a late and an early copy of every clock-to-output arc and
+# check arcs with its level's derates, so its cells take 1.0 here and its
+# checks no derate. The nets keep the derates of the constraints above.
+set_timing_derate -cell_delay -early 1.0 [get_cells $view_instances]
 set_timing_derate -cell_delay -late 1.0 [get_cells $view_instances]

@@ -10,7 +10,8 @@ from collections import defaultdict
 TOLERANCE_NS = 0.002
 CHECK_TYPES = {"setup": "setup_rising", "hold": "hold_rising"}
 KEPT_TYPES = {"setup_rising", "hold_rising", "rising_edge", "min_clock_tree_path", "max_clock_tree_path"}
-CONDITIONS = {"0": ("!test_mode", "test_mode == 1'b0"), "1": ("test_mode", "test_mode == 1'b1")}
+CONDITIONS = {"0": ("!test_mode & !scan_en", "test_mode == 1'b0 && scan_en == 1'b0"),
+              "1": ("test_mode & scan_en", "test_mode == 1'b1 && scan_en == 1'b1")}
 
 
 def fail(text):
@@ -113,6 +114,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--margins", required=True)
+    parser.add_argument("--ignore-latency", nargs="*", default=[], metavar="PIN:CLOCK[:STATE]",
+                        help="arcs that the level's constraints time without its clock latency")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
     options.early, options.late = read_derates(options.margins)
@@ -125,23 +128,53 @@ def main():
     nominal_checks = {}
     outputs = defaultdict(dict)
     nominal_outputs = {}
+    # Drop the clock latency where the level's constraints ignore it
+    # Such a port (a reset, or a crossing into another clock) is bounded by
+    # set_max_delay -ignore_clock_latency, which a clocked arc would meet
+    # with the level's own latency in hand.
+    def matches(pair, pattern):
+        return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), pair) is not None
+
+    # A pattern PIN:CLOCK holds in both states of the test controls,
+    # PIN:CLOCK:STATE in one (0 or 1).
+    patterns = [pattern if pattern.count(":") == 2 else f"{pattern}:*" for pattern in options.ignore_latency]
+
+    def ignores_latency(pin, clock, mode):
+        return any(matches(f"{pin}:{clock}:{mode}", pattern) for pattern in patterns)
+
+    used = set()
+    port_slews = {}
     for line in lines[:-1]:
         fields = line.split("\t")
         kind = fields[0]
-        if kind in ("check", "nominal_check"):
-            _, mode, pin, role, clock, rf, data_slew, clock_slew, value = fields
+        if kind in ("check", "nominal_check") and len(fields) == 10:
+            _, mode, pin, role, clock, rf, data_slew, clock_slew, value, latency = fields
             if kind == "check":
-                checks[(mode, pin, role, clock, rf)][(float(data_slew), float(clock_slew))] = float(value)
+                value = float(value)
+                if ignores_latency(pin, clock, mode):
+                    value += float(latency) if role == "setup" else -float(latency)
+                    used.add(f"{pin}:{clock}:{mode}")
+                checks[(mode, pin, role, clock, rf)][(float(data_slew), float(clock_slew))] = value
             else:
                 nominal_checks[(mode, pin, role, clock, rf)] = float(value)
-        elif kind in ("output", "nominal_output"):
-            _, mode, pin, clock, rf, side, clock_slew, value = fields
+        elif kind in ("output", "nominal_output") and len(fields) == 9:
+            _, mode, pin, clock, rf, side, clock_slew, value, latency = fields
             if kind == "output":
-                outputs[(mode, pin, clock, rf, side)][float(clock_slew)] = float(value)
+                value = float(value)
+                if ignores_latency(pin, clock, mode):
+                    value -= float(latency)
+                    used.add(f"{pin}:{clock}:{mode}")
+                outputs[(mode, pin, clock, rf, side)][float(clock_slew)] = value
             else:
                 nominal_outputs[(mode, pin, clock, rf, side)] = float(value)
+        elif kind == "slew" and len(fields) == 5:
+            _, pin, rf, latest, earliest = fields
+            port_slews[(pin, rf)] = (float(latest), float(earliest))
         else:
             fail(f"unparsed line in arcs.tsv: {line}")
+    for pattern in patterns:
+        if not any(matches(pair, pattern) for pair in used):
+            fail(f"--ignore-latency {pattern} matches no arc")
 
     # Read the nominal models
     models = {}
@@ -303,7 +336,8 @@ def main():
                     if nominal is None:
                         fail(f"test_mode {mode} {pin}: no nominal clock-to-output arc from {clock}")
                     load = float(attribute(models[mode]["pins"][pin], "capacitance"))
-                    write_output(clock, side, condition, tables, nominal, load, options, load_axes, clock_axis, indent + 1, write)
+                    write_output(clock, side, condition, tables, nominal, load, port_slews, pin, options, load_axes, clock_axis,
+                                 indent + 1, write)
                     counts["clock-to-output"] += 1
         write(f"{pad}}}")
 
@@ -411,7 +445,7 @@ def write_check(clock, role, condition, tables, indent, write):
     write(f"{pad}}}")
 
 
-def write_output(clock, side, condition, tables, nominal, load, options, load_axes, clock_axis, indent, write):
+def write_output(clock, side, condition, tables, nominal, load, port_slews, pin, options, load_axes, clock_axis, indent, write):
     pad = "  " * indent
     factor = options.late if side == "late" else options.early
     write(f"{pad}timing() {{")
@@ -428,27 +462,31 @@ def write_output(clock, side, condition, tables, nominal, load, options, load_ax
         axis = numbers(table, "index_1")
         values = numbers(table, "values")
         at_load = interpolate(axis, values, load)
-        # Keep the early copy at the level's own load
-        # The outside load hangs behind the level's output wire, which shields
-        # part of it from the driver, so the early arrival takes none of it.
-        if side == "late":
-            rows = [[arrival + factor * (value - at_load) for value in values] for arrival in tables[(rf, side)]]
-        else:
-            rows = [[arrival for value in values] for arrival in tables[(rf, side)]]
+        # Add the driver's own delay into the outside load
+        rows = [[arrival + factor * (value - at_load) for value in values] for arrival in tables[(rf, side)]]
         write(f"{pad}  cell_{rf}({load_axes[tuple(axis)]}) {{")
         write(f"{pad}    index_1(\"{axis_text(clock_axis)}\");")
         write(f"{pad}    index_2(\"{axis_text(axis)}\");")
         write(f"{pad}    values({rows_text(rows)});")
         write(f"{pad}  }}")
+        # Give the slew at the pin, not at the level's driver
+        # The late copy takes the larger slew that the level's wire gives the
+        # pin, the early copy the smaller of the two.
         transition = nominal["tables"][f"{rf}_transition"]
+        slew_axis = numbers(transition, "index_1")
+        slews = numbers(transition, "values")
+        at_driver = interpolate(slew_axis, slews, load)
+        if (pin, rf) not in port_slews:
+            fail(f"no slew measured at output {pin} ({rf})")
+        latest, earliest = port_slews[(pin, rf)]
         if side == "late":
-            write_item(transition, indent + 1, write)
+            slews = [value + max(0.0, latest - at_driver) for value in slews]
         else:
-            slew = interpolate(numbers(transition, "index_1"), numbers(transition, "values"), load)
-            write(f"{pad}  {transition['head']} {{")
-            write(f"{pad}    index_1(\"{axis_text(axis)}\");")
-            write(f"{pad}    values(\"{', '.join(f'{slew:.5f}' for value in axis)}\");")
-            write(f"{pad}  }}")
+            slews = [value + min(0.0, earliest - at_driver) for value in slews]
+        write(f"{pad}  {transition['head']} {{")
+        write(f"{pad}    index_1(\"{axis_text(slew_axis)}\");")
+        write(f"{pad}    values(\"{', '.join(f'{value:.5f}' for value in slews)}\");")
+        write(f"{pad}  }}")
     write(f"{pad}}}")
 
 

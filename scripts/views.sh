@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Release 1.2 from release 1.1's levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOGS=build/views/logs
+mkdir -p "$LOGS"
+STEP_PREFIX=views
+source scripts/steps.sh
+
+# Check that release 1.1's databases are in place
+# Release 1.2 reads them and never builds them: make signoff does.
+for file in build/mfd_slice/final.odb build/mfd_slice/final.def build/signoff/mfd_slice/report.json \
+    build/mfd_top_eco1/final.odb build/mfd_top_eco1/final.def build/mfd_top_eco1/final.gds; do
+  if [ ! -f "$file" ]; then
+    echo "views: FAIL, release 1.1's $file is missing: run make signoff first"
+    exit 1
+  fi
+done
+
+# Sign the top off on the slice's new views
+step slice_views make -j 3 mfd_slice-views
+step top_signoff verdict signoff/mfd_top_views.toml -j 10
+
+# Measure the slice's budgets as built and sign it off against them
+# The top's views are written meanwhile.
+make -j 3 mfd_top-views > "$LOGS/top_views.log" 2>&1 &
+top_views=$!
+step slice_budgets_current make slice-budgets
+step slice_budgets_signoff verdict signoff/mfd_slice_budgets.toml -j 6
+step slice_budgets_check make slice-budgets-check
+step slice_budgets_check_fails_on_bad_input make slice-budgets-selftest
+wait_step top_views $top_views
+
+# Check both levels' views against flat timing
+step view_check make view-check
+step view_check_fails_on_release_1_1_views make view-check-release-1-1
+step view_check_fails_on_bad_input make view-check-selftest
+step view_writer_fails_on_bad_input make view-writer-selftest
+
+summary
