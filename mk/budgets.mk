@@ -14,6 +14,13 @@ BUDGET_INPUTS := scripts/slice_budgets.tcl $(BUDGET_SLICE)/layout/final.v $(BUDG
   $(foreach mode,$(MODES),flow/sdc/mfd_top.$(mode).sdc flow/sdc/mfd_slice.$(mode).sdc)
 BUDGET_SDC := flow/handoff/mfd_slice.built_ports.tcl $(foreach mode,$(MODES),flow/handoff/mfd_slice.built.$(mode).sdc)
 
+# Stop on a missing input
+# Every target of the Makefile is secondary, so make does not stop on a
+# missing prerequisite of a file that exists; each target checks its own.
+define inputs_present
+for file in $(1); do test -r $$file || { echo "missing input $$file"; exit 1; }; done
+endef
+
 # Measure the budgets on flat timing
 # The flat sessions and the slice alone with its planned budgets run side by
 # side, BUDGET_JOBS at a time, each on one thread. Only the verdict line
@@ -28,6 +35,7 @@ $(BUDGETS)/mfd_slice.built_budgets.tcl: $(BUDGET_INPUTS)
 # measurement writes.
 .PHONY: slice-budgets
 slice-budgets: $(BUDGETS)/mfd_slice.built_budgets.tcl
+	$(call inputs_present,$(BUDGET_INPUTS) $(BUDGETS)/timing_ports.toml signoff/mfd_slice_budgets.toml)
 	cmp $< $(BUDGET_FILE) || { echo "$(BUDGET_FILE) differs from its measurement $<"; exit 1; }
 	python3 -c 'import sys; sys.exit(open(sys.argv[1]).read() not in open(sys.argv[2]).read())' \
 	  $(BUDGETS)/timing_ports.toml signoff/mfd_slice_budgets.toml \
@@ -37,6 +45,7 @@ slice-budgets: $(BUDGETS)/mfd_slice.built_budgets.tcl
 # Time the slice alone with the committed budgets against flat timing
 .PHONY: slice-budgets-check
 slice-budgets-check: $(BUDGETS)/mfd_slice.built_budgets.tcl $(BUDGET_FILE) $(BUDGET_SDC)
+	$(call inputs_present,$(BUDGET_INPUTS) $(BUDGET_FILE) $(BUDGET_SDC))
 	mkdir -p $(BUDGETS)/check
 	BUDGET_STEP=check $(BUDGET_RUN) BUDGET_WORK=$(BUDGETS) BUDGET_FILE=$(BUDGET_FILE) $(BUDGET_STA) 2>&1 \
 	  | tee $(BUDGETS)/check.log
@@ -52,6 +61,7 @@ BUDGET_SELFTEST_RUN := BUDGET_STEP=check $(BUDGET_RUN) BUDGET_MODES=func BUDGET_
 
 .PHONY: slice-budgets-selftest
 slice-budgets-selftest: $(BUDGETS)/mfd_slice.built_budgets.tcl $(BUDGET_FILE) $(BUDGET_SDC)
+	$(call inputs_present,$(BUDGET_INPUTS) $(BUDGET_FILE) $(BUDGET_SDC))
 	rm -rf $(BUDGET_SELFTEST)
 	mkdir -p $(BUDGET_SELFTEST)/truncated/measure
 	@echo "== slice alone with spw_valid 0.2 ns optimistic"
@@ -88,4 +98,5 @@ slice-budgets-selftest: $(BUDGETS)/mfd_slice.built_budgets.tcl $(BUDGET_FILE) $(
 # Sign off release 1.0's slice against the budgets as built
 .PHONY: slice-budgets-signoff
 slice-budgets-signoff: $(BUILD)/mfd_slice/final.odb $(BUDGET_FILE) $(BUDGET_SDC) signoff/mfd_slice_budgets.toml
+	$(call inputs_present,$(BUILD)/mfd_slice/final.odb $(BUILD)/mfd_slice/final.def $(BUDGET_FILE) $(BUDGET_SDC))
 	signoff run signoff/mfd_slice_budgets.toml -j $(BUDGET_JOBS)

@@ -14,6 +14,21 @@ mfd_slice,setup_slack_ns,0.061389
 mfd_slice,synth_cells,28255
 mfd_slice,timed_endpoints,18675
 mfd_slice,wire_length_um,1.3903e+06
+mfd_slice_budgets,bench_block_cycles,41814
+mfd_slice_budgets,bench_mbist_cycles,20506
+mfd_slice_budgets,bench_scale_cycles,5142
+mfd_slice_budgets,cell_area_um2,390401
+mfd_slice_budgets,core_area_um2,1.49201e+06
+mfd_slice_budgets,die_area_um2,1.52205e+06
+mfd_slice_budgets,excepted_endpoints,0
+mfd_slice_budgets,exceptions,7
+mfd_slice_budgets,hold_slack_ns,0.046044
+mfd_slice_budgets,period_ns,8.474
+mfd_slice_budgets,power_mw,34.6513
+mfd_slice_budgets,setup_slack_ns,0.037147
+mfd_slice_budgets,synth_cells,28255
+mfd_slice_budgets,timed_endpoints,18675
+mfd_slice_budgets,wire_length_um,1.3903e+06
 mfd_top,bench_block_cycles,41814
 mfd_top,bench_mbist_cycles,20506
 mfd_top,bench_scale_cycles,5142

@@ -306,8 +306,9 @@ if {[info exists ::env(BUDGET_SESSION)]} {
 
     # Measure every port bit of one slice
     # The worst path to each endpoint through the bit is taken, and of those the
-    # worst slack and the worst outside part. A path bounded by set_max_delay
-    # has no clock to count from, so only its slack is kept.
+    # worst slack and the worst outside part. Every clocked path through a slice
+    # port is a single-cycle path of clk. A path bounded by set_max_delay has no
+    # clock to count from, so only its slack is kept.
     proc measure_slice {instance} {
         set prefix [expr {$instance eq "-" ? "" : "$instance/"}]
         set entry [clock_entry $prefix]
@@ -335,7 +336,7 @@ if {[info exists ::env(BUDGET_SESSION)]} {
             foreach side {max min} {
                 set worst ""
                 set outside ""
-                set inside ""
+                set inside -
                 set from -
                 set to -
                 set bounded 0
@@ -343,12 +344,23 @@ if {[info exists ::env(BUDGET_SESSION)]} {
                               -endpoint_path_count 1 -unique_paths_to_endpoint]
                 foreach end $ends {
                     set slack [$end slack]
-                    set clocked [expr {![$end is_path_delay] && [$end target_clk] ne "NULL" \
-                                           && [get_property $end startpoint_clock] ne "" \
-                                           && [get_name [$end target_clk]] eq "clk" \
-                                           && [get_name [get_property $end startpoint_clock]] eq "clk"}]
-                    set parts [expr {$clocked ? [outside_part $end $side $direction $prefix $arrival(min) $arrival(max)] : {}}]
-                    if {![llength $parts]} { incr bounded }
+                    set parts {}
+                    if {[$end is_path_delay]} {
+                        incr bounded
+                    } else {
+                        set launch [get_property $end startpoint_clock]
+                        set capture [$end target_clk]
+                        set path_name "[get_full_name [get_property $end startpoint]] to [get_full_name [$end pin]]"
+                        if {$launch in {"" NULL} || $capture eq "NULL" || [get_name $launch] ne "clk" || [get_name $capture] ne "clk"} {
+                            fail "$side path through $name from $path_name is not timed from clk to clk"
+                            continue
+                        }
+                        set parts [outside_part $end $side $direction $prefix $arrival(min) $arrival(max)]
+                        if {![llength $parts]} {
+                            fail "$side path through $name from $path_name does not cross the slice boundary"
+                            continue
+                        }
+                    }
                     if {$worst eq "" || $slack < $worst} {
                         set worst $slack
                         set inside [expr {[llength $parts] ? [ns [lindex $parts 1]] : "-"}]
@@ -405,7 +417,7 @@ foreach mode $modes {
 }
 foreach file $missing { puts "FAIL missing input [shown $file]" }
 if {[llength $missing]} {
-    puts "SLICE BUDGETS FAIL: [llength $missing] inputs missing"
+    puts "[expr {$step eq "measure" ? "SLICE BUDGETS FAIL" : "SLICE BUDGET CHECK FAIL"}]: [llength $missing] inputs missing"
     exit 1
 }
 foreach kind $kinds {
@@ -487,14 +499,11 @@ proc read_facts {file mode corner kind} {
     set lines [split [string trimright [read $channel] \n] \n]
     close $channel
     if {[lindex $lines end] ne "end"} { lappend ::problems "$mode $corner $kind session results are incomplete" }
-    set ::bits($mode,$corner,$kind) {}
     foreach line $lines {
         set fields [split $line \t]
         switch [lindex $fields 0] {
             fail { lappend ::problems "$mode $corner $kind: [lindex $fields 1]" }
-            figure { set ::figure($mode,$corner,$kind,[lindex $fields 1]) [lindex $fields 2] }
             reference { set ::reference($mode,$corner,$kind) [lindex $fields 1] }
-            entry { set ::clock_entry($mode,$corner,$kind,[lindex $fields 1]) [lrange $fields 2 end] }
             delay {
                 lassign $fields - port direction side value
                 set ::delay($mode,$corner,$kind,$port,$side) $value
@@ -506,10 +515,9 @@ proc read_facts {file mode corner kind} {
                     lappend ::problems "$mode $corner $kind: cannot read the line: $line"
                     continue
                 }
-                lappend ::bits($mode,$corner,$kind) [lrange $fields 1 end]
                 index_bit $mode $corner $kind $instance $group $bit $direction $side $paths $bounded $slack $outside
             }
-            uncertainty - end {}
+            figure - entry - uncertainty - end {}
             default { lappend ::problems "$mode $corner $kind: unknown line: $line" }
         }
     }
@@ -525,7 +533,6 @@ foreach mode $modes {
         }
     }
 }
-
 
 proc table {columns rows} {
     set widths {}
