@@ -197,6 +197,300 @@ the scan ports at 13.0 ns.
      - n/a
      - n/a
 
+Budgets as built
+----------------
+
+The budgets above were set before the top existed. The top of release 1.1
+leaves each slice port a measured budget, and release 1.0's slice is signed
+off against it as well (``signoff/mfd_slice_budgets.toml``). Use these
+budgets when you time the slice alone against this top, for example after a
+change inside the slice. They hold the top as built, bit by bit, and they
+time this slice no more optimistically than flat timing does.
+
+``make slice-budgets`` measures them with ``scripts/slice_budgets.tcl``.
+For each mode at the slow and fast corners it times the flat design as
+``make flat-timing`` does, and for every port bit of each instance it takes
+the part of the worst path to each endpoint that lies outside the slice.
+That part is counted against the clock at the first cell that the slice's
+``clk`` pin drives, keeps the top's clock reconvergence credit, and includes
+the wire up to the slice's first cell. The script then times the slice alone
+with its planned budgets and converts each bit's figure to the slice's own
+convention, a delay from the register nearest the mean clock arrival
+(``at_mean_arrival clk``). The conversion is measured, not assumed, because
+OpenSTA launches a ``-max`` input delay from that register's late clock
+arrival and a ``-min`` one from its early arrival, checks output delays
+against the same two arrivals, and gives no reconvergence credit between
+that register and the slice's own.
+
+Each bit's budget is the worse of two figures, rounded outward to 0.01 ns:
+the top's worst outside part, converted, and the delay at which the slice
+alone has exactly the bit's flat slack, worst over the four instances. The
+first keeps the budget true to the top as built. The second keeps the slice
+alone from being optimistic where its own part of a path is shorter alone
+than in flat timing. Four rules follow from the design:
+
+* Budgets are set per bit. One figure per bus would pair the top's latest
+  bit with the slice's weakest one, and the slice alone would then miss
+  setup on ``scan_in`` at slow by 0.04 ns (top ``u_slice3/scan_in[2]``,
+  slice ``scan_in[1]``) and hold on ``spw_data`` at fast by 0.06 ns,
+  although flat timing passes both.
+* A bit with no path in flat timing keeps its planned budget. These are
+  ``scan_en`` and ``test_mode``, which case analysis holds, and the removal
+  check of ``rst_n`` in shift, whose hold check the top cuts at its port.
+* No ``-min`` exceeds the lowest ``-max`` of its group in the same mode, since
+  one sign-off entry bounds a group at every corner. This lowers ``rst_n``'s
+  ``-min`` at slow from 2.20 to 1.39 ns in the functional and memory-test
+  modes.
+* The typical corner takes the slow corner's ``-max`` and the fast corner's
+  ``-min``.
+
+The budgets are in ``flow/handoff/mfd_slice.built_budgets.tcl``, which the
+script writes and ``make slice-budgets`` compares with a new measurement.
+``flow/handoff/mfd_slice.built.MODE.sdc`` sets the clock, margins and case
+analysis as the planned SDC of each mode and applies the budgets of the
+corner that sign-off names in ``SIGNOFF_ROLE``. In a session of your own,
+set ``slice_budget_corner`` to ``slow``, ``typical`` or ``fast`` before you
+read it. The SDC stops with an error if neither is set.
+
+``make slice-budgets-check`` times the slice alone with the committed
+budgets and fails if, for any group, mode, check and corner, its worst slack
+is above the worst flat slack through that group. ``make
+slice-budgets-selftest`` shows it failing on ``spw_valid`` made 0.2 ns
+optimistic, on a missing budget file and on a measurement line cut short,
+and passing on the committed budgets.
+
+The table gives each group in the functional mode, with its worst bit and
+the slice's worst slack alone against these budgets. The memory-test mode
+gives the same figures. In shift, ``scan_in`` takes 13.65 ns at slow and
+11.40 ns at fast, ``scan_out`` 12.86 and 11.09 ns, ``rst_n`` 6.78 and
+2.65 ns with a ``-min`` of 0.00 ns, and ``bist_inv`` a ``-min`` of 0.16 ns
+at slow. All figures are in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 9 11 11 12 12 27
+
+   * - Group
+     - Dir.
+     - Planned max, min
+     - Slow max, min
+     - Fast max, min
+     - Slack alone, slow setup, hold
+     - Slack alone, fast setup, hold
+     - Against the plan
+   * - ``bist_addr``
+     - in
+     - 5.00, 0.00
+     - 2.98, 0.05
+     - 1.11, -0.02
+     - 3.674, 0.885
+     - 6.489, 0.305
+     - looser; hold 0.02 tighter at fast
+   * - ``bist_bg``
+     - in
+     - 5.00, 0.00
+     - 2.88, 0.16
+     - 1.09, 0.02
+     - 4.025, 0.909
+     - 6.575, 0.315
+     - looser
+   * - ``bist_clr``
+     - in
+     - 5.00, 0.00
+     - 3.13, -0.07
+     - 1.19, -0.06
+     - 3.764, 0.691
+     - 6.472, 0.237
+     - hold tighter
+   * - ``bist_en``
+     - in
+     - 5.00, 0.00
+     - 2.80, 0.06
+     - 1.05, -0.02
+     - 3.948, 0.890
+     - 6.567, 0.292
+     - looser; hold 0.02 tighter at fast
+   * - ``bist_fail``
+     - out
+     - 5.00, 0.00
+     - 2.52, -0.09
+     - 0.96, -0.08
+     - 4.725, 0.682
+     - 6.926, 0.152
+     - hold tighter
+   * - ``bist_inv``
+     - in
+     - 5.00, 0.00
+     - 2.73, 0.17
+     - 1.03, 0.02
+     - 4.153, 0.942
+     - 6.629, 0.320
+     - looser
+   * - ``bist_port``
+     - in
+     - 5.00, 0.00
+     - 2.97, -0.09
+     - 1.12, -0.08
+     - 3.950, 0.642
+     - 6.549, 0.211
+     - hold tighter
+   * - ``bist_re``
+     - in
+     - 5.00, 0.00
+     - 3.01, -0.06
+     - 1.14, -0.06
+     - 3.915, 0.667
+     - 6.530, 0.230
+     - hold tighter
+   * - ``bist_we``
+     - in
+     - 5.00, 0.00
+     - 2.96, -0.10
+     - 1.12, -0.08
+     - 3.967, 0.624
+     - 6.551, 0.209
+     - hold tighter
+   * - ``ctl_busy``
+     - out
+     - 5.00, 0.00
+     - 3.89, 1.05
+     - 1.48, 0.37
+     - 3.805, 1.466
+     - 6.558, 0.483
+     - looser
+   * - ``ctl_start``
+     - in
+     - 5.00, 0.00
+     - 3.06, 0.62
+     - 1.17, 0.19
+     - 3.823, 1.394
+     - 6.484, 0.497
+     - looser
+   * - ``rep_data``
+     - in
+     - 5.00, 0.00
+     - 2.92, 0.39
+     - 1.12, 0.14
+     - 3.195, 1.082
+     - 6.321, 0.387
+     - looser
+   * - ``rep_valid``
+     - in
+     - 5.00, 0.00
+     - 2.37, 0.48
+     - 0.95, 0.22
+     - 4.525, 1.242
+     - 6.743, 0.485
+     - looser
+   * - ``res_data``
+     - out
+     - 5.00, 0.00
+     - 5.23, 0.28
+     - 2.20, 0.08
+     - 0.328, 1.466
+     - 5.204, 0.496
+     - setup tighter
+   * - ``res_valid``
+     - out
+     - 5.00, 0.00
+     - 5.06, 1.76
+     - 2.06, 0.75
+     - 0.037, 4.269
+     - 4.848, 1.802
+     - setup tighter
+   * - ``rst_n``
+     - in
+     - 5.00, 0.00
+     - 3.65, 1.39
+     - 1.39, 0.84
+     - 3.203, 2.261
+     - 6.261, 1.164
+     - looser; ``-min`` at slow lowered
+   * - ``scan_en``
+     - in
+     - 5.00, 0.00
+     - 5.00, 0.00
+     - 5.00, 0.00
+     - n/a
+     - n/a
+     - as planned (case analysis)
+   * - ``scan_in``
+     - in
+     - 5.00, 0.00
+     - 5.77, 0.81
+     - 3.52, 0.30
+     - 0.217, 1.434
+     - 3.833, 0.518
+     - setup tighter
+   * - ``scan_out``
+     - out
+     - 5.00, 0.00
+     - 4.98, 0.58
+     - 3.21, 0.21
+     - 0.506, 1.478
+     - 3.964, 0.512
+     - about as planned
+   * - ``spw_addr``
+     - in
+     - 5.00, 0.00
+     - 3.16, -0.09
+     - 1.19, -0.08
+     - 3.786, 0.607
+     - 6.563, 0.111
+     - hold tighter
+   * - ``spw_data``
+     - in
+     - 5.00, 0.00
+     - 2.78, -0.30
+     - 1.00, -0.15
+     - 4.196, 0.490
+     - 6.707, 0.102
+     - hold tighter
+   * - ``spw_valid``
+     - in
+     - 5.00, 0.00
+     - 2.94, -0.07
+     - 1.11, -0.07
+     - 3.968, 0.665
+     - 6.639, 0.122
+     - hold tighter
+   * - ``test_mode``
+     - in
+     - 5.00, 0.00
+     - 5.00, 0.00
+     - 5.00, 0.00
+     - n/a
+     - n/a
+     - as planned (case analysis)
+
+Against the plan, the top uses 2.4 to 3.9 ns of the 5.0 ns at slow on most
+groups. It uses more on ``scan_in``, whose top ports are driven 2.12 ns
+after the clock by the top's own budget and then cross about 3.7 ns of
+buffered wire to ``u_slice3``, and on ``res_valid`` and ``res_data``, which
+run 3 mm to the accumulator in the east strip. Its data reaches the slice
+before the reference register's clock on the spectrum write bus and on the
+BIST command bits, so their ``-min`` falls below the planned 0.0 ns. They
+include every group that the flat timing table above flags for hold
+outside.
+
+The slice alone is never above flat timing. The remaining pessimism, the
+flat slack less the slack alone, is at most 0.031 ns for setup. For hold it
+reaches 0.22 ns (``res_valid`` at slow). There the slice's own part of the
+path is longer in flat timing than alone, where ``sg13g2_buf_4`` drives each
+input and the clock pin and 10 fF loads each output in place of the top's
+wires, while the budget must still cover the top's earliest arrival. The
+lowered ``-min`` of ``rst_n`` adds 0.98 ns to its removal check at slow.
+The typical corner has no flat figure to compare with.
+
+``make slice-budgets-signoff`` runs ``signoff run
+signoff/mfd_slice_budgets.toml`` on release 1.0's final database with these
+SDC files. Its frozen table keeps every item and routing layer, and starts
+from the DEF that the finish stage wrote beside the database, because
+sign-off refuses a start that is the judged database itself. Run B1 gave
+SIGNOFF PASS (31 checks) with setup +0.037 ns (``res_valid`` at slow) and
+hold +0.046 ns, and no cell added, removed, moved or resized and no net
+rerouted. The report is ``build/signoff/mfd_slice_budgets/report.json``.
+
 
 Power
 =====
@@ -487,7 +781,9 @@ V6, ``runs/v6_make_signoff.rst``). ``signoff/pending`` is empty. To note:
 * The Liberty views leave out the block's own on-chip variation at their
   check arcs (above, and ``LEVEL.view_margins.txt``).
 * The slice port budgets that flat timing flags are in the table above;
-  flat timing passes on every one of them.
+  flat timing passes on every one of them. The budgets that the top leaves
+  each slice port as built, and the slice's sign-off against them, are in
+  Budgets as built.
 
 The hand-off views below come from run Q4 (release 1.1).
 

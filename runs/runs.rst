@@ -873,3 +873,14 @@ parasitics.
      - as V6
      - as V6
      - q_release_1_1.rst
+   * - B1
+     - 050da7d, on Q4's release 1.1 sign-off netlists and SPEF and V6's slice: ``make slice-budgets``, ``make slice-budgets-check``, ``make slice-budgets-selftest``, ``signoff run signoff/mfd_slice_budgets.toml``
+     - mfd_slice
+     - port budgets as built, per bit; slice alone never above flat timing; ``signoff run signoff/mfd_slice_budgets.toml``: SIGNOFF PASS (31)
+     - +0.037 (sign-off)
+     - 0.00
+     - +0.046 (sign-off)
+     - n/a (frozen)
+     - 0; DRC and LVS clean
+     - release 1.0's layout, frozen: nothing added, removed, moved, resized or rerouted
+     - b1_slice_budgets.rst
