@@ -665,13 +665,13 @@ Hand-off views
 ==============
 
 ``make handoff`` collects the views of both levels in ``build/handoff`` from
-the final databases and the sign-off run's parasitics, and refuses
-parasitics extracted from another final database. The top's views are
-release 1.1's, from the top after its functional ECO
-(``build/mfd_top_eco1``, *Specification*, Release 1.1); the slice is
-release 1.0's, which release 1.1 leaves as it is.
-``make handoff HANDOFF_TOP=build/mfd_top HANDOFF_TOP_SIGNOFF=mfd_top``
-hands over release 1.0's top instead.
+the final databases and the sign-off runs' parasitics, and refuses
+parasitics extracted from another final database. The layouts are release
+1.1's: the top after its functional ECO (``build/mfd_top_eco1``,
+*Specification*, Release 1.1) and release 1.0's slice. The Liberty views are
+release 1.2's, which carry each level's own variation (``make views``,
+below), and the top's parasitics come from its sign-off on the slice's new
+views (``signoff/mfd_top_views.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -688,7 +688,7 @@ hands over release 1.0's top instead.
      - ``mfd_top.lef``
    * - Liberty
      - ``mfd_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``mfd_top_slow.lib``, ``_fast.lib``
+     - ``mfd_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
    * - Netlist
      - ``mfd_slice.v``, without fill cells
      - ``mfd_top.v``
@@ -731,17 +731,32 @@ A derate of 0.95 and 1.05 on a view instance, as on the chip's own cells,
 makes the view pessimistic by the level's variation a second time. A
 ``-cell_check`` derate does the same to its setup and hold arcs.
 
-Arcs that change with ``test_mode`` come twice, with ``when`` conditions:
-the slice's ``rst_n`` reaches every register's reset through the reset
-synchronizers' bypass when ``test_mode`` is 1. Hold ``test_mode`` by case
-analysis in each mode and the timer keeps the matching copy, so the views
-serve the shift mode too.
+The views serve the block's three modes, with ``test_mode`` and ``scan_en``
+both at 0 (functional and memory test) or both at 1 (scan shift). Hold both
+by case analysis in each mode. Arcs that differ between the two come twice,
+with ``when`` conditions on both pins, and your timer keeps the matching
+copy: the resets reach every register's reset through the synchronizers'
+bypass in shift. Any other state of the two pins times no conditional arc.
+
+Where the block's constraints bound a path with ``set_max_delay
+-ignore_clock_latency``, its arcs leave the block's clock latency out, so
+bound those pins the same way: the top's ``rst_n`` and ``hresetn``, and the
+two scan chains that cross between ``clk`` and ``hclk`` (``scan_in[50]``,
+``scan_in[54]``, ``scan_out[50]``).
 
 Each input pin has a capacitance range from 0 to its capacitance. The view
 lumps the level's wire behind the pin at the pin, which slows your driver
-more than the real wire does, so the earliest analysis takes none of it. The
-early copy of a clock-to-output arc likewise takes the level's own load
-only.
+more than the real wire does, so the earliest analysis takes none of it. At
+an output, the late copy gives the slew at the pin, after the block's wire,
+and the early copy the smaller slew at the block's driver.
+
+``make view-check`` times each level on its views against flat timing of
+both levels' netlists and parasitics, at every port bit, in every mode and
+at slow, typical and fast (*Specification*, Release 1.2). A view is never
+optimistic there, and its pessimism stays within 0.10 of the level's latest
+internal clock path plus 0.05 ns. The table of derates that release 1.1's
+views left out (``LEVEL.view_margins.txt``) is no longer handed over;
+``make view-margins`` still writes it in ``build/views``.
 
 The SDC files stand alone. The project's own constraints count the port
 budgets from the registers' mean clock arrival through a helper of its
@@ -778,10 +793,15 @@ V6, ``runs/v6_make_signoff.rst``). ``signoff/pending`` is empty. To note:
   pins, outline, LEF and power grid are release 1.0's.
 * Hold at fast is +0.012 ns at the top's sign-off and in flat timing, on a
   scan hop inside refinement.
-* The Liberty views leave out the block's own on-chip variation at their
-  check arcs (above, and ``LEVEL.view_margins.txt``).
+* Release 1.2's Liberty views carry each level's own variation, and the
+  slice is signed off against the budgets of the top as built (run R1,
+  ``runs/r_release_1_2.rst``, and run B1). Its release run, one
+  ``make signoff`` from a clean clone through releases 1.0, 1.1 and 1.2,
+  has not run yet, so the views in ``build/handoff`` and the manifest
+  below are still release 1.1's until it has.
 * The slice port budgets that flat timing flags are in the table above;
-  flat timing passes on every one of them. The budgets that the top leaves
+  flat timing passes on every one of them, and the budgets as built hold
+  them. The budgets that the top leaves
   each slice port as built, and the slice's sign-off against them, are in
   Budgets as built.
 

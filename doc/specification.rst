@@ -1426,12 +1426,15 @@ that also have conditional ones, so both the setup and the hold arc of such a
 pin carry the conditions. The views serve all three modes, and no other
 state of the test controls.
 
-Where the level's own constraints bound a path with ``set_max_delay
+Where the top's constraints bound a path with ``set_max_delay
 -ignore_clock_latency``, the arc leaves the level's clock latency out, as
 those constraints do: the top's ``rst_n`` and ``hresetn``, the scan inputs
-``scan_in[50]`` and ``scan_in[54]``, whose chains start on ``hclk`` flops
-but are timed against ``clk``, and ``scan_out[50]``, which ends one. A clocked
-arc there would meet a latency-free bound with the level's latency in hand.
+``scan_in[50]`` and ``scan_in[54]``, whose chains start on ``hclk`` flops but
+are timed against ``clk``, ``scan_out[50]``, which ends one, and the slice's
+``rst_n`` in shift, which the top's ``rst_n`` reaches through the bypass. A
+clocked arc there would meet a latency-free bound with the level's latency in
+hand. The measurement bounds those paths the same way, so that it ranks them
+as the top does (``mk/liberty.mk``).
 
 A view lumps the level's wire behind each pin at the pin, which slows the
 outside driver more than the distributed wire does. So that no analysis is
@@ -1439,4 +1442,93 @@ optimistic by it, each input pin, the clock included, has a capacitance range
 from 0 to its capacitance, and the earliest analysis sees none of it. At an
 output, the model gives the slew at the level's driver; the late copy takes
 the larger slew that the level's wire gives the pin, and the early copy the
-smaller of the two.
+smaller of the two. A timer drives the outside net from the view's table,
+which came out up to 2 ps earlier than the level's own driver behind its
+wire, so each late copy carries 5 ps more.
+
+Pessimism bound
+---------------
+
+Timed on its view, a level can only come out later than flat, never
+earlier, in three ways:
+
+* A path that leaves a level and enters the same instance again shares that
+  level's clock tree between launch and capture. Flat timing credits the
+  common part (clock reconvergence), the view cannot: its clock-to-output
+  arc holds the late tree and its setup arc the early one. That costs at
+  most the spread of the derates, 0.10, over the latest clock path inside
+  the level.
+* Each analysis leaves out a pin load on the safe side: the earliest one
+  sees no input capacitance, the latest one the whole wire lumped at the
+  pin. This moves an outside driver by the delay that the pin's own load
+  adds to it. The largest is the slice's clock pin, 11.7 fF behind the
+  top's ``sg13g2_buf_2`` clock lift buffers, which adds 0.045 ns at slow.
+* The late clock-to-output copies carry 5 ps, and the tables interpolate
+  between measured slews, which gives a few picoseconds either way.
+
+The bound at each level and corner is therefore 0.10 of the latest clock
+path inside the level, from the view's own ``max_clock_tree_path`` arcs
+(which carry the late derate), plus 0.05 ns: 0.25 ns for the slice and
+0.50 ns for the top at slow. ``make view-check`` takes it from each view.
+
+Views against flat timing
+-------------------------
+
+The sign-off command does not judge a level's Liberty against its layout,
+so ``make view-check`` (``scripts/view_check.tcl``) does, in sessions of one
+mode and one corner each, at slow, typical and fast in the ``func``,
+``mbist`` and ``shift`` modes:
+
+* Slice ports. The top's sign-off netlist and parasitics with the four
+  slices as views, under the top's constraints and unit derates on the
+  slice instances, as the top's sign-off times them; and flat, both
+  levels' netlists and parasitics. For every pin of the four slices but
+  ``clk``, the worst setup and hold slack of the paths through it, worst
+  over the instances. The top's port delays count from the register
+  nearest the mean clock arrival, which flat timing picks among the
+  slices' registers too, so the flat session reads the constraints as the
+  view session resolved them.
+* Top ports. A wrapper holds the top's view, and the top's port
+  constraints are converted to plain clock-relative delays, with each
+  reference register's clock arrival from the flat design, so that the
+  wrapper and a second flat session read the same file. For every top
+  port, the worst setup and hold slack from or to it.
+
+A port passes when the view's slack is at most the flat slack, within half a
+picosecond of numerical noise, and at least the flat slack less the bound.
+A port timed on one side only fails, and one timed on neither fails unless
+case analysis holds it on both sides or it is listed: the top's tied outputs
+and unread inputs, and the hold checks that the top's constraints remove
+(``mk/views.mk``). ``make view-check-release-1-1`` runs the check on
+release 1.1's views and must fail, and ``make view-check-selftest`` on a
+slice view with one hold arc lowered by 0.2 ns, where the intact view
+passes.
+
+Slice budgets as built
+----------------------
+
+The slice keeps release 1.0's layout and is signed off a second time, against
+the budgets that release 1.1's top leaves at each port bit, measured on flat
+timing (``make slice-budgets``, ``scripts/slice_budgets.tcl``). Its
+configuration, ``signoff/mfd_slice_budgets.toml``, includes the slice's
+locked limits, reads the mode SDCs in ``flow/handoff`` and has a frozen
+table that keeps everything from release 1.0's slice: ports, netlist, clock
+tree, logic, placement, base layers, pins, pin order, outline and every
+routing layer, with goals of no cell added, removed, moved or resized and no
+net rerouted. The frozen table starts from the slice's ``final.def``, since
+the sign-off refuses a start that is the judged database itself. The planning
+budgets that built release 1.0 stay in ``flow/sdc/mfd_slice.budgets.tcl``.
+*Integration notes* (Budgets as built) gives the method and the table.
+
+The top on the slice views
+--------------------------
+
+``signoff/mfd_top_views.toml`` signs release 1.1's top off on the slice's new
+views: the same locked limits, release 1.1's ECO'd database, GDS and
+synthesized netlist, the views at each corner, and
+``flow/handoff/mfd_top.views.sdc`` after each mode's SDC, which puts 1.0 on
+the slice instances' cell delays. ``depth_derates`` gives the reason for
+derates under 5% on those instances. Its frozen table starts from release
+1.1's ``final.def``, for the same reason as the slice's, and keeps ports,
+pins, pin order, outline, clock tree and placement; its goals allow no cell
+added, removed or moved and no net rerouted.

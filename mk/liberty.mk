@@ -34,8 +34,8 @@ mfd_top_VIEW_SPEFS = $(VIEW_TOP_SIGNOFF)/parasitics/$(VIEW_CELLS_$(1)).spef \
 # flops cross there. In shift the top's rst_n reaches the slice's rst_n
 # through the reset synchronizer's bypass, so the slice's shift copy of it
 # (state 1 of the test controls) is bounded the same way.
-mfd_slice_VIEW_IGNORE_LATENCY := 'rst_n:*:1'
-mfd_top_VIEW_IGNORE_LATENCY := 'rst_n:*' 'hresetn:*' 'scan_in[50]:hclk' 'scan_in[54]:hclk' 'scan_out[50]:hclk'
+mfd_slice_VIEW_IGNORE_LATENCY := rst_n:*:1
+mfd_top_VIEW_IGNORE_LATENCY := rst_n:* hresetn:* scan_in[50]:hclk scan_in[54]:hclk scan_out[50]:hclk
 
 # One view of a level at a corner
 # The arcs are measured once and the view is written from them, so a change
@@ -46,7 +46,7 @@ $(VIEWS)/$(1)_$(2).sum: scripts/view_arcs.tcl flow/sdc/margins.tcl flow/sdc/$(1)
     $(call $(1)_VIEW_SPEF_FILES,$(2)) FORCE
 	$$(stamp)
 
-$(VIEWS)/$(1)_$(2).sum: STAMP_EXTRA = measured arcs
+$(VIEWS)/$(1)_$(2).sum: STAMP_EXTRA = IGNORE_LATENCY=$($(1)_VIEW_IGNORE_LATENCY)
 
 $(VIEWS)/$(1)_$(2)/arcs.tsv: $(VIEWS)/$(1)_$(2).sum
 	@echo "== $(1): $(2) arcs"
@@ -55,6 +55,7 @@ $(VIEWS)/$(1)_$(2)/arcs.tsv: $(VIEWS)/$(1)_$(2).sum
 	  VIEW_LIBERTY="$(STDCELL_LIBERTY)/sg13g2_stdcell_$(VIEW_CELLS_$(2)).lib $(foreach sram,$($(1)_VIEW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_$(VIEW_SRAMS_$(2)).lib)" \
 	  VIEW_NETLISTS="$($(1)_VIEW_NETLISTS)" VIEW_SPEFS="$(call $(1)_VIEW_SPEFS,$(2))" \
 	  VIEW_CLOCK_SDC=flow/sdc/$(1).abstract.sdc VIEW_MARGINS=flow/sdc/margins.tcl \
+	  VIEW_IGNORE_LATENCY="$(or $($(1)_VIEW_IGNORE_LATENCY),none)" \
 	  sta -no_init -no_splash -threads 1 -exit scripts/view_arcs.tcl > $(VIEWS)/$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(VIEWS)/$(1)_$(2).log; exit 1; }
 	grep '^==' $(VIEWS)/$(1)_$(2).log
@@ -63,11 +64,11 @@ $(VIEWS)/$(1)_$(2)/arcs.tsv: $(VIEWS)/$(1)_$(2).sum
 $(VIEWS)/$(1)_$(2).lib.sum: $(VIEWS)/$(1)_$(2)/arcs.tsv scripts/write_view.py flow/sdc/margins.tcl FORCE
 	$$(stamp)
 
-$(VIEWS)/$(1)_$(2).lib.sum: STAMP_EXTRA = IGNORE_LATENCY=$($(1)_VIEW_IGNORE_LATENCY)
+$(VIEWS)/$(1)_$(2).lib.sum: STAMP_EXTRA = view
 
 $(VIEWS)/$(1)_$(2).lib: $(VIEWS)/$(1)_$(2).lib.sum
 	python3 scripts/write_view.py --work $(VIEWS)/$(1)_$(2) --level $(1) --corner $(2) \
-	  --margins flow/sdc/margins.tcl --output $$@ $$(if $$($(1)_VIEW_IGNORE_LATENCY),--ignore-latency $$($(1)_VIEW_IGNORE_LATENCY))
+	  --margins flow/sdc/margins.tcl --output $$@
 	$$(call record_commit,$$@)
 endef
 
@@ -83,7 +84,7 @@ views: mfd_slice-views mfd_top-views
 
 # Show that the view writer builds the arcs it measured, and fails on bad input
 # The test block's view must time as its measurements say, in both test
-# modes and with its clock latency dropped, and its nominal model must not. A measured nominal arc that differs from write_timing_model's, and
+# modes, and its nominal model must not. A measured nominal arc that differs from write_timing_model's, and
 # margins whose cell and net derates differ, must each stop the writer.
 VIEW_WRITER_CASE := tests/cases/view_writer
 VIEW_WRITER_SELFTEST := $(VIEWS)/selftest
@@ -95,16 +96,13 @@ view-writer-selftest: scripts/write_view.py $(wildcard $(VIEW_WRITER_CASE)/*)
 	python3 scripts/write_view.py --work $(VIEW_WRITER_CASE) --level blk --corner slow \
 	  --margins flow/sdc/margins.tcl --output $(VIEW_WRITER_SELFTEST)/blk_slow.lib
 	VIEW=$(VIEW_WRITER_SELFTEST)/blk_slow.lib sta -no_init -no_splash -exit $(VIEW_WRITER_CASE)/check.tcl
-	python3 scripts/write_view.py --work $(VIEW_WRITER_CASE) --level blk --corner slow --ignore-latency 'd:clk' 'q:clk' \
-	  --margins flow/sdc/margins.tcl --output $(VIEW_WRITER_SELFTEST)/blk_slow_unclocked.lib
-	VIEW=$(VIEW_WRITER_SELFTEST)/blk_slow_unclocked.lib LATENCY_IGNORED=1 sta -no_init -no_splash -exit $(VIEW_WRITER_CASE)/check.tcl
 	if VIEW=$(VIEW_WRITER_CASE)/nominal_test_mode_0.lib sta -no_init -no_splash -exit $(VIEW_WRITER_CASE)/check.tcl \
 	     > $(VIEW_WRITER_SELFTEST)/nominal.log 2>&1; then \
 	  echo "the view check passed the nominal model"; exit 1; \
 	fi
 	grep '^FAIL setup of d rising, test_mode 0' $(VIEW_WRITER_SELFTEST)/nominal.log
 	cp -r $(VIEW_WRITER_CASE) $(VIEW_WRITER_SELFTEST)/shifted
-	sed -i '0,/^nominal_check\t0\td\tsetup\tclk\trise\t0.0\t0.0\t-0.20000\t/s//nominal_check\t0\td\tsetup\tclk\trise\t0.0\t0.0\t-0.21000\t/' \
+	sed -i '0,/^nominal_check\t0\td\tsetup\tclk\trise\t0.0\t0.0\t-0.20000$$/s//nominal_check\t0\td\tsetup\tclk\trise\t0.0\t0.0\t-0.21000/' \
 	  $(VIEW_WRITER_SELFTEST)/shifted/arcs.tsv
 	! cmp -s $(VIEW_WRITER_CASE)/arcs.tsv $(VIEW_WRITER_SELFTEST)/shifted/arcs.tsv
 	if python3 scripts/write_view.py --work $(VIEW_WRITER_SELFTEST)/shifted --level blk --corner slow \

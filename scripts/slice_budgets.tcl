@@ -688,16 +688,20 @@ if {$step eq "measure"} {
     }
 
     # Write the budget file
+    # The inputs are named by level and hashed, the SPEF files without their
+    # date line, so that a sign-off run of the same layout gives the same file.
     set inputs {}
-    foreach file [list $top_netlist $slice_netlist] { lappend inputs "[shown $file] [string range [lindex [exec sha256sum $file] 0] 0 11]" }
+    foreach {level file} [list mfd_top $top_netlist mfd_slice $slice_netlist] {
+        lappend inputs "$level netlist [string range [lindex [exec sha256sum $file] 0] 0 11]"
+    }
     foreach corner $corners {
-        foreach dir [list $top_dir $slice_dir] {
+        foreach {level dir} [list mfd_top $top_dir mfd_slice $slice_dir] {
             set file $dir/parasitics/$corner_name($corner).spef
-            lappend inputs "[shown $file] [string range [lindex [exec sha256sum $file] 0] 0 11]"
+            lappend inputs "$level $corner SPEF [string range [lindex [exec grep -v {^\*DATE} $file | sha256sum] 0] 0 11]"
         }
     }
     set lines [list "# Slice port budgets as built, written by scripts/slice_budgets.tcl (make slice-budgets)" \
-                   "# Measured on [join $inputs {, }] (file and SHA-256 prefix)" "" \
+                   "# Measured on [join $inputs {, }] (SHA-256 prefixes, each SPEF without its date line)" "" \
                    "# Each entry gives a port's direction and its -max and -min delays in ns from the" \
                    "# mean clock arrival (at_mean_arrival clk), for one mode and corner, worst over" \
                    "# the four slice instances. Ports with no path in flat timing keep the planned budget." \

@@ -15,6 +15,7 @@ set corner [setting VIEW_CORNER]
 set work [setting VIEW_WORK]
 set data_slews [setting VIEW_DATA_SLEWS {0.0 0.1 0.2 0.4 0.8}]
 set clock_slews [setting VIEW_CLOCK_SLEWS {0.0 0.1 0.2 0.4}]
+set ignore_latency [setting VIEW_IGNORE_LATENCY none]
 file mkdir $work
 set records [open $work/arcs.tsv.part w]
 proc record {args} { puts $::records [join $args \t] }
@@ -120,26 +121,74 @@ foreach clock $capture_clocks {
     }
 }
 
+# Bound the paths that the top's constraints time without clock latency
+# Each entry is PIN:CLOCK or PIN:CLOCK:STATE, the state of the test controls
+# (0 or 1) where it holds. The bound, set_max_delay -ignore_clock_latency
+# over one period, makes the search rank those paths as the top does, and
+# their margins and arrivals are then read from the slack.
+set latency_bound 100.0
+proc latency_free_pairs {mode} {
+    set pairs {}
+    if {$::ignore_latency eq "none"} { return $pairs }
+    foreach entry $::ignore_latency {
+        set fields [split $entry :]
+        lassign $fields pin clock state
+        if {[llength $fields] ni {2 3} || ($state ne "" && $state ni {0 1})} { error "VIEW_IGNORE_LATENCY entry $entry is not PIN:CLOCK or PIN:CLOCK:STATE" }
+        if {$state ne "" && $state != $mode} continue
+        set ports [get_ports -quiet $pin]
+        if {![llength $ports]} { error "VIEW_IGNORE_LATENCY entry $entry names no port" }
+        foreach port $ports {
+            foreach name $::capture_clocks {
+                if {[string match $clock $name]} { lappend pairs [list [get_full_name $port] $name] }
+            }
+        }
+    }
+    return $pairs
+}
+proc bound_latency_free {mode action} {
+    foreach pair [latency_free_pairs $mode] {
+        lassign $pair pin clock
+        if {$pin in $::outputs} {
+            set from [get_clocks $clock]
+            set to [get_ports $pin]
+        } else {
+            set from [get_ports $pin]
+            set to [get_clocks $clock]
+        }
+        if {$action eq "set"} {
+            set_max_delay $::latency_bound -ignore_clock_latency -from $from -to $to
+        } else {
+            unset_path_exceptions -from $from -to $to
+        }
+    }
+}
+
 # Measure every input's check margins and every output's arrivals
 proc measure {mode data_slew clock_slew tag} {
     foreach side {max min} {
         foreach end [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
             set launch [get_name [get_property $end startpoint_clock]]
+            set bounded [expr {$side eq "max" && [$end is_path_delay]}]
             if {[info exists ::launched($launch)]} {
-                if {![$end is_check]} continue
+                if {![$end is_check] && !$bounded} continue
                 lassign $::launched($launch) pin rf clock
-                set start [[lindex [get_property $end points] 0] arrival]
-                set data [expr {[$end data_arrival_time] - $start}]
-                set latency [$end target_clk_delay]
-                set margin [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+                if {$bounded} {
+                    set margin [expr {$::latency_bound * 1e-9 - [$end slack]}]
+                } else {
+                    set start [[lindex [get_property $end points] 0] arrival]
+                    set data [expr {[$end data_arrival_time] - $start}]
+                    set latency [$end target_clk_delay]
+                    set margin [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+                }
                 record ${tag}check $mode $pin [expr {$side eq "max" ? "setup" : "hold"}] $clock $rf $data_slew $clock_slew \
-                    [format %.5f [expr {$margin * 1e9}]] [format %.5f [expr {$latency * 1e9}]]
-            } elseif {$launch in $::capture_clocks && [$end is_output_delay]} {
+                    [format %.5f [expr {$margin * 1e9}]]
+            } elseif {$launch in $::capture_clocks && ([$end is_output_delay] || $bounded)} {
                 # Every register launches on the rising edge at 0
                 set pin [get_full_name [$end pin]]
                 set rf [expr {[$end end_transition] eq "^" ? "rise" : "fall"}]
+                set arrival [expr {$bounded ? $::latency_bound * 1e-9 - [$end slack] : [$end data_arrival_time]}]
                 record ${tag}output $mode $pin $launch $rf [expr {$side eq "max" ? "late" : "early"}] $clock_slew \
-                    [format %.5f [expr {[$end data_arrival_time] * 1e9}]] [format %.5f [expr {[$end source_clk_latency] * 1e9}]]
+                    [format %.5f [expr {$arrival * 1e9}]]
             }
         }
     }
@@ -181,6 +230,7 @@ set_clock_uncertainty -hold 0.0 [all_clocks]
 set start [clock seconds]
 foreach mode {0 1} {
     hold_test_controls $mode
+    bound_latency_free $mode set
     set first_clock [lindex $clock_slews 0]
     foreach data_slew $data_slews {
         set_slews $data_slew $first_clock
@@ -191,6 +241,7 @@ foreach mode {0 1} {
         set_slews $first_data $clock_slew
         if {$clock_slew != $first_clock} { measure $mode $first_data $clock_slew "" }
     }
+    bound_latency_free $mode unset
     puts "== $level $corner: derated arcs with test_mode $mode ([expr {[clock seconds] - $start}] s)"
 }
 

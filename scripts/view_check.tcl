@@ -53,6 +53,8 @@ proc bound {level corner} {
     set key [expr {$level eq "mfd_slice" ? "VIEW_SLICE_BOUND_$corner" : "VIEW_TOP_BOUND_$corner"}]
     set value [setting $key ""]
     if {$value ne "derived"} { return $value }
+    # A missing view fails as a missing input elsewhere
+    if {![file readable [view_lib $level $corner]]} { return "" }
     set channel [open [view_lib $level $corner]]
     set text [read $channel]
     close $channel
@@ -276,7 +278,12 @@ if {[info exists ::env(VIEW_SESSION)]} {
     # constraints that need no inner pin are plain SDC.
     cd $root
     set sdc [expr {$kind in {slice_view slice_flat} ? [from_root flow/sdc/mfd_top.$mode.sdc] : [ports_sdc $mode $corner]}]
-    if {$kind eq "slice_flat" && [flat_reads_resolved]} { set sdc [resolved_sdc $mode $corner] }
+    if {$kind eq "slice_flat" && [flat_reads_resolved]} {
+        # Load the clock arrival helper that the top's SDC would have loaded,
+        # since the port constraints are converted with it below
+        set sdc [resolved_sdc $mode $corner]
+        if {![read_step "clock arrival helper" [list source /opt/signoff/sdc.tcl]]} stop
+    }
     puts "== $label: constraints [shown $sdc]"
     set ::clock_tree_built 1
     if {![read_step "constraints [shown $sdc]" [list source $sdc]]} stop

@@ -8,6 +8,11 @@ import sys
 from collections import defaultdict
 
 TOLERANCE_NS = 0.002
+
+# Margin on the late copy of every clock-to-output arc
+# A timer drives the outside net from the view's table, which came out up to
+# 2 ps earlier than the level's own driver behind its wire in flat timing.
+LATE_OUTPUT_MARGIN_NS = 0.005
 CHECK_TYPES = {"setup": "setup_rising", "hold": "hold_rising"}
 KEPT_TYPES = {"setup_rising", "hold_rising", "rising_edge", "min_clock_tree_path", "max_clock_tree_path"}
 CONDITIONS = {"0": ("!test_mode & !scan_en", "test_mode == 1'b0 && scan_en == 1'b0"),
@@ -114,8 +119,6 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--margins", required=True)
-    parser.add_argument("--ignore-latency", nargs="*", default=[], metavar="PIN:CLOCK[:STATE]",
-                        help="arcs that the level's constraints time without its clock latency")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
     options.early, options.late = read_derates(options.margins)
@@ -128,43 +131,20 @@ def main():
     nominal_checks = {}
     outputs = defaultdict(dict)
     nominal_outputs = {}
-    # Drop the clock latency where the level's constraints ignore it
-    # Such a port (a reset, or a crossing into another clock) is bounded by
-    # set_max_delay -ignore_clock_latency, which a clocked arc would meet
-    # with the level's own latency in hand.
-    def matches(pair, pattern):
-        return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), pair) is not None
-
-    # A pattern PIN:CLOCK holds in both states of the test controls,
-    # PIN:CLOCK:STATE in one (0 or 1).
-    patterns = [pattern if pattern.count(":") == 2 else f"{pattern}:*" for pattern in options.ignore_latency]
-
-    def ignores_latency(pin, clock, mode):
-        return any(matches(f"{pin}:{clock}:{mode}", pattern) for pattern in patterns)
-
-    used = set()
     port_slews = {}
     for line in lines[:-1]:
         fields = line.split("\t")
         kind = fields[0]
-        if kind in ("check", "nominal_check") and len(fields) == 10:
-            _, mode, pin, role, clock, rf, data_slew, clock_slew, value, latency = fields
+        if kind in ("check", "nominal_check") and len(fields) == 9:
+            _, mode, pin, role, clock, rf, data_slew, clock_slew, value = fields
             if kind == "check":
-                value = float(value)
-                if ignores_latency(pin, clock, mode):
-                    value += float(latency) if role == "setup" else -float(latency)
-                    used.add(f"{pin}:{clock}:{mode}")
-                checks[(mode, pin, role, clock, rf)][(float(data_slew), float(clock_slew))] = value
+                checks[(mode, pin, role, clock, rf)][(float(data_slew), float(clock_slew))] = float(value)
             else:
                 nominal_checks[(mode, pin, role, clock, rf)] = float(value)
-        elif kind in ("output", "nominal_output") and len(fields) == 9:
-            _, mode, pin, clock, rf, side, clock_slew, value, latency = fields
+        elif kind in ("output", "nominal_output") and len(fields) == 8:
+            _, mode, pin, clock, rf, side, clock_slew, value = fields
             if kind == "output":
-                value = float(value)
-                if ignores_latency(pin, clock, mode):
-                    value -= float(latency)
-                    used.add(f"{pin}:{clock}:{mode}")
-                outputs[(mode, pin, clock, rf, side)][float(clock_slew)] = value
+                outputs[(mode, pin, clock, rf, side)][float(clock_slew)] = float(value)
             else:
                 nominal_outputs[(mode, pin, clock, rf, side)] = float(value)
         elif kind == "slew" and len(fields) == 5:
@@ -172,9 +152,6 @@ def main():
             port_slews[(pin, rf)] = (float(latest), float(earliest))
         else:
             fail(f"unparsed line in arcs.tsv: {line}")
-    for pattern in patterns:
-        if not any(matches(pair, pattern) for pair in used):
-            fail(f"--ignore-latency {pattern} matches no arc")
 
     # Read the nominal models
     models = {}
@@ -463,7 +440,8 @@ def write_output(clock, side, condition, tables, nominal, load, port_slews, pin,
         values = numbers(table, "values")
         at_load = interpolate(axis, values, load)
         # Add the driver's own delay into the outside load
-        rows = [[arrival + factor * (value - at_load) for value in values] for arrival in tables[(rf, side)]]
+        margin = LATE_OUTPUT_MARGIN_NS if side == "late" else 0.0
+        rows = [[arrival + margin + factor * (value - at_load) for value in values] for arrival in tables[(rf, side)]]
         write(f"{pad}  cell_{rf}({load_axes[tuple(axis)]}) {{")
         write(f"{pad}    index_1(\"{axis_text(clock_axis)}\");")
         write(f"{pad}    index_2(\"{axis_text(axis)}\");")

@@ -1,5 +1,5 @@
 # Slice port budgets as built, written by scripts/slice_budgets.tcl (make slice-budgets)
-# Measured on build/signoff/mfd_top_eco1/layout/final.v 1762aae38359, build/signoff/mfd_slice/layout/final.v 424e7857638d, build/signoff/mfd_top_eco1/parasitics/slow_1p08V_125C.spef 7f3254f2aced, build/signoff/mfd_slice/parasitics/slow_1p08V_125C.spef 3b26dec7868f, build/signoff/mfd_top_eco1/parasitics/fast_1p32V_m40C.spef b8516452bba4, build/signoff/mfd_slice/parasitics/fast_1p32V_m40C.spef 2d482289ee88 (file and SHA-256 prefix)
+# Measured on mfd_top netlist 1762aae38359, mfd_slice netlist 424e7857638d, mfd_top slow SPEF 3012b013726c, mfd_slice slow SPEF fe8660f93759, mfd_top fast SPEF 4e48633f7d54, mfd_slice fast SPEF a88af6b79594 (SHA-256 prefixes, each SPEF without its date line)
 
 # Each entry gives a port's direction and its -max and -min delays in ns from the
 # mean clock arrival (at_mean_arrival clk), for one mode and corner, worst over

@@ -2,7 +2,7 @@
 
 BUDGETS := $(BUILD)/budgets
 BUDGET_SLICE ?= $(BUILD)/signoff/mfd_slice
-BUDGET_TOP ?= $(BUILD)/signoff/mfd_top_eco1
+BUDGET_TOP ?= $(BUILD)/signoff/$(HANDOFF_TOP_SIGNOFF)
 BUDGET_JOBS ?= 4
 BUDGET_FILE := flow/handoff/mfd_slice.built_budgets.tcl
 BUDGET_STA := sta -no_init -no_splash -exit scripts/slice_budgets.tcl
