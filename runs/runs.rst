@@ -884,3 +884,14 @@ parasitics.
      - 0; DRC and LVS clean
      - release 1.0's layout, frozen: nothing added, removed, moved, resized or rerouted
      - b1_slice_budgets.rst
+   * - R1
+     - ac31ae6 and before (scratch), on Q4's build: ``make views``, ``make view-check``, ``signoff run signoff/mfd_top_views.toml --record``
+     - both
+     - views with each level's variation; slice views never optimistic, at most 0.048 ns pessimistic (bound 0.246 ns); top on them in R1's sign-off below
+     - +0.033 (sign-off, on the slice views)
+     - 0.00
+     - +0.012 (sign-off)
+     - n/a (frozen)
+     - 0
+     - release 1.1's layout, frozen
+     - r_release_1_2.rst
