@@ -752,9 +752,10 @@ and the early copy the smaller slew at the block's driver.
 
 ``make view-check`` times each level on its views against flat timing of
 both levels' netlists and parasitics, at every port bit, in every mode and
-at slow, typical and fast (*Specification*, Release 1.2). A view is never
-optimistic there, and its pessimism stays within 0.10 of the level's latest
-internal clock path plus 0.05 ns. The table of derates that release 1.1's
+at slow, typical and fast (*Specification*, Release 1.2). In run R1 neither
+level's view was optimistic at any port, and the pessimism stayed within
+0.10 of the level's latest internal clock path plus 0.05 ns, except at the
+top's ``scan_out[50]``, which reads 0.85 ns late for setup at slow. The table of derates that release 1.1's
 views left out (``LEVEL.view_margins.txt``) is no longer handed over;
 ``make view-margins`` still writes it in ``build/views``.
 

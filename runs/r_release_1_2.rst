@@ -85,3 +85,218 @@ The first trials were wrong in four ways, each seen in the check:
 * The reset and crossing ports timed with ``-ignore_clock_latency`` came
   out 1.1 to 12.9 ns optimistic with clocked arcs; the measurement now
   bounds them the same way.
+
+Views against flat timing
+=========================
+
+``make view-check`` on the new views (scratch run of commit ac31ae6 with
+the views above, ``build/view_check_r6``, 1,515 s): **VIEW CHECK FAIL** on
+one top port alone. No port bit of either level is optimistic in any mode,
+check or corner. The slice passes at every bit; the largest pessimism per
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Bound (ns)
+   * - slow
+     - 0.045 (``rep_data[19]``)
+     - 0.048 (``res_data[43]``)
+     - 0.246
+   * - typical
+     - 0.028 (``rep_data[16]``)
+     - 0.031 (``res_data[22]``)
+     - 0.182
+   * - fast
+     - 0.017 (``rep_data[22]``)
+     - 0.019 (``res_data[42]``)
+     - 0.147
+
+The memory-test and shift modes give the same figures. Setup at the inputs
+is about 0.045 ns pessimistic at slow because the earliest analysis sees
+none of the slice's 11.7 fF clock pin behind the top's ``sg13g2_buf_2``
+clock lift buffers; hold at the outputs because the early copy takes the
+driver's slew rather than the slower slew at the pin.
+
+At the top, every port passes except ``scan_out[50]`` for setup, which is
+pessimistic beyond the bound in every mode:
+
+.. code-block:: text
+
+   FAIL mfd_top scan_out[50] func slow setup view 3.848 flat 4.701 difference 0.852: over bound
+   FAIL mfd_top scan_out[50] func fast setup view 5.322 flat 5.707 difference 0.386: over bound
+   FAIL mfd_top scan_out[50] func typ setup view 4.799 flat 5.35 difference 0.551: over bound
+
+The bounds are 0.504, 0.254 and 0.347 ns. Without that port the top's
+largest pessimism is 0.113 ns for setup and 0.108 ns for hold at slow
+(``scan_in[45]``). ``scan_out[50]`` ends the scan chain that leaves an
+``hclk`` flop and is timed against ``clk``, under the crossing's
+``set_max_delay -ignore_clock_latency``. Its clocked arc was 1.06 ns
+pessimistic (release 1.1's check); measured under the same bound it is
+0.85 ns. The rest is not explained yet: it is open.
+
+``make view-check-selftest`` on the new slice view (a copy with
+``bist_re``'s hold arcs 0.2 ns lower): the intact view passes at that bit,
+the copy fails as optimistic by 0.188 ns, as it must.
+
+The top on the slice views
+==========================
+
+``signoff run signoff/mfd_top_views.toml -j 10 --record`` (commit ac31ae6
+with the views above): **SIGNOFF PASS**, 32 checks. Setup +0.033 ns
+(release 1.1 on its own views +0.053 ns, flat +0.038 ns), hold +0.012 ns;
+port skew 0.428 ns. Frozen 6 of 6, goals 8 of 8: no cell added, removed or
+moved, no net rerouted. The ``sdc`` check takes the unit derates on the
+slice instances with the ``depth_derates`` reason. Setup is 5 ps below flat
+on ``res_valid`` by the late copies' margin.
+
+The top's worst slack through the slice pins in the functional mode (ns),
+worst over the port group's bits and the four instances: release 1.1's
+views, release 1.2's views, and flat timing under the same constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``bist_addr``
+     - +3.849 / +3.633 / +3.677
+     - +1.024 / +0.918 / +0.926
+     - +6.560 / +6.475 / +6.492
+     - +0.361 / +0.314 / +0.317
+   * - ``bist_bg``
+     - +4.180 / +3.989 / +4.033
+     - +1.053 / +0.944 / +0.950
+     - +6.637 / +6.562 / +6.579
+     - +0.372 / +0.325 / +0.328
+   * - ``bist_clr``
+     - +3.951 / +3.728 / +3.771
+     - +0.831 / +0.823 / +0.834
+     - +6.544 / +6.458 / +6.475
+     - +0.292 / +0.277 / +0.281
+   * - ``bist_en``
+     - +4.109 / +3.911 / +3.954
+     - +1.009 / +0.912 / +0.918
+     - +6.630 / +6.557 / +6.574
+     - +0.341 / +0.296 / +0.299
+   * - ``bist_fail``
+     - +4.764 / +4.721 / +4.726
+     - +0.674 / +0.661 / +0.707
+     - +6.943 / +6.927 / +6.931
+     - +0.147 / +0.140 / +0.157
+   * - ``bist_inv``
+     - +4.310 / +4.140 / +4.184
+     - +1.078 / +0.975 / +0.979
+     - +6.692 / +6.621 / +6.638
+     - +0.377 / +0.332 / +0.334
+   * - ``bist_port``
+     - +4.122 / +3.912 / +3.956
+     - +0.785 / +0.775 / +0.786
+     - +6.616 / +6.533 / +6.550
+     - +0.271 / +0.256 / +0.259
+   * - ``bist_re``
+     - +4.078 / +3.873 / +3.917
+     - +0.814 / +0.819 / +0.831
+     - +6.599 / +6.520 / +6.537
+     - +0.284 / +0.272 / +0.276
+   * - ``bist_we``
+     - +4.128 / +3.931 / +3.975
+     - +0.767 / +0.752 / +0.763
+     - +6.619 / +6.540 / +6.557
+     - +0.268 / +0.251 / +0.255
+   * - ``ctl_busy``
+     - +3.842 / +3.800 / +3.806
+     - +1.446 / +1.434 / +1.480
+     - +6.571 / +6.556 / +6.560
+     - +0.482 / +0.474 / +0.492
+   * - ``ctl_start``
+     - +4.001 / +3.787 / +3.830
+     - +1.530 / +1.485 / +1.509
+     - +6.560 / +6.477 / +6.494
+     - +0.551 / +0.526 / +0.535
+   * - ``rep_data``
+     - +3.389 / +3.152 / +3.195
+     - +1.233 / +1.121 / +1.127
+     - +6.394 / +6.310 / +6.327
+     - +0.440 / +0.398 / +0.401
+   * - ``rep_valid``
+     - +4.681 / +4.498 / +4.542
+     - +1.384 / +1.299 / +1.308
+     - +6.810 / +6.735 / +6.752
+     - +0.540 / +0.493 / +0.498
+   * - ``res_data``
+     - +0.370 / +0.328 / +0.331
+     - +1.616 / +1.607 / +1.653
+     - +5.216 / +5.200 / +5.204
+     - +0.547 / +0.540 / +0.558
+   * - ``res_valid``
+     - +0.075 / +0.033 / +0.038
+     - +4.456 / +4.442 / +4.489
+     - +4.867 / +4.851 / +4.856
+     - +1.862 / +1.853 / +1.872
+   * - ``rst_n``
+     - +3.340 / +3.161 / +3.206
+     - +3.209 / +3.221 / +3.237
+     - +6.318 / +6.244 / +6.261
+     - +1.222 / +1.195 / +1.198
+   * - ``scan_in``
+     - +0.401 / +0.158 / +0.202
+     - +1.569 / +1.477 / +1.483
+     - +3.891 / +3.796 / +3.812
+     - +0.596 / +0.553 / +0.556
+   * - ``scan_out``
+     - +0.572 / +0.527 / +0.532
+     - +1.541 / +1.528 / +1.574
+     - +4.001 / +3.984 / +3.988
+     - +0.518 / +0.510 / +0.528
+   * - ``spw_addr``
+     - +3.954 / +3.746 / +3.790
+     - +0.746 / +0.658 / +0.659
+     - +6.636 / +6.551 / +6.567
+     - +0.176 / +0.131 / +0.133
+   * - ``spw_data``
+     - +4.371 / +4.156 / +4.200
+     - +0.633 / +0.537 / +0.551
+     - +6.783 / +6.699 / +6.716
+     - +0.163 / +0.116 / +0.123
+   * - ``spw_valid``
+     - +4.149 / +3.926 / +3.970
+     - +0.806 / +0.703 / +0.708
+     - +6.715 / +6.625 / +6.642
+     - +0.190 / +0.140 / +0.142
+
+Run R0: releases 1.0 and 1.1 in one make signoff
+=================================================
+
+``THREADS=8 make signoff`` from a clean clone of 68ec3b0 (before release
+1.2) with an empty build folder, beside the runs above on the same machine.
+Release 1.0's 16 steps passed: slice to its pins 112 s, slice layout
+3,445 s, top layout 7,496 s, top sign-off 2,240 s, then flat timing, the
+targets, scan shift, MBIST on the netlists, the reset X check, replica
+latency and the off-grid check with its self-test. Release 1.1's ECO layout
+passed in 1,161 s. The slice's and the top's final databases, the top's
+ECO stage and the ECO'd top's patch and final databases, and the slice's
+slow view are byte-identical to V6's and Q4's (SHA-256). Release 1.1's
+sign-off and own checks were still running when the session ended, so R0
+does not show them.
+
+What was not checked
+====================
+
+* Release 1.2's release run, one ``make signoff`` from a clean clone
+  through all three releases with ``make handoff`` and ``make
+  handoff-selftest`` after it, has not run; the figures above come from
+  scratch runs on run Q4's build, where the views, both sign-offs and the
+  checks ran one by one.
+* ``make slice-budgets-check`` and ``make slice-budgets-selftest`` ran in
+  run B1, not again on the regenerated budget file, whose values are
+  unchanged.
+* ``make handoff`` and ``make view-check-release-1-1`` were not run on
+  this state of the scripts; the release 1.1 figures above come from the
+  check at commit ee0c0aa.

@@ -887,11 +887,22 @@ parasitics.
    * - R1
      - ac31ae6 and before (scratch), on Q4's build: ``make views``, ``make view-check``, ``signoff run signoff/mfd_top_views.toml --record``
      - both
-     - views with each level's variation; slice views never optimistic, at most 0.048 ns pessimistic (bound 0.246 ns); top on them in R1's sign-off below
+     - views with each level's variation, never optimistic at any port; pessimism within the bound except the top's ``scan_out[50]`` (0.85 ns against 0.50 ns); ``signoff run signoff/mfd_top_views.toml``: SIGNOFF PASS (32)
      - +0.033 (sign-off, on the slice views)
      - 0.00
      - +0.012 (sign-off)
      - n/a (frozen)
      - 0
      - release 1.1's layout, frozen
+     - r_release_1_2.rst
+   * - R0
+     - 68ec3b0, ``THREADS=8 make signoff`` from a clean clone and an empty build folder, beside R1
+     - both
+     - release 1.0's 16 steps pass; release 1.1's ECO layout passes; databases byte-identical to V6's and Q4's; release 1.1's sign-off cut by the session's end
+     - as V6
+     - as V6
+     - as V6
+     - as V6
+     - as V6
+     - as V6
      - r_release_1_2.rst
