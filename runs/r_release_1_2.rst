@@ -286,6 +286,14 @@ slow view are byte-identical to V6's and Q4's (SHA-256). Release 1.1's
 sign-off and own checks were still running when the session ended, so R0
 does not show them.
 
+CI
+==
+
+``.ci/run`` on a clean clone of 9d9ebe8 with an empty HOME: 21 of 21 steps
+pass in 16.8 minutes, with the other runs above on the machine. It now also
+runs the view writer's self-test and reads both release 1.2 sign-off
+configurations.
+
 What was not checked
 ====================
 
@@ -297,6 +305,11 @@ What was not checked
 * ``make slice-budgets-check`` and ``make slice-budgets-selftest`` ran in
   run B1, not again on the regenerated budget file, whose values are
   unchanged.
-* ``make handoff`` and ``make view-check-release-1-1`` were not run on
-  this state of the scripts; the release 1.1 figures above come from the
-  check at commit ee0c0aa.
+* ``make handoff`` was started on R1's build and stopped: the build folder
+  was copied from Q4's into a newer checkout, so the ECO's date-based
+  stages (``cone.json`` against ``eco/cone.py``) began to run again. The
+  hand-off of release 1.2 has therefore not been written; its slice part
+  wrote and loaded all three SDC files before it was stopped.
+* ``make view-check-release-1-1`` was not run on this state of the
+  scripts; the release 1.1 figures above come from the check at commit
+  ee0c0aa.
