@@ -100,12 +100,13 @@ view-check-selftest: scripts/view_check.tcl tests/cases/view_check/lower_arc.py
 
 # Show the check failing on release 1.1's views
 # They carry no on-chip variation of their level and the top has no typical
-# view, so the check must find them optimistic. The failing lines are kept
-# in the run's folder for the record.
+# view, so the check must find them optimistic. The top's slow and fast
+# views are written first, since make signoff does not write them. The
+# failing lines are kept in the run's folder for the record.
 VIEW_CHECK_RELEASE_1_1 := $(BUILD)/view_check_release_1_1
 
 .PHONY: view-check-release-1-1
-view-check-release-1-1: scripts/view_check.tcl
+view-check-release-1-1: scripts/view_check.tcl $(TOP_VIEWS)
 	mkdir -p $(VIEW_CHECK_RELEASE_1_1)
 	if $(MAKE) --no-print-directory view-check VIEW_CHECK_OUT=$(VIEW_CHECK_RELEASE_1_1) VIEW_EXTRA_SDC= \
 	     $(foreach corner,slow fast typ,VIEW_SLICE_LIB_$(corner)=$(BUILD)/mfd_slice/abstract/mfd_slice_$(corner).lib \

@@ -124,8 +124,8 @@ foreach clock $capture_clocks {
 # Bound the paths that the top's constraints time without clock latency
 # Each entry is PIN:CLOCK or PIN:CLOCK:STATE, the state of the test controls
 # (0 or 1) where it holds. The bound, set_max_delay -ignore_clock_latency
-# over one period, makes the search rank those paths as the top does, and
-# their margins and arrivals are then read from the slack.
+# over 100 ns, makes the search rank those paths as the top does, and their
+# margins and arrivals are then read from the slack.
 set latency_bound 100.0
 proc latency_free_pairs {mode} {
     set pairs {}

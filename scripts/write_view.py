@@ -211,11 +211,6 @@ def main():
         return rows
 
     # Decide which arcs depend on test_mode
-    def same(first, second):
-        return first.keys() == second.keys() and all(
-            all(abs(a - b) <= TOLERANCE_NS for row_a, row_b in zip(first[key], second[key]) for a, b in zip(row_a, row_b))
-            for key in first)
-
     # A timer drops a pin's unconditional arcs where conditional ones join the
     # same pins, so setup and hold of one pin and clock share their conditions.
     check_arcs = defaultdict(dict)
@@ -240,7 +235,6 @@ def main():
     write(f"   clock-to-output arc comes as a late and an early copy. */")
     library = base["library"]
     write(f"{library['head']} {{")
-    templates = {}
     for item in library["items"]:
         if isinstance(item, dict) and item["head"].startswith("cell"):
             continue
@@ -298,7 +292,7 @@ def main():
         for (pin, clock), by_mode in sorted(check_arcs.items()):
             if pin != name:
                 continue
-            for mode, condition, tables in conditioned(by_mode, same):
+            for mode, condition, tables in conditioned(by_mode):
                 for role in ("hold", "setup"):
                     by_rf = {rf: table for (kind, rf), table in tables.items() if kind == role}
                     if by_rf:
@@ -307,7 +301,7 @@ def main():
         for (pin, clock), by_mode in sorted(output_arcs.items()):
             if pin != name:
                 continue
-            for mode, condition, tables in conditioned(by_mode, same_outputs):
+            for mode, condition, tables in conditioned(by_mode):
                 for side in ("late", "early"):
                     nominal = models[mode]["arcs"].get((pin, "rising_edge", clock))
                     if nominal is None:
@@ -357,14 +351,17 @@ def read_derates(path):
     return found[("early", "cell_delay")], found[("late", "cell_delay")]
 
 
-def same_outputs(first, second):
+# Compare the tables of two test states, row by row where they have rows
+def same_tables(first, second):
+    def values(table):
+        return [value for row in table for value in (row if isinstance(row, list) else [row])]
     return first.keys() == second.keys() and all(
-        all(abs(a - b) <= TOLERANCE_NS for a, b in zip(first[key], second[key])) for key in first)
+        all(abs(a - b) <= TOLERANCE_NS for a, b in zip(values(first[key]), values(second[key]))) for key in first)
 
 
 # Split an arc by test_mode where its two values differ
-def conditioned(by_mode, compare):
-    if set(by_mode) == {"0", "1"} and compare(by_mode["0"], by_mode["1"]):
+def conditioned(by_mode):
+    if set(by_mode) == {"0", "1"} and same_tables(by_mode["0"], by_mode["1"]):
         return [("0", None, by_mode["0"])]
     return [(mode, CONDITIONS[mode], by_mode[mode]) for mode in sorted(by_mode)]
 
