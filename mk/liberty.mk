@@ -117,4 +117,13 @@ view-writer-selftest: scripts/write_view.py $(wildcard $(VIEW_WRITER_CASE)/*)
 	  echo "the view writer took different cell and net derates"; exit 1; \
 	fi
 	grep 'FAIL .* does not set one late derate on cell and net delays' $(VIEW_WRITER_SELFTEST)/margins.log
-	echo "the view writer builds the measured arcs and fails on a shifted nominal arc and on mixed derates, as it must"
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "output" && $$3 == "q" && $$5 == "rise" && $$6 == "early" { $$8 = sprintf("%.5f", $$8 + 0.6) } { print }' \
+	  $(VIEW_WRITER_CASE)/arcs.tsv > $(VIEW_WRITER_SELFTEST)/raised.tsv
+	! cmp -s $(VIEW_WRITER_CASE)/arcs.tsv $(VIEW_WRITER_SELFTEST)/raised.tsv
+	rm -rf $(VIEW_WRITER_SELFTEST)/raised && cp -r $(VIEW_WRITER_CASE) $(VIEW_WRITER_SELFTEST)/raised
+	cp $(VIEW_WRITER_SELFTEST)/raised.tsv $(VIEW_WRITER_SELFTEST)/raised/arcs.tsv
+	python3 scripts/write_view.py --work $(VIEW_WRITER_SELFTEST)/raised --level blk --corner slow \
+	  --margins flow/sdc/margins.tcl --output $(VIEW_WRITER_SELFTEST)/raised.lib > $(VIEW_WRITER_SELFTEST)/raised.log 2>&1
+	grep 'early copy lowered to the late one: q rise from clk, test_mode 0: up to 0.300 ns' $(VIEW_WRITER_SELFTEST)/raised.log
+	VIEW=$(VIEW_WRITER_SELFTEST)/raised.lib EARLY_RISE=2.2 sta -no_init -no_splash -exit $(VIEW_WRITER_CASE)/check.tcl
+	echo "the view writer builds the measured arcs, keeps each early copy at or below its late copy, and fails on a shifted nominal arc and on mixed derates, as it must"

@@ -226,6 +226,26 @@ def main():
             fail(f"test_mode {mode} {pin} {rf} {side}: clock slews {sorted(points)} against {clock_axis}")
         output_arcs[(pin, clock)].setdefault(mode, {})[(rf, side)] = [points[slew] for slew in clock_axis]
 
+    # Keep each early copy at or below its late copy
+    # A timer reads the latest of two parallel clock-to-output arcs for setup,
+    # so an early copy above the late one would be read as the late arrival.
+    # That happens where the late arrival is measured without clock latency
+    # (VIEW_IGNORE_LATENCY) and the early one with it. Lowering the early copy
+    # to the late one is earlier, so hold stays on the safe side.
+    lowered = []
+    for (pin, clock), by_mode in output_arcs.items():
+        for mode, tables in by_mode.items():
+            for rf in ("rise", "fall"):
+                late, early = tables.get((rf, "late")), tables.get((rf, "early"))
+                if late is None or early is None:
+                    continue
+                if any(e > l for e, l in zip(early, late)):
+                    lowered.append(f"{pin} {rf} from {clock}, test_mode {mode}: up to "
+                                   f"{max(e - l for e, l in zip(early, late)):.3f} ns")
+                    tables[(rf, "early")] = [min(e, l) for e, l in zip(early, late)]
+    for item in sorted(lowered):
+        print(f"== {options.level} {options.corner}: early copy lowered to the late one: {item}")
+
     # Write the library
     base = models["0"]
     out = []
