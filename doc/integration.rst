@@ -755,7 +755,11 @@ both levels' netlists and parasitics, at every port bit, in every mode and
 at slow, typical and fast (*Specification*, Release 1.2). In run R1 neither
 level's view was optimistic at any port, and the pessimism stayed within
 0.10 of the level's latest internal clock path plus 0.05 ns, except at the
-top's ``scan_out[50]``, which reads 0.85 ns late for setup at slow. The table of derates that release 1.1's
+top's ``scan_out[50]``, which read 0.85 ns late for setup at slow. Its early
+clock-to-output copy, measured with the clock latency, stood above the
+latency-free late copy, and a timer reads the later copy for setup. The
+writer now lowers such early copies to the late ones; with it, the check at
+slow in ``func`` and ``shift`` reads 0.005 ns there (run R3). The table of derates that release 1.1's
 views left out (``LEVEL.view_margins.txt``) is no longer handed over;
 ``make view-margins`` still writes it in ``build/views``.
 

@@ -1434,7 +1434,14 @@ are timed against ``clk``, ``scan_out[50]``, which ends one, and the slice's
 ``rst_n`` in shift, which the top's ``rst_n`` reaches through the bypass. A
 clocked arc there would meet a latency-free bound with the level's latency in
 hand. The measurement bounds those paths the same way, so that it ranks them
-as the top does (``mk/liberty.mk``).
+as the top does (``mk/liberty.mk``). The bound is a maximum delay, so only the
+late copy of such an output leaves the latency out, and the early copy keeps
+it: at ``scan_out[50]`` the early arrival at slow is 2.415 ns against a late
+one of 1.605 ns. A timer reads the later of two parallel clock-to-output
+copies for setup, so the view writer lowers each early copy that stands above
+its late copy to the late copy's values (``scripts/write_view.py``). An
+earlier arrival is on the safe side for hold, and the top's constraints time
+no hold on those paths.
 
 A view lumps the level's wire behind each pin at the pin, which slows the
 outside driver more than the distributed wire does. So that no analysis is

@@ -1,5 +1,5 @@
 ===========================================================================
-R0 and R1: release 1.2, timing views with each level's variation
+R0, R1 and R3: release 1.2, timing views with each level's variation
 ===========================================================================
 
 Scratch runs on a build folder copied from run Q4 (release 1.1, commit
@@ -137,6 +137,29 @@ largest pessimism is 0.113 ns for setup and 0.108 ns for hold at slow
 ``set_max_delay -ignore_clock_latency``. Its clocked arc was 1.06 ns
 pessimistic (release 1.1's check); measured under the same bound it is
 0.85 ns. The rest is not explained yet: it is open.
+
+Run R3 found the rest (scratch, commit 604518a, on R1's build). In the top's
+slow view as R1 wrote it, the late copy of ``scan_out[50]`` rising from
+``hclk`` is 1.605 ns, measured under the bound, and the early copy 2.415 ns,
+measured with the latency, since the bound is a maximum delay. OpenSTA reads
+the later of two parallel copies for setup, so the view gave 2.415 ns plus
+the derate. The case of ``make view-writer-selftest`` shows it: with the
+early rising arc raised 0.6 ns above the late one, R1's writer gives a late
+arrival of 2.5 ns and an early one of 2.205 ns. The writer now lowers an
+early copy that stands above its late copy to the late copy's values and
+lists it; the self-test then reads 2.205 and 2.2 ns. The top's slow view
+written again from a fresh measurement and ``make view-check
+VIEW_CHECK_MODES="func shift" VIEW_CHECK_CORNERS=slow`` (531 s):
+
+.. code-block:: text
+
+   scan_out[50]    func   slow    setup  4.696    4.701    0.005          pass
+   scan_out[50]    shift  slow    setup  28.342   28.347   0.005          pass
+   VIEW CHECK PASS
+
+The 0.005 ns is the late copy's margin. The memory-test mode, the fast and
+typical corners and the hold side were not run in R3; the release run's
+view check covers them.
 
 ``make view-check-selftest`` on the new slice view (a copy with
 ``bist_re``'s hold arcs 0.2 ns lower): the intact view passes at that bit,

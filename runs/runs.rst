@@ -906,3 +906,14 @@ parasitics.
      - as V6
      - as V6
      - r_release_1_2.rst
+   * - R3
+     - 604518a (scratch), on R1's build: ``make mfd_top-views`` at slow, ``make view-check VIEW_CHECK_MODES="func shift" VIEW_CHECK_CORNERS=slow``
+     - mfd_top
+     - views: the writer lowers early clock-to-output copies that stand above the late ones; ``scan_out[50]`` 0.005 ns pessimistic (0.852 in R1); VIEW CHECK PASS in the modes and corner run
+     - as R1
+     - as R1
+     - as R1
+     - n/a (frozen)
+     - 0
+     - release 1.1's layout, frozen
+     - r_release_1_2.rst
