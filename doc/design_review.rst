@@ -3,7 +3,7 @@ Design review
 ===============
 
 The plan was reviewed from the requirements and the plan alone, by working
-concrete cases through it. Rows C1 to C27 are the findings of the closure
+concrete cases through it. Rows C1 to C28 are the findings of the closure
 runs after RTL freeze and of releases 1.1 and 1.2, each with the run that showed it. Every fault below was shown with its failing case,
 and the specification carries the fix. Bench runs are named by their
 ``+test`` plusarg: ``workload``, ``mbist``, ``framing``, ``resets``,
@@ -445,5 +445,19 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        (*Specification*, Release 1.2; *Integration notes*, Slice abstracts
        and budgets).
      - ``make slice-budgets``, ``make slice-budgets-check``,
-       ``signoff/mfd_slice_budgets.toml``; run R1
+       ``signoff/mfd_slice_budgets.toml``; run B1
+   * - C28
+     - Where a view's late clock-to-output copy leaves the clock latency out
+       (a path that the constraints bound with ``set_max_delay
+       -ignore_clock_latency``), its early copy keeps the latency and can
+       stand above it. A timer reads the later of two parallel copies for
+       setup, so the top's view read ``scan_out[50]`` 0.852 ns late at slow,
+       over the pessimism bound of 0.504 ns (run R1).
+     - minor (pessimistic, the top's own view only)
+     - Release 1.2: the view writer lowers each early copy that stands above
+       its late copy to the late copy's values (*Specification*, Release
+       1.2).
+     - ``make view-writer-selftest`` (an early arc raised 0.6 ns above the
+       late one); ``make view-check``, run R3 at slow in ``func`` and
+       ``shift``
 
