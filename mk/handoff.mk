@@ -110,7 +110,7 @@ handoff-$(1): $(3)/final.gds $(3)/final.odb $(2) scripts/write_netlist.tcl scrip
 	for mode in $(MODES); do \
 	  LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$(3) THREADS=$(THREADS) SDC=flow/sdc/$(1).$$$$mode.sdc \
 	    INPUT=$(3)/final.odb OUTPUT=$(HANDOFF)/$(1)/$(1).$$$$mode.sdc ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) \
-	    PARASITICS=$(BUILD)/signoff/$(4)/parasitics \
+	    PARASITICS=$(BUILD)/signoff/$(4)/parasitics EXTRA_SDC="$($(1)_HANDOFF_SDC)" \
 	    $(OPENROAD) scripts/write_sdc.tcl 2>&1 | tee $(3)/handoff_sdc.$$$$mode.log | grep --line-buffered '^==' || exit 1; \
 	  $$(call sdc_load_check,$(1),$(HANDOFF)/$(1)/$(1).$$$$mode.sdc,$(3)/sdc_load.$$$$mode.log) || exit 1; \
 	done
@@ -127,6 +127,12 @@ handoff-$(1): $(3)/final.gds $(3)/final.odb $(2) scripts/write_netlist.tcl scrip
 endef
 
 HANDOFF_CORNERS := slow fast typ
+
+# Constraints read after each mode's own in the hand-off SDC, by level
+# The top's are those that its sign-off on the slice views reads
+# (signoff/mfd_top_views.toml).
+mfd_slice_HANDOFF_SDC :=
+mfd_top_HANDOFF_SDC := flow/handoff/mfd_top.views.sdc
 $(eval $(call handoff_rules,mfd_slice,$(BUILD)/mfd_slice/abstract/mfd_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/mfd_slice_$(corner).lib),$(BUILD)/mfd_slice,mfd_slice))
 $(eval $(call handoff_rules,mfd_top,$(HANDOFF_TOP)/abstract/mfd_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/mfd_top_$(corner).lib),$(HANDOFF_TOP),$(HANDOFF_TOP_SIGNOFF)))
 

@@ -16,6 +16,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Read the level's hand-off additions
+# The top's sign-off on the slice views puts 1.0 on the slice instances' cell
+# delays (flow/handoff/mfd_top.views.sdc), since those views carry the
+# slice's own variation; the handed-over constraints do the same.
+if {[info exists ::env(EXTRA_SDC)]} {
+  foreach extra $::env(EXTRA_SDC) {
+    read_sdc $extra
+    puts "== $level: read [file tail $extra]"
+  }
+}
+
 # Write what the timer holds, in ns and pF
 # write_sdc names no units, so a set_units line goes in after its header. A
 # chip timer in other units then warns instead of reading the 0.01 pF port

@@ -1,0 +1,160 @@
+===========================================================================
+R2: the release run of releases 1.0, 1.1 and 1.2
+===========================================================================
+
+One ``make signoff`` of commit 604518a from a clean clone and an empty build
+folder, then ``make handoff`` and ``make handoff-selftest``, in one command
+and without intervention::
+
+   THREADS=8 make signoff; make THREADS=8 handoff; make THREADS=8 handoff-selftest
+
+Started 2026-12-27 21:01 UTC on the 15-core machine. Later commits change
+documents and run records only.
+
+Steps and times
+===============
+
+``scripts/signoff.sh`` (release 1.0, then 1.1's ECO and release 1.2 beside
+1.0's top sign-off, then release 1.1's sign-off):
+
+.. code-block:: text
+
+   signoff: pass  slice_shape (120 s)
+   signoff: pass  slice_layout (3440 s)
+   signoff: pass  top_placement
+   signoff: pass  signoff_slice
+   signoff: pass  top_layout (4912 s)
+   signoff: pass  power_sources_current (1 s)
+   signoff: pass  eco1_layout (631 s)
+   signoff: pass  signoff_top
+   signoff: pass  flat_timing (413 s)
+   signoff: pass  slice_targets (16 s)
+   signoff: pass  top_targets (44 s)
+   signoff: pass  scan_shift (188 s)
+   signoff: pass  mbist_gate (530 s)
+   signoff: pass  reset_xcheck (46 s)
+   signoff: pass  replica_latency (6 s)
+   signoff: pass  top_offgrid (35 s)
+   signoff: pass  top_offgrid_fails_on_bad_input (41 s)
+   signoff: pass  release_1_1 (3705 s)
+   eco1: 10 passed, 0 failed
+
+``scripts/views.sh`` (release 1.2), started after the ECO's layout:
+
+.. code-block:: text
+
+   views: pass  slice_views (88 s)
+   views: pass  top_signoff (2234 s)
+   views: pass  slice_budgets_current (835 s)
+   views: pass  slice_budgets_signoff
+   views: pass  slice_budgets_check (39 s)
+   views: pass  slice_budgets_check_fails_on_bad_input (81 s)
+   views: pass  top_views
+   views: pass  view_check (1296 s)
+RELEASE_1_2_TAIL
+
+Databases against runs V6 and Q4
+================================
+
+The first 16 hex digits of each file's SHA-256, equal to V6's (release 1.0)
+and Q4's (release 1.1) final databases:
+
+.. code-block:: text
+
+   db8c0b395f9a9e57 mfd_slice/final.odb
+   df9b785c4ac09814 mfd_slice/final.def
+   8dbf20a592acb682 mfd_top/final.odb
+   c5b54c9a051fb866 mfd_top/final.def
+   21a9610cf7448c7e mfd_top_eco1/final.odb
+   27543689963760fc mfd_top_eco1/final.def
+
+The GDS files differ from the earlier runs' in their time stamps.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup (ns)
+     - Hold (ns)
+   * - ``signoff/mfd_slice.toml``
+     - SIGNOFF PASS, 29 checks
+     - +0.061
+     - +0.046
+   * - ``signoff/mfd_top.toml``
+     - SIGNOFF PASS, 30 checks
+     - +0.054
+     - +0.012
+   * - ``signoff/mfd_top_eco1.toml``
+     - SIGNOFF PASS, 33 checks
+     - +0.053
+     - +0.012
+   * - ``signoff/mfd_top_views.toml``
+     - SIGNOFF PASS, 33 checks
+     - +0.033
+     - +0.012
+   * - ``signoff/mfd_slice_budgets.toml``
+     - SIGNOFF PASS, 31 checks
+     - +0.037
+     - +0.046
+
+Every figure equals the scratch runs' (V6, Q4, R1, B1). The three
+``--record`` runs rewrote their rows of ``runs/signoff.csv`` unchanged.
+Flat timing of release 1.0 and of release 1.1: FLAT TIMING PASS.
+
+Views against flat timing
+=========================
+
+``make view-check`` (1,234 s in the check, ``build/view_check``):
+**VIEW CHECK PASS**. No port bit of either level is optimistic in any mode,
+check or corner. The top's view writer lowered the early copy of
+``scan_out[50]`` alone, by up to 0.984 ns at slow, 0.659 ns at typical and
+0.471 ns at fast. The largest pessimism, the same in the three modes:
+
+.. code-block:: text
+
+   level      corner  check  pessimism_ns  port          bound_ns
+   mfd_slice  slow    setup  0.045         rep_data[19]  0.246
+   mfd_slice  slow    hold   0.048         res_data[43]  0.246
+   mfd_slice  fast    setup  0.017         rep_data[22]  0.147
+   mfd_slice  fast    hold   0.019         res_data[42]  0.147
+   mfd_slice  typ     setup  0.028         rep_data[16]  0.182
+   mfd_slice  typ     hold   0.031         res_data[22]  0.182
+   mfd_top    slow    setup  0.113         scan_in[45]   0.504
+   mfd_top    slow    hold   0.108         scan_in[45]   0.504
+   mfd_top    fast    setup  0.041         scan_in[45]   0.254
+   mfd_top    fast    hold   0.036         rpt_data[8]   0.254
+   mfd_top    typ     setup  0.069         scan_in[45]   0.347
+   mfd_top    typ     hold   0.063         rpt_data[8]   0.347
+
+``scan_out[50]`` now reads 0.005 ns pessimistic for setup at every corner
+and mode (0.852 ns at slow in R1).
+
+``make view-check-release-1-1`` (1,274 s in the check,
+``build/view_check_release_1_1``) times release 1.1's views by the same
+check and must fail: **VIEW CHECK FAIL**, as it must. Its failures file has
+8,902 lines: 6,379 optimistic, 2,343 timed on the flat side only (release
+1.1's top has no typical view, which three lines report as a missing input),
+171 top port bits at typical timed on neither side, and ``scan_out[50]`` over
+the bound at slow and fast (1.064 ns and 0.481 ns, clocked). The worst
+optimistic lines:
+
+.. code-block:: text
+
+   FAIL mfd_slice rep_data[15] func slow setup view 3.909 flat 3.699 difference -0.209: optimistic
+   FAIL mfd_top ahb_rdata[14] func slow hold view 3.362 flat 1.009 difference -2.353: optimistic
+   FAIL mfd_top scan_in[54] func slow setup view 1.4 flat 0.277 difference -1.123: optimistic
+   FAIL mfd_top rst_n shift slow setup view 39.075 flat 26.172 difference -12.902: optimistic
+   FAIL mfd_top hresetn shift slow setup view 38.963 flat 31.374 difference -7.590: optimistic
+   FAIL mfd_slice rst_n shift slow setup view 33.158 flat 26.172 difference -6.986: optimistic
+
+These are the figures of the scratch run at ee0c0aa (``r_release_1_2.rst``),
+now from the final check script, which gives the flat session the
+constraints as the view session resolved them.
+
+Hand-off
+========
+HANDOFF_PART
