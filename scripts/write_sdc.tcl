@@ -16,16 +16,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Read the level's hand-off additions
+# The level's hand-off additions, appended as they stand
 # The top's sign-off on the slice views puts 1.0 on the slice instances' cell
 # delays (flow/handoff/mfd_top.views.sdc), since those views carry the
-# slice's own variation; the handed-over constraints do the same.
-if {[info exists ::env(EXTRA_SDC)]} {
-  foreach extra $::env(EXTRA_SDC) {
-    read_sdc $extra
-    puts "== $level: read [file tail $extra]"
-  }
-}
+# slice's own variation; the handed-over constraints do the same. write_sdc
+# leaves instance derates out, so the files are copied in after its output.
+set extras [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}]
 
 # Write what the timer holds, in ns and pF
 # write_sdc names no units, so a set_units line goes in after its header. A
@@ -38,6 +34,12 @@ set text [read $file]
 close $file
 if {![regsub -line {^current_design .*$} $text "&\nset_units -time ns -capacitance pF" text]} {
   error "write_sdc wrote no current_design line to [file tail $output]"
+}
+foreach extra $extras {
+  set file [open $extra]
+  append text "\n# From $extra\n" [read $file]
+  close $file
+  puts "== $level: appended [file tail $extra]"
 }
 set file [open $output w]
 puts -nonewline $file $text
