@@ -429,8 +429,8 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        level's clock latency left out where its constraints ignore it
        (*Specification*, Release 1.2). The integrator puts 1.0 on the view
        instances' cell delays.
-     - ``make view-check`` at every port bit, mode, check and corner; run
-       R1
+     - ``make view-check`` at every port bit, mode, check and corner; runs
+       R1 and R2 (release run: VIEW CHECK PASS)
    * - C27
      - The slice was signed off against planning budgets (5.0 ns outside,
        0.0 ns minimum) that the top as built does not keep: flat timing of
@@ -445,7 +445,7 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        (*Specification*, Release 1.2; *Integration notes*, Slice abstracts
        and budgets).
      - ``make slice-budgets``, ``make slice-budgets-check``,
-       ``signoff/mfd_slice_budgets.toml``; run B1
+       ``signoff/mfd_slice_budgets.toml``; runs B1 and R2
    * - C28
      - Where a view's late clock-to-output copy leaves the clock latency out
        (a path that the constraints bound with ``set_max_delay
@@ -459,5 +459,5 @@ the ``equal_keys`` case), ``fullscale``, ``arrival``, ``backpressure``,
        1.2).
      - ``make view-writer-selftest`` (an early arc raised 0.6 ns above the
        late one); ``make view-check``, run R3 at slow in ``func`` and
-       ``shift``
+       ``shift``, run R2 in every mode and corner (0.005 ns)
 

@@ -752,14 +752,15 @@ and the early copy the smaller slew at the block's driver.
 
 ``make view-check`` times each level on its views against flat timing of
 both levels' netlists and parasitics, at every port bit, in every mode and
-at slow, typical and fast (*Specification*, Release 1.2). In run R1 neither
-level's view was optimistic at any port, and the pessimism stayed within
-0.10 of the level's latest internal clock path plus 0.05 ns, except at the
-top's ``scan_out[50]``, which read 0.85 ns late for setup at slow. Its early
-clock-to-output copy, measured with the clock latency, stood above the
-latency-free late copy, and a timer reads the later copy for setup. The
-writer now lowers such early copies to the late ones; with it, the check at
-slow in ``func`` and ``shift`` reads 0.005 ns there (run R3). The table of derates that release 1.1's
+at slow, typical and fast (*Specification*, Release 1.2). In the release run
+R2 neither level's view was optimistic at any port, and the pessimism stayed
+within 0.10 of the level's latest internal clock path plus 0.05 ns: at most
+0.048 ns at the slice (bound 0.246 ns at slow) and 0.113 ns at the top
+(bound 0.504 ns). In run R1 the top's ``scan_out[50]`` read 0.85 ns late
+for setup at slow: its early clock-to-output copy, measured with the clock
+latency, stood above the latency-free late copy, and a timer reads the
+later copy for setup. The writer now lowers such early copies to the late
+ones, and ``scan_out[50]`` reads 0.005 ns. The table of derates that release 1.1's
 views left out (``LEVEL.view_margins.txt``) is no longer handed over;
 ``make view-margins`` still writes it in ``build/views``.
 
@@ -769,7 +770,12 @@ sign-off tool, so each mode's constraints are written by the timer with
 those values resolved for the final layout (``scripts/write_sdc.tcl``). Each
 file is then loaded in a fresh OpenSTA session with the handed-over
 Liberty, netlist and SPEF, and any object it does not match fails the
-hand-off (``scripts/sdc_load_check.tcl``). ``make handoff-selftest`` shows
+hand-off (``scripts/sdc_load_check.tcl``). The top's files end with
+``flow/handoff/mfd_top.views.sdc``, which puts 1.0 on the slice instances'
+cell delays, as the top's sign-off on the slice views does: the slice views
+carry the slice's own variation, and the files' design-wide 5% derates
+would count it twice (-0.224 ns setup at slow in run R2's first hand-off,
++0.033 ns with it). ``make handoff-selftest`` shows
 that check failing on a renamed port. The SDC files give times in ns and
 capacitances in pF, in a ``set_units`` line.
 
@@ -785,9 +791,12 @@ check pin access at chip level with your router.
 Open items
 ==========
 
-Release 1.1 is handed off: the top after its functional ECO, signed off
-with its own configuration, and release 1.0's slice, from run Q4 of commit
-2839ae4 (``runs/q_release_1_1.rst``). Release 1.0's two levels and its
+Release 1.2 is handed off: release 1.1's top after its functional ECO and
+release 1.0's slice, with timing views that carry each level's variation,
+the top signed off on the slice views and the slice against the budgets of
+the top as built (run R2, ``runs/r2_release_run.rst``). Release 1.1 was
+signed off in run Q4 of commit 2839ae4 (``runs/q_release_1_1.rst``), and
+again in R2 with the same figures. Release 1.0's two levels and its
 flat run were signed off from one ``make signoff`` of commit 210159d (run
 V6, ``runs/v6_make_signoff.rst``). ``signoff/pending`` is empty. To note:
 
@@ -799,52 +808,50 @@ V6, ``runs/v6_make_signoff.rst``). ``signoff/pending`` is empty. To note:
 * Hold at fast is +0.012 ns at the top's sign-off and in flat timing, on a
   scan hop inside refinement.
 * Release 1.2's Liberty views carry each level's own variation, and the
-  slice is signed off against the budgets of the top as built (run R1,
-  ``runs/r_release_1_2.rst``, and run B1). Its release run, one
-  ``make signoff`` from a clean clone through releases 1.0, 1.1 and 1.2,
-  has not run yet, so the views in ``build/handoff`` and the manifest
-  below are still release 1.1's until it has.
+  slice is signed off against the budgets of the top as built. Run R2
+  (``runs/r2_release_run.rst``) signed off releases 1.0, 1.1 and 1.2 in
+  one ``make signoff`` of commit 604518a from a clean clone; the hand-off
+  below was written on its build at commit c54ee06.
 * The slice port budgets that flat timing flags are in the table above;
   flat timing passes on every one of them, and the budgets as built hold
   them. The budgets that the top leaves
   each slice port as built, and the slice's sign-off against them, are in
   Budgets as built.
 
-The hand-off views below come from run Q4 (release 1.1).
+The hand-off views below come from run R2 (release 1.2): the Liberty
+views, SPEF, GDS and LEF at commit 604518a, the netlists and SDC files from
+the hand-off written again on R2's build at commit c54ee06.
 
 .. code-block:: text
 
    file                                    bytes  commit
-   mfd_slice/fast_1p32V_m40C.spef       23341185  210159dd1d6e
-   mfd_slice/mfd_slice.func.sdc            81100  2839ae40e236
-   mfd_slice/mfd_slice.gds              34501070  210159dd1d6e
-   mfd_slice/mfd_slice.lef                 35848  210159dd1d6e
-   mfd_slice/mfd_slice.mbist.sdc           81448  2839ae40e236
-   mfd_slice/mfd_slice.shift.sdc           81125  2839ae40e236
-   mfd_slice/mfd_slice.v                 2842887  2839ae40e236
-   mfd_slice/mfd_slice.view_margins.txt         1914  2839ae40e236
-   mfd_slice/mfd_slice_fast.lib           129179  210159dd1d6e
-   mfd_slice/mfd_slice_slow.lib           129175  210159dd1d6e
-   mfd_slice/mfd_slice_typ.lib            129175  210159dd1d6e
-   mfd_slice/slow_1p08V_125C.spef       23341185  210159dd1d6e
-   mfd_slice/typ_1p20V_25C.spef         23341182  210159dd1d6e
-   mfd_top/fast_1p32V_m40C.spef         39892399  2839ae40e236
-   mfd_top/mfd_top.func.sdc               184894  2839ae40e236
-   mfd_top/mfd_top.gds                  89356998  2839ae40e236
-   mfd_top/mfd_top.lef                     74894  2839ae40e236
-   mfd_top/mfd_top.mbist.sdc              185346  2839ae40e236
-   mfd_top/mfd_top.shift.sdc              185018  2839ae40e236
-   mfd_top/mfd_top.v                     4026290  2839ae40e236
-   mfd_top/mfd_top.view_margins.txt         1722  2839ae40e236
-   mfd_top/mfd_top_fast.lib               295649  2839ae40e236
-   mfd_top/mfd_top_slow.lib               295663  2839ae40e236
-   mfd_top/slow_1p08V_125C.spef         39892399  2839ae40e236
-   mfd_top/typ_1p20V_25C.spef           39892396  2839ae40e236
+   mfd_slice/fast_1p32V_m40C.spef       23341185  604518aad7ff
+   mfd_slice/mfd_slice.func.sdc            81100  c54ee0631d5f
+   mfd_slice/mfd_slice.gds              34501070  604518aad7ff
+   mfd_slice/mfd_slice.lef                 35848  604518aad7ff
+   mfd_slice/mfd_slice.mbist.sdc           81448  c54ee0631d5f
+   mfd_slice/mfd_slice.shift.sdc           81125  c54ee0631d5f
+   mfd_slice/mfd_slice.v                 2842887  c54ee0631d5f
+   mfd_slice/mfd_slice_fast.lib           366487  604518aad7ff
+   mfd_slice/mfd_slice_slow.lib           365967  604518aad7ff
+   mfd_slice/mfd_slice_typ.lib            366179  604518aad7ff
+   mfd_slice/slow_1p08V_125C.spef       23341185  604518aad7ff
+   mfd_slice/typ_1p20V_25C.spef         23341182  604518aad7ff
+   mfd_top/fast_1p32V_m40C.spef         39892399  604518aad7ff
+   mfd_top/mfd_top.func.sdc               185407  c54ee0631d5f
+   mfd_top/mfd_top.gds                  89356998  604518aad7ff
+   mfd_top/mfd_top.lef                     74894  604518aad7ff
+   mfd_top/mfd_top.mbist.sdc              185859  c54ee0631d5f
+   mfd_top/mfd_top.shift.sdc              185531  c54ee0631d5f
+   mfd_top/mfd_top.v                     4026290  c54ee0631d5f
+   mfd_top/mfd_top_fast.lib               842220  604518aad7ff
+   mfd_top/mfd_top_slow.lib               842347  604518aad7ff
+   mfd_top/mfd_top_typ.lib                842187  604518aad7ff
+   mfd_top/slow_1p08V_125C.spef         39892399  604518aad7ff
+   mfd_top/typ_1p20V_25C.spef           39892396  604518aad7ff
 
-The views that the hand-off wrote carry commit 2839ae4, where run Q4 built
-release 1.1 from a clean clone and wrote the hand-off; the slice's GDS, LEF,
-Liberty and SPEF carry 210159d, where run V6 built them. None carries
-"+changes": the run wrote no tracked file. The slice's netlist, SDC files
-and table equal release 1.0's byte for byte, and so does the top's LEF. The
-two ``view_margins.txt`` lines stand four characters out of column, since
-their names are longer than the listing's first column.
+None carries "+changes": the runs wrote no tracked file. Against run Q4's
+hand-off, compared by SHA-256: both LEF files and the slice's netlist are
+byte-identical, and the slow SPEF files of both levels differ in their
+``*DATE`` line alone. The GDS files are not byte-identical; the final
+databases they were streamed from are (``runs/r2_release_run.rst``).

@@ -51,7 +51,19 @@ Steps and times
    views: pass  slice_budgets_check_fails_on_bad_input (81 s)
    views: pass  top_views
    views: pass  view_check (1296 s)
-RELEASE_1_2_TAIL
+   views: pass  view_check_fails_on_release_1_1_views (1389 s)
+   views: pass  view_check_fails_on_bad_input (297 s)
+   views: pass  view_writer_fails_on_bad_input (2 s)
+   views: 11 passed, 0 failed
+
+.. code-block:: text
+
+   signoff: pass  release_1_2
+   signoff: 19 passed, 0 failed
+   real	281m19.982s
+
+``make handoff`` then took 4 min 9 s and ``make handoff-selftest`` 2 min
+16 s; both passed. The run ended at 01:48 UTC, 4 h 48 min after it started.
 
 Databases against runs V6 and Q4
 ================================
@@ -155,6 +167,69 @@ These are the figures of the scratch run at ee0c0aa (``r_release_1_2.rst``),
 now from the final check script, which gives the flat session the
 constraints as the view session resolved them.
 
+``make view-check-selftest`` (``bist_re``'s hold arcs 0.2 ns lower in a copy
+of the slice's slow view) fails as it must, and ``make view-writer-selftest``
+passes, with its case of an early copy above the late one.
+
 Hand-off
 ========
-HANDOFF_PART
+
+R2's ``make handoff`` wrote every view at commit 604518a, from the clean
+clone, and each mode's SDC loaded cleanly on the handed-over views. Reading
+that log showed the top's functional SDC timed on the handed-over slice
+views at -0.224 ns setup at slow. The SDC's design-wide 5% derates also fell
+on the slice instances, whose new views already carry the slice's
+variation; the top's sign-off on those views puts 1.0 on them
+(``flow/handoff/mfd_top.views.sdc``), and the hand-off SDC did not. The
+hand-off now appends that file to the top's SDC of each mode
+(``scripts/write_sdc.tcl``; OpenSTA's ``write_sdc`` leaves instance derates
+out). With it, the functional SDC on the slice views reads +0.033 ns setup
+at slow, as the sign-off does.
+
+``make handoff`` and ``make handoff-selftest`` ran again on R2's build, in
+the clone moved to commit c54ee06, which changes the hand-off rules and
+documents only; no sign-off input changed. Both passed; each
+mode's SDC of the top now reads +0.033 ns setup and +0.012 ns hold at fast
+on the handed-over views, and the slice's +0.061 ns and +0.046 ns at slow.
+The manifest (``build/handoff/manifest.txt``), with the commit of each
+file's build:
+
+.. code-block:: text
+
+   file                                    bytes  commit
+   mfd_slice/fast_1p32V_m40C.spef       23341185  604518aad7ff
+   mfd_slice/mfd_slice.func.sdc            81100  c54ee0631d5f
+   mfd_slice/mfd_slice.gds              34501070  604518aad7ff
+   mfd_slice/mfd_slice.lef                 35848  604518aad7ff
+   mfd_slice/mfd_slice.mbist.sdc           81448  c54ee0631d5f
+   mfd_slice/mfd_slice.shift.sdc           81125  c54ee0631d5f
+   mfd_slice/mfd_slice.v                 2842887  c54ee0631d5f
+   mfd_slice/mfd_slice_fast.lib           366487  604518aad7ff
+   mfd_slice/mfd_slice_slow.lib           365967  604518aad7ff
+   mfd_slice/mfd_slice_typ.lib            366179  604518aad7ff
+   mfd_slice/slow_1p08V_125C.spef       23341185  604518aad7ff
+   mfd_slice/typ_1p20V_25C.spef         23341182  604518aad7ff
+   mfd_top/fast_1p32V_m40C.spef         39892399  604518aad7ff
+   mfd_top/mfd_top.func.sdc               185407  c54ee0631d5f
+   mfd_top/mfd_top.gds                  89356998  604518aad7ff
+   mfd_top/mfd_top.lef                     74894  604518aad7ff
+   mfd_top/mfd_top.mbist.sdc              185859  c54ee0631d5f
+   mfd_top/mfd_top.shift.sdc              185531  c54ee0631d5f
+   mfd_top/mfd_top.v                     4026290  c54ee0631d5f
+   mfd_top/mfd_top_fast.lib               842220  604518aad7ff
+   mfd_top/mfd_top_slow.lib               842347  604518aad7ff
+   mfd_top/mfd_top_typ.lib                842187  604518aad7ff
+   mfd_top/slow_1p08V_125C.spef         39892399  604518aad7ff
+   mfd_top/typ_1p20V_25C.spef           39892396  604518aad7ff
+
+The Liberty views, SPEF, GDS and LEF come from R2 at 604518a; the netlists
+and SDC files from the second hand-off at c54ee06. No file carries
+"+changes".
+
+Not checked here
+================
+
+* The hand-off SDC's unit derate on the slice instances is read by OpenSTA;
+  no other timer was run on the hand-off.
+* The view check covers the two states of the test controls that the modes
+  use; no other state was timed.

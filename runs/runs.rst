@@ -917,3 +917,14 @@ parasitics.
      - 0
      - release 1.1's layout, frozen
      - r_release_1_2.rst
+   * - R2
+     - 604518a, ``THREADS=8 make signoff`` from a clean clone and an empty build folder, then ``make handoff`` and ``make handoff-selftest``; the hand-off again at c54ee06 on its build
+     - both
+     - releases 1.0, 1.1 and 1.2 in one run: 19 steps pass in 4 h 41 min; databases byte-identical to V6's and Q4's; ``mfd_top_views`` and ``mfd_slice_budgets`` SIGNOFF PASS (33, 31); VIEW CHECK PASS; release 1.1's views fail it as they must
+     - +0.033 (sign-off, on the slice views); +0.053 release 1.1
+     - 0.00
+     - +0.012 (sign-off)
+     - n/a (frozen)
+     - 0; DRC and LVS clean
+     - releases 1.0 and 1.1 rebuilt, byte for byte
+     - r2_release_run.rst
