@@ -226,6 +226,21 @@ The Liberty views, SPEF, GDS and LEF come from R2 at 604518a; the netlists
 and SDC files from the second hand-off at c54ee06. No file carries
 "+changes".
 
+Release bars
+============
+
+``signoff run CONFIG --release`` in R2's clone, moved to commit 8e8d22f
+(documents, records and an empty ``signoff/pending`` over 604518a), each
+with its own ``--out``, on R2's build, beside CI:
+
+.. code-block:: text
+
+   SIGNOFF PASS mfd_slice_budgets: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS mfd_top_views: 33 passed; not applicable: rebuilt
+
+CI (``.ci/run`` on a clean clone of 8e8d22f with an empty HOME): 21 of 21
+steps in 17.9 minutes.
+
 Not checked here
 ================
 
