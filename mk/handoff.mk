@@ -128,9 +128,9 @@ endef
 
 HANDOFF_CORNERS := slow fast typ
 
-# Constraints read after each mode's own in the hand-off SDC, by level
-# The top's are those that its sign-off on the slice views reads
-# (signoff/mfd_top_views.toml).
+# Constraints appended to each mode's hand-off SDC, by level
+# The top's are those that its sign-off on the slice views reads after each
+# mode's own (signoff/mfd_top_views.toml).
 mfd_slice_HANDOFF_SDC :=
 mfd_top_HANDOFF_SDC := flow/handoff/mfd_top.views.sdc
 $(eval $(call handoff_rules,mfd_slice,$(BUILD)/mfd_slice/abstract/mfd_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/mfd_slice_$(corner).lib),$(BUILD)/mfd_slice,mfd_slice))

@@ -80,7 +80,8 @@ and Q4's (release 1.1) final databases:
    21a9610cf7448c7e mfd_top_eco1/final.odb
    27543689963760fc mfd_top_eco1/final.def
 
-The GDS files differ from the earlier runs' in their time stamps.
+The GDS files are not byte-identical to the earlier runs'; how they differ
+was not examined.
 
 Sign-off
 ========
@@ -188,9 +189,11 @@ at slow, as the sign-off does.
 
 ``make handoff`` and ``make handoff-selftest`` ran again on R2's build, in
 the clone moved to commit c54ee06, which changes the hand-off rules and
-documents only; no sign-off input changed. Both passed; each
-mode's SDC of the top now reads +0.033 ns setup and +0.012 ns hold at fast
-on the handed-over views, and the slice's +0.061 ns and +0.046 ns at slow.
+documents only; no sign-off input changed. Both passed. On the
+handed-over views the top's functional and memory-test SDC files read
++0.033 ns setup at slow and +0.012 ns hold at fast, the shift SDC
++19.416 ns setup at slow; the slice's functional SDC reads +0.061 ns setup
+and +0.046 ns hold at slow.
 The manifest (``build/handoff/manifest.txt``), with the commit of each
 file's build:
 

@@ -16,13 +16,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The level's hand-off additions, appended as they stand
-# The top's sign-off on the slice views puts 1.0 on the slice instances' cell
-# delays (flow/handoff/mfd_top.views.sdc), since those views carry the
-# slice's own variation; the handed-over constraints do the same. write_sdc
-# leaves instance derates out, so the files are copied in after its output.
-set extras [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}]
-
 # Write what the timer holds, in ns and pF
 # write_sdc names no units, so a set_units line goes in after its header. A
 # chip timer in other units then warns instead of reading the 0.01 pF port
@@ -35,7 +28,13 @@ close $file
 if {![regsub -line {^current_design .*$} $text "&\nset_units -time ns -capacitance pF" text]} {
   error "write_sdc wrote no current_design line to [file tail $output]"
 }
-foreach extra $extras {
+
+# Append the level's hand-off additions as they stand
+# The top's sign-off on the slice views puts 1.0 on the slice instances' cell
+# delays (flow/handoff/mfd_top.views.sdc), since those views carry the
+# slice's own variation; the handed-over constraints do the same. write_sdc
+# leaves instance derates out, so the files are copied in after its output.
+foreach extra [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}] {
   set file [open $extra]
   append text "\n# From $extra\n" [read $file]
   close $file
