@@ -6,7 +6,6 @@ module ahb_regs (
   /* verilator lint_on SYNCASYNCNET */
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        test_mode,
 
   input  logic        ahb_sel,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -73,11 +72,11 @@ module ahb_regs (
     PHASE_DONE
   } phase_t;
 
-  logic        cross_hclk_rst_n;
-  logic        cross_clk_rst_n;
-  logic        both_rst_n;
   logic        clk_running;
   logic        clk_down;
+  logic        hclk_running;
+  logic        hclk_down;
+  logic        fifo_write_clear;
 
   logic        transfer;
   logic        request;
@@ -98,6 +97,7 @@ module ahb_regs (
   logic        awake;
   logic        waking;
   logic        missed;
+  logic        data_idle;
   logic        missed_q;
   logic        missed_qq;
   logic [15:2] missed_addr;
@@ -111,6 +111,7 @@ module ahb_regs (
   logic [2:0]  data_scale;
   logic [8:0]  data_bin;
 
+  logic        decide;
   logic        check_ctrl;
   logic        check_mbist;
   logic        enable_refuse;
@@ -167,8 +168,10 @@ module ahb_regs (
   logic [17:0] bist_fail;
   logic        bist_pass;
 
+  logic        rep_wr_valid_q;
   logic        start_seen;
   logic        start_last;
+  logic        start_pulse;
   logic        ack_toggle;
   logic        refused_held;
   logic        frame_drop_pending;
@@ -176,25 +179,15 @@ module ahb_regs (
   logic [15:0] scale_cycles_held;
 
   // Crossing resets
-  // Every crossing flop is cleared by either reset. Both sides assert at
-  // once, so that no pointer or toggle survives on one side only.
-  assign both_rst_n = hresetn & rst_n;
+  // Each side of a crossing is cleared asynchronously by its own domain's
+  // reset only. The other domain's reset reaches it through a two-flop
+  // synchroniser and clears it at an edge of its own clock, so that no reader
+  // of a crossing output sees it change between edges. Every pointer or
+  // toggle that a reset changes reaches the other side through three flops,
+  // so the clear there is in effect, and its outputs masked, before the
+  // change can be read.
 
-  reset_sync u_cross_hclk_reset (
-    .clk       (hclk),
-    .rst_n_in  (both_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (cross_hclk_rst_n)
-  );
-
-  reset_sync u_cross_clk_reset (
-    .clk       (clk),
-    .rst_n_in  (both_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (cross_clk_rst_n)
-  );
-
-  // Flag the clk domain in reset on hclk edges only
+  // Flag the clk domain in reset on hclk edges (STATUS.CLK_RESET)
   sync_bit u_sync_clk_running (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -203,6 +196,16 @@ module ahb_regs (
   );
 
   assign clk_down = ~clk_running;
+
+  // Flag the hclk domain in reset on clk edges
+  sync_bit u_sync_hclk_running (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (hresetn),
+    .q     (hclk_running)
+  );
+
+  assign hclk_down = ~hclk_running;
 
   // Decode the address phase, or one held from the wake-up below
   assign transfer       = ahb_sel & ahb_trans[1] & ahb_ready;
@@ -222,8 +225,11 @@ module ahb_regs (
                         | replica_refuse;
 
   // Decide the checked writes in their wait cycle
-  assign check_ctrl    = (phase == PHASE_CHECK) && (data_index == REG_CTRL);
-  assign check_mbist   = (phase == PHASE_CHECK) && (data_index == REG_MBIST);
+  // After a reset a checked write waits in its wait state until status has
+  // crossed, so that it is never decided on the snapshot that the reset left.
+  assign decide        = status_seen | clk_down;
+  assign check_ctrl    = (phase == PHASE_CHECK) && (data_index == REG_CTRL) && decide;
+  assign check_mbist   = (phase == PHASE_CHECK) && (data_index == REG_MBIST) && decide;
   // Refuse ENABLE without REP_VALID in the same write, and either bit while MBIST
   // runs, because MBIST leaves the replicas undefined
   assign enable_refuse = check_ctrl
@@ -268,7 +274,13 @@ module ahb_regs (
     end
   end
 
-  assign missed = transfer & ~ready & waking;
+  // Keep an address phase taken during an IDLE data phase that waits for status
+  // After either reset the slave completes IDLE data phases with zero wait
+  // states, as the AMBA AHB protocol asks, and holds a transfer taken
+  // meanwhile like one taken while it leaves reset. In reset the data phase
+  // reads as IDLE too, so the term waits for awake, or a transfer cut off by
+  // the reset's first edge would be kept.
+  assign missed = transfer & ~ready & (waking | (awake & data_idle));
 
   always_ff @(posedge hclk) begin
     waking    <= ~awake;
@@ -297,10 +309,12 @@ module ahb_regs (
       phase      <= PHASE_IDLE;
       readyout_q <= 1'b0;
       resp_q     <= 1'b0;
+      data_idle  <= 1'b1;
       data_index <= '0;
       data_scale <= '0;
       data_bin   <= '0;
     end else if (ready) begin
+      data_idle <= ~request;
       if (request) begin
         data_index <= address_index;
         data_scale <= request_addr[13:11];
@@ -337,7 +351,7 @@ module ahb_regs (
           if (enable_refuse || start_refuse) begin
             phase  <= PHASE_ERROR;
             resp_q <= 1'b1;
-          end else begin
+          end else if (decide) begin
             phase      <= PHASE_DONE;
             readyout_q <= 1'b1;
           end
@@ -358,7 +372,7 @@ module ahb_regs (
     end
   end
 
-  assign ahb_readyout = (ready | ~awake) & ~replay_due;
+  assign ahb_readyout = (ready | ~awake | data_idle) & ~replay_due;
   assign ahb_resp     = resp_q;
 
   // Plain registers
@@ -398,8 +412,11 @@ module ahb_regs (
   end
 
   // Control bits, cleared by either reset
-  always_ff @(posedge hclk or negedge cross_hclk_rst_n) begin
-    if (!cross_hclk_rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      enable    <= 1'b0;
+      rep_valid <= 1'b0;
+    end else if (clk_down) begin
       enable    <= 1'b0;
       rep_valid <= 1'b0;
     end else if (ctrl_update) begin
@@ -413,8 +430,10 @@ module ahb_regs (
   // Distrust the idle flag until two snapshots after the enable falls
   // A snapshot already in flight can predate the clk side seeing the
   // enable, and the next one may still miss a block start in progress.
-  always_ff @(posedge hclk or negedge cross_hclk_rst_n) begin
-    if (!cross_hclk_rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fresh <= 2'd2;
+    end else if (clk_down) begin
       fresh <= 2'd2;
     end else if (ctrl_update && enable && !ahb_wdata[0]) begin
       fresh <= 2'd2;
@@ -424,8 +443,11 @@ module ahb_regs (
   end
 
   // Send the MBIST start as a toggle
-  always_ff @(posedge hclk or negedge cross_hclk_rst_n) begin
-    if (!cross_hclk_rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      start_toggle <= 1'b0;
+      ack_seen     <= 1'b0;
+    end else if (clk_down) begin
       start_toggle <= 1'b0;
       ack_seen     <= 1'b0;
     end else begin
@@ -440,10 +462,12 @@ module ahb_regs (
   assign ack_event = snap_ack_toggle ^ ack_seen;
 
   // Present status, holding an accepted start as busy until it is answered
-  assign status_idle    = snap_idle & (fresh == 2'd0);
-  assign bist_busy      = pending | snap_busy;
-  assign bist_done      = ~pending & snap_done;
-  assign bist_fail      = pending ? '0 : snap_fail;
+  // While CLK_RESET reads 1 status reads as the reset leaves it, also in the
+  // cycle before the flags above are cleared.
+  assign status_idle    = snap_idle & (fresh == 2'd0) & ~clk_down;
+  assign bist_busy      = (pending | snap_busy) & ~clk_down;
+  assign bist_done      = ~pending & snap_done & ~clk_down;
+  assign bist_fail      = (pending | clk_down) ? '0 : snap_fail;
   assign bist_pass      = bist_done & ~(|bist_fail);
   assign idle_effective = status_idle & ~enable & ~bist_busy & ~clk_down;
 
@@ -453,22 +477,24 @@ module ahb_regs (
     if (phase == PHASE_READ) begin
       case (data_index)
         REG_CTRL:         ahb_rdata = {30'd0, rep_valid, enable};
-        REG_STATUS:       ahb_rdata = {29'd0, clk_down, status_idle, snap_active};
+        REG_STATUS:       ahb_rdata = {29'd0, clk_down, status_idle, snap_active & ~clk_down};
         REG_ERR:          ahb_rdata = {27'd0, err};
         REG_THRESH:       ahb_rdata = {16'd0, threshold};
         REG_WINDOW:       ahb_rdata = {23'd0, window};
         REG_MBIST:        ahb_rdata = {29'd0, bist_pass, bist_done, bist_busy};
         REG_MBIST_FAIL:   ahb_rdata = {14'd0, bist_fail};
-        REG_SCALE_CYCLES: ahb_rdata = {16'd0, snap_scale_cycles};
-        REG_BLOCK_COUNT:  ahb_rdata = {16'd0, snap_block_count};
+        REG_SCALE_CYCLES: ahb_rdata = clk_down ? '0 : {16'd0, snap_scale_cycles};
+        REG_BLOCK_COUNT:  ahb_rdata = clk_down ? '0 : {16'd0, snap_block_count};
         default:          ahb_rdata = '0;
       endcase
     end
   end
 
   // Carry threshold and window to clk
-  always_ff @(posedge hclk or negedge cross_hclk_rst_n) begin
-    if (!cross_hclk_rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      config_dirty <= 1'b1;
+    end else if (clk_down) begin
       config_dirty <= 1'b1;
     end else begin
       config_dirty <= (config_dirty & ~config_ready) | config_write;
@@ -480,50 +506,63 @@ module ahb_regs (
     .RESET_VALUE ({THRESH_RESET, WINDOW_RESET})
   ) u_config_sync (
     .source_clk   (hclk),
-    .source_rst_n (cross_hclk_rst_n),
+    .source_clear (clk_down),
     .source_send  (config_dirty),
     .source_data  ({threshold, window}),
     .source_ready (config_ready),
     .dest_clk     (clk),
-    .dest_rst_n   (cross_clk_rst_n),
+    .dest_rst_n   (rst_n),
+    .dest_clear   (hclk_down),
     .dest_data    ({cfg_threshold, cfg_window}),
     .dest_valid   (config_taken)
   );
 
   // Carry the enable to clk
+  // A level: a change that a reset makes crosses like any other.
   sync_bit u_sync_enable (
     .clk   (clk),
-    .rst_n (cross_clk_rst_n),
+    .rst_n (rst_n),
     .d     (enable),
     .q     (cfg_enable)
   );
 
   // Replica write FIFO
+  // Its write side is cleared while hresetn is low or the clk domain is in
+  // reset, at hclk edges.
+  assign fifo_write_clear = ~hresetn | clk_down;
+
   async_fifo #(
     .WIDTH (44)
   ) u_replica_fifo (
     .write_clk        (hclk),
-    .write_rst_n      (cross_hclk_rst_n),
+    .write_rst_n      (hresetn),
+    .write_clear      (fifo_write_clear),
     .write_en         (push),
     .write_data       ({data_scale, data_bin, ahb_wdata}),
     .write_full       (fifo_full),
     .write_last_space (fifo_last_space),
     .read_clk         (clk),
-    .read_rst_n       (cross_clk_rst_n),
+    .read_rst_n       (rst_n),
+    .read_clear       (hclk_down),
     .read_en          (~fifo_empty),
     .read_data        (fifo_read_data),
     .read_empty       (fifo_empty)
   );
 
   // Hand one replica word a cycle to the banks
-  always_ff @(posedge clk or negedge cross_clk_rst_n) begin
-    if (!cross_clk_rst_n) begin
-      rep_wr_valid <= 1'b0;
-      rep_wr_scale <= '0;
-      rep_wr_bin   <= '0;
-      rep_wr_data  <= '0;
+  // The valid output is masked while the hclk domain is in reset, from the
+  // edge that raises the clear: a word read from a pointer that the reset
+  // changed never reaches the banks.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rep_wr_valid_q <= 1'b0;
+      rep_wr_scale   <= '0;
+      rep_wr_bin     <= '0;
+      rep_wr_data    <= '0;
+    end else if (hclk_down) begin
+      rep_wr_valid_q <= 1'b0;
     end else begin
-      rep_wr_valid <= ~fifo_empty;
+      rep_wr_valid_q <= ~fifo_empty;
       if (!fifo_empty) begin
         rep_wr_scale <= fifo_read_data[43:41];
         rep_wr_bin   <= fifo_read_data[40:32];
@@ -532,29 +571,41 @@ module ahb_regs (
     end
   end
 
-  assign rep_fifo_empty = fifo_empty & ~rep_wr_valid;
+  assign rep_wr_valid   = rep_wr_valid_q & ~hclk_down;
+  assign rep_fifo_empty = fifo_empty & ~rep_wr_valid_q;
 
   // Turn the start toggle into a pulse
-  sync_bit u_sync_start (
+  // A toggle that arrives while the hclk domain is in reset is swallowed, and
+  // the pulse is masked from the edge that raises the clear.
+  sync_bit #(
+    .STAGES (3)
+  ) u_sync_start (
     .clk   (clk),
-    .rst_n (cross_clk_rst_n),
+    .rst_n (rst_n),
     .d     (start_toggle),
     .q     (start_seen)
   );
 
-  always_ff @(posedge clk or negedge cross_clk_rst_n) begin
-    if (!cross_clk_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_last  <= 1'b0;
-      mbist_start <= 1'b0;
+      start_pulse <= 1'b0;
     end else begin
       start_last  <= start_seen;
-      mbist_start <= start_seen ^ start_last;
+      start_pulse <= (start_seen ^ start_last) & ~hclk_down;
     end
   end
 
+  assign mbist_start = start_pulse & ~hclk_down;
+
   // Keep clk-side events until a snapshot takes them
-  always_ff @(posedge clk or negedge cross_clk_rst_n) begin
-    if (!cross_clk_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_toggle         <= 1'b0;
+      refused_held       <= 1'b0;
+      frame_drop_pending <= 1'b0;
+      overflow_pending   <= 1'b0;
+    end else if (hclk_down) begin
       ack_toggle         <= 1'b0;
       refused_held       <= 1'b0;
       frame_drop_pending <= 1'b0;
@@ -596,12 +647,13 @@ module ahb_regs (
     .WIDTH (STATUS_WIDTH)
   ) u_status_sync (
     .source_clk   (clk),
-    .source_rst_n (cross_clk_rst_n),
+    .source_clear (hclk_down),
     .source_send  (1'b1),
     .source_data  (status_source),
     .source_ready (status_ready),
     .dest_clk     (hclk),
-    .dest_rst_n   (cross_hclk_rst_n),
+    .dest_rst_n   (hresetn),
+    .dest_clear   (clk_down),
     .dest_data    (status_dest),
     .dest_valid   (status_valid)
   );

@@ -1,15 +1,25 @@
 // Asynchronous FIFO, eight words
+// The write side is cleared at write clock edges only (write_clear), so that
+// the slot a push writes is always the one its pointer named before the edge.
+// The storage has no reset: a slot is read only after a push has written it.
+// The read side is cleared asynchronously by its own reset and at read clock
+// edges by read_clear. The write pointer reaches the read side through three
+// flops, so a read_clear that a write-side reset raises through a two-flop
+// synchroniser takes effect before any pointer change that the same reset
+// makes can be read.
 module async_fifo #(
   parameter int WIDTH = 32
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_clear,
   input  logic             write_en,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
   output logic             write_last_space,
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_clear,
   input  logic             read_en,
   output logic [WIDTH-1:0] read_data,
   output logic             read_empty
@@ -29,8 +39,8 @@ module async_fifo #(
   // Write side
   assign write_binary_next = write_binary + 4'd1;
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge write_clk) begin
+    if (write_clear) begin
       write_binary <= '0;
       write_gray   <= '0;
     end else if (write_en) begin
@@ -39,12 +49,8 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        storage[i] <= '0;
-      end
-    end else if (write_en) begin
+  always_ff @(posedge write_clk) begin
+    if (write_en && !write_clear) begin
       storage[write_binary[2:0]] <= write_data;
     end
   end
@@ -71,6 +77,9 @@ module async_fifo #(
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray   <= '0;
+    end else if (read_clear) begin
+      read_binary <= '0;
+      read_gray   <= '0;
     end else if (read_en) begin
       read_binary <= read_binary_next;
       read_gray   <= read_binary_next ^ (read_binary_next >> 1);
@@ -78,7 +87,9 @@ module async_fifo #(
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_write_pointer
-    sync_bit u_sync (
+    sync_bit #(
+      .STAGES (3)
+    ) u_sync (
       .clk   (read_clk),
       .rst_n (read_rst_n),
       .d     (write_gray[i]),

@@ -1,15 +1,23 @@
 // Held-data handshake crossing
+// The source side has no reset of its own domain: its request flop is
+// cleared at a source clock edge by source_clear, and the held word changes
+// only with the request, so that a reset of the source domain never changes
+// a word that the destination may be taking. The destination side is cleared
+// asynchronously by its own reset and at a destination clock edge by
+// dest_clear, which swallows any request that arrives meanwhile.
 module handshake_sync #(
-  parameter int               WIDTH       = 8,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter int               WIDTH          = 8,
+  parameter logic [WIDTH-1:0] RESET_VALUE    = '0,
+  parameter int               REQUEST_STAGES = 3
 ) (
   input  logic             source_clk,
-  input  logic             source_rst_n,
+  input  logic             source_clear,
   input  logic             source_send,
   input  logic [WIDTH-1:0] source_data,
   output logic             source_ready,
   input  logic             dest_clk,
   input  logic             dest_rst_n,
+  input  logic             dest_clear,
   output logic [WIDTH-1:0] dest_data,
   output logic             dest_valid
 );
@@ -23,17 +31,23 @@ module handshake_sync #(
   // Load the hold register and flip the request
   assign source_ready = (request == acknowledge_seen);
 
-  always_ff @(posedge source_clk or negedge source_rst_n) begin
-    if (!source_rst_n) begin
-      hold    <= RESET_VALUE;
+  always_ff @(posedge source_clk) begin
+    if (source_clear) begin
       request <= 1'b0;
     end else if (source_send && source_ready) begin
-      hold    <= source_data;
       request <= ~request;
     end
   end
 
-  sync_bit u_sync_request (
+  always_ff @(posedge source_clk) begin
+    if (source_send && source_ready && !source_clear) begin
+      hold <= source_data;
+    end
+  end
+
+  sync_bit #(
+    .STAGES (REQUEST_STAGES)
+  ) u_sync_request (
     .clk   (dest_clk),
     .rst_n (dest_rst_n),
     .d     (request),
@@ -46,6 +60,10 @@ module handshake_sync #(
       dest_data   <= RESET_VALUE;
       dest_valid  <= 1'b0;
       acknowledge <= 1'b0;
+    end else if (dest_clear) begin
+      dest_data   <= RESET_VALUE;
+      dest_valid  <= 1'b0;
+      acknowledge <= request_seen;
     end else begin
       dest_valid  <= (request_seen != acknowledge);
       acknowledge <= request_seen;
@@ -55,9 +73,11 @@ module handshake_sync #(
     end
   end
 
+  // The acknowledge synchroniser has no reset: it follows the destination's
+  // acknowledge, which either reset clears, within two source edges
   sync_bit u_sync_acknowledge (
     .clk   (source_clk),
-    .rst_n (source_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );

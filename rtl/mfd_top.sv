@@ -155,7 +155,6 @@ module mfd_top #(
     .rst_n          (clk_rst_n),
     .hclk           (hclk),
     .hresetn        (hclk_rst_n),
-    .test_mode      (test_mode),
     .ahb_sel        (ahb_sel),
     .ahb_addr       (ahb_addr),
     .ahb_trans      (ahb_trans),

@@ -132,14 +132,26 @@ reason = "every element magnitude is at most 23,171, so the rounded half sum is 
 # Clock-domain crossings between hclk and clk (doc/specification.rst, Clocks and Resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.enable", "u_ahb_regs.start_toggle", "u_ahb_regs.u_config_sync.acknowledge", "u_ahb_regs.u_config_sync.request", "u_ahb_regs.u_replica_fifo.read_binary[3]", "u_ahb_regs.u_replica_fifo.read_gray", "u_ahb_regs.u_replica_fifo.write_binary[3]", "u_ahb_regs.u_replica_fifo.write_gray", "u_ahb_regs.u_status_sync.acknowledge", "u_ahb_regs.u_status_sync.request"]
-reason = "two-flop synchronisers: the ENABLE level, the MBIST start toggle, the request and acknowledge toggles of the configuration and status snapshots, and the replica FIFO's Gray pointers with their wrap bits"
+from = ["u_ahb_regs.enable", "u_ahb_regs.u_config_sync.acknowledge", "u_ahb_regs.u_replica_fifo.read_binary[3]", "u_ahb_regs.u_replica_fifo.read_gray", "u_ahb_regs.u_status_sync.acknowledge"]
+reason = "two-flop synchronisers: the ENABLE level, the acknowledge toggles of the configuration and status snapshots, and the replica FIFO's read pointer in Gray code with its wrap bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.start_toggle", "u_ahb_regs.u_config_sync.request", "u_ahb_regs.u_replica_fifo.write_binary[3]", "u_ahb_regs.u_replica_fifo.write_gray", "u_ahb_regs.u_status_sync.request"]
+stages = 3
+reason = "three-flop synchronisers: the MBIST start toggle, the request toggles of the configuration and status snapshots, and the replica FIFO's write pointer in Gray code with its wrap bit. A reset of their source domain can change them, and the third flop lets the clear that the same reset raises on the other side through a two-flop synchroniser take effect first"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clk_reset_sync.stage2"]
 to = ["u_ahb_regs.u_sync_clk_running.stage[0]"]
-reason = "the clk domain's reset state, read as a level on hclk edges (CLK_RESET)"
+reason = "the clk domain's reset state, read as a level on hclk edges (CLK_RESET), which clears the hclk side of every crossing at hclk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hclk_reset_sync.stage2"]
+to = ["u_ahb_regs.u_sync_hclk_running.stage[0]"]
+reason = "the hclk domain's reset state, read as a level on clk edges, which clears the clk side of every crossing at clk edges"
 
 [[crossing]]
 scheme = "reset"
@@ -153,12 +165,34 @@ from = ["rst_n"]
 to = ["u_clk_reset_sync.stage1", "u_clk_reset_sync.stage2"]
 reason = "rst_n asserts asynchronously and is released through the clk reset synchroniser"
 
-[[crossing]]
-scheme = "reset"
-from = ["u_clk_reset_sync.stage2", "u_hclk_reset_sync.stage2"]
-to = ["u_ahb_regs.u_cross_hclk_reset.stage1", "u_ahb_regs.u_cross_hclk_reset.stage2", "u_ahb_regs.u_cross_clk_reset.stage1", "u_ahb_regs.u_cross_clk_reset.stage2"]
-reason = "either reset clears both sides of every crossing at once, and each side is released through a reset synchroniser of its own clock"
-
+# Reset-domain crossings
+# signoff does not judge them; make reset-crossing tests them with a model of
+# the reset tree's skew (tb/reset_crossing_tb.sv). Each reset clears only its
+# own domain asynchronously, and the other domain's side of every crossing at
+# that side's clock edges, through u_ahb_regs.u_sync_clk_running (hclk side)
+# or u_ahb_regs.u_sync_hclk_running (clk side). These remain, each with its
+# reason:
+# - hresetn into the clk domain's synchronisers of enable, start_toggle,
+#   u_config_sync.request, the FIFO write pointer and
+#   u_status_sync.acknowledge: a synchroniser takes a change at any time. A
+#   pointer or toggle that the reset changes passes three flops (two for the
+#   level enable and for the acknowledge, whose change only holds or frees the
+#   next snapshot), and the clk side's clear is in effect first.
+# - rst_n into the hclk domain's synchronisers of u_status_sync.request, the
+#   FIFO read pointer and u_config_sync.acknowledge: as above, with the hclk
+#   side's clear.
+# - hresetn into the FIFO storage and u_config_sync.hold, which have no reset:
+#   a slot or the held word can take a partial value at the edge where
+#   hresetn asserts, but only together with a pointer or request change, which
+#   the clk side swallows under its clear. A slot or word that the clk side
+#   may be reading does not change, since the write side's pointer and the
+#   handshake's request and acknowledge change only at hclk edges.
+# - rst_n into u_status_sync.hold, which has no reset: as above, swallowed by
+#   the hclk side's clear.
+# - hresetn into u_ahb_regs.missed_addr, missed_write, missed_size, waking,
+#   missed_q and missed_qq, which have no reset: they keep an address phase
+#   taken while the slave leaves reset and are cleared by the first two hclk
+#   edges of a reset (doc/interface.rst, Reset and ahb_readyout).
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_status_sync.hold", "u_ahb_regs.u_config_sync.hold"]
@@ -176,3 +210,12 @@ scheme = "other"
 from = ["u_ahb_regs.missed_size"]
 to = ["scan_out"]
 reason = "the last hclk flop of a scan chain drives its scan_out pin; with scan_en at 0 outside shift the pin carries no functional data. Stitching by location picks that flop, so the entry follows the layout: a replica FIFO word in run H1, missed_size[1] from run M1 on"
+
+# Release 1.1's slave
+# The checks of a held CTRL write that the top bench runs after the reset
+# tests must fail on the slave that this release replaces. The patch turns the
+# slave's four files back into release 1.1's.
+[[fault]]
+name = "release_1_1_slave"
+build = "patch -p1 < tests/cases/faults/release_1_1_slave.patch"
+fails = "bench"
