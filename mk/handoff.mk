@@ -3,14 +3,14 @@
 HANDOFF := $(BUILD)/handoff
 
 # The released top
-# Release 1.2 is release 1.1's top after its functional ECO (mk/eco1.mk) and
-# release 1.0's slice, with timing views that carry each level's own
-# variation (mk/liberty.mk), signed off on those views.
-HANDOFF_TOP ?= $(BUILD)/mfd_top_eco1
+# The top and the slice as laid out, with timing views that carry each
+# level's own variation (mk/liberty.mk), the top signed off on the slice's.
+HANDOFF_TOP ?= $(BUILD)/mfd_top
 HANDOFF_TOP_SIGNOFF ?= mfd_top_views
 
 # Top abstract
-# Its Liberty views are release 1.1's and are not handed over; the LEF is.
+# Its Liberty views carry no variation of the top and are not handed over;
+# the LEF is.
 # Each is written in a session of its own, as the slice's are.
 TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/abstract/,mfd_top.lef mfd_top_slow.lib mfd_top_fast.lib)
 

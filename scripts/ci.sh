@@ -21,9 +21,6 @@ signoff run signoff/mfd_top.toml --only lock,design,bench,coverage,mutants > "$L
 top_function=$!
 signoff run signoff/mfd_slice.toml --only lock,design,bench,coverage,mutants > "$LOGS/signoff_slice_function.log" 2>&1 &
 slice_function=$!
-step eco1_patch_applies make eco1-src
-signoff run signoff/mfd_top_eco1.toml --only lock,design,bench,coverage,mutants > "$LOGS/signoff_eco1_function.log" 2>&1 &
-eco1_function=$!
 
 step slice_flow_to_placement make THREADS=8 mfd_slice-check
 step slice_targets make THREADS=8 mfd_slice-targets
@@ -31,6 +28,8 @@ step slice_targets_fail_on_bad_input make THREADS=8 targets-selftest
 step slice_new_targets_fail_on_bad_input make THREADS=8 targets-selftest-slice
 step replica_latency make replica-latency
 step replica_latency_fails_on_bad_input make replica-latency-selftest
+step reset_crossing make reset-crossing
+step reset_crossing_fails_on_release_1_1 make reset-crossing-selftest
 step reset_xcheck_rtl make reset-xcheck-rtl
 step reset_xcheck_fails_on_bad_input make reset-xcheck-selftest
 step slice_early signoff run signoff/mfd_slice.toml --early build/mfd_slice/3_3_resize.odb
@@ -41,6 +40,5 @@ step top_early signoff run signoff/mfd_top.toml --early build/mfd_top/1_synth.v
 echo "ci: waiting for the function checks of both levels"
 wait_step signoff_top_function $top_function
 wait_step signoff_slice_function $slice_function
-wait_step signoff_eco1_function $eco1_function
 
 summary

@@ -31,16 +31,13 @@ wait_step signoff_slice $signoff_slice
 # Check the top's committed supply points against its grid
 step power_sources_current make power-sources-check
 
-# Sign the top off while release 1.1's ECO runs and release 1.2 starts
-# The ECO reads the routed top alone, and release 1.2 the ECO'd top and the
-# slice, so both go ahead of release 1.0's top sign-off.
+# Sign the top off while the RTL checks run
 echo "$STEP_PREFIX: start signoff_top"
 verdict signoff/mfd_top.toml -j 8 --record > "$LOGS/signoff_top.log" 2>&1 &
 signoff_top=$!
-step eco1_layout make THREADS=$THREADS eco1-layout
-echo "$STEP_PREFIX: start release_1_2"
-THREADS=$THREADS scripts/views.sh > "$LOGS/release_1_2.log" 2>&1 &
-release_1_2=$!
+step replica_latency make replica-latency
+step reset_crossing make reset-crossing
+step reset_crossing_fails_on_release_1_1 make reset-crossing-selftest
 wait_step signoff_top $signoff_top
 
 # Run the project's own checks on the final layouts
@@ -50,12 +47,10 @@ step top_targets make THREADS=$THREADS mfd_top-targets-final
 step scan_shift make scan-shift
 step mbist_gate make mbist-gate
 step reset_xcheck make reset-xcheck
-step replica_latency make replica-latency
 step top_offgrid make offgrid-check
 step top_offgrid_fails_on_bad_input make offgrid-selftest
 
-# Sign off release 1.1 from the top just signed off, and wait for release 1.2
-step release_1_1 scripts/eco1.sh
-wait_step release_1_2 $release_1_2
+# Write and check the timing views (release 1.2's procedure)
+step views scripts/views.sh
 
 summary

@@ -22,7 +22,7 @@ set step [setting BUDGET_STEP measure]
 set work [from_root [setting BUDGET_WORK build/budgets]]
 set measured [from_root [setting BUDGET_MEASURED $work/measure]]
 set slice_dir [from_root [setting BUDGET_SLICE build/signoff/mfd_slice]]
-set top_dir [from_root [setting BUDGET_TOP build/signoff/mfd_top_eco1]]
+set top_dir [from_root [setting BUDGET_TOP build/signoff/mfd_top_views]]
 set slice_netlist $slice_dir/layout/final.v
 set top_netlist $top_dir/layout/final.v
 set budget_file [from_root [setting BUDGET_FILE flow/handoff/mfd_slice.built_budgets.tcl]]

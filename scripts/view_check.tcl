@@ -20,7 +20,7 @@ set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
 set work [from_root [setting VIEW_CHECK_OUT build/view_check]]
 set slice_dir [from_root [setting VIEW_SLICE_SIGNOFF build/signoff/mfd_slice]]
-set top_dir [from_root [setting VIEW_TOP_SIGNOFF build/signoff/mfd_top_eco1]]
+set top_dir [from_root [setting VIEW_TOP_SIGNOFF build/signoff/mfd_top_views]]
 set slice_netlist [from_root [setting VIEW_SLICE_NETLIST $slice_dir/layout/final.v]]
 set top_netlist [from_root [setting VIEW_TOP_NETLIST $top_dir/layout/final.v]]
 set modes [setting VIEW_CHECK_MODES {func mbist shift}]
@@ -41,7 +41,7 @@ set supplies {VDD VSS}
 # VIEW_TOP_LIB_<corner> name others.
 proc view_lib {level corner} {
     set key [expr {$level eq "mfd_slice" ? "VIEW_SLICE_LIB_$corner" : "VIEW_TOP_LIB_$corner"}]
-    set default [expr {$level eq "mfd_slice" ? "build/mfd_slice/abstract/mfd_slice_$corner.lib" : "build/mfd_top_eco1/abstract/mfd_top_$corner.lib"}]
+    set default [expr {$level eq "mfd_slice" ? "build/mfd_slice/abstract/mfd_slice_$corner.lib" : "build/mfd_top/abstract/mfd_top_$corner.lib"}]
     return [from_root [setting $key $default]]
 }
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release 1.2 from release 1.1's levels
+# Timing views of both levels, their sign-off and their check (release 1.2's procedure)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,12 +9,12 @@ mkdir -p "$LOGS"
 STEP_PREFIX=views
 source scripts/steps.sh
 
-# Check that release 1.1's databases are in place
-# Release 1.2 reads them and never builds them: make signoff does.
+# Check that the levels' databases are in place
+# The views are written from them and never build them: make signoff does.
 for file in build/mfd_slice/final.odb build/mfd_slice/final.def build/signoff/mfd_slice/report.json \
-    build/mfd_top_eco1/final.odb build/mfd_top_eco1/final.def build/mfd_top_eco1/final.gds; do
+    build/mfd_top/final.odb build/mfd_top/final.def build/mfd_top/final.gds; do
   if [ ! -f "$file" ]; then
-    echo "views: FAIL, release 1.1's $file is missing: run make signoff first"
+    echo "views: FAIL, $file is missing: run make signoff first"
     exit 1
   fi
 done

@@ -39,5 +39,4 @@ set scan_ports 60
 set max_chain_flops 500
 set synchronizer_first_stages [list \
   {*.u_sync*.stage\[0\]*} \
-  {*u_*_reset_sync.stage1*} \
-  {*u_cross_*_reset.stage1*}]
+  {*u_*_reset_sync.stage1*}]
