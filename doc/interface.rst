@@ -186,7 +186,7 @@ Top ports
      - 1
      - ``hclk``
      - south
-     - 1 (``hresetn``)
+     - 1 (``hresetn``, with IDLE on the bus)
      - HREADYOUT
    * - ``ahb_rdata``
      - out
@@ -258,9 +258,9 @@ up to and including the one with ``spec_last``.
      - Outcome
    * - exactly 512, ``spec_last`` on the 512th
      - good block, processed and reported
-   * - ``spec_last`` on beat n < 512
+   * - ``spec_last`` on the n-th beat, n < 512
      - block dropped at beat n
-   * - beat 512 without ``spec_last``
+   * - a 512th beat without ``spec_last``
      - block dropped at beat 512, and every later beat is discarded up to
        and including the next one with ``spec_last``
 
@@ -298,9 +298,10 @@ read them. For a block whose last beat is taken at edge T and which starts at
 once, ``spec_ready`` is 0 from edge T+1 and rises again on edge T+36,539, so
 the next block's first beat can be taken at edge T+36,540 at the earliest.
 
-ENABLE reaches the ``clk`` domain through a two-flop synchronizer, so a
-change of ENABLE reaches ``spec_ready`` on the third ``clk`` edge after the
-``hclk`` edge that makes it (the edge that ends the CTRL write's wait state).
+ENABLE reaches the ``clk`` domain through a two-flop synchronizer, so after a
+change of ENABLE ``spec_ready`` changes on the third ``clk`` edge after the
+``hclk`` edge that makes it (the edge that decides the CTRL write, see AHB-Lite
+slave), so the pins show it from the fourth.
 A cleared enable takes effect only between blocks. A block whose first beat has been taken is
 received through its ``spec_last``, processed and reported, and the detector
 stops after it.
@@ -662,8 +663,11 @@ decoded. ``ahb_rdata`` is 0 outside the data phase of a read.
      - the two-cycle ERROR response
 
 A CTRL or MBIST write is checked in its wait state, against ``ahb_wdata`` and
-the registers as they stand in that cycle. Every other transfer is checked at
-the edge that takes its address phase.
+the registers as they stand in that cycle, and the edge that ends the wait
+state decides it. After a reset, until status has crossed from the ``clk``
+domain, the wait state lasts until it has, so a checked write is never decided
+on status that the reset left (see Reset and ``ahb_readyout``). Every other
+transfer is checked at the edge that takes its address phase.
 
 The replica FIFO holds eight words, and the ``clk`` side takes one word a
 cycle, so at the specified clocks the FIFO never fills and replica writes
@@ -690,19 +694,19 @@ Status snapshot
 STATUS.ACTIVE and IDLE, MBIST, MBIST_FAIL, SCALE_CYCLES, BLOCK_COUNT, the
 answer to an MBIST start and the FRAME_DROP and CAND_OVERFLOW events come
 from the ``clk`` domain as a snapshot. A snapshot is taken at a ``clk`` edge
-and is in the registers from the third ``hclk`` edge after it. The next one
+and is in the registers from the fourth ``hclk`` edge after it. The next one
 is taken at the third ``clk`` edge after that, so a snapshot arrives every
-three or four ``hclk`` cycles.
+four or five ``hclk`` cycles.
 
 A change made by a ``clk`` edge is in the registers at the latest at the
-seventh ``hclk`` edge after it (140 ns, 16.5 ``clk`` cycles), and a read
+ninth ``hclk`` edge after it (180 ns, 21.2 ``clk`` cycles), and a read
 whose data phase ends after that edge returns it. The ERR bits of the events
 are set one ``hclk`` edge after their snapshot arrives, so at the latest at
-the eighth edge. For other clock periods (``clk`` period Tc, ``hclk`` period
-Th) the period is a whole number of ``hclk`` cycles above 2(Tc+Th) and at
-most 3(Tc+Th), and a change is in the registers within 6Th+3Tc. In silicon
-each two-flop synchronizer can take its input one edge late, which can add
-two ``hclk`` cycles to the latency and one to the period.
+the tenth edge. For other clock periods (``clk`` period Tc, ``hclk`` period
+Th) the period is a whole number of ``hclk`` cycles above 2Tc+3Th and at
+most 3Tc+4Th, and a change is in the registers within 8Th+3Tc. In silicon
+each synchronizer can take its input one edge late, which can add two
+``hclk`` cycles to the latency and one to the period.
 
 Reset and ``ahb_readyout``
 --------------------------
@@ -712,15 +716,14 @@ after either reset it holds the first transfer until status has crossed from
 the ``clk`` domain, so a read after a reset never shows stale status. The
 data phase of an IDLE or BUSY transfer, or of an address phase with
 ``ahb_sel`` at 0, is never held. It completes at the next edge with OKAY, as
-the AMBA AHB protocol specification asks (section Transfer types). In
-release 1.0 the hold after a reset stretched these data phases too.
+the AMBA AHB protocol specification asks (section Transfer types).
 
-While ``hresetn`` is low, ``ahb_readyout`` is 1 and ``ahb_resp`` is 0, as the
-AMBA AHB protocol specification asks of a slave in reset (section Reset). The
-data phase in flight when the reset asserts completes at the next edge with
-OKAY and has no effect, and a read returns 0. The protocol has every manager
-issue IDLE during reset. If an address phase is taken while ``hresetn`` is
-low nonetheless, it has no effect and completes with OKAY, at the next edge
+While ``hresetn`` is low and the bus issues IDLE, as the protocol requires,
+``ahb_readyout`` is 1 and ``ahb_resp`` is 0, as the AMBA AHB protocol
+specification asks of a slave in reset (section Reset). The data phase in
+flight when the reset asserts completes at the next edge with OKAY and has no
+effect, and a read returns 0. If an address phase is taken while ``hresetn``
+is low nonetheless, it has no effect and completes with OKAY, at the next edge
 if it was taken at the first edge of the reset and otherwise after two wait
 states.
 
@@ -731,7 +734,8 @@ transfer as soon as ``hresetn`` is high. The slave samples such an address
 phase in registers without a reset, as the protocol allows, holds its data
 phase with ``ahb_readyout`` at 0 and carries it out once its logic has left
 reset, as if it had come at the fourth edge. The edges h1, h2 and so on are
-the ``hclk`` edges after ``hresetn`` rises.
+the ``hclk`` edges after ``hresetn`` rises, and s is the edge at which the
+first snapshot arrives, h6 or h7 at the specified clocks.
 
 .. list-table:: ``ahb_readyout`` after ``hresetn``
    :header-rows: 1
@@ -743,30 +747,35 @@ the ``hclk`` edges after ``hresetn`` rises.
      - 1. An address phase taken at h1, h2 or h3 is kept, ``ahb_readyout``
        is 0 from the next edge on, and the kept address phase is taken at
        h4. Otherwise an address phase can be taken at h4.
-   * - h5 to h8, after a transfer taken at h4
-     - 0, because the first snapshot arrives at h7. The transfer completes
-       at h9. One that gets ERROR at its address completes at h6 all the
-       same, and a refused CTRL or MBIST write at h7.
-   * - h5 to h8, with no transfer taken at h4
+   * - h5 to s+1, after a transfer taken at h4
+     - 0, because the first snapshot arrives at s. The transfer completes
+       at s+2. A CTRL or MBIST write is decided at s+2, where an accepted
+       CTRL write takes effect, and completes at s+3 with OKAY or at s+4
+       with the ERROR response. One that gets ERROR at its address
+       completes at h6 all the same. A transfer taken at the edge that
+       completes that ERROR completes at s+2, and one taken later, up to
+       s+1, is kept and carried out at s+2, so a read completes at s+3.
+   * - h5 to s+1, with no transfer taken at h4
      - 1 while the data phase in flight is IDLE. A transfer taken at h5 to
-       h8 is kept in the same registers, ``ahb_readyout`` is 0 from the
-       next edge to h9, and the slave carries the transfer out at h9 as if
-       its address phase came then. A read completes at h10.
-   * - h5 to h8, with no transfer taken at h4, release 1.0
-     - 0, as after a transfer. The IDLE completes at h9, and the first
-       transfer is taken at h9 at the earliest.
-   * - h9 on
+       s+1 is kept in the same registers, ``ahb_readyout`` is 0 from the
+       next edge to s+2, and the slave carries the transfer out at s+2 as
+       if its address phase came then. A read completes at s+3, and a CTRL
+       or MBIST write at s+4 with OKAY or at s+5 with the ERROR response.
+   * - s+2 on
      - as in normal operation
 
 After ``rst_n`` alone the same hold applies, with the ``hclk`` edge c that
-clears STATUS.CLK_RESET in place of h4. CLK_RESET is set by the second
-``hclk`` edge after ``rst_n`` falls and cleared by the second or third after
-it rises. Up to edge c accesses go on with the usual wait states, and no
-address phase is kept. A transfer taken at c holds ``ahb_readyout`` at 0 at
-c+1 to c+4, because the first snapshot arrives at c+3, and completes at c+5.
-With no transfer taken at c, ``ahb_readyout`` stays 1, and a transfer taken
-at c+1 to c+4 is kept and carried out at c+5, so a read completes at c+6. In
-release 1.0, ``ahb_readyout`` is 0 at c+1 to c+4 in either case.
+clears STATUS.CLK_RESET in place of h4, and the first snapshot arrives at
+c+3 or c+4 (s). CLK_RESET is set by the second ``hclk`` edge after ``rst_n``
+falls and cleared by the second or third after it rises. Up to edge c
+accesses go on with the usual wait states, and no address phase is kept,
+except that an accepted CTRL write whose wait state ends at c is held like a
+read taken at c and completes at s+2, and a CTRL write checked while
+CLK_RESET reads 1 changes nothing. A transfer taken at c holds
+``ahb_readyout`` at 0 at c+1 to s+1 and completes at s+2; a CTRL or MBIST
+write taken at c is decided at s+2. With no transfer taken at c,
+``ahb_readyout`` stays 1, and a transfer taken at c+1 to s+1 is kept and
+carried out at s+2, so a read completes at s+3.
 
 The two registers that keep an address phase are cleared by the first two
 ``hclk`` edges of a reset. At power-on, and when ``hresetn`` falls within two
@@ -969,8 +978,9 @@ STATUS
 ERR
    Only ``hresetn`` clears ERR. An event in the same cycle as a write of 1
    to its bit sets the bit. REP_REFUSED is set at the edge that takes the
-   refused address phase, and ENABLE_REFUSED and MBIST_REFUSED at the end of
-   the refused write's wait state. FRAME_DROP, CAND_OVERFLOW and an MBIST
+   refused address phase, and ENABLE_REFUSED and MBIST_REFUSED at the edge
+   that decides the refused write (see AHB-Lite slave). CAND_OVERFLOW is
+   raised by each insertion that overflows the list. FRAME_DROP, CAND_OVERFLOW and an MBIST
    start refused by the ``clk`` domain are events of the ``clk`` domain. Each
    is kept there until a snapshot takes it and sets its bit as given under
    Status snapshot. A reset that clears the crossing first loses it (see
@@ -984,7 +994,7 @@ REPLICA
    0 and STATUS.CLK_RESET is 0, all as seen by the slave. Otherwise it gets
    ERROR and sets ERR.REP_REFUSED, and nothing is written. An accepted write
    goes through the FIFO into the ``clk`` domain. Writes reach the banks in
-   the order they were accepted, each at the latest at the sixth ``clk``
+   the order they were accepted, each at the latest at the seventh ``clk``
    edge after the edge that completes its write. A block starts only when
    the FIFO and its output register are empty. The banks keep their contents
    over ``hresetn`` alone.
@@ -995,7 +1005,7 @@ MBIST
    in the ``hclk`` domain at once, and holds them so until the answer of the
    ``clk`` domain arrives. The ``clk`` domain answers every start as soon as
    it reaches it, and the answer is in the registers at the latest at the
-   eighth ``hclk`` edge after the start write completes. Before it answers,
+   tenth ``hclk`` edge after the start write completes. Before it answers,
    the ``clk`` domain checks again that the detector is idle. If it is not,
    BUSY falls, DONE, PASS and MBIST_FAIL show the previous run again, and
    ERR.MBIST_REFUSED sets. Otherwise the run goes on, and MBIST_FAIL shows
@@ -1135,17 +1145,20 @@ of running clocks, so both clocks must run while either reset is low.
      - The block being processed goes on, and so does a block being
        received. That block, or a good block already waiting in the stores,
        is then processed too, and every one of them is reported. The
-       detector then stops because ENABLE is 0. A block that starts after
-       the assertion uses THRESH 0x0400 and WINDOW 4.
+       detector then stops because ENABLE is 0. A block that starts at the
+       fifth ``clk`` edge after the assertion or later uses THRESH 0x0400
+       and WINDOW 4, and an earlier one the values from before it or these.
    * - report link
      - ``rpt_valid`` falls at once, and a report being sent ends without
        ``rpt_last``. The next header has block number 0.
      - Reports go on as usual.
    * - AHB-Lite
-     - Register accesses go on. From the assertion, replica writes and
-       MBIST starts get ERROR until two snapshots have arrived after the
-       release, STATUS reads only CLK_RESET, and MBIST, MBIST_FAIL,
-       SCALE_CYCLES and BLOCK_COUNT read 0. A CTRL write that sets ENABLE
+     - Register accesses go on. From the edge that sets CLK_RESET, the
+       second ``hclk`` edge after the assertion, replica writes and MBIST
+       starts get ERROR until two snapshots have arrived after the release,
+       STATUS reads only CLK_RESET, and MBIST, MBIST_FAIL, SCALE_CYCLES and
+       BLOCK_COUNT read 0. A replica write or MBIST start taken before that
+       edge may be accepted, and its word or start is lost. A CTRL write that sets ENABLE
        gets ERROR while CLK_RESET reads 1. ENABLE and REP_VALID are cleared,
        replica writes still in the FIFO are lost and a running MBIST ends
        with DONE 0. A replica write waiting for FIFO space completes with
@@ -1178,27 +1191,37 @@ own clock. While both are low, both columns of the table apply. When
 as usual but waits for no snapshot, and it works as during ``rst_n`` alone,
 with CLK_RESET at 1, until ``rst_n`` is released. When ``rst_n`` is released
 first, the ``clk`` domain runs with ENABLE at 0 and the crossings held in
-reset until the slave leaves reset. A reset that asserts again during the
-release of either reset has the same outcome as from any other state,
-provided that every reset meets its minimum length.
+reset until the slave leaves reset. A transfer held for the first snapshot
+when ``rst_n`` asserts completes at the edge after the one that sets
+CLK_RESET, or at s+2 if that is earlier, and a CTRL or MBIST write held so is
+decided at that edge. A reset that asserts again during the release of
+either reset has the same outcome as from any other state, provided that
+every reset meets its minimum length.
 
 Crossings cut by a reset
 ------------------------
 
-Either reset clears both sides of every crossing at once. The crossings'
-``clk`` side leaves reset at the second ``clk`` edge after both synchronized
-resets are high, and the ``hclk`` side at the second ``hclk`` edge.
+Each reset clears its own domain's side of every crossing at once. The other
+side is cleared at its own clock's edges: the ``hclk`` side from the third
+``hclk`` edge after ``rst_n`` falls, with status reading as cleared from the
+second, and the ``clk`` side from the third ``clk`` edge after ``hresetn``
+falls, with its replica word and MBIST start outputs masked from the second.
+Each edge can be one later if a synchronizer's first sample goes
+metastable. The crossings' ``clk`` side leaves reset at the second ``clk``
+edge after both synchronized resets are high, and the ``hclk`` side at the
+second ``hclk`` edge.
 
 * An accepted MBIST start that has not yet reached the ``clk`` domain is
   lost, and MBIST then reads the values kept there. The ``clk`` domain takes a
-  start at the fourth ``clk`` edge after the edge that ends the start
-  write's wait state, within one ``hclk`` cycle after the write completes.
+  start at the fifth ``clk`` edge after the edge that decides the start
+  write, at most 22.4 ns after the write completes.
   A run that has started goes on through ``hresetn`` alone. An answer that
   has not yet reached the registers is lost, and so is its
   ERR.MBIST_REFUSED.
-* The ``clk`` side's copy of THRESH and WINDOW takes 0x0400 and 4 at once.
-  After ``rst_n`` alone the slave sends the kept register values again, and
-  they arrive before the first transfer after the release completes.
+* The ``clk`` side's copy of THRESH and WINDOW takes 0x0400 and 4 where the
+  ``clk`` side is cleared. After ``rst_n`` alone the slave sends the kept
+  register values again, and they arrive before the first transfer after the
+  release completes.
 * A FRAME_DROP or CAND_OVERFLOW event that no snapshot has brought to the
   registers is lost, and so are events while the crossing is in reset. A
   dropped block still counts in its report header.

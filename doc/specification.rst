@@ -36,7 +36,7 @@ slice multiplies its stored spectrum by the conjugate replica, runs a
 1,024-point inverse transform, and returns the complex correlation and its
 magnitude for each of the 512 valid delays in natural order. ``mag_accum``
 sums the four magnitudes, writes the result into the scale-delay surface and
-sends local maxima above the threshold to the candidate list. After scale 7,
+sends the delays that qualify (see Qualification) to the candidate list. After scale 7,
 ``refine`` fits parabolas on the surface around each candidate and sends the
 report on the report link.
 
@@ -376,7 +376,8 @@ Delay d of scale s qualifies when all three of these hold:
 * key(s, d) > key(s, d-1), or d = 0,
 * key(s, d) >= key(s, d+1), or d = 511.
 
-On a plateau of equal values only the first delay qualifies. A qualified delay
+On a plateau of equal values only the first delay qualifies, also where a
+higher key follows the plateau. A qualified delay
 becomes a candidate carrying its key, scale, delay and the four element
 correlations (I and Q of each element at s, d). ``mag_accum`` sends at most one
 candidate a cycle through two pipeline registers to the candidate list, which
@@ -707,14 +708,17 @@ The two clock domains meet only in ``ahb_regs``, through these crossings:
 * one status snapshot from ``clk`` to ``hclk``, as held data with a
   handshake that repeats without pause,
 * ``rst_n``, synchronized into ``hclk`` as a level (STATUS.CLK_RESET),
-* the crossing reset, below.
+* ``hresetn``, synchronized into ``clk`` as a level.
 
 The status snapshot carries MBIST busy, done and fail bits, ACTIVE, IDLE,
 SCALE_CYCLES, BLOCK_COUNT, the MBIST acknowledge toggle with its refusal
 flag, and the FRAME_DROP and CAND_OVERFLOW events. An event is held in the
 ``clk`` domain until a snapshot takes it. The snapshot period and latency,
 and the events that a reset loses, are given in *Interface* (Status snapshot,
-Resets at the ports). Every synchronizer is ``sync_bit`` with two stages.
+Resets at the ports). Every synchronizer is ``sync_bit``. Those of a
+pointer or toggle that a reset of its source domain can change have three
+stages (the FIFO's write pointer, the MBIST start, the requests of both
+handshakes), the others two.
 
 
 Resets
@@ -725,11 +729,25 @@ are active low, asserted asynchronously and released through a two-flop
 ``reset_sync`` in their own domain. Every flop with a reset takes the
 synchronized reset of its domain as an asynchronous reset. Each slice passes
 the synchronized ``clk`` reset through a ``reset_sync`` of its own, so it
-enters reset with the top and leaves it two ``clk`` edges later. The flops of
-the crossings take a third reset, made by a ``reset_sync`` in each domain that is
-fed with the AND of the two synchronized resets. Either reset therefore clears
-both sides of every crossing at once, without a clock edge, and each side is
-released by its own clock, so no pointer or toggle is left half reset.
+enters reset with the top and leaves it two ``clk`` edges later.
+
+Each side of a crossing belongs to its own domain: its own reset clears it
+asynchronously, and the other domain's reset clears it at that side's clock
+edges. The ``hclk`` side takes ``rst_n`` through the two-flop synchronizer of
+STATUS.CLK_RESET and is cleared at every ``hclk`` edge while CLK_RESET
+reads 1. The ``clk`` side takes ``hresetn`` through a two-flop synchronizer
+on ``clk`` and is cleared at every ``clk`` edge while it reads the reset; its
+outputs to the ``clk`` domain (a replica word's valid, the MBIST start
+pulse) are masked from the edge that raises it. No reader of a crossing
+output therefore sees it change between clock edges, whichever reset asserts
+and whenever. A pointer or toggle that a reset changes on one side reaches
+the other through three flops, so the clear there is in effect first and
+swallows it. The replica FIFO's storage and the handshakes' held words have
+no reset and change only with a pointer or request, so a word that the
+other side may be taking never changes under it. The remaining
+reset-domain crossings and their reasons are listed in the top's sign-off
+configuration; ``make reset-crossing`` tests them with a model of the reset
+tree's skew.
 
 ``rst_n`` alone
    The whole ``clk`` domain is reset, the slices included. A block being
@@ -737,42 +755,43 @@ released by its own clock, so no pointer or toggle is left half reset.
    without ``rpt_last``. Block numbers restart at 0, and BLOCK_COUNT and
    SCALE_CYCLES read 0. A macro write can be cut within its cycle, so the
    replica contents are undefined afterwards. A running MBIST ends with BUSY
-   and DONE at 0. On the ``hclk`` side the crossing reset clears ENABLE,
-   REP_VALID and the replica FIFO. Register accesses go on during the reset,
-   as given in *Interface* (Resets at the ports).
+   and DONE at 0. On the ``hclk`` side ENABLE, REP_VALID, the replica FIFO
+   and the status snapshot are cleared at the third ``hclk`` edge after
+   ``rst_n`` falls, and status reads as cleared from the second, where
+   CLK_RESET is set. Register accesses go on during the reset, as given in
+   *Interface* (Resets at the ports).
 
 ``hresetn`` alone
    The ``hclk`` registers go to their reset values, so ENABLE and REP_VALID
-   are 0, THRESH and WINDOW take their defaults and ERR is 0. The crossing
-   reset clears the ``clk`` side of every crossing at once, so the enable
-   seen by the ``clk`` domain falls without waiting for a synchronizer, and
-   replica writes still in the FIFO are dropped. The ``clk`` domain finishes
+   are 0, THRESH and WINDOW take their defaults and ERR is 0. The enable
+   seen by the ``clk`` domain falls through its synchronizer, and the
+   ``clk`` side of the other crossings is cleared from the third ``clk``
+   edge after ``hresetn`` falls, so the ``clk`` domain's THRESH and WINDOW
+   take their defaults there and replica writes still in the FIFO are
+   dropped. The ``clk`` domain finishes
    the blocks in progress, as given in *Interface* (Resets at the ports), and
    then stops. A running MBIST goes on. Its status, SCALE_CYCLES and
    BLOCK_COUNT are kept in the ``clk`` domain and read again once the first
    snapshot has arrived after the release. The slave drives ``ahb_readyout``
    high during the reset and holds the first transfer after the release
    until that snapshot has arrived, as given in *Interface*. An IDLE data
-   phase completes at once meanwhile. In release 1.0 ``ahb_readyout``
-   stayed low until then, so an IDLE waited too.
+   phase completes at once meanwhile.
 
 Minimum lengths
    ``rst_n`` must stay low for at least 12 ``clk`` cycles (101.7 ns), and
-   ``hresetn`` for at least 5 ``hclk`` cycles (100 ns). Every flop that a
-   reset clears takes it asynchronously, in its own domain and on both sides
-   of every crossing, so no clock edge is needed to clear the pipelines, the
-   FIFO pointers or the handshakes. Two things still need clock edges while
-   ``rst_n`` is low. The ``hclk`` side sees ``rst_n`` only through a two-flop
-   synchronizer (STATUS.CLK_RESET, and the hold of the first transfer
-   after the release), so ``rst_n`` must be sampled low by at least one
-   ``hclk`` edge even if the first sample goes metastable, which takes two
-   ``hclk`` periods (40 ns). 12 ``clk`` cycles span five ``hclk`` edges.
-   The SRAM wrappers' ``BIST_EN`` registers have no reset and take the collars' reset
-   value within two ``clk`` edges, well inside the 12. ``hresetn`` needs no
-   clock edge except for the AHB-Lite slave's two flags without reset that
-   mark a kept address phase. They clear at the first two ``hclk`` edges
-   of the reset, so its 5 cycles still leave a wide margin. The testbench
-   applies both resets at these lengths.
+   ``hresetn`` for at least 5 ``hclk`` cycles (100 ns). Each reset clears its
+   own domain asynchronously, and the other domain's side of every crossing
+   at that side's edges. The ``hclk`` side sees ``rst_n`` only through a
+   two-flop synchronizer, so it is cleared at the third ``hclk`` edge after
+   ``rst_n`` falls, or the fourth if the first sample goes metastable: within
+   80 ns, before the ``clk`` side leaves reset. 12 ``clk`` cycles span five
+   ``hclk`` edges. The ``clk`` side is cleared at the third or fourth ``clk``
+   edge after ``hresetn`` falls, within 34 ns. The SRAM wrappers'
+   ``BIST_EN`` registers have no reset and take the collars' reset value
+   within two ``clk`` edges, well inside the 12. The AHB-Lite slave's two
+   flags without reset that mark a kept address phase clear at the first two
+   ``hclk`` edges of ``hresetn``. The testbench applies both resets at these
+   lengths.
 
 
 Modes and constraints
@@ -1259,10 +1278,12 @@ one taken while the slave leaves reset (``missed_*``), from which it is
 carried out once status has arrived. In reset the term waits for ``awake``,
 so a transfer cut off by a reset's first edge is not kept, as before.
 
-The change is a patch, ``eco/eco1.patch``, which ``make`` applies to a copy of
-``rtl/`` and ``tb/`` in ``build/mfd_top_eco1/src``. ``rtl/``, ``tb/`` and the
-flow scripts stay at release 1.0, so ``make signoff`` rebuilds release 1.0's
-databases byte for byte and then builds release 1.1 from them. The patch also
+The change is a patch, ``eco/release_1_1/eco1.patch``, which release 1.1's
+``make`` applied to a copy of ``rtl/`` and ``tb/`` in
+``build/mfd_top_eco1/src``. From release 1.3 on the patch is part of ``rtl/``
+and ``tb/``, and the ECO's scripts in ``eco/release_1_1`` are outside the
+build; they run at commit 5d446a7, where they stand as ``mk/eco1.mk``,
+``scripts/eco1.sh`` and ``eco/``. The patch also
 adds the protocol check to the top testbench, at every ``hclk`` edge of every
 run, and sweeps of IDLE transfers at each edge of the hold after ``hresetn``,
 after ``rst_n`` and after both, each followed by a STATUS read that must wait
@@ -1278,7 +1299,7 @@ change of the metal layers alone is not possible: the ECO places new cells.
 
 1. Synthesis of the patched copy, with the top's own settings, gives the new
    netlist (``build/mfd_top_eco1/1_synth.v``).
-2. ``eco/cone.py`` compares it with release 1.0's netlist at every register
+2. ``eco/release_1_1/cone.py`` compares it with release 1.0's netlist at every register
    input and output port. Registers keep their names. The mapper restructures
    logic far from the patch, so 1,161 endpoints differ in structure. Random
    simulation of both on shared values at the registers and inputs (4,096
@@ -1288,7 +1309,7 @@ change of the metal layers alone is not possible: the ECO places new cells.
    sign-off's equivalence check proves the ECO'd layout against the new
    netlist as a whole, so an endpoint wrongly taken as unchanged would fail
    it.
-3. ``eco/functional_eco.tcl`` opens release 1.0's ``final.odb`` with its
+3. ``eco/release_1_1/functional_eco.tcl`` opens release 1.0's ``final.odb`` with its
    extracted wires, copies the new netlist's fan-in cones of the changed
    endpoints, moves each endpoint onto its new cone and removes the gates
    that then drive nothing. The new register is the scan twin of its
@@ -1507,7 +1528,7 @@ A port timed on one side only fails, and one timed on neither fails unless
 case analysis holds it on both sides or it is listed: the top's tied outputs
 and unread inputs, and the hold checks that the top's constraints remove
 (``mk/views.mk``). ``make view-check-release-1-1`` runs the check on
-release 1.1's views and must fail, and ``make view-check-selftest`` on a
+views written as release 1.1's were, from the levels as built, and must fail, and ``make view-check-selftest`` on a
 slice view with one hold arc lowered by 0.2 ns, where the intact view
 passes.
 
@@ -1515,7 +1536,7 @@ Slice budgets as built
 ----------------------
 
 The slice keeps release 1.0's layout and is signed off a second time, against
-the budgets that release 1.1's top leaves at each port bit, measured on flat
+the budgets that the top as built leaves at each port bit, measured on flat
 timing (``make slice-budgets``, ``scripts/slice_budgets.tcl``). Its
 configuration, ``signoff/mfd_slice_budgets.toml``, includes the slice's
 locked limits, reads the mode SDCs in ``flow/handoff`` and has a frozen
@@ -1530,12 +1551,65 @@ budgets that built release 1.0 stay in ``flow/sdc/mfd_slice.budgets.tcl``.
 The top on the slice views
 --------------------------
 
-``signoff/mfd_top_views.toml`` signs release 1.1's top off on the slice's new
-views: the same locked limits, release 1.1's ECO'd database, GDS and
+``signoff/mfd_top_views.toml`` signs the top off on the slice's new
+views: the same locked limits, the top's database, GDS and
 synthesized netlist, the views at each corner, and
 ``flow/handoff/mfd_top.views.sdc`` after each mode's SDC, which puts 1.0 on
 the slice instances' cell delays. ``depth_derates`` gives the reason for
-derates under 5% on those instances. Its frozen table starts from release
-1.1's ``final.def``, for the same reason as the slice's, and keeps ports,
+derates under 5% on those instances. Its frozen table starts from the top's
+``final.def``, for the same reason as the slice's, and keeps ports,
 pins, pin order, outline, clock tree and placement; its goals allow no cell
 added, removed or moved and no net rerouted.
+
+
+Release 1.3
+===========
+
+Release 1.2 (commit 5d446a7, run R2) hands over views of release 1.1's
+layout. Release 1.3 mends three faults of the AHB-Lite slave around a reset
+of one domain and lays the top out again from the mended RTL, with release
+1.1's change in ``rtl/`` and ``tb/``. The slice's RTL and flow are unchanged.
+Release 1.2's views, their sign-off and their check are written again from
+the new top.
+
+The change
+----------
+
+* A CTRL or MBIST write that the slave holds after a reset stays in its
+  wait state until status has crossed (``decide`` in ``ahb_regs``), so its
+  check never reads the snapshot that the reset left. Before, it was decided
+  in its first wait state and only its completion waited, so a CTRL write
+  held after ``hresetn`` could set ENABLE while MBIST ran.
+* Each side of a crossing is cleared by the other domain's reset only at
+  its own clock's edges, as given under Resets. Before, one crossing reset
+  cleared both sides asynchronously, so readers outside the crossing, reset
+  by their own domain alone, could sample a register half cleared: a
+  replica word could be written partly zeroed into another bin, and the
+  slave could decide a checked write's response and ERR bit on flags that
+  changed within the cycle.
+* Status reads as cleared, and checks read it so, from the edge that sets
+  CLK_RESET.
+* The synchronizers of a pointer or toggle that a reset can change have
+  three stages. This adds one ``hclk`` edge to the snapshot latency and one
+  ``clk`` edge to the MBIST start and the replica FIFO (*Interface*, Status
+  snapshot, Reset and ``ahb_readyout``, Crossings cut by a reset).
+
+Tests
+-----
+
+* The top testbench's resets run ends with a CTRL write of 0x3 held after
+  ``hresetn`` while MBIST runs, with its address phase at h1 to h6: it must
+  get ERROR at the edges given in *Interface*, set ERR.ENABLE_REFUSED, leave
+  CTRL at 0 and keep ``spec_ready`` at 0 after the run. On release 1.1's
+  slave it completes with OKAY and CTRL reads 0x3. The sign-off plants that
+  slave as the fault ``release_1_1_slave``
+  (``tests/cases/faults/release_1_1_slave.patch``).
+* ``make reset-crossing`` (``tb/reset_crossing_tb.sv``) models the reset
+  tree's skew, which RTL simulation does not show, for faults 2 and 3 of the
+  list above: ``hresetn`` 300 ps before a ``clk`` edge with a replica word in
+  flight and at a random phase with ENABLE set, and ``rst_n`` around the
+  edge that ends the wait state of an MBIST start and of a CTRL write
+  refused for a running MBIST. ``make reset-crossing-selftest`` runs it on
+  release 1.1's slave, where it must report crossing outputs and flags
+  changing between edges and a kept replica word overwritten.
+
