@@ -25,7 +25,9 @@ STAGE_SOURCES_4_3_repair := flow/common/hold_count.tcl
 STAGE_SOURCES_5_1_grt := flow/common/grt_setup.tcl
 STAGE_SOURCES_5_2_route := flow/common/extract.tcl
 STAGE_SOURCES_5_3_eco := flow/common/grt_setup.tcl flow/common/extract.tcl flow/common/fanout.tcl flow/common/useful_skew.tcl \
-  flow/common/clock_cells.tcl $(wildcard flow/*/eco_margins.tcl)
+  flow/common/clock_cells.tcl
+# and by level
+STAGE_SOURCES_mfd_top_5_3_eco := flow/mfd_top/eco_margins.tcl
 STAGE_SOURCES_5_4_finish := flow/common/grt_setup.tcl flow/common/extract.tcl
 
 COMMON := flow/common/open.tcl flow/common/open_built.tcl flow/common/save.tcl flow/common/tracks.tcl flow/sdc/margins.tcl
@@ -114,7 +116,7 @@ endef
 # One OpenROAD stage
 # $(1) level, $(2) stage, $(3) script, $(4) input, $(5) macro views
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: $(4) $(3) $(COMMON) $(STAGE_SOURCES_$(2)) flow/$(1)/views.tcl $(wildcard flow/$(1)/regions.tcl) $(wildcard flow/sdc/$(1).*) $(5) FORCE
+$(BUILD)/$(1)/$(2).sum: $(4) $(3) $(COMMON) $(STAGE_SOURCES_$(2)) $(STAGE_SOURCES_$(1)_$(2)) flow/$(1)/views.tcl $(wildcard flow/$(1)/regions.tcl) $(wildcard flow/sdc/$(1).*) $(5) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(2).sum: STAMP_EXTRA = DENSITY=$($(1)_DENSITY) LAYERS=$($(1)_ROUTING_LAYERS)

@@ -172,6 +172,10 @@ for {set round 1} {$round <= 5} {incr round} {
 
   # Split the nets over the fanout limit that the repairs leave
   while {[split_fanout 8]} {}
+  # The level's own edits of the first round, where it has any (eco_margins.tcl)
+  if {$round == 1 && [llength [info procs eco_level_first_round]]} {
+    eco_level_first_round
+  }
   if {$round == 1} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
   } elseif {$setup_misses} {
@@ -231,5 +235,37 @@ for {set round 1} {$round <= 5} {incr round} {
   write_def [file rootname $output].def
   extract_routed [file rootname $output].spef
   report_routed "after ECO round $round"
+
+  # Keep the best round
+  # Each reroute can also lengthen wires that no repair touched: in scratch
+  # run U3 the third round's reroute took the top from -0.14 ns before it to
+  # -1.19 ns after it. The round with the best setup after its reroute, among
+  # those with hold met, is kept, the later one of equal rounds, since it
+  # mended what the earlier one left; a round worse than it ends the stage.
+  set round_setup [worst_slack -max]
+  set round_hold [worst_slack -min]
+  set root [file rootname $output]
+  if {$round_hold >= 0 && (![info exists best_setup] || $round_setup >= $best_setup)} {
+    set best_setup $round_setup
+    set best_round $round
+    foreach suffix {.odb .def .spef _slow.spef _fast.spef} {
+      if {[file exists $root$suffix]} {
+        file copy -force $root$suffix $root.best$suffix
+      }
+    }
+  } elseif {[info exists best_setup] && $round_setup < $best_setup} {
+    puts [format "ECO round %d: setup %.3f ns, worse than round %d's %.3f ns; round %d is kept" \
+      $round $round_setup $best_round $best_setup $best_round]
+    break
+  }
+}
+if {[info exists best_round]} {
+  set root [file rootname $output]
+  foreach suffix {.odb .def .spef _slow.spef _fast.spef} {
+    if {[file exists $root.best$suffix]} {
+      file rename -force $root.best$suffix $root$suffix
+    }
+  }
+  puts [format "== ECO result: round %d, setup %.3f ns" $best_round $best_setup]
 }
 report_design_area
