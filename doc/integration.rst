@@ -791,6 +791,16 @@ check pin access at chip level with your router.
 Open items
 ==========
 
+Release 1.3 mends three faults of the AHB-Lite slave (*Specification*,
+Release 1.3) and is not handed off: its new top layout is not signed off
+(runs U1 to U8, ``runs/u_release_1_3.rst``), and ``make views``, the view
+check, the slice budgets as built and ``make handoff`` have not run on it.
+The hand-off described below is release 1.2's, from release 1.1's layout,
+whose slave has those faults. The AHB-Lite timing of release 1.3 differs
+from release 1.2's: the status snapshot arrives one ``hclk`` edge later,
+the MBIST start and the replica FIFO take one ``clk`` edge more, and the
+edges of the hold after a reset are those of *Interface*.
+
 Release 1.2 is handed off: release 1.1's top after its functional ECO and
 release 1.0's slice, with timing views that carry each level's variation,
 the top signed off on the slice views and the slice against the budgets of

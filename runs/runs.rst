@@ -928,3 +928,47 @@ parasitics.
      - 0; DRC and LVS clean
      - releases 1.0 and 1.1 rebuilt, byte for byte
      - r2_release_run.rst
+   * - U1
+     - 559228b and e690213 (content), ``make mfd_slice-final mfd_top-final``
+     - both
+     - top through the ECO, which stopped in round 4 with RSZ-0074
+     - -2.05 routed, -0.80 after ECO round 3
+     - n/a
+     - +0.05
+     - n/a
+     - n/a
+     - slice byte-identical in every rebuild here
+     - u_release_1_3.rst
+   * - U2 to U6
+     - scratch, the ECO stage alone on U1's routed top
+     - mfd_top
+     - ECO: transition limit 1.2 ns (U2), 0.8 ns (U3), early leaves for ``entry_scale`` (U4), without ``sg13g2_buf_1`` (U5), ``cand_delay`` early too (U6)
+     - -0.31 (U2), -0.15 after round 2 (U5)
+     - n/a
+     - +0.03 to +0.05
+     - n/a
+     - n/a
+     - n/a
+     - u_release_1_3.rst
+   * - U7
+     - 9a97fe5 less the rule for equal rounds, the ECO stage's command into a scratch folder
+     - mfd_top
+     - ECO, round 2 of 3 kept
+     - -0.150 (flow)
+     - n/a
+     - +0.03
+     - n/a
+     - n/a
+     - n/a
+     - u_release_1_3.rst
+   * - U8
+     - 9a97fe5: U7's ECO result as the stage's output, then ``make mfd_top-final``, ``signoff run`` on both levels, flat timing and the own checks
+     - both
+     - sign-off: slice SIGNOFF PASS (29); top SIGNOFF FAIL (26 of 31 checks pass; slack, routing, drc, lvs, and crossings since mended)
+     - -0.136 (sign-off, top); +0.061 (slice)
+     - -0.251 (top)
+     - +0.031 ns (top); +0.046 (slice)
+     - n/a
+     - 2 shorts, 1 Metal5 spacing
+     - 12 top chains of at most 409 flops
+     - u_release_1_3.rst

@@ -1,6 +1,6 @@
 name,figure,value
 mfd_slice,bench_block_cycles,41814
-mfd_slice,bench_mbist_cycles,20506
+mfd_slice,bench_mbist_cycles,20513
 mfd_slice,bench_scale_cycles,5142
 mfd_slice,cell_area_um2,390401
 mfd_slice,core_area_um2,1.49201e+06
@@ -30,21 +30,21 @@ mfd_slice_budgets,synth_cells,28255
 mfd_slice_budgets,timed_endpoints,18675
 mfd_slice_budgets,wire_length_um,1.3903e+06
 mfd_top,bench_block_cycles,41814
-mfd_top,bench_mbist_cycles,20506
+mfd_top,bench_mbist_cycles,20513
 mfd_top,bench_scale_cycles,5142
-mfd_top,cell_area_um2,658125
+mfd_top,cell_area_um2,668958
 mfd_top,core_area_um2,1.02471e+07
 mfd_top,die_area_um2,1.05023e+07
-mfd_top,excepted_endpoints,11166
+mfd_top,excepted_endpoints,9740
 mfd_top,exceptions,13
-mfd_top,hold_slack_ns,0.011598
+mfd_top,hold_slack_ns,0.030829
 mfd_top,max_delays_ns,48.474
 mfd_top,period_ns,8.474
-mfd_top,power_mw,187.217
-mfd_top,setup_slack_ns,0.054253
-mfd_top,synth_cells,18177
-mfd_top,timed_endpoints,48487
-mfd_top,wire_length_um,3.8791e+06
+mfd_top,power_mw,184.677
+mfd_top,setup_slack_ns,-0.135625
+mfd_top,synth_cells,18172
+mfd_top,timed_endpoints,47204
+mfd_top,wire_length_um,3.94854e+06
 mfd_top_eco1,bench_block_cycles,41814
 mfd_top_eco1,bench_mbist_cycles,20506
 mfd_top_eco1,bench_scale_cycles,5142
