@@ -1568,7 +1568,9 @@ Release 1.3
 Release 1.2 (commit 5d446a7, run R2) hands over views of release 1.1's
 layout. Release 1.3 mends three faults of the AHB-Lite slave around a reset
 of one domain and lays the top out again from the mended RTL, with release
-1.1's change in ``rtl/`` and ``tb/``. The slice's RTL and flow are unchanged.
+1.1's change in ``rtl/`` and ``tb/``. The slice's RTL is unchanged, and
+its layout comes out byte-identical to release 1.2's through the changed
+ECO stage.
 Release 1.2's views, their sign-off and their check are written again from
 the new top.
 

@@ -37,8 +37,10 @@ send equal THRESH and WINDOW values again).
 Layout
 ======
 
-The slice's RTL and flow are unchanged, and its final database, DEF and
-timing views came out with the same SHA-256 in every rebuild here.
+The slice's RTL is unchanged. Its final database, DEF and abstract timing
+views came out with the same SHA-256 in every rebuild here, through the
+changed ECO stage too; the final database and DEF begin with db8c0b395f9a9e57
+and df9b785c4ac09814, as in R2 (``runs/r2_release_run.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -129,5 +131,6 @@ written, ``make flat-timing`` and the own checks.
   self-test, ``offgrid-check`` and its self-test.
 - Not run: ``scripts/views.sh`` and ``make handoff``, and a ``make
   signoff`` from a clean clone.
-- CI (``.ci/run`` with an empty HOME, in a clone of 2419b01): 21 of 21 in
-  7.8 minutes.
+- CI (``.ci/run`` with an empty HOME, in a clean clone): 21 of 21 in 7.8
+  minutes on 2419b01, a commit of this session that did not land (the tree
+  of 9a97fe5 less comments), and 21 of 21 on 373d4f3.
