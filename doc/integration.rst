@@ -546,7 +546,7 @@ Memory test
 #. Clear ENABLE and wait until STATUS.IDLE reads 1.
 #. Write 1 to MBIST. BUSY reads 1 at once, and DONE, PASS and MBIST_FAIL read
    0.
-#. Poll MBIST until BUSY reads 0. The run took 20,506 ``clk`` cycles from
+#. Poll MBIST until BUSY reads 0. The run took 20,513 ``clk`` cycles from
    the start write to the first read that showed DONE (measured, bench run
    ``mbist``).
 #. If DONE and PASS read 1, every macro passed. Otherwise read MBIST_FAIL for
@@ -791,15 +791,17 @@ check pin access at chip level with your router.
 Open items
 ==========
 
-Release 1.3 mends three faults of the AHB-Lite slave (*Specification*,
+Release 1.3 mends four faults of the AHB-Lite slave (*Specification*,
 Release 1.3) and is not handed off: its new top layout is not signed off
 (runs U1 to U8, ``runs/u_release_1_3.rst``), and ``make views``, the view
 check, the slice budgets as built and ``make handoff`` have not run on it.
 The hand-off described below is release 1.2's, from release 1.1's layout,
 whose slave has those faults. The AHB-Lite timing of release 1.3 differs
 from release 1.2's: the status snapshot arrives one ``hclk`` edge later,
-the MBIST start and the replica FIFO take one ``clk`` edge more, and the
-edges of the hold after a reset are those of *Interface*.
+the MBIST start and the replica FIFO take one ``clk`` edge more, a CTRL or
+MBIST write leaves for the ``clk`` domain at the edge that completes it, one
+``hclk`` edge later, and the edges of the hold after a reset are those of
+*Interface*.
 
 Release 1.2 is handed off: release 1.1's top after its functional ECO and
 release 1.0's slice, with timing views that carry each level's variation,
@@ -808,7 +810,8 @@ the top as built (run R2, ``runs/r2_release_run.rst``). Release 1.1 was
 signed off in run Q4 of commit 2839ae4 (``runs/q_release_1_1.rst``), and
 again in R2 with the same figures. Release 1.0's two levels and its
 flat run were signed off from one ``make signoff`` of commit 210159d (run
-V6, ``runs/v6_make_signoff.rst``). ``signoff/pending`` is empty. To note:
+V6, ``runs/v6_make_signoff.rst``). ``signoff/pending`` lists what release
+1.3's sign-off has not met. To note:
 
 * Release 1.1 changes the AHB-Lite slave alone: IDLE transfers complete
   with zero wait states during the hold after a reset (*Interface*). A

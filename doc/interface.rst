@@ -298,10 +298,10 @@ read them. For a block whose last beat is taken at edge T and which starts at
 once, ``spec_ready`` is 0 from edge T+1 and rises again on edge T+36,539, so
 the next block's first beat can be taken at edge T+36,540 at the earliest.
 
-ENABLE reaches the ``clk`` domain through a two-flop synchronizer, so after a
-change of ENABLE ``spec_ready`` changes on the third ``clk`` edge after the
-``hclk`` edge that makes it (the edge that decides the CTRL write, see AHB-Lite
-slave), so the pins show it from the fourth.
+A change of ENABLE leaves for the ``clk`` domain at the ``hclk`` edge that
+completes the CTRL write and reaches it through a two-flop synchronizer, so
+``spec_ready`` changes on the third ``clk`` edge after that edge, and the pins
+show it from the fourth.
 A cleared enable takes effect only between blocks. A block whose first beat has been taken is
 received through its ``spec_last``, processed and reported, and the detector
 stops after it.
@@ -750,8 +750,9 @@ first snapshot arrives, h6 or h7 at the specified clocks.
    * - h5 to s+1, after a transfer taken at h4
      - 0, because the first snapshot arrives at s. The transfer completes
        at s+2. A CTRL or MBIST write is decided at s+2, where an accepted
-       CTRL write takes effect, and completes at s+3 with OKAY or at s+4
-       with the ERROR response. One that gets ERROR at its address
+       CTRL write sets CTRL, and completes at s+3 with OKAY, where an
+       accepted write leaves for the ``clk`` domain, or at s+4 with the
+       ERROR response. One that gets ERROR at its address
        completes at h6 all the same. A transfer taken at the edge that
        completes that ERROR completes at s+2, and one taken later, up to
        s+1, is kept and carried out at s+2, so a read completes at s+3.
@@ -769,11 +770,13 @@ clears STATUS.CLK_RESET in place of h4, and the first snapshot arrives at
 c+3 or c+4 (s). CLK_RESET is set by the second ``hclk`` edge after ``rst_n``
 falls and cleared by the second or third after it rises. Up to edge c
 accesses go on with the usual wait states, and no address phase is kept,
-except that an accepted CTRL write whose wait state ends at c is held like a
-read taken at c and completes at s+2, and a CTRL write checked while
+except that an accepted CTRL or MBIST write whose wait state ends at c is
+held like a read taken at c and completes at s+2, and a CTRL write checked while
 CLK_RESET reads 1 changes nothing. A transfer taken at c holds
 ``ahb_readyout`` at 0 at c+1 to s+1 and completes at s+2; a CTRL or MBIST
-write taken at c is decided at s+2. With no transfer taken at c,
+write taken at c is decided at s+2. A transfer taken at the edge that
+completes an ERROR response in flight at c completes at s+2, and one taken
+later, up to s+1, is kept and carried out at s+2. With no transfer taken at c,
 ``ahb_readyout`` stays 1, and a transfer taken at c+1 to s+1 is kept and
 carried out at s+2, so a read completes at s+3.
 
@@ -969,11 +972,11 @@ STATUS
    stores, processed or refined, and that ``spec_ready`` stays 0. IDLE covers
    neither MBIST, nor the replica FIFO, nor the report transmitter, which can
    still hold the last two words of a report. IDLE stays 0 until two
-   snapshots have arrived after ENABLE was cleared and after either reset, so
-   a snapshot taken before the ``clk`` domain saw the change can never show
-   idle. After ENABLE is set, IDLE can still read 1 until the snapshot
-   latency has passed from the third ``clk`` edge after the edge that sets
-   it.
+   snapshots have arrived after the write that clears ENABLE completes and
+   after either reset, so a snapshot taken before the ``clk`` domain saw the
+   change can never show idle. After ENABLE is set, IDLE can still read 1
+   until the snapshot latency has passed from the third ``clk`` edge after
+   the edge that completes the write.
 
 ERR
    Only ``hresetn`` clears ERR. An event in the same cycle as a write of 1
@@ -1005,7 +1008,7 @@ MBIST
    in the ``hclk`` domain at once, and holds them so until the answer of the
    ``clk`` domain arrives. The ``clk`` domain answers every start as soon as
    it reaches it, and the answer is in the registers at the latest at the
-   tenth ``hclk`` edge after the start write completes. Before it answers,
+   eleventh ``hclk`` edge after the start write completes. Before it answers,
    the ``clk`` domain checks again that the detector is idle. If it is not,
    BUSY falls, DONE, PASS and MBIST_FAIL show the previous run again, and
    ERR.MBIST_REFUSED sets. Otherwise the run goes on, and MBIST_FAIL shows
@@ -1020,7 +1023,7 @@ THRESH, WINDOW
    They cross to the ``clk`` domain together as held data and are latched at
    each block start. A block uses the values latched at its start, so a
    write applies to whole blocks only. Every block that starts more than
-   four ``hclk`` and three ``clk`` cycles after the write completes uses it
+   four ``hclk`` and four ``clk`` cycles after the write completes uses it
    (six ``hclk`` cycles cover both). Only ``hresetn`` resets them.
 
 SCALE_CYCLES, BLOCK_COUNT
@@ -1213,8 +1216,9 @@ second ``hclk`` edge.
 
 * An accepted MBIST start that has not yet reached the ``clk`` domain is
   lost, and MBIST then reads the values kept there. The ``clk`` domain takes a
-  start at the fifth ``clk`` edge after the edge that decides the start
-  write, at most 22.4 ns after the write completes.
+  start at the fifth ``clk`` edge after the edge that completes the start
+  write, at most 42.4 ns after it. A start or CTRL write whose data phase
+  ``hresetn`` cuts never reaches the ``clk`` domain.
   A run that has started goes on through ``hresetn`` alone. An answer that
   has not yet reached the registers is lost, and so is its
   ERR.MBIST_REFUSED.

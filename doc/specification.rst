@@ -535,7 +535,7 @@ values within two clock edges. Busy falls six cycles after the last
 operation, once the last compare has been collected and ``BIST_EN`` has
 fallen at every macro more than one cycle earlier.
 
-The run measured 20,506 ``clk`` cycles (bench run ``mbist``), from the
+The run measured 20,513 ``clk`` cycles (bench run ``mbist``), from the
 completion of the start write to the first read that shows DONE, against a
 limit of 30,000. Of these, 20,480 are operations and the rest are the bus
 pipeline and the crossings between the clock domains.
@@ -1060,7 +1060,7 @@ Targets
      - measured, bench run ``workload``
    * - MBIST over all macros
      - 30,000 cycles
-     - 20,506
+     - 20,513
      - measured, bench run ``mbist``
    * - replica bank read to multiplier input
      - 4 cycles
@@ -1566,7 +1566,7 @@ Release 1.3
 ===========
 
 Release 1.2 (commit 5d446a7, run R2) hands over views of release 1.1's
-layout. Release 1.3 mends three faults of the AHB-Lite slave around a reset
+layout. Release 1.3 mends four faults of the AHB-Lite slave around a reset
 of one domain and lays the top out again from the mended RTL, with release
 1.1's change in ``rtl/`` and ``tb/``. The slice's RTL is unchanged, and
 its layout comes out byte-identical to release 1.2's through the changed
@@ -1591,6 +1591,15 @@ The change
   changed within the cycle.
 * Status reads as cleared, and checks read it so, from the edge that sets
   CLK_RESET.
+* A CTRL or MBIST write reaches the ``clk`` domain only at the edge that
+  completes it (``enable_sent`` and ``start_sent`` in ``ahb_regs``), so a
+  write whose data phase ``hresetn`` cuts has no effect there. Before, the
+  enable and the start toggle left at the edge that decides the write, and
+  a reset between that edge and the completion could start MBIST or let a
+  block's first beat in. ``spec_ready`` follows a change of ENABLE, and the
+  ``clk`` domain takes an MBIST start, one ``hclk`` cycle later than in
+  release 1.2 (*Interface*, Spectrum link, Register map, Crossings cut by a
+  reset).
 * The synchronizers of a pointer or toggle that a reset can change have
   three stages. This adds one ``hclk`` edge to the snapshot latency and one
   ``clk`` edge to the MBIST start and the replica FIFO (*Interface*, Status

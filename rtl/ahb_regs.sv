@@ -136,6 +136,8 @@ module ahb_regs (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  fresh;
   logic        start_toggle;
+  logic        enable_sent;
+  logic        start_sent;
   logic        ack_seen;
 
   logic        fifo_full;
@@ -429,13 +431,14 @@ module ahb_regs (
 
   // Distrust the idle flag until two snapshots after the enable falls
   // A snapshot already in flight can predate the clk side seeing the
-  // enable, and the next one may still miss a block start in progress.
+  // enable, and the next one may still miss a block start in progress. The
+  // count starts again where the fall leaves for clk (enable_sent below).
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       fresh <= 2'd2;
     end else if (clk_down) begin
       fresh <= 2'd2;
-    end else if (ctrl_update && enable && !ahb_wdata[0]) begin
+    end else if ((ctrl_update && enable && !ahb_wdata[0]) || (enable_sent && !enable)) begin
       fresh <= 2'd2;
     end else if (status_valid && fresh != 2'd0) begin
       fresh <= fresh - 2'd1;
@@ -460,6 +463,22 @@ module ahb_regs (
 
   assign pending   = start_toggle ^ snap_ack_toggle;
   assign ack_event = snap_ack_toggle ^ ack_seen;
+
+  // Let a checked write reach clk only at the edge that completes it
+  // A CTRL or MBIST write changes the enable and the start toggle at the edge
+  // that decides it and completes at the next edge. The clk domain reads
+  // copies taken at that next edge, so a write whose data phase hresetn cuts
+  // never reaches it. The copies are cleared with the originals, at the same
+  // edge when the clk domain enters reset.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      enable_sent <= 1'b0;
+      start_sent  <= 1'b0;
+    end else begin
+      enable_sent <= enable & ~clk_down;
+      start_sent  <= start_toggle & ~clk_down;
+    end
+  end
 
   // Present status, holding an accepted start as busy until it is answered
   // While CLK_RESET reads 1 status reads as the reset leaves it, also in the
@@ -522,7 +541,7 @@ module ahb_regs (
   sync_bit u_sync_enable (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (enable),
+    .d     (enable_sent),
     .q     (cfg_enable)
   );
 
@@ -582,7 +601,7 @@ module ahb_regs (
   ) u_sync_start (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (start_toggle),
+    .d     (start_sent),
     .q     (start_seen)
   );
 

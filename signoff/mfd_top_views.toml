@@ -167,12 +167,12 @@ reason = "every element magnitude is at most 23,171, so the rounded half sum is 
 # Clock-domain crossings between hclk and clk (doc/specification.rst, Clocks and Resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.enable", "u_ahb_regs.u_config_sync.acknowledge", "u_ahb_regs.u_replica_fifo.read_binary[3]", "u_ahb_regs.u_replica_fifo.read_gray", "u_ahb_regs.u_status_sync.acknowledge"]
+from = ["u_ahb_regs.enable_sent", "u_ahb_regs.u_config_sync.acknowledge", "u_ahb_regs.u_replica_fifo.read_binary[3]", "u_ahb_regs.u_replica_fifo.read_gray", "u_ahb_regs.u_status_sync.acknowledge"]
 reason = "two-flop synchronisers: the ENABLE level, the acknowledge toggles of the configuration and status snapshots, and the replica FIFO's read pointer in Gray code with its wrap bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.start_toggle", "u_ahb_regs.u_config_sync.request", "u_ahb_regs.u_replica_fifo.write_binary[3]", "u_ahb_regs.u_replica_fifo.write_gray", "u_ahb_regs.u_status_sync.request"]
+from = ["u_ahb_regs.start_sent", "u_ahb_regs.u_config_sync.request", "u_ahb_regs.u_replica_fifo.write_binary[3]", "u_ahb_regs.u_replica_fifo.write_gray", "u_ahb_regs.u_status_sync.request"]
 stages = 3
 reason = "three-flop synchronisers: the MBIST start toggle, the request toggles of the configuration and status snapshots, and the replica FIFO's write pointer in Gray code with its wrap bit. A reset of their source domain can change them, and the third flop lets the clear that the same reset raises on the other side through a two-flop synchroniser take effect first"
 
@@ -207,7 +207,7 @@ reason = "rst_n asserts asynchronously and is released through the clk reset syn
 # that side's clock edges, through u_ahb_regs.u_sync_clk_running (hclk side)
 # or u_ahb_regs.u_sync_hclk_running (clk side). These remain, each with its
 # reason:
-# - hresetn into the clk domain's synchronisers of enable, start_toggle,
+# - hresetn into the clk domain's synchronisers of enable_sent, start_sent,
 #   u_config_sync.request, the FIFO write pointer and
 #   u_status_sync.acknowledge: a synchroniser takes a change at any time. A
 #   pointer or toggle that the reset changes passes three flops (two for the
