@@ -1615,6 +1615,13 @@ Tests
   slave it completes with OKAY and CTRL reads 0x3. The sign-off plants that
   slave as the fault ``release_1_1_slave``
   (``tests/cases/faults/release_1_1_slave.patch``).
+* The same run then cuts an MBIST start and a CTRL write of 0x3 with
+  ``hresetn`` between the edge that decides each and the edge that completes
+  it, 0.4 to 2.2 ns after the third ``clk`` edge for the start and 0.4 to
+  8 ns after the first for the CTRL write, with a block on offer. MBIST must
+  read its earlier value after the release, CTRL 0, and no beat may be
+  taken. With the enable and the start leaving at the deciding edge, MBIST
+  read BUSY after every cut start and the block's beats were taken.
 * ``make reset-crossing`` (``tb/reset_crossing_tb.sv``) models the reset
   tree's skew, which RTL simulation does not show, for faults 2 and 3 of the
   list above: ``hresetn`` 300 ps before a ``clk`` edge with a replica word in

@@ -1174,6 +1174,179 @@ module mfd_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Checked writes cut by hresetn
+  //
+  // A CTRL or MBIST write is decided at the hclk edge D that ends its wait state and completes
+  // at D+1. A case drops hresetn a set time after the n-th clk edge after D, as the bench sees
+  // that edge, and before D+1, so the write must have no effect in either domain. After the
+  // third clk edge this leaves about 3 ns at the specified clocks, so the write is started at an
+  // hclk edge whose D leaves room for the fall, predicted from the measured clock edges.
+
+  // Last edge and period of each clock
+  realtime clk_edge_time = 0;
+  realtime clk_period = 0;
+  realtime hclk_edge_time = 0;
+  realtime hclk_period = 0;
+
+  always @(posedge clk) begin
+    clk_period = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    hclk_period = $realtime - hclk_edge_time;
+    hclk_edge_time = $realtime;
+  end
+
+  // Drop hresetn in the data phase of the write just started
+  event cut_start;
+  int cut_clk_edges = 1;
+  int unsigned cut_offset_ps = 0;
+  bit cut_done = 1'b1;
+  bit cut_placed = 1'b0;
+  bit cut_offered = 1'b0;
+  realtime cut_decide_time = 0;
+  realtime cut_edge_delay = 0;
+  realtime cut_fall_delay = 0;
+
+  initial forever begin : cut_pulse_service
+    int edges;
+    @(cut_start);
+    cut_placed = 1'b0;
+    cut_decide_time = 0;
+
+    // Find D, where the write's data phase shows its wait state
+    edges = 0;
+    while (edges < 4 && cut_decide_time == 0) begin
+      @(posedge hclk);
+      edges = edges + 1;
+      if (ahb_data_index == 0 && ahb_readyout === 1'b0) cut_decide_time = $realtime;
+    end
+
+    // Count clk edges from D, then fall unless D+1 has come
+    if (cut_decide_time != 0) begin
+      cut_offered = spec_valid;
+      for (int n = 1; n <= cut_clk_edges; n++) begin
+        @(posedge clk);
+        if (n == 1) cut_edge_delay = $realtime - cut_decide_time;
+      end
+      #(cut_offset_ps * 1ps);
+      cut_fall_delay = $realtime - cut_decide_time;
+      cut_placed = cut_edge_delay > 0.05 && cut_fall_delay < hclk_period - 0.1;
+      if (cut_placed) begin
+        hresetn = 1'b0;
+        repeat (HRESET_CYCLES) @(posedge hclk);
+        #($urandom_range(100, 19000) * 1ps);
+        hresetn = 1'b1;
+      end
+    end
+    cut_done = 1'b1;
+  end
+
+  // One cut write, an MBIST start or CTRL 0x3, from a stopped detector with a block on offer
+  bit cut_case_request = 1'b0;
+  logic [15:0] cut_case_addr = '0;
+  int cut_case_edges = 1;
+  int unsigned cut_case_offset_ps = 0;
+
+  initial begin : cut_case_service
+    string what;
+    logic [31:0] data;
+    logic [31:0] mbist_before;
+    int beats;
+    int tries;
+    bit room;
+    realtime decide_time;
+    realtime edge_delay;
+    realtime fall_delay;
+    realtime decide_error;
+    forever begin
+      wait (cut_case_request);
+      if (cut_case_addr == MBIST_ADDR) begin
+        data = 32'h1;
+        what = "MBIST start";
+      end else begin
+        data = CTRL_REP_VALID | CTRL_ENABLE;
+        what = "CTRL 0x3";
+      end
+      what = $sformatf("resets: %s cut %0d ps after clk edge %0d after D", what, cut_case_offset_ps,
+                       cut_case_edges);
+
+      // Start stopped, with MBIST idle and THRESH and WINDOW written
+      wait_stopped(what);
+      poll_expect(MBIST_ADDR, MBIST_BUSY, 32'h0, 3000, {what, ": MBIST idle before the write"});
+      mbist_before = reg_data;
+      if (cut_case_addr == CTRL_ADDR) configure(case_threshold, case_window);
+
+      // Find an hclk edge H whose write, taken at H+1, is decided at H+2 with room for the fall
+      tries = 0;
+      room = 1'b0;
+      while (!room && tries < 200) begin
+        @(posedge hclk);
+        #1ns;
+        decide_time = hclk_edge_time + 2.0 * hclk_period;
+        edge_delay = clk_edge_time - decide_time +
+                     clk_period * ($floor((decide_time - clk_edge_time) / clk_period) + 1.0);
+        fall_delay = edge_delay + (cut_case_edges - 1) * clk_period + cut_case_offset_ps / 1000.0;
+        room = edge_delay > 0.2 && fall_delay < hclk_period - 0.3;
+        tries = tries + 1;
+      end
+
+      if (!room) begin
+        fail($sformatf("%s: no hclk cycle in %0d leaves room for hresetn before D+1", what, tries));
+      end else begin
+        // Write and cut it
+        beats = beat_next;
+        cut_clk_edges = cut_case_edges;
+        cut_offset_ps = cut_case_offset_ps;
+        cut_done = 1'b0;
+        ->cut_start;
+        write_first_cycle(cut_case_addr, data, RESP_ABORTED, {what, ": the write"});
+        wait (cut_done);
+
+        // Check where hresetn fell
+        decide_error = cut_decide_time > decide_time ? cut_decide_time - decide_time
+                                                     : decide_time - cut_decide_time;
+        if (cut_decide_time == 0)
+          fail($sformatf("%s: no wait state seen", what));
+        else if (decide_error > 0.01)
+          fail($sformatf("%s: wait state ended at %0.3f ns, expected at %0.3f ns", what,
+                         cut_decide_time, decide_time));
+        else if (!cut_placed)
+          fail($sformatf("%s: hresetn could not fall before D+1, clk edge %0.3f ns and fall %0.3f ns after D",
+                         what, cut_edge_delay, cut_fall_delay));
+        if (cut_case_addr == CTRL_ADDR && !cut_offered)
+          fail($sformatf("%s: no block on offer at D", what));
+        note($sformatf("%s: D at %0.3f ns, first clk edge at D+%0.3f ns, hresetn fall at D+%0.3f ns",
+                       what, cut_decide_time, cut_edge_delay, cut_fall_delay));
+
+        // Read after the first snapshot, and again some snapshots later
+        if (cut_case_addr == MBIST_ADDR) begin
+          read_first_cycle(MBIST_ADDR, 32'h7, mbist_before & 32'h7, {what, ": MBIST after the release"});
+          wait_clk(100);
+          read_expect(MBIST_ADDR, 32'h7, mbist_before & 32'h7, {what, ": MBIST later"});
+        end else begin
+          read_first_cycle(CTRL_ADDR, 32'h3, 32'h0, {what, ": CTRL after the release"});
+          wait_clk(100);
+          read_expect(CTRL_ADDR, 32'h3, 32'h0, {what, ": CTRL later"});
+          if (beat_next != beats)
+            fail($sformatf("%s: %0d beats taken around the write, spec_ready must stay 0", what,
+                           beat_next - beats));
+        end
+      end
+      cut_case_request = 1'b0;
+    end
+  end
+
+  task automatic cut_case(input logic [15:0] addr, input int edges, input int unsigned offset_ps);
+    cut_case_addr = addr;
+    cut_case_edges = edges;
+    cut_case_offset_ps = offset_ps;
+    cut_case_request = 1'b1;
+    wait (!cut_case_request);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Replica load service
 
   bit replica_request = 1'b0;
@@ -1864,7 +2037,8 @@ module mfd_tb;
     test_finished = 1'b1;
   end
 
-  // Each reset alone in mid-traffic, resets in each cycle of a crossing, both at minimum length
+  // Each reset alone in mid-traffic, resets in each cycle of a crossing and inside a checked
+  // write, both at minimum length
   initial begin : test_resets
     int refused;
     int accepted;
@@ -1940,13 +2114,26 @@ module mfd_tb;
     read_expect(CTRL_ADDR, 32'h3, 32'h0, "CTRL after the sweep");
     note("resets: crossing sweep done");
 
-    // Full load, then hresetn alone in mid-block: the block finishes and the detector stops
+    // Full load, with blocks 0 and 1 on offer
     prepare_case("resets");
     expect_clear();
     expect_case_report(0);
     beats_clear();
     queue_block(0);
     queue_block(1);
+
+    // Cut an MBIST start and a CTRL write of 0x3 between D and D+1
+    // A start that left the slave at D would be taken at the fifth clk edge after it, and the clk
+    // side masks starts from the second clk edge after hresetn falls, so only a fall after the
+    // third clk edge would let it through. An ENABLE that left at D would be in its first
+    // synchroniser flop from the first clk edge. Block 0 then shows that no MBIST run overwrote
+    // the replica banks.
+    for (int n = 0; n < 3; n++) cut_case(MBIST_ADDR, 3, 400 + 900 * n);
+    for (int n = 0; n < 3; n++) cut_case(CTRL_ADDR, 1, 400 + 3800 * n);
+    configure(case_threshold, case_window);
+    note("resets: checked writes cut by hresetn done");
+
+    // hresetn alone in mid-block: the block finishes and the detector stops
     enable_detector("resets");
     wait_beats(BLOCK_BEATS, 5000, "resets block 0");
     block_taken = clk_count;
@@ -2135,7 +2322,7 @@ module mfd_tb;
         test_code = TEST_FRAMING;
       end
       "resets": begin
-        watchdog_cycles = 350000;
+        watchdog_cycles = 360000;
         test_code = TEST_RESETS;
       end
       "mbist_conflict": begin
