@@ -972,3 +972,25 @@ parasitics.
      - 2 shorts, 1 Metal5 spacing
      - 12 top chains of at most 409 flops
      - u_release_1_3.rst
+   * - A1
+     - scratch, on U8's finished top (9a97fe5), in U8's build folder
+     - mfd_top
+     - closing-ECO trials: sizing and pin swaps, clock lifts, buffers, reroutes of the violating nets
+     - -0.136 to +0.033 before reroute; -0.026 after the first close run's reroute
+     - n/a
+     - n/a
+     - n/a
+     - 6 in U8's finish stage; 1 to 16 after the trials' reroutes
+     - n/a
+     - a_release_1_3.rst
+   * - A2
+     - RTL 575b322, flow c72454c, bench d12da26; empty build folder, ``make mfd_slice-final``, ``signoff run`` (slice, and the top's function checks), ``make THREADS=8 mfd_top-close``
+     - both
+     - slice: SIGNOFF PASS (29); top: closing ECO stage, stopped by the end of the session
+     - +0.061 (slice, sign-off); top -0.04 after finish (flow)
+     - top -0.04
+     - +0.046 (slice); top +0.05 (flow)
+     - 298
+     - top: 277 after detailed route, 269 after finish, all over and beside replica bank 3
+     - slice byte-identical to R2's
+     - a_release_1_3.rst

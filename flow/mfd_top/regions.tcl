@@ -56,10 +56,9 @@ for {set round 0} {$round < 12} {incr round} {
 # TopMetal1, the only layer that runs north-south over the banks (run L1).
 # In the east strip the accumulator takes the slices' results along the
 # interface zone, the list takes its candidates beside it, and refinement
-# gets the entries around the east end of the row. Refinement stays free,
-# since its surface reads select a lane by the entry's scale next to the
-# surface banks (run N7), and the report transmitter joins the list beside
-# the report pins. The region holds only during global placement.
+# gets the entries around the east end of the row. The report transmitter
+# joins the list beside the report pins. Refinement takes the column below
+# (run A2). The regions hold only during global placement.
 set slice_east 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mfd_slice"} {
@@ -86,6 +85,34 @@ dict for {inst name} $unit {
   }
 }
 puts "east strip region: [llength [$group getInsts]] cells"
+
+# Hold refinement and the top sequencer east of replica bank 3
+# Each joins units on both sides of the replica bank row: refinement reads
+# the surface banks and takes the candidate list's entries and feeds the
+# report transmitter, the sequencer takes the slave's settings and drives
+# the accumulator, the list and the spectrum receiver. Placed freely, both
+# stood on both sides of bank 3, and about half of the 138 nets that crossed
+# it on TopMetal1 had an end in one of them: up to 7 in each 30 um between
+# the power straps, where the detailed route kept 269 violations (run A2).
+# East of bank 3 no macro blocks a layer, so their north-south nets run
+# beside the bank. The column runs from the core's south edge to the east
+# strip.
+set bank_east 0
+foreach inst [$block getInsts] {
+  if {[string match *rep_bank*.u_macro [$inst getName]]} {
+    set bank_east [expr {max($bank_east, [[$inst getBBox] xMax])}]
+  }
+}
+set column [odb::dbRegion_create $block east_column]
+$column setRegionType INCLUSIVE
+odb::dbBox_create $column [expr {$bank_east + 10 * 480}] [$core yMin] [$core xMax] [expr {$bank_north + 3780}]
+set column_group [odb::dbGroup_create $column east_column]
+dict for {inst name} $unit {
+  if {$name in {u_refine u_top_seq}} {
+    $column_group addInst $inst
+  }
+}
+puts "east column region: [llength [$column_group getInsts]] cells"
 
 # Place without the timing-driven mode
 # Its rebuffering stops on this arrangement (RSZ-2008, wire step options

@@ -1,0 +1,201 @@
+=====================================================
+A1 and A2: release 1.3's top closed on its own layout
+=====================================================
+
+Run U8 (``runs/u_release_1_3.rst``) left release 1.3's top at SIGNOFF FAIL:
+setup -0.136 ns at slow on 4 endpoints, and 2 shorts and 1 Metal5 spacing
+violation over replica bank 3. These runs add a stage after the finish
+stage, the closing ECO (``flow/common/close.tcl``, ``5_5_close``), which
+repairs both on U8's finished database. Every stage before it is U8's,
+unchanged (their content stamps match the committed sources). Runs on the
+15-core machine of U8, in U8's build folder.
+
+A1: scratch trials on U8's finished top
+=======================================
+
+Each trial opened ``5_4_finish.odb`` with its extracted wires, the top's ECO
+margins and the routing stages' layer reserves, in a scratch folder, at 1 to
+7 threads. Setup figures are the flow's, before any reroute unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What
+     - Result
+   * - repair_timing as the ECO runs it
+     - the full move set, with the global routes of the routed stages, with
+       new global routes, with placement estimates, with the offending net
+       set dont_touch
+     - every one stopped with RSZ-0074 (net6311, later net1619: "found route
+       to 1 pins") or a crash in the rebuffer move
+   * - sizing and pin swaps (``-sequence sizeup,swap``)
+     - margin 0.1 ns, all 27 endpoints below it
+     - -0.136 to -0.032 ns: 13 cells sized up (among them the
+       ``sg13g2_buf_2`` on slice 0's ``res_data[22]`` wire), 12 pin swaps;
+       left: the clock-gate enable of candidate-list entry 7
+   * - a second pass of the same
+     - on the one endpoint left
+     - 11 more pin swaps, +0.033 ns
+   * - useful skew at entry 7's gate
+     - ``useful_skew.tcl`` as the ECO calls it
+     - no room: the paths that entry 7's registers launch keep less than
+       the margin
+   * - launch earlier
+     - the enable's worst start, ``u_mag_accum.cand_delay[1]``, hangs below
+       a clock lift (``clk_lift_867055``, 0.144 ns); its leaf's 8 registers
+       have at least 2.3 ns of setup slack at their inputs
+     - that start from -0.032 to +0.135 ns; the next starts
+       (``cand_delay[0]`` -0.029, ``u_top_seq.window[0]`` +0.014) then lead,
+       all through the same chain of about 50 gates
+   * - a buffer after each gate with an edge over 0.25 ns on the path
+     - ``sg13g2_buf_8`` beside the driver
+     - after the reroute of the first close run, -0.026 ns: the path then
+       ran through another branch of the chain
+   * - routing the 4 nets of the 6 finish-stage violations again
+     - wires destroyed, detailed route of 10 iterations, 4 threads
+     - 1 violation left (TopMetal1 spacing, ``_04073_`` to ``net10736``)
+   * - the same 4 nets routed together with the 134 nets of the timing
+       repairs
+     - first close run
+     - 13 violations; a further round on their nets left 16
+   * - rounds on those 16
+     - 25 iterations; 25 iterations with TopMetal1 guides one global-route
+       cell wider on each side
+     - 9; 6
+   * - incremental global route of the violating nets
+     - the nets taken off a pin and put back, or buffered, with a
+       TopMetal1 adjustment over the bank
+     - no new route in the first case; in the second one net kept its
+       route and the other lost its guides
+
+The violations all lie on TopMetal1 over replica bank 3, the only upright
+layer over the banks. Between the power straps (every 30 um, 3 um wide) 7
+tracks of 3.28 um fit; the global router counts about 8.3. Counted in U8's
+finished DEF, 5 to 8 upright TopMetal1 wires cross each 30 um of the bank
+between x = 2,820 and 3,420 um, and 1 to 3 east of 3,450 um.
+
+A2: the mended RTL from an empty build folder
+=============================================
+
+On a new 15-core machine, in an empty build folder under /var/cache
+(``build`` linked to it), at 8 threads. The RTL is that of 575b322 (the slave
+mended for a write that ``hresetn`` cuts after its deciding edge), the flow
+that of c72454c (the closing ECO stage in make), the bench that of d12da26.
+
+- Slice: ``make mfd_slice-final`` and its views. The final database and
+  DEF begin with SHA-256 db8c0b395f9a9e57 and df9b785c4ac09814, as in R2
+  and U8. ``signoff run signoff/mfd_slice.toml -j 6 --record``: **SIGNOFF
+  PASS**, 29 checks, setup +0.061 ns, hold +0.046 ns.
+- Function: ``signoff run signoff/mfd_top.toml --only
+  lock,design,bench,coverage,mutants``: all five pass; bench 16 of 16,
+  coverage 6 of 6, mutants 2 of 2. The mutants that survive are listed in
+  the sign-off's notes: ``u_refine.surf_rd_en`` stuck at 1,
+  ``u_spec_rx.block_pending`` never reset, the ``test_mode`` mux of the
+  slices' reset synchronizer, and ``config_write`` stuck at 1.
+- ``make reset-crossing``: BENCH PASS; ``make reset-crossing-selftest``
+  passes (the bench fails on release 1.1's slave).
+- Top: ``make THREADS=8 mfd_top-close``. The session ended during the
+  closing ECO stage, so the run has no final database, no GDS and no
+  sign-off. Flow figures at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Routing
+     - Time (s)
+   * - stitch
+     - +0.10
+     - 0.00
+     - n/a
+     - n/a
+     - 26
+   * - clock tree
+     - -0.33
+     - -16.84
+     - +0.05
+     - n/a
+     - 434
+   * - estimate
+     - -2.35
+     - -101.49
+     - -0.11
+     - n/a
+     - 173
+   * - repair
+     - -0.23
+     - -28.87
+     - +0.05
+     - n/a
+     - 142
+   * - global route
+     - -1.41
+     - -46.04
+     - -0.11
+     - overflow 298 (Metal1 36, Metal2 2, Metal3 106, Metal4 23, Metal5
+       109, TopMetal1 22)
+     - 200
+   * - detailed route
+     - -2.65
+     - -131.95
+     - -0.11
+     - 277 violations after 10 iterations
+     - 3,943
+   * - ECO, rounds 1 to 3
+     - -1.57, -0.05, -0.05
+     - -29.90, -0.10, -0.09
+     - +0.04, +0.04, +0.05
+     - 249, 502, 748 and 980 violations at the end of its four detailed
+       routes
+     - 11,859
+   * - finish
+     - -0.04
+     - -0.04
+     - +0.05
+     - 269 violations (198 shorts, 68 metal spacing, 3 others)
+     - 3,215
+   * - closing ECO
+     - +0.11 before its reroute
+     - n/a
+     - n/a
+     - 269, then 306 after the first reroute of their nets, then 596 at the
+       last count, after the timing repairs' reroute of 40 nets
+     - stopped
+
+All 269 violations of the finish stage lie between x = 3,000 and 3,500 um and
+y = 400 and 800 um, over replica bank 3 (x 2,909 to 3,693 um, y 438 to 630
+um) and in the interface zone above it: 203 on TopMetal1, 34 on Metal5, 28 on
+Metal4, 2 on Metal2 and 2 on TopVia1. The global route's overflow lay in the
+same place.
+
+The cause
+---------
+
+In the finished DEF, 138 upright TopMetal1 wires cross the middle of bank 3
+(124 in the routed DEF); over banks 0, 1 and 2, 16, 21 and 46. Between x =
+3,029 and 3,539 um each 30 um between the power straps holds 5 to 7 of them,
+where 7 fit. Traced through buffers to the cells at their ends, labelled by
+unit as the placement regions label them (``flow/mfd_top/regions.tcl``), the
+largest groups are the surface reads from the bank crossbar into refinement
+(27), the sequencer's own nets and its nets to the accumulator (10), refinement's
+own nets (5), the slave's settings to the sequencer and refinement (13), the
+crossbar's words to bank 3's pins (7) and the accumulator's surface writes (6).
+Refinement and the sequencer stood on both sides of the bank: of refinement's
+2,224 cells, 1,014 east of bank 3 in the bank row, 799 in the middle channel
+under and east of it and 179 above it; of the sequencer's 599, 302 under
+bank 3 and 219 above it (cell counts of the stitch stage's placement).
+
+Each unit joins cells on both sides of the bank row: refinement reads the
+surface banks and takes the candidate list's entries and feeds the report
+transmitter, the sequencer takes the slave's settings and drives the
+accumulator, the list and the spectrum receiver. East of bank 3 no macro
+blocks a layer, from the core's south edge to the east strip.
+
+A3: refinement and the sequencer east of bank 3
+===============================================
+
+(filled in below)
