@@ -971,13 +971,18 @@ During global placement a region now holds the accumulator, the candidate
 list and the report transmitter in the east strip, from one row above the
 replica banks to the core's north edge. The accumulator takes the slices'
 results along the interface zone, the list sits beside it, and the
-transmitter beside the report pins. Refinement is placed freely, because it
-selects the surface lane by the entry's scale next to the surface banks. Flat
-synthesis names only the registers and clock gates, so each unnamed cell
+transmitter beside the report pins. A second region holds refinement and
+the top sequencer in the column east of replica bank 3, from the core's south
+edge to the east strip. Each joins units on both sides of the bank row:
+refinement reads the surface banks, takes the list's entries and feeds the
+transmitter; the sequencer takes the slave's settings and drives the
+accumulator, the list and the spectrum receiver. No macro blocks a layer in
+the column, so their north-south nets run beside the bank and not over it.
+Flat synthesis names only the registers and clock gates, so each unnamed cell
 takes the unit that most of its neighbours on nets of up to 24 pins belong
-to, and joins the region with its unit. The region is released after global
-placement. The placer's timing-driven mode is off while the region applies,
-since its rebuffering stops on this arrangement (RSZ-2008). On global routes
+to, and joins the region with its unit. The regions are released after
+global placement. The placer's timing-driven mode is off while the regions
+apply, since its rebuffering stops on this arrangement (RSZ-2008). On global routes
 the nets over replica bank 3 fell from 116 (46 clock nets) to 85 (1), and
 overflow from 95 to 79 (runs L2 and N10).
 

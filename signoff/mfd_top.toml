@@ -207,9 +207,9 @@ reason = "replica FIFO words, read in the clk domain only below the synchronised
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_regs.data_bin[2]"]
+from = ["u_ahb_regs.data_bin[7]"]
 to = ["scan_out"]
-reason = "the last hclk flop of a scan chain drives its scan_out pin; with scan_en at 0 outside shift the pin carries no functional data. Stitching by location picks that flop, so the entry follows the layout: a replica FIFO word in run H1, missed_size[1] from run M1 to release 1.2, data_bin[2] in release 1.3's layout (run U8)"
+reason = "the last hclk flop of a scan chain drives its scan_out pin; with scan_en at 0 outside shift the pin carries no functional data. Stitching by location picks that flop, so the entry follows the layout: a replica FIFO word in run H1, missed_size[1] from run M1 to release 1.2, data_bin[2] in runs U1 to U8, data_bin[7] in release 1.3's layout of run A3"
 
 # Release 1.1's slave
 # The checks of a held CTRL write that the top bench runs after the reset

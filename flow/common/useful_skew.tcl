@@ -31,7 +31,9 @@
 
 # Setup-missing endpoints of the clk group: a list of {pin slack}
 # The flow-only path delay group (scan ports under the crossing bound) is
-# left out: delaying a clock cannot serve it.
+# left out: delaying a clock cannot serve it. So are output ports of the clk
+# group, which have no clock pin to delay (spec_ready, missing after the
+# first round's reroute in run A3, stopped the stage here).
 proc skew_failing_endpoints {} {
   sta::redirect_string_begin
   report_checks -path_delay max -path_group clk -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max 0
@@ -39,6 +41,9 @@ proc skew_failing_endpoints {} {
   set endpoints {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+      if {![llength [get_pins -quiet $pin]]} {
+        continue
+      }
       lappend endpoints [list $pin $slack]
     }
   }
