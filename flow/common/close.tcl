@@ -7,9 +7,13 @@
 # finished database, touching as few nets as it can:
 # - setup below the margin: two passes of sizing and pin swaps; then the
 #   launching register of a path still missing is taken off the clock lifts
-#   above its leaf where its leaf's registers have the room; then a buffer
-#   beside each gate that still drives a slow edge on a missing path;
-# - hold, as the ECO does;
+#   above its leaf where its leaf's registers have the room, or given an
+#   earlier leaf of its own where the level has the ECO's early launch; then
+#   useful skew at the capturing leaves and gates of what still misses, as
+#   in the ECO's later rounds; then a buffer beside each gate that still
+#   drives a slow edge on a missing path;
+# - hold, as the ECO does, and once more on the extracted wires of the
+#   result where it misses there;
 # - routing violations left in the input's detailed-route report: their
 #   signal nets are routed again, and what is left after the timing repairs'
 #   route in up to three more rounds.
@@ -32,6 +36,7 @@ if {[file exists $flow_dir/$level/eco_margins.tcl]} {
 source $flow_dir/common/grt_setup.tcl
 source $flow_dir/common/extract.tcl
 source $flow_dir/common/clock_cells.tcl
+source $flow_dir/common/useful_skew.tcl
 report_routed "before the closing ECO"
 
 set setup_margin 0.10
@@ -220,6 +225,68 @@ proc setup_misses {margin} {
   return $endpoints
 }
 
+# Worst slack of a path delay (max or min)
+proc close_worst_slack {path_delay} {
+  sta::redirect_string_begin
+  report_worst_slack $path_delay
+  set text [sta::redirect_string_end]
+  if {![regexp {worst slack (?:max|min) (\S+)} $text -> slack]} {
+    error "no worst slack in: $text"
+  }
+  return $slack
+}
+
+# Legalize the new and resized cells alone (as in eco.tcl), route again
+# every net of a cell that was added, resized or moved, and repair the
+# routing violations and antennas that this leaves (as in finish.tcl)
+proc route_changes {before title} {
+  global block drc_report route_options
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  set after [cell_states]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  destroy_wires $touched
+  puts "== closing ECO: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_options
+
+  reroute_violations $drc_report $title
+
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    puts "== antenna repair round $round"
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route {*}$route_options
+  }
+  check_antennas -report_file [file rootname $::output].antenna.rpt
+  lassign [violation_nets $drc_report] violations nets
+  puts "== closing ECO: $violations routing violations $title"
+}
+
 # Routing violations of the input first
 # On U8's finished top, routing the 4 nets of its 6 violations again
 # left 1 (scratch run A1, 4 threads). Routed together with the 137 nets that
@@ -249,6 +316,91 @@ foreach miss [setup_misses 0.05] {
 puts "== closing ECO: $unlifted leaves taken off their clock lifts"
 report_worst_slack -max
 
+# Clock a missing path's launching register earlier from a leaf buffer of
+# its own, on a level that gives the early launch (eco_margins.tcl)
+# On the finished top of run A3 every path still missing after the sizing
+# (-0.27 ns, 4 endpoints) started at u_top_seq.window[1], clocked 0.26 ns
+# after the candidate list's capturing registers, while the window registers
+# have several ns of room at their inputs; three passes took the top to
+# -0.09 ns. A register moves at most once a pass and twice in all: with the
+# hold cap below, window[1] still led the misses after its first move
+# (-0.025 ns). early_launch keeps 0.10 ns at its input and moves it by at
+# least 0.2 ns or not at all.
+# An earlier launch takes its advance off the hold slack of every path that
+# the register launches. u_mag_accum.cand_delay[1], moved 0.53 ns earlier on
+# A3's top, got a hold delay gate of 0.675 ns at its output, on the setup
+# path it was moved for. The advance is therefore held to the hold slack of
+# the launched paths less the hold margin, but at least the 0.2 ns that
+# early_launch moves by, and a register whose launched paths have less than
+# 0.2 ns of hold slack is left. Capped at the hold slack less the margin,
+# u_top_seq.window[0] (0.211 ns) was left and its paths missed by 0.162 ns.
+proc skew_launch_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+set launched {}
+set launch_index 0
+if {[llength [info procs early_launch]]} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set groups [dict create]
+    set caps [dict create]
+    set tried [dict create]
+    foreach miss [setup_misses 0.05] {
+      set paths [find_timing_paths -to [get_pins [lindex $miss 0]] -path_delay max]
+      if {![llength $paths]} {
+        error "no path to [lindex $miss 0]"
+      }
+      set inst [[sta::sta_to_db_pin [get_property [lindex $paths 0] startpoint]] getInst]
+      if {$inst eq "NULL" || ![clock_is_register $inst] || [dict exists $tried [$inst getName]]
+          || ([dict exists $launched [$inst getName]] && [dict get $launched [$inst getName]] >= 2)} {
+        continue
+      }
+      dict set tried [$inst getName] 1
+      dict incr launched [$inst getName]
+      set hold_room [skew_launch_hold_slack $inst]
+      if {$hold_room < 0.2} {
+        puts [format "closing ECO: %s launches paths with %.3f ns of hold slack, left" [$inst getName] $hold_room]
+        continue
+      }
+      set cap [expr {max(0.2, $hold_room - $hold_margin)}]
+      set leaf_name [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $leaf_name $inst
+      if {![dict exists $caps $leaf_name] || $cap < [dict get $caps $leaf_name]} {
+        dict set caps $leaf_name $cap
+      }
+    }
+    if {![dict size $groups]} {
+      break
+    }
+    set largest $::early_launch_ns
+    dict for {leaf_name registers} $groups {
+      set ::early_launch_ns [expr {min($largest, [dict get $caps $leaf_name])}]
+      early_launch [$block findNet $leaf_name] $registers close_[incr launch_index]
+    }
+    set ::early_launch_ns $largest
+    report_worst_slack -max
+  }
+}
+puts "== closing ECO: [dict size $launched] launching registers offered an earlier clock"
+
+# Delay the capturing leaves and gates of the misses left
+# After the early launch and the reroute on A3's top, -0.07 ns remained, on
+# paths from u_mag_accum.cand_delay[1], which the early launch had moved, and
+# from u_cand_list.entry_scale[0].
+if {[llength [skew_failing_endpoints]]} {
+  useful_skew 0.05 0.4 0.09
+}
+report_worst_slack -max
+
 set index 0
 set buffered {}
 foreach miss [setup_misses 0.05] {
@@ -271,64 +423,36 @@ foreach miss [setup_misses 0.05] {
 puts "== closing ECO: [dict size $buffered] slow gate outputs buffered"
 
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+route_changes $before "after the timing repairs"
 
-# Legalize the new and resized cells alone (as in eco.tcl)
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+# Fill, save and time the result on its extracted wires
+proc fill_save_extract {title} {
+  global flow_dir output
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  report_design_area
+  uplevel #0 [list source $flow_dir/common/save.tcl]
+  write_def [file rootname $output].def
+  extract_routed [file rootname $output].spef
+  report_routed $title
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+fill_save_extract "after the closing ECO"
+
+# Hold once more on the extracted wires
+# The reroute of a clock tree net that a new leaf buffer joins moves the
+# arrivals of the subtrees below it: on A3's top, with the window registers'
+# new leaves on clknet_4_4_0_clk_regs, a subtree's clock came 0.12 ns earlier
+# and bank 3's A_DIN[33] missed hold by 0.016 ns after the hold repair,
+# which had timed that net with its wires from before the reroute. The stage
+# saves before it extracts, so the router reads the wires back (as the ECO's
+# rounds do).
+if {[close_worst_slack -min] < 0} {
+  puts "== closing ECO: hold round on the extracted wires"
+  remove_fillers
+  set before [cell_states]
+  global_route -start_incremental -allow_congestion
+  repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+  route_changes $before "after the hold round"
+  fill_save_extract "after the closing ECO's hold round"
 }
-global_connect
-
-# Route again every net of a cell that was added, resized or moved
-set after [cell_states]
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-destroy_wires $touched
-puts "== closing ECO: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-detailed_route {*}$route_options
-
-reroute_violations $drc_report "after the timing repairs"
-
-# Repair the antennas that the router left (as in finish.tcl)
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  puts "== antenna repair round $round"
-  repair_antennas sg13g2_antennanp -ratio_margin 30
-  detailed_route {*}$route_options
-}
-check_antennas -report_file [file rootname $output].antenna.rpt
-lassign [violation_nets $drc_report] violations nets
-puts "== closing ECO: $violations routing violations at the end"
-
-# Fill the empty sites (as in finish.tcl)
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-report_design_area
-source $flow_dir/common/save.tcl
-write_def [file rootname $output].def
-
-source $flow_dir/common/extract.tcl
-extract_routed [file rootname $output].spef
-report_routed "after the closing ECO"

@@ -61,45 +61,29 @@ puts "ECO: transition limit 0.8 ns"
 # whose driver is at least EARLY_LAUNCH_NS earlier than their leaf and no
 # more than the setup slack at their inputs allows; hold repair follows in the
 # same round.
-# The sequencer's window registers get the same: in run A3, with the
-# sequencer in the column east of replica bank 3, the ECO ended at -0.65 ns,
-# and every path still missing after the closing ECO's sizing (-0.27 ns, 4
-# endpoints) ran from u_top_seq.window[1] into the candidate list's insertion
-# compare, launched 0.26 ns after the list's capturing registers. The window
-# registers take their value at a block's start and have several ns of setup
-# slack at their inputs. Moved in the closing ECO instead, their new leaf
-# buffers made the router route a tree net again, which moved a subtree's
-# clock 0.12 ns earlier and missed hold at replica bank 3 by 0.016 ns after
-# the last hold repair; here the ECO's later rounds time and repair it.
 set early_launch_ns 0.55
-set early_launch_registers {
-  {^u_cand_list\.entry_scale\\?\[} u_cand_list.entry_scale
-  {^u_top_seq\.window\\?\[} u_top_seq.window
-}
 proc eco_level_first_round {} {
   set block [ord::get_db_block]
-  set index 0
-  foreach {pattern name} $::early_launch_registers {
-    set groups [dict create]
-    set found 0
-    foreach inst [$block getInsts] {
-      if {![regexp $pattern [$inst getName]]} {
-        continue
-      }
-      incr found
-      if {[skew_launch_slack $inst] >= 0} {
-        continue
-      }
-      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  set groups [dict create]
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_cand_list\.entry_scale\\?\[} [$inst getName]]} {
+      continue
     }
-    if {!$found} {
-      error "early launch: no $name register found"
+    incr found
+    if {[skew_launch_slack $inst] >= 0} {
+      continue
     }
-    dict for {leaf_name registers} $groups {
-      early_launch [$block findNet $leaf_name] $registers [incr index]
-    }
-    puts "early launch: [dict size $groups] leaf groups of $found $name registers moved"
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
+  if {!$found} {
+    error "early launch: no u_cand_list.entry_scale register found"
+  }
+  set index 0
+  dict for {leaf_name registers} $groups {
+    early_launch [[ord::get_db_block] findNet $leaf_name] $registers [incr index]
+  }
+  puts "early launch: [dict size $groups] leaf groups of $found scale registers moved"
 }
 
 # Give registers of one leaf a leaf buffer on an earlier tree net
