@@ -349,7 +349,11 @@ proc skew_launch_hold_slack {inst} {
 }
 set launched {}
 set launch_index 0
-if {[llength [info procs early_launch]]} {
+proc offer_early_launch {} {
+  global launched launch_index hold_margin block
+  if {![llength [info procs early_launch]]} {
+    return
+  }
   for {set pass 1} {$pass <= 3} {incr pass} {
     set groups [dict create]
     set caps [dict create]
@@ -390,6 +394,7 @@ if {[llength [info procs early_launch]]} {
     report_worst_slack -max
   }
 }
+offer_early_launch
 puts "== closing ECO: [dict size $launched] launching registers offered an earlier clock"
 
 # Delay the capturing leaves and gates of the misses left
@@ -439,7 +444,7 @@ proc fill_save_extract {title} {
 }
 fill_save_extract "after the closing ECO"
 
-# Hold once more on the extracted wires
+# Hold and setup once more on the extracted wires
 # The reroute of a clock tree net that a new leaf buffer joins moves the
 # arrivals of the subtrees below it: on A3's top, with the window registers'
 # new leaves on clknet_4_4_0_clk_regs, a subtree's clock came 0.12 ns earlier
@@ -447,12 +452,24 @@ fill_save_extract "after the closing ECO"
 # which had timed that net with its wires from before the reroute. The stage
 # saves before it extracts, so the router reads the wires back (as the ECO's
 # rounds do).
-if {[close_worst_slack -min] < 0} {
-  puts "== closing ECO: hold round on the extracted wires"
+# Setup once more on the extracted wires the same way
+# The pre-route estimates can hide what the reroute costs: on A3's top,
+# window[1], moved 0.25 ns earlier, read as met before the reroute and led
+# the misses after it at -0.025 ns, with 0.304 ns of hold slack left.
+for {set round 1} {$round <= 2} {incr round} {
+  set setup_miss [expr {[close_worst_slack -max] < 0}]
+  set hold_miss [expr {[close_worst_slack -min] < 0}]
+  if {!$setup_miss && !$hold_miss} {
+    break
+  }
+  puts "== closing ECO: round $round on the extracted wires (setup [close_worst_slack -max] ns, hold [close_worst_slack -min] ns)"
   remove_fillers
   set before [cell_states]
   global_route -start_incremental -allow_congestion
+  if {$setup_miss} {
+    offer_early_launch
+  }
   repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-  route_changes $before "after the hold round"
-  fill_save_extract "after the closing ECO's hold round"
+  route_changes $before "after round $round on the extracted wires"
+  fill_save_extract "after the closing ECO's round $round on the extracted wires"
 }
