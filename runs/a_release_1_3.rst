@@ -198,4 +198,179 @@ blocks a layer, from the core's south edge to the east strip.
 A3: refinement and the sequencer east of bank 3
 ===============================================
 
-(filled in below)
+In A2's build folder, with the same RTL and the slice's databases and views
+unchanged, at 14 threads (``make THREADS=14 mfd_top-final``). The placement
+regions (``flow/mfd_top/regions.tcl``, commit c2253db) hold refinement and
+the sequencer in the column east of bank 3 during global placement: 2,303
+cells there, 8,880 in the east strip. After the resize stage all of
+refinement's 2,128 and the sequencer's 633 labelled cells stood east of
+x = 3,693 um, and the slave's 4,057 all south of the bank row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Routing
+     - Time (s)
+   * - stitch
+     - -0.26
+     - -4.49
+     - n/a
+     - n/a
+     - 41
+   * - clock tree
+     - -0.34
+     - -12.47
+     - +0.05
+     - n/a
+     - 326
+   * - estimate
+     - -1.19
+     - -68.12
+     - -0.07
+     - n/a
+     - 75
+   * - repair
+     - -0.40
+     - -9.18
+     - -0.02
+     - n/a
+     - 41
+   * - global route
+     - -0.83
+     - -42.32
+     - -0.08
+     - overflow 164 (Metal1 1, Metal2 14, Metal3 49, Metal4 61, Metal5 27,
+       TopMetal1 12)
+     - 85
+   * - detailed route
+     - -1.58
+     - -80.63
+     - -0.03
+     - 0 violations after 9 iterations
+     - 517
+
+The stitch stage's worst path ran from ``u_cand_list.entry_scale[0]`` (east
+strip) to the surface lane select beside surface bank 1 (x = 1,573 um) and
+back to refinement's ``plus_peak[13]`` in the column, 0.36 ns worse than in
+A2. 60 TopMetal1 wires cross the middle of bank 3 in the routed DEF (124 in
+A2's); the global route's overflow lay where the column meets the east
+strip (x = 3,600 to 3,900 um, y = 600 to 700 um), on upright edges.
+
+ECO and closing ECO
+-------------------
+
+Each line below ran the stages from the one whose inputs changed, by
+``make THREADS=14 mfd_top-final``, on the same routed database. Flow
+figures at slow after the stage's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Flow
+     - Result
+   * - a
+     - c2253db
+     - ECO rounds after their reroutes: -13.12, -1.55, -0.65, -0.65,
+       -0.65 ns (round 5 kept); finish -0.65 ns; closing ECO -0.27 ns on 4
+       endpoints, all launched by ``u_top_seq.window[1]`` (clocked 0.26 ns
+       after the candidate list's capturing registers), hold +0.05 ns, no
+       routing violation at any stage
+   * - b
+     - a, with the launching registers of the misses on earlier leaves in
+       the closing ECO (not committed)
+     - -0.07 ns, hold -0.016 ns at replica bank 3's ``A_DIN[33]``: the
+       reroute of ``clknet_4_4_0_clk_regs``, which the new leaf buffers
+       joined, brought a subtree's clock 0.12 ns earlier
+   * - c
+     - 7bc5fca: the window registers on early leaves in the ECO's first
+       round
+     - the ECO's second round stopped in useful skew on ``spec_ready``, an
+       output port among the misses; with ports left out, the ECO ended
+       at -1.27 ns (rounds -10.65, -2.06, -1.28, -1.28, -1.27); undone
+   * - d
+     - b with useful skew and a hold round on the extracted wires
+     - -0.07 ns, hold +0.05 ns after the hold round; the hold repair had
+       put a 0.675 ns delay gate at ``u_mag_accum.cand_delay[1]``'s output,
+       on the setup path that its 0.53 ns earlier clock was for
+   * - e
+     - d, the advance held to the launched paths' hold slack less 0.05 ns,
+       registers with less than 0.2 ns to give left
+     - -0.16 ns: ``window[0]`` (0.211 ns of hold slack) was left
+   * - f, g
+     - e, at least 0.2 ns for a register with 0.2 ns of hold slack (f); a
+       register offered again in a later pass (g, 05d6d73; signed off,
+       below)
+     - -0.02 ns on one endpoint (``window[1]`` to
+       ``u_cand_list.list_count[1]``), TNS -0.02 ns, hold +0.05 ns, no
+       routing violation; f and g gave the same final database and DEF
+       (SHA-256 2ee31e15d7b30449 and 081048af1114ccf2). ``cand_delay[1]``
+       (0.054 ns of hold slack) was left; useful skew found no room
+
+In the first ECO round of every try the reroute of about 2,600 nets sent
+some of them on long detours: net ``_07532_`` between two cells 60 um
+apart, 242 um in the routed DEF, took 4,300 um, with 12 ns edges. The second
+round's repairs buffer them again. Useful skew had never run with a port
+among the misses before try c.
+
+Try g's sign-off (``signoff run signoff/mfd_top.toml -j 8 --record``):
+29 checks passed, slack open at -0.0245 ns on the one endpoint (func and
+mbist, slow; hold +0.051 ns), and routing failed only on its pending row,
+which had nothing left to cover; drc, lvs, crossings (13 of 13, with
+``data_bin[7]``) and the rest passed. Flat timing on it: setup -0.025 ns on
+the same endpoint, and hold -0.071 ns at slow and -0.009 ns at fast on four
+``spec_data`` inputs into ``u_spec_rx.spw_data`` (below).
+
+h (0bbdf5d): after saving and extracting, the closing ECO runs up to two
+more rounds while setup or hold misses, the early launch where setup
+misses, then hold repair, reroute, save and extraction. Run at 6 threads
+(``make THREADS=6 mfd_top-final``; the earlier stages kept their 14-thread
+results): ``window[1]`` moved again, from its own leaf buffer (4.080 ns)
+to ``clknet_4_4_0_clk_regs``; setup +0.03 ns and hold -0.06 ns after the
+first round, +0.03 and +0.05 ns after the second, no routing violation. A
+scratch run of the same stage at 6 threads gave the same figures. Final
+database and DEF SHA-256 05ded29473edd0b5 and b90f1c36b6ba9414.
+
+A3's sign-off
+-------------
+
+On h's layout, the slice's databases of A2 (byte-identical to R2's), at
+commit 0bbdf5d with the documents changed only:
+
+- ``signoff run signoff/mfd_top.toml -j 10 --record``: **SIGNOFF PASS**,
+  31 checks (not applicable: frozen, rebuilt, record). Setup +0.031 ns,
+  hold +0.052 ns (slow), 47,222 timed endpoints; routing, drc (without the
+  kit's extra rules, over 10,000 cells), lvs, antenna, crossings (13 of
+  13), rtl, equiv, gatesim, bench, coverage, mutants 2 of 2, the fault
+  ``release_1_1_slave``, clocks, ir and power pass. An earlier run on the
+  same layout stopped at the pending rows for slack and routing, which
+  nothing failed under any more; ``signoff/pending`` lost both rows.
+- mfd_slice: SIGNOFF PASS, 29 checks (A2), setup +0.061 ns, hold
+  +0.046 ns.
+- ``make flat-timing``: FAIL. Setup +0.031 ns at slow in func and mbist, and every mode
+  passes setup; hold -0.073 ns at slow and -0.010 ns at fast on 4
+  endpoints in every mode; across a slice boundary +0.281 ns setup and
+  +0.127 ns hold. On try g's layout, with the same hold figures within
+  2 ps, an sta session of its own (both netlists, the SPEF of each level,
+  the func SDC, clocks propagated) read the four: ``spec_data[17]``,
+  ``[18]``, ``[30]`` and ``[31]`` into ``u_spec_rx.spw_data``. Their input
+  delays count from the register nearest the registers' mean clock arrival
+  (``at_mean_arrival`` in the SDC): flat timing took
+  ``u_mag_accum.mid_key[5]`` at 3.756 ns, sign-off
+  ``u_mag_accum.peak_elem[23]`` at 3.915 ns, where ``spec_data[18]`` holds
+  by +0.088 ns. The cause of the different pick was not found; the misses
+  are not mended.
+- Own checks, all pass: ``mfd_top-targets-final`` (4,905 scan flops in 12
+  top chains of at most 409), ``mfd_slice-targets-final``, ``scan-shift``
+  (60 chains, longest 409 flops), ``mbist-gate`` (20,510 cycles on the
+  final netlists, each planted fault on its own macro's bit),
+  ``reset-xcheck``, ``replica-latency``, ``offgrid-check`` and its
+  self-test, ``reset-crossing`` and its self-test.
+- Not run: ``scripts/views.sh``, ``make handoff`` and a ``make signoff``
+  from a clean clone.
+- Layout picture: ``runs/mfd_top_release_1_3.png`` (``make
+  mfd_top-final-picture``).

@@ -994,3 +994,14 @@ parasitics.
      - top: 277 after detailed route, 269 after finish, all over and beside replica bank 3
      - slice byte-identical to R2's
      - a_release_1_3.rst
+   * - A3
+     - c2253db to 0bbdf5d, ``make mfd_top-final`` at 14 threads (6 for the closing ECO), ``signoff run`` on the top, flat timing and the own checks
+     - mfd_top
+     - sign-off: top SIGNOFF PASS (31); flat timing FAIL on hold at 4 ``spec_data`` inputs
+     - +0.031 (sign-off and flat)
+     - 0.000
+     - +0.052 (sign-off); flat -0.073 at slow, -0.010 at fast
+     - 164
+     - 0 at every stage; sign-off routing, drc and lvs pass
+     - 4,905 scan flops in 12 top chains of at most 409; 60 TopMetal1 wires over bank 3 (A2: 124)
+     - a_release_1_3.rst
