@@ -30,7 +30,7 @@ STAGE_SOURCES_5_3_eco := flow/common/grt_setup.tcl flow/common/extract.tcl flow/
 STAGE_SOURCES_mfd_top_5_3_eco := flow/mfd_top/eco_margins.tcl
 STAGE_SOURCES_5_4_finish := flow/common/grt_setup.tcl flow/common/extract.tcl
 STAGE_SOURCES_5_5_close := flow/common/grt_setup.tcl flow/common/extract.tcl flow/common/clock_cells.tcl flow/common/useful_skew.tcl
-STAGE_SOURCES_mfd_top_5_5_close := flow/mfd_top/eco_margins.tcl
+STAGE_SOURCES_mfd_top_5_5_close := flow/mfd_top/eco_margins.tcl flow/mfd_top/port_margins.tcl
 
 COMMON := flow/common/open.tcl flow/common/open_built.tcl flow/common/save.tcl flow/common/tracks.tcl flow/sdc/margins.tcl
 

@@ -33,6 +33,11 @@ if {[file exists $flow_dir/$level/eco_margins.tcl]} {
   source $flow_dir/$level/eco_margins.tcl
 }
 
+# The level's hold margin on its inputs, where it has one
+if {[file exists $flow_dir/$level/port_margins.tcl]} {
+  source $flow_dir/$level/port_margins.tcl
+}
+
 source $flow_dir/common/grt_setup.tcl
 source $flow_dir/common/extract.tcl
 source $flow_dir/common/clock_cells.tcl
