@@ -793,9 +793,9 @@ Open items
 
 Release 1.3 mends four faults of the AHB-Lite slave (*Specification*,
 Release 1.3) and is not handed off: its new top layout passes the
-project's sign-off (run A3, ``runs/a_release_1_3.rst``), but ``make views``,
-the view check, the slice budgets as built and ``make handoff`` have not run
-on it.
+project's sign-off and flat timing (run A4, ``runs/a_release_1_3.rst``), but
+``make views``, the view check, the slice budgets as built and ``make
+handoff`` have not run on it.
 The hand-off described below is release 1.2's, from release 1.1's layout,
 whose slave has those faults. The AHB-Lite timing of release 1.3 differs
 from release 1.2's: the status snapshot arrives one ``hclk`` edge later,

@@ -1,6 +1,6 @@
-=====================================================
-A1 and A2: release 1.3's top closed on its own layout
-=====================================================
+====================================================
+A1 to A4: release 1.3's top closed on its own layout
+====================================================
 
 Run U8 (``runs/u_release_1_3.rst``) left release 1.3's top at SIGNOFF FAIL:
 setup -0.136 ns at slow on 4 endpoints, and 2 shorts and 1 Metal5 spacing
@@ -362,8 +362,8 @@ commit 0bbdf5d with the documents changed only:
   (``at_mean_arrival`` in the SDC): flat timing took
   ``u_mag_accum.mid_key[5]`` at 3.756 ns, sign-off
   ``u_mag_accum.peak_elem[23]`` at 3.915 ns, where ``spec_data[18]`` holds
-  by +0.088 ns. The cause of the different pick was not found; the misses
-  are not mended.
+  by +0.088 ns. The cause of the different pick was not found in A3; A4
+  found and mended it (below).
 - Own checks, all pass: ``mfd_top-targets-final`` (4,905 scan flops in 12
   top chains of at most 409), ``mfd_slice-targets-final``, ``scan-shift``
   (60 chains, longest 409 flops), ``mbist-gate`` (20,510 cycles on the
@@ -374,3 +374,104 @@ commit 0bbdf5d with the documents changed only:
   from a clean clone.
 - Layout picture: ``runs/mfd_top_release_1_3.png`` (``make
   mfd_top-final-picture``).
+
+A4: hold on the clk-domain inputs against flat timing's reference
+=================================================================
+
+Cause of A3's flat hold misses. The top's port delays count from the
+register nearest the registers' mean clock arrival (``at_mean_arrival``, the
+sign-off tool's SDC helper). In the flow and at sign-off the slices and
+SRAMs are macros, which the helper leaves out of the mean; flat timing
+reads the slices' netlists in ``sta``, where no cell is a macro, so the
+slices' registers join the mean. A3's flat summary gives the levels' means
+at slow as top 4.114 ns and slices 3.727, 3.920, 3.758 and 4.045 ns, and
+the reference register at slow inside ``u_slice3``; at fast the slices lay
+0.04 to 0.18 ns below the top (1.831 ns). Every clk-domain input's delay
+therefore counted from an earlier clock in flat timing than at sign-off,
+0.159 ns earlier at slow on try g's layout.
+
+Mend (commit 7c36700): the closing ECO repairs hold on ``spec_valid``,
+``spec_last``, ``spec_data``, ``rpt_ready`` and ``scan_in`` with a minimum
+input delay of -0.20 ns in place of 0, from the same reference register
+(``flow/mfd_top/port_margins.tcl``, sourced by ``flow/common/close.tcl``
+after the level's ECO margins). Sign-off and flat timing keep the SDC as it
+is. In a scratch session on A3's closed top (its database and extracted
+wires), the margin put 6 endpoints below zero (``spec_data[17]``, ``[18]``,
+``[30]``, ``[31]``, ``[61]``, ``[62]``, worst -0.129 ns, TNS -0.68 ns); a
+hold uncertainty of 0.25 ns on the capturing registers' clock pins, tried
+first, put 181 below zero (TNS -4.11 ns), since it also took the scan shift
+paths between those registers.
+
+Run: ``make THREADS=6 mfd_top-final`` in A3's build folder; only the
+closing ECO and the GDS ran again, since their stamps alone changed. The
+same stage at 8 threads in a copy of the folder gave the same figures at
+every step and a different database (SHA-256 53b89ead181df6f6); the
+6-thread result is the one signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the closing ECO
+     - Setup WNS (ns)
+     - Hold (ns), flow
+     - Cells added, nets routed again
+     - Routing violations
+   * - input (A3's finish stage)
+     - -0.65
+     - -0.13 (with the port margin)
+     - n/a
+     - 0
+   * - sizing, early launch, useful skew, slow-gate buffers, hold repair
+       (15 endpoints, 5 hold buffers)
+     - -0.01 after extraction
+     - +0.03
+     - 22, 210
+     - 0
+   * - round 1 on the extracted wires
+     - +0.02
+     - -0.06
+     - 3, 13
+     - 0
+   * - round 2 on the extracted wires
+     - +0.02
+     - +0.05
+     - 1, 3
+     - 0
+
+The stage took 1,165 s (A3's: 1,668 s). Final database and DEF SHA-256
+5ee80d3b2b6173f2 and a17459fbb64f7ed1; design area 7,670,299 um2 (75% of
+the rows). The earlier stages are A3's, so the global route's overflow (164)
+and the TopMetal1 wires over bank 3 (60) are A3's.
+
+A4's sign-off
+-------------
+
+At commit 7c36700, on A4's layout and the slice's databases of A2:
+
+- ``signoff run signoff/mfd_top.toml -j 10 --record``: **SIGNOFF PASS**,
+  31 checks (not applicable: frozen, rebuilt, record), 23 minutes. Setup
+  +0.025 ns, hold +0.052 ns (slow), 47,222 timed endpoints; routing, drc,
+  lvs, antenna, crossings (13 of 13), rtl, equiv, gatesim, bench,
+  coverage, mutants 2 of 2, the fault ``release_1_1_slave``, clocks, ir
+  and power pass.
+- ``make flat-timing``: **FLAT TIMING PASS** in func, mbist and shift at
+  slow and fast. Setup +0.025 ns at slow; hold +0.046 ns at slow and
+  +0.049 ns at fast; across a slice boundary +0.281 ns setup and +0.127 ns
+  hold. Flat timing's reference at slow is now
+  ``u_bank_xbar.u_surf_bank0.rdata[0]`` (3.754 ns) and at fast a register
+  in ``u_slice0``. An ``sta`` session of its own on the same netlists and
+  SPEF (func, slow) read ``spec_data[18]`` into ``u_spec_rx.spw_data`` at
+  +0.489 ns, through a hold gate (``sg13g2_dlygate4sd3_1``, 0.528 ns at
+  slow) that the repair sized for the fast corner; sign-off reads the
+  same path at +0.645 ns (its reference, ``u_spec_rx.spw_data[50]``, lies
+  0.156 ns later) and its setup at +3.132 ns. The slice budget flags of A3 stand as they were (13 port
+  groups over the three modes; see the README's open work).
+- Own checks, all pass: ``power-sources-check``, ``replica-latency``,
+  ``reset-crossing`` and its self-test (11 errors on release 1.1's slave),
+  ``mfd_slice-targets-final``, ``mfd_top-targets-final`` (4,905 scan flops
+  in 12 top chains of at most 409), ``scan-shift`` (60 chains, longest 409
+  flops), ``mbist-gate`` (20,510 cycles on the final netlists, each planted
+  fault on its own macro's bit), ``reset-xcheck``, ``offgrid-check`` and
+  its self-test.
+- Layout picture: ``runs/mfd_top_release_1_3.png`` (``make
+  mfd_top-final-picture``), A4's.

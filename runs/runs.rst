@@ -1005,3 +1005,14 @@ parasitics.
      - 0 at every stage; sign-off routing, drc and lvs pass
      - 4,905 scan flops in 12 top chains of at most 409; 60 TopMetal1 wires over bank 3 (A2: 124)
      - a_release_1_3.rst
+   * - A4
+     - 7c36700, ``make THREADS=6 mfd_top-final`` (closing ECO with a -0.20 ns minimum input delay on the clk-domain inputs, then the GDS), ``signoff run`` on the top, flat timing and the own checks
+     - mfd_top
+     - sign-off: top SIGNOFF PASS (31); FLAT TIMING PASS in every mode
+     - +0.025 (sign-off and flat)
+     - 0.000
+     - +0.052 (sign-off); flat +0.046 at slow, +0.049 at fast
+     - 164 (A3's stages)
+     - 0 at every step; sign-off routing, drc and lvs pass
+     - the closing ECO at 8 threads gave the same figures and another database
+     - a_release_1_3.rst
