@@ -62,18 +62,18 @@ mfd_top_eco1,synth_cells,18213
 mfd_top_eco1,timed_endpoints,48496
 mfd_top_eco1,wire_length_um,3.89111e+06
 mfd_top_views,bench_block_cycles,41814
-mfd_top_views,bench_mbist_cycles,20506
+mfd_top_views,bench_mbist_cycles,20513
 mfd_top_views,bench_scale_cycles,5142
-mfd_top_views,cell_area_um2,658533
+mfd_top_views,cell_area_um2,681487
 mfd_top_views,core_area_um2,1.02471e+07
 mfd_top_views,die_area_um2,1.05023e+07
-mfd_top_views,excepted_endpoints,11168
+mfd_top_views,excepted_endpoints,9744
 mfd_top_views,exceptions,13
-mfd_top_views,hold_slack_ns,0.011598
+mfd_top_views,hold_slack_ns,0.051989
 mfd_top_views,max_delays_ns,48.474
 mfd_top_views,period_ns,8.474
-mfd_top_views,power_mw,187.22
-mfd_top_views,setup_slack_ns,0.033257
-mfd_top_views,synth_cells,18213
-mfd_top_views,timed_endpoints,48496
-mfd_top_views,wire_length_um,3.89111e+06
+mfd_top_views,power_mw,186.24
+mfd_top_views,setup_slack_ns,0.024631
+mfd_top_views,synth_cells,18281
+mfd_top_views,timed_endpoints,47222
+mfd_top_views,wire_length_um,4.05267e+06

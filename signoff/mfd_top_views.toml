@@ -1,4 +1,4 @@
-# Release 1.2's views: the top timed on the slice views with the slice's own derates
+# The top timed on the slice's views, which carry the slice's own derates (release 1.2's procedure)
 # The entries below repeat those of mfd_top.toml, apart from the frozen
 # table, the goals, the modes' constraints, the slice's timing views and the
 # derates at its instances.
@@ -242,6 +242,6 @@ reason = "replica FIFO words, read in the clk domain only below the synchronised
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_regs.data_bin[2]"]
+from = ["u_ahb_regs.data_bin[7]"]
 to = ["scan_out"]
-reason = "the last hclk flop of a scan chain drives its scan_out pin; with scan_en at 0 outside shift the pin carries no functional data. Stitching by location picks that flop, so the entry follows the layout: a replica FIFO word in run H1, missed_size[1] from run M1 to release 1.2, data_bin[2] in release 1.3's layout (run U8)"
+reason = "the last hclk flop of a scan chain drives its scan_out pin; with scan_en at 0 outside shift the pin carries no functional data. Stitching by location picks that flop, so the entry follows the layout: a replica FIFO word in run H1, missed_size[1] from run M1 to release 1.2, data_bin[2] in runs U1 to U8, data_bin[7] in release 1.3's layout of run A3"
