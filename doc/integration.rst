@@ -39,11 +39,12 @@ Both resets may be asserted asynchronously. Each is released through a
 synchronizer inside the block, so you need not align its release. You can
 reset either domain alone. The other domain keeps running, and the effect on
 each port is given in *Interface*. Keep both clocks running during and after
-either reset. Each reset clears both sides of every crossing without a clock
-edge, but the crossings are released by their own clocks, the ``hclk`` side
-sees ``rst_n`` only through a synchronizer, and after either reset the
-AHB-Lite slave holds its first transfer until status has crossed from
-``clk``.
+either reset. Each reset clears its own domain's side of every crossing
+at once and the other side only at that side's own clock edges, through a
+synchronizer (release 1.3; releases 1.0 to 1.2 cleared both sides without a
+clock edge). After either reset the AHB-Lite slave holds its first transfer
+until status has crossed from ``clk`` (*Specification*, Resets;
+*Interface*, Crossings cut by a reset).
 
 ``ahb_readyout`` is 1 while ``hresetn`` is low, as AMBA AHB-Lite requires.
 After either reset the first transfer to the block waits a few ``hclk``

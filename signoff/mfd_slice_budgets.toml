@@ -1,7 +1,7 @@
 # mfd_slice of release 1.0 against its port budgets as built
 # The layout is release 1.0's, unchanged. The modes read the as-built budgets
-# that flat timing of release 1.1 measured (make slice-budgets) in place of the
-# planned ones of flow/sdc/mfd_slice.budgets.tcl.
+# that flat timing of release 1.3's top measured (make slice-budgets) in place
+# of the planned ones of flow/sdc/mfd_slice.budgets.tcl.
 include = "signoff/mfd_slice.limits.toml"
 design = "designs/mfd_slice.json"
 
@@ -17,7 +17,7 @@ gds = "build/mfd_slice/final.gds"
 start = "build/mfd_slice/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the slice is signed off again, as release 1.0 built it, against the budgets that the top of release 1.1 leaves it; no cell, wire or pin may change"
+reason = "the slice is signed off again, as release 1.0 built it, against the budgets that the top of release 1.3 leaves it; no cell, wire or pin may change"
 
 [[goal]]
 figure = "cells_added"
@@ -58,159 +58,159 @@ sdc = ["flow/handoff/mfd_slice.built.shift.sdc"]
 # lowest -max. The test controls keep the planned budget under "*".
 [[timing.port]]
 name = "bist_bg"
-input_ns = [0.16, 1.09]
+input_ns = [0.53, 1.41]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_clr"
-input_ns = [-0.06, 1.19]
+input_ns = [0.30, 1.43]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_en"
-input_ns = [0.06, 1.05]
+input_ns = [0.39, 1.47]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_inv"
-modes = ["func", "mbist"]
-input_ns = [0.17, 1.03]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "bist_inv"
-modes = ["shift"]
-input_ns = [0.16, 1.03]
+input_ns = [0.47, 1.42]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_port"
-input_ns = [-0.08, 1.12]
+input_ns = [0.31, 1.46]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_re"
-input_ns = [-0.06, 1.14]
+modes = ["func", "mbist"]
+input_ns = [0.30, 1.39]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "bist_re"
+modes = ["shift"]
+input_ns = [0.31, 1.39]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_we"
-input_ns = [-0.08, 1.12]
+input_ns = [0.29, 1.46]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "ctl_busy"
-output_ns = [1.05, 1.48]
+output_ns = [1.62, 1.86]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "ctl_start"
-input_ns = [0.62, 1.17]
+input_ns = [1.27, 1.78]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rep_valid"
-input_ns = [0.48, 0.95]
+input_ns = [0.49, 0.96]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "res_valid"
-output_ns = [1.76, 2.06]
+output_ns = [1.45, 1.90]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist"]
-input_ns = [1.39, 1.39]
+input_ns = [1.88, 1.88]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.00, 2.65]
+input_ns = [0.00, 3.13]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "spw_valid"
-input_ns = [-0.07, 1.11]
+input_ns = [-0.01, 1.28]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_addr*"
-input_ns = [0.26, 1.02]
+input_ns = [0.36, 1.40]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_fail*"
-output_ns = [0.42, 0.92]
+output_ns = [0.36, 0.57]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rep_data*"
-input_ns = [0.57, 0.91]
+input_ns = [0.81, 0.84]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "res_data*"
-output_ns = [1.28, 1.42]
+output_ns = [0.53, 1.20]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
-input_ns = [0.94, 3.34]
+input_ns = [1.05, 3.27]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.94, 11.22]
+input_ns = [1.05, 11.15]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
-output_ns = [0.81, 3.09]
+output_ns = [0.72, 3.03]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.81, 10.97]
+output_ns = [0.72, 10.91]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "spw_addr*"
-input_ns = [0.47, 1.09]
+input_ns = [0.23, 1.27]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "spw_data*"
-input_ns = [0.42, 0.81]
+input_ns = [0.34, 0.66]
 driver = "sg13g2_buf_4"
 load_ff = 10
 [[timing.port]]
