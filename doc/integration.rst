@@ -107,16 +107,17 @@ synchronizer. The final check is flat timing across both levels with
 extracted parasitics.
 
 The table gives each slice port group with its budget and what flat timing
-of run V6 shows against it in the functional mode: the worst slack of the
+of run A4 (release 1.3) shows against it in the functional mode: the worst slack of the
 group's paths through the four slices at slow (setup) and fast (hold), and
 the part of the worst path outside the slice. "Hold outside" flags a group
 whose path outside the slice is shorter than the budget's minimum, which the
 slice's own hold margin then covers; "setup outside" one whose path outside
 is longer than the budget; "hold slack" or "setup slack" one whose flat
 slack is below the slice's own sign-off slack for that group. The figures
-come from ``make flat-timing`` (``build/h_flat/summary.rst``); the
-memory-test and shift modes give the same flags, and the shift mode bounds
-the scan ports at 13.0 ns.
+come from ``make flat-timing`` (``build/h_flat/summary.rst``). The
+memory-test mode gives the same flags. The shift mode bounds the scan ports
+at 13.0 ns; there ``scan_in`` is flagged for setup slack alone, and
+``rst_n`` for setup slack at slow.
 
 .. list-table::
    :header-rows: 1
@@ -128,67 +129,63 @@ the scan ports at 13.0 ns.
      - Reason
      - Flat setup, slow (ns)
      - Flat hold, fast (ns)
-     - Flags (V6)
+     - Flags (A4)
    * - ``ctl_start``, ``ctl_busy``
      - in, out
      - 5.0
      - one-cycle handshake with the sequencer
-     - +3.832, +3.804
-     - +0.534, +0.493
+     - +2.385, +2.721
+     - +0.816, +0.746
      - none
    * - ``spw_valid``, ``spw_addr``, ``spw_data``
      - in
      - 5.0
      - spectrum writes from the receiver, registered at both ends
-     - +3.971, +3.888, +4.362
-     - +0.141, +0.365, +0.229
-     - ``spw_valid``: hold outside slow, hold slack slow, hold outside
-       fast, hold slack fast; ``spw_data``: hold outside fast
+     - +3.586, +3.457, +4.948
+     - +0.184, +0.256, +0.127
+     - ``spw_valid`` and ``spw_data``: hold outside slow, hold outside
+       fast, hold slack fast; ``spw_addr``: hold outside fast
    * - ``rep_valid``, ``rep_data``
      - in
      - 5.0
      - replica broadcast, four cycles from the bank's read
-     - +4.544, +4.596
-     - +0.496, +0.402
+     - +4.428, +4.744
+     - +0.473, +0.502
      - none
    * - ``res_valid``, ``res_data``
      - out
      - 5.0
      - magnitudes to the accumulator in the east strip, 3 mm away
-     - +0.037, +0.993
-     - +1.874, +0.990
-     - ``res_valid``: setup slack slow
+     - +0.281, +1.516
+     - +1.645, +0.856
+     - none
    * - ``bist_*`` inputs
      - in
      - 5.0
      - memory-test bus from the top's controller, captured by each collar
-     - +3.773 (``bist_clr``) to +4.185
-     - +0.253 to +0.333
-     - ``bist_clr``: hold outside slow, hold outside fast, hold slack
-       fast; ``bist_en``: hold slack fast; ``bist_port``: hold outside
-       slow, hold outside fast, hold slack fast; ``bist_re``: hold
-       outside slow, hold outside fast, hold slack fast; ``bist_we``:
-       hold outside slow, hold outside fast, hold slack fast
+     - +3.125 (``bist_en``) to +3.448
+     - +0.442 to +0.512
+     - none
    * - ``bist_fail``
      - out
      - 5.0
      - sticky fail flags, read by the controller
-     - +5.158
-     - +0.281
+     - +5.999
+     - +0.251
      - none
    * - ``rst_n``
      - in
      - 5.0
      - reaches only the slice's reset synchronizer (recovery)
-     - +3.207
-     - +1.197
+     - +1.913
+     - +1.141
      - none
    * - ``scan_in``, ``scan_out``
      - in, out
      - 5.0 (13.0 in shift)
      - data only in shift, at 25 MHz
-     - +0.221, +0.966
-     - +0.890, +0.973
+     - +0.683, +0.984
+     - +0.920, +0.978
      - ``scan_in``: setup outside slow, setup slack slow
    * - ``scan_en``, ``test_mode``
      - in
@@ -201,8 +198,8 @@ the scan ports at 13.0 ns.
 Budgets as built
 ----------------
 
-The budgets above were set before the top existed. The top of release 1.1
-leaves each slice port a measured budget, and release 1.0's slice is signed
+The budgets above were set before the top existed. The top of release 1.3
+(run A4) leaves each slice port a measured budget, and release 1.0's slice is signed
 off against it as well (``signoff/mfd_slice_budgets.toml``). Use these
 budgets when you time the slice alone against this top, for example after a
 change inside the slice. They hold the top as built, bit by bit, and they
@@ -231,17 +228,17 @@ alone from being optimistic where its own part of a path is shorter alone
 than in flat timing. Four rules follow from the design:
 
 * Budgets are set per bit. One figure per bus would pair the top's latest
-  bit with the slice's weakest one, and the slice alone would then miss
-  setup on ``scan_in`` at slow by 0.04 ns (top ``u_slice3/scan_in[2]``,
-  slice ``scan_in[1]``) and hold on ``spw_data`` at fast by 0.06 ns,
-  although flat timing passes both.
+  bit with the slice's weakest one: on release 1.1's top the slice alone
+  would then have missed setup on ``scan_in`` at slow by 0.04 ns (top
+  ``u_slice3/scan_in[2]``, slice ``scan_in[1]``) and hold on ``spw_data``
+  at fast by 0.06 ns, although flat timing passed both.
 * A bit with no path in flat timing keeps its planned budget. These are
   ``scan_en`` and ``test_mode``, which case analysis holds, and the removal
   check of ``rst_n`` in shift, whose hold check the top cuts at its port.
 * No ``-min`` exceeds the lowest ``-max`` of its group in the same mode, since
   one sign-off entry bounds a group at every corner. This lowers ``rst_n``'s
-  ``-min`` at slow from 2.20 to 1.39 ns in the functional and memory-test
-  modes.
+  ``-min`` at slow to 1.88 ns, its ``-max`` at fast, in the functional and
+  memory-test modes.
 * The typical corner takes the slow corner's ``-max`` and the fast corner's
   ``-min``.
 
@@ -262,10 +259,10 @@ and passing on the committed budgets.
 
 The table gives each group in the functional mode, with its worst bit and
 the slice's worst slack alone against these budgets. The memory-test mode
-gives the same figures. In shift, ``scan_in`` takes 13.65 ns at slow and
-11.40 ns at fast, ``scan_out`` 12.86 and 11.09 ns, ``rst_n`` 6.78 and
-2.65 ns with a ``-min`` of 0.00 ns, and ``bist_inv`` a ``-min`` of 0.16 ns
-at slow. All figures are in ns.
+gives the same budgets. In shift, ``scan_in`` takes 13.52 ns at slow and
+11.33 ns at fast, ``scan_out`` 12.83 and 11.06 ns, and ``rst_n`` 8.05 and
+3.13 ns, bounded by the top's ``set_max_delay``, with a ``-min`` of
+0.00 ns. All figures are in ns.
 
 .. list-table::
    :header-rows: 1
@@ -282,131 +279,131 @@ at slow. All figures are in ns.
    * - ``bist_addr``
      - in
      - 5.00, 0.00
-     - 2.98, 0.05
-     - 1.11, -0.02
-     - 3.674, 0.885
-     - 6.489, 0.305
-     - looser; hold 0.02 tighter at fast
+     - 3.81, 0.26
+     - 1.49, 0.11
+     - 2.785, 1.105
+     - 6.073, 0.435
+     - setup looser; hold looser
    * - ``bist_bg``
      - in
      - 5.00, 0.00
-     - 2.88, 0.16
-     - 1.09, 0.02
-     - 4.025, 0.909
-     - 6.575, 0.315
-     - looser
+     - 3.61, 0.53
+     - 1.41, 0.19
+     - 3.295, 1.279
+     - 6.255, 0.485
+     - setup looser; hold looser
    * - ``bist_clr``
      - in
      - 5.00, 0.00
-     - 3.13, -0.07
-     - 1.19, -0.06
-     - 3.764, 0.691
-     - 6.472, 0.237
-     - hold tighter
+     - 3.57, 0.30
+     - 1.43, 0.13
+     - 3.324, 1.061
+     - 6.232, 0.427
+     - setup looser; hold looser
    * - ``bist_en``
      - in
      - 5.00, 0.00
-     - 2.80, 0.06
-     - 1.05, -0.02
-     - 3.948, 0.890
-     - 6.567, 0.292
-     - looser; hold 0.02 tighter at fast
+     - 3.63, 0.39
+     - 1.47, 0.19
+     - 3.118, 1.220
+     - 6.147, 0.502
+     - setup looser; hold looser
    * - ``bist_fail``
      - out
      - 5.00, 0.00
-     - 2.52, -0.09
-     - 0.96, -0.08
-     - 4.725, 0.682
-     - 6.926, 0.152
-     - hold tighter
+     - 1.71, -0.14
+     - 0.69, -0.07
+     - 5.745, 0.632
+     - 7.276, 0.162
+     - setup looser; hold tighter
    * - ``bist_inv``
      - in
      - 5.00, 0.00
-     - 2.73, 0.17
-     - 1.03, 0.02
-     - 4.153, 0.942
-     - 6.629, 0.320
-     - looser
+     - 3.63, 0.47
+     - 1.42, 0.17
+     - 3.253, 1.242
+     - 6.239, 0.470
+     - setup looser; hold looser
    * - ``bist_port``
      - in
      - 5.00, 0.00
-     - 2.97, -0.09
-     - 1.12, -0.08
-     - 3.950, 0.642
-     - 6.549, 0.211
-     - hold tighter
+     - 3.56, 0.31
+     - 1.46, 0.16
+     - 3.360, 1.042
+     - 6.209, 0.451
+     - setup looser; hold looser
    * - ``bist_re``
      - in
      - 5.00, 0.00
-     - 3.01, -0.06
-     - 1.14, -0.06
-     - 3.915, 0.667
-     - 6.530, 0.230
-     - hold tighter
+     - 3.49, 0.30
+     - 1.39, 0.12
+     - 3.435, 1.027
+     - 6.280, 0.410
+     - setup looser; hold looser
    * - ``bist_we``
      - in
      - 5.00, 0.00
-     - 2.96, -0.10
-     - 1.12, -0.08
-     - 3.967, 0.624
-     - 6.551, 0.209
-     - hold tighter
+     - 3.55, 0.29
+     - 1.46, 0.15
+     - 3.377, 1.014
+     - 6.211, 0.439
+     - setup looser; hold looser
    * - ``ctl_busy``
      - out
      - 5.00, 0.00
-     - 3.89, 1.05
-     - 1.48, 0.37
-     - 3.805, 1.466
-     - 6.558, 0.483
-     - looser
+     - 4.98, 1.62
+     - 1.86, 0.57
+     - 2.715, 2.036
+     - 6.178, 0.683
+     - setup about as planned; hold looser
    * - ``ctl_start``
      - in
      - 5.00, 0.00
-     - 3.06, 0.62
-     - 1.17, 0.19
-     - 3.823, 1.394
-     - 6.484, 0.497
-     - looser
+     - 4.51, 1.27
+     - 1.78, 0.49
+     - 2.373, 2.044
+     - 5.874, 0.797
+     - setup looser; hold looser
    * - ``rep_data``
      - in
      - 5.00, 0.00
-     - 2.92, 0.39
-     - 1.12, 0.14
-     - 3.195, 1.082
-     - 6.321, 0.387
-     - looser
+     - 2.98, 0.27
+     - 1.15, 0.12
+     - 3.038, 0.951
+     - 6.274, 0.370
+     - setup looser; hold looser
    * - ``rep_valid``
      - in
      - 5.00, 0.00
-     - 2.37, 0.48
-     - 0.95, 0.22
-     - 4.525, 1.242
-     - 6.743, 0.485
-     - looser
+     - 2.48, 0.49
+     - 0.96, 0.20
+     - 4.415, 1.252
+     - 6.733, 0.465
+     - setup looser; hold looser
    * - ``res_data``
      - out
      - 5.00, 0.00
-     - 5.23, 0.28
-     - 2.20, 0.08
-     - 0.328, 1.466
-     - 5.204, 0.496
-     - setup tighter
+     - 5.24, -0.23
+     - 2.06, -0.15
+     - 0.727, 1.106
+     - 5.395, 0.356
+     - setup tighter; hold tighter
    * - ``res_valid``
      - out
      - 5.00, 0.00
-     - 5.06, 1.76
-     - 2.06, 0.75
-     - 0.037, 4.269
-     - 4.848, 1.802
-     - setup tighter
+     - 4.82, 1.45
+     - 1.90, 0.55
+     - 0.277, 3.959
+     - 5.008, 1.602
+     - setup looser; hold looser
    * - ``rst_n``
      - in
      - 5.00, 0.00
-     - 3.65, 1.39
-     - 1.39, 0.84
-     - 3.203, 2.261
-     - 6.261, 1.164
-     - looser; ``-min`` at slow lowered
+     - 4.95, 1.88
+     - 1.88, 0.80
+     - 1.903, 2.751
+     - 5.771, 1.124
+     - setup about as planned; hold looser
    * - ``scan_en``
      - in
      - 5.00, 0.00
@@ -418,43 +415,43 @@ at slow. All figures are in ns.
    * - ``scan_in``
      - in
      - 5.00, 0.00
-     - 5.77, 0.81
-     - 3.52, 0.30
-     - 0.217, 1.434
-     - 3.833, 0.518
-     - setup tighter
+     - 5.64, 0.85
+     - 3.45, 0.32
+     - 0.392, 1.484
+     - 3.832, 0.548
+     - setup tighter; hold looser
    * - ``scan_out``
      - out
      - 5.00, 0.00
-     - 4.98, 0.58
-     - 3.21, 0.21
-     - 0.506, 1.478
-     - 3.964, 0.512
-     - about as planned
+     - 4.95, 0.50
+     - 3.18, 0.18
+     - 0.598, 1.278
+     - 4.054, 0.432
+     - setup about as planned; hold looser
    * - ``spw_addr``
      - in
      - 5.00, 0.00
-     - 3.16, -0.09
-     - 1.19, -0.08
-     - 3.786, 0.607
-     - 6.563, 0.111
-     - hold tighter
+     - 3.50, -0.04
+     - 1.34, -0.03
+     - 3.405, 0.637
+     - 6.401, 0.151
+     - setup looser; hold tighter
    * - ``spw_data``
      - in
      - 5.00, 0.00
-     - 2.78, -0.30
-     - 1.00, -0.15
-     - 4.196, 0.490
-     - 6.707, 0.102
-     - hold tighter
+     - 2.28, -0.03
+     - 0.92, -0.03
+     - 4.496, 0.535
+     - 6.737, 0.112
+     - setup looser; hold tighter
    * - ``spw_valid``
      - in
      - 5.00, 0.00
-     - 2.94, -0.07
-     - 1.11, -0.07
-     - 3.968, 0.665
-     - 6.639, 0.122
-     - hold tighter
+     - 3.33, -0.01
+     - 1.28, -0.02
+     - 3.578, 0.725
+     - 6.469, 0.172
+     - setup looser; hold tighter
    * - ``test_mode``
      - in
      - 5.00, 0.00
@@ -464,33 +461,38 @@ at slow. All figures are in ns.
      - n/a
      - as planned (case analysis)
 
-Against the plan, the top uses 2.4 to 3.9 ns of the 5.0 ns at slow on most
-groups. It uses more on ``scan_in``, whose top ports are driven 2.12 ns
-after the clock by the top's own budget and then cross about 3.7 ns of
-buffered wire to ``u_slice3``, and on ``res_valid`` and ``res_data``, which
-run 3 mm to the accumulator in the east strip. Its data reaches the slice
-before the reference register's clock on the spectrum write bus and on the
-BIST command bits, so their ``-min`` falls below the planned 0.0 ns. They
-include every group that the flat timing table above flags for hold
-outside.
+The table is written by ``scripts/budget_table.py`` from
+``build/budgets/summary.rst`` and ``build/budgets/check.rst`` of run A4.
+Against the plan, the top leaves 2.3 to 5.0 ns of the 5.0 ns at slow on
+most groups. It takes more on ``scan_in`` (5.64 ns), whose top ports are
+driven 2.12 ns after the clock by the top's own budget and then cross
+buffered wire to the slices, and on ``res_data`` (5.24 ns), which runs 3 mm
+to the accumulator in the east strip. Its data reaches the slice before the
+reference register's clock on the spectrum write bus, so the ``-min`` of
+``spw_valid``, ``spw_addr`` and ``spw_data`` falls below the planned 0.0 ns,
+as it does on the outputs ``bist_fail`` and ``res_data``. The spectrum write
+groups are those that the flat timing table above flags for hold outside.
 
-The slice alone is never above flat timing. The remaining pessimism, the
-flat slack less the slack alone, is at most 0.031 ns for setup. For hold it
-reaches 0.22 ns (``res_valid`` at slow). There the slice's own part of the
-path is longer in flat timing than alone, where ``sg13g2_buf_4`` drives each
-input and the clock pin and 10 fF loads each output in place of the top's
-wires, while the budget must still cover the top's earliest arrival. The
-lowered ``-min`` of ``rst_n`` adds 0.98 ns to its removal check at slow.
-The typical corner has no flat figure to compare with.
+The slice alone is never above flat timing (``make slice-budgets-check``:
+SLICE BUDGET CHECK PASS, no optimistic group). The remaining pessimism, the
+flat slack less the slack alone, is at most 0.030 ns for setup
+(``bist_fail`` at slow). For hold it reaches 0.186 ns (``ctl_busy`` at slow)
+and 0.344 ns on ``rst_n``, whose lowered ``-min`` adds that to its removal
+check at slow. Elsewhere the slice's own part of the path is longer in flat
+timing than alone, where ``sg13g2_buf_4`` drives each input and the clock
+pin and 10 fF loads each output in place of the top's wires, while the
+budget must still cover the top's earliest arrival. The typical corner has
+no flat figure to compare with.
 
 ``make slice-budgets-signoff`` runs ``signoff run
 signoff/mfd_slice_budgets.toml`` on release 1.0's final database with these
 SDC files. Its frozen table keeps every item and routing layer, and starts
 from the DEF that the finish stage wrote beside the database, because
-sign-off refuses a start that is the judged database itself. Run B1 gave
-SIGNOFF PASS (31 checks) with setup +0.037 ns (``res_valid`` at slow) and
-hold +0.046 ns, and no cell added, removed, moved or resized and no net
-rerouted. The report is ``build/signoff/mfd_slice_budgets/report.json``.
+sign-off refuses a start that is the judged database itself. On release
+1.3's budgets (run A4) it gave SIGNOFF PASS (31 checks) with setup
++0.061 ns and hold +0.046 ns, and no cell added, removed, moved or resized
+and no net rerouted (release 1.1's budgets, run B1: setup +0.037 ns at
+``res_valid``). The report is ``build/signoff/mfd_slice_budgets/report.json``.
 
 
 Power
@@ -668,11 +670,10 @@ Hand-off views
 ``make handoff`` collects the views of both levels in ``build/handoff`` from
 the final databases and the sign-off runs' parasitics, and refuses
 parasitics extracted from another final database. The layouts are release
-1.1's: the top after its functional ECO (``build/mfd_top_eco1``,
-*Specification*, Release 1.1) and release 1.0's slice. The Liberty views are
-release 1.2's, which carry each level's own variation (``make views``,
-below), and the top's parasitics come from its sign-off on the slice's new
-views (``signoff/mfd_top_views.toml``).
+1.3's: the top of run A4 and release 1.0's slice, whose database is
+unchanged. The Liberty views carry each level's own variation (``make
+views``, below), and the top's parasitics come from its sign-off on the
+slice's views (``signoff/mfd_top_views.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -753,11 +754,12 @@ and the early copy the smaller slew at the block's driver.
 
 ``make view-check`` times each level on its views against flat timing of
 both levels' netlists and parasitics, at every port bit, in every mode and
-at slow, typical and fast (*Specification*, Release 1.2). In the release run
-R2 neither level's view was optimistic at any port, and the pessimism stayed
-within 0.10 of the level's latest internal clock path plus 0.05 ns: at most
-0.048 ns at the slice (bound 0.246 ns at slow) and 0.113 ns at the top
-(bound 0.504 ns). In run R1 the top's ``scan_out[50]`` read 0.85 ns late
+at slow, typical and fast (*Specification*, Release 1.2). On release 1.3
+(run A4) neither level's view was optimistic at any port, and the pessimism
+stayed within 0.10 of the level's latest internal clock path plus 0.05 ns:
+at most 0.048 ns at the slice (bound 0.246 ns at slow) and 0.113 ns at the
+top (``scan_in[44]``, bound 0.522 ns); release 1.2's run R2 gave 0.048 and
+0.113 ns (bound 0.504 ns). In run R1 the top's ``scan_out[50]`` read 0.85 ns late
 for setup at slow: its early clock-to-output copy, measured with the clock
 latency, stood above the latency-free late copy, and a timer reads the
 later copy for setup. The writer now lowers such early copies to the late
@@ -776,7 +778,7 @@ hand-off (``scripts/sdc_load_check.tcl``). The top's files end with
 cell delays, as the top's sign-off on the slice views does: the slice views
 carry the slice's own variation, and the files' design-wide 5% derates
 would count it twice (-0.224 ns setup at slow in run R2's first hand-off,
-+0.033 ns with it). ``make handoff-selftest`` shows
++0.033 ns with it; +0.025 ns on release 1.3). ``make handoff-selftest`` shows
 that check failing on a renamed port. The SDC files give times in ns and
 capacitances in pF, in a ``set_units`` line.
 
@@ -792,81 +794,73 @@ check pin access at chip level with your router.
 Open items
 ==========
 
-Release 1.3 mends four faults of the AHB-Lite slave (*Specification*,
-Release 1.3) and is not handed off: its new top layout passes the
-project's sign-off and flat timing (run A4, ``runs/a_release_1_3.rst``), but
-``make views``, the view check, the slice budgets as built and ``make
-handoff`` have not run on it.
-The hand-off described below is release 1.2's, from release 1.1's layout,
-whose slave has those faults. The AHB-Lite timing of release 1.3 differs
+Release 1.3 is handed off: the top of run A4, laid out again from the
+mended slave (*Specification*, Release 1.3), and release 1.0's slice, with
+timing views that carry each level's variation, the top signed off on the
+slice views (SIGNOFF PASS, 31 checks, setup +0.025 ns, hold +0.052 ns), the
+slice signed off against the budgets of this top as built (SIGNOFF PASS, 31
+checks), flat timing and the view check passed (``runs/a_release_1_3.rst``).
+``signoff/pending`` is empty. The AHB-Lite timing of release 1.3 differs
 from release 1.2's: the status snapshot arrives one ``hclk`` edge later,
 the MBIST start and the replica FIFO take one ``clk`` edge more, a CTRL or
 MBIST write leaves for the ``clk`` domain at the edge that completes it, one
 ``hclk`` edge later, and the edges of the hold after a reset are those of
-*Interface*.
+*Interface*. Release 1.2 (run R2, ``runs/r2_release_run.rst``), release 1.1
+(run Q4, ``runs/q_release_1_1.rst``) and release 1.0 (run V6,
+``runs/v6_make_signoff.rst``) were signed off at their commits; their slave
+has the faults that release 1.3 mends. To note:
 
-Release 1.2 is handed off: release 1.1's top after its functional ECO and
-release 1.0's slice, with timing views that carry each level's variation,
-the top signed off on the slice views and the slice against the budgets of
-the top as built (run R2, ``runs/r2_release_run.rst``). Release 1.1 was
-signed off in run Q4 of commit 2839ae4 (``runs/q_release_1_1.rst``), and
-again in R2 with the same figures. Release 1.0's two levels and its
-flat run were signed off from one ``make signoff`` of commit 210159d (run
-V6, ``runs/v6_make_signoff.rst``). ``signoff/pending`` lists what release
-1.3's sign-off has not met. To note:
-
-* Release 1.1 changes the AHB-Lite slave alone: IDLE transfers complete
-  with zero wait states during the hold after a reset (*Interface*). A
-  transfer that arrives during the hold is kept and completes at h10 (c+6
-  after ``rst_n`` alone), one edge after a transfer taken at h4. The top's
-  pins, outline, LEF and power grid are release 1.0's.
-* Hold at fast is +0.012 ns at the top's sign-off and in flat timing, on a
-  scan hop inside refinement.
-* Release 1.2's Liberty views carry each level's own variation, and the
-  slice is signed off against the budgets of the top as built. Run R2
-  (``runs/r2_release_run.rst``) signed off releases 1.0, 1.1 and 1.2 in
-  one ``make signoff`` of commit 604518a from a clean clone; the hand-off
-  below was written on its build at commit c54ee06.
+* The top's port delays count from the register nearest the registers'
+  mean clock arrival. At the top's own sign-off the slices and SRAMs are
+  left out of that mean; in flat timing of both levels the slices'
+  registers count, which moved the reference of the ``clk`` inputs 0.156 ns
+  earlier at slow on A4. The top's closing ECO repairs hold on the
+  ``clk``-domain inputs with 0.20 ns for that, so both pass. If you time
+  the block flat with its SDC, expect that shift.
+* The views, the slice budgets and the hand-off of release 1.3 were written
+  step by step on A4's build, each as ``scripts/views.sh`` and ``make
+  handoff`` run it, not by one run of the script: its first run stopped at
+  the top's sign-off on the slice views, whose configuration still named
+  the scan chain's crossing flop of an earlier stitch.
+* The slice's LEF and SPEF name ``c72454c9fb23+changes``: run A2 built the
+  slice's database in a working tree with uncommitted changes. That
+  database and its DEF are byte-identical to release 1.2's (SHA-256
+  db8c0b395f9a9e57 and df9b785c4ac09814, run R2 at 604518a).
+* Hold at fast is +0.052 ns at the top's sign-off, on a scan hop between
+  registers of replica bank 0's read word, and +0.049 ns in flat timing.
 * The slice port budgets that flat timing flags are in the table above;
   flat timing passes on every one of them, and the budgets as built hold
-  them. The budgets that the top leaves
-  each slice port as built, and the slice's sign-off against them, are in
-  Budgets as built.
+  them (Budgets as built).
 
-The hand-off views below come from run R2 (release 1.2): the Liberty
-views, SPEF, GDS and LEF at commit 604518a, the netlists and SDC files from
-the hand-off written again on R2's build at commit c54ee06.
+The hand-off views below come from run A4: written at commit 7cb0754 in a
+clean checkout on A4's build, the top's GDS and SPEF from the closing ECO
+and sign-off at 7c36700, the slice's GDS from d12da26. They were not
+compared with release 1.2's hand-off byte for byte.
 
 .. code-block:: text
 
    file                                    bytes  commit
-   mfd_slice/fast_1p32V_m40C.spef       23341185  604518aad7ff
-   mfd_slice/mfd_slice.func.sdc            81100  c54ee0631d5f
-   mfd_slice/mfd_slice.gds              34501070  604518aad7ff
-   mfd_slice/mfd_slice.lef                 35848  604518aad7ff
-   mfd_slice/mfd_slice.mbist.sdc           81448  c54ee0631d5f
-   mfd_slice/mfd_slice.shift.sdc           81125  c54ee0631d5f
-   mfd_slice/mfd_slice.v                 2842887  c54ee0631d5f
-   mfd_slice/mfd_slice_fast.lib           366487  604518aad7ff
-   mfd_slice/mfd_slice_slow.lib           365967  604518aad7ff
-   mfd_slice/mfd_slice_typ.lib            366179  604518aad7ff
-   mfd_slice/slow_1p08V_125C.spef       23341185  604518aad7ff
-   mfd_slice/typ_1p20V_25C.spef         23341182  604518aad7ff
-   mfd_top/fast_1p32V_m40C.spef         39892399  604518aad7ff
-   mfd_top/mfd_top.func.sdc               185407  c54ee0631d5f
-   mfd_top/mfd_top.gds                  89356998  604518aad7ff
-   mfd_top/mfd_top.lef                     74894  604518aad7ff
-   mfd_top/mfd_top.mbist.sdc              185859  c54ee0631d5f
-   mfd_top/mfd_top.shift.sdc              185531  c54ee0631d5f
-   mfd_top/mfd_top.v                     4026290  c54ee0631d5f
-   mfd_top/mfd_top_fast.lib               842220  604518aad7ff
-   mfd_top/mfd_top_slow.lib               842347  604518aad7ff
-   mfd_top/mfd_top_typ.lib                842187  604518aad7ff
-   mfd_top/slow_1p08V_125C.spef         39892399  604518aad7ff
-   mfd_top/typ_1p20V_25C.spef           39892396  604518aad7ff
-
-None carries "+changes": the runs wrote no tracked file. Against run Q4's
-hand-off, compared by SHA-256: both LEF files and the slice's netlist are
-byte-identical, and the slow SPEF files of both levels differ in their
-``*DATE`` line alone. The GDS files are not byte-identical; the final
-databases they were streamed from are (``runs/r2_release_run.rst``).
+   mfd_slice/fast_1p32V_m40C.spef       23341186  c72454c9fb23+changes
+   mfd_slice/mfd_slice.func.sdc            81100  7cb07544b4e4
+   mfd_slice/mfd_slice.gds              34501070  d12da26c7e7f
+   mfd_slice/mfd_slice.lef                 35848  c72454c9fb23+changes
+   mfd_slice/mfd_slice.mbist.sdc           81448  7cb07544b4e4
+   mfd_slice/mfd_slice.shift.sdc           81125  7cb07544b4e4
+   mfd_slice/mfd_slice.v                 2842887  7cb07544b4e4
+   mfd_slice/mfd_slice_fast.lib           366487  7cb07544b4e4
+   mfd_slice/mfd_slice_slow.lib           365967  7cb07544b4e4
+   mfd_slice/mfd_slice_typ.lib            366179  7cb07544b4e4
+   mfd_slice/slow_1p08V_125C.spef       23341186  c72454c9fb23+changes
+   mfd_slice/typ_1p20V_25C.spef         23341183  c72454c9fb23+changes
+   mfd_top/fast_1p32V_m40C.spef         40124552  7c367000b97f
+   mfd_top/mfd_top.func.sdc               185853  7cb07544b4e4
+   mfd_top/mfd_top.gds                  89684540  7c367000b97f
+   mfd_top/mfd_top.lef                     74894  7cb07544b4e4
+   mfd_top/mfd_top.mbist.sdc              186305  7cb07544b4e4
+   mfd_top/mfd_top.shift.sdc              185977  7cb07544b4e4
+   mfd_top/mfd_top.v                     4195206  7cb07544b4e4
+   mfd_top/mfd_top_fast.lib               843145  7cb07544b4e4
+   mfd_top/mfd_top_slow.lib               843393  7cb07544b4e4
+   mfd_top/mfd_top_typ.lib                843195  7cb07544b4e4
+   mfd_top/slow_1p08V_125C.spef         40124552  7c367000b97f
+   mfd_top/typ_1p20V_25C.spef           40124549  7c367000b97f

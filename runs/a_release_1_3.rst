@@ -343,7 +343,7 @@ commit 0bbdf5d with the documents changed only:
 
 - ``signoff run signoff/mfd_top.toml -j 10 --record``: **SIGNOFF PASS**,
   31 checks (not applicable: frozen, rebuilt, record). Setup +0.031 ns,
-  hold +0.052 ns (slow), 47,222 timed endpoints; routing, drc (without the
+  hold +0.052 ns, 47,222 timed endpoints; routing, drc (without the
   kit's extra rules, over 10,000 cells), lvs, antenna, crossings (13 of
   13), rtl, equiv, gatesim, bench, coverage, mutants 2 of 2, the fault
   ``release_1_1_slave``, clocks, ir and power pass. An earlier run on the
@@ -450,7 +450,9 @@ At commit 7c36700, on A4's layout and the slice's databases of A2:
 
 - ``signoff run signoff/mfd_top.toml -j 10 --record``: **SIGNOFF PASS**,
   31 checks (not applicable: frozen, rebuilt, record), 23 minutes. Setup
-  +0.025 ns, hold +0.052 ns (slow), 47,222 timed endpoints; routing, drc,
+  +0.025 ns at slow, hold +0.052 ns at fast (a scan hop between
+  ``u_bank_xbar.u_rep_bank0.rdata`` registers; +0.103 ns at slow, at
+  replica bank 3's ``A_DIN[28]``), 47,222 timed endpoints; routing, drc,
   lvs, antenna, crossings (13 of 13), rtl, equiv, gatesim, bench,
   coverage, mutants 2 of 2, the fault ``release_1_1_slave``, clocks, ir
   and power pass.
@@ -475,3 +477,44 @@ At commit 7c36700, on A4's layout and the slice's databases of A2:
   its self-test.
 - Layout picture: ``runs/mfd_top_release_1_3.png`` (``make
   mfd_top-final-picture``), A4's.
+
+A4's views and hand-off
+-----------------------
+
+On A4's build, after the sign-off above:
+
+- ``scripts/views.sh`` (THREADS=6): the slice's views were written (86 s);
+  the top's sign-off on them, ``signoff/mfd_top_views.toml``, failed on two
+  checks: crossings, whose entry for the scan chain that ends on an hclk
+  flop still named U8's ``data_bin[2]``, and record, whose figures were
+  release 1.1's. The script was stopped there.
+- 8fe3f93: the entry names ``data_bin[7]``, as ``signoff/mfd_top.toml``
+  does. ``signoff run signoff/mfd_top_views.toml -j 8 --record``:
+  **SIGNOFF PASS**, 31 checks, frozen and goals pass (nothing added,
+  removed, moved or rerouted), setup +0.025 ns, hold +0.052 ns.
+- The script's remaining steps, each run by hand as the script runs it:
+  ``make mfd_top-views``; ``make slice-budgets`` (405 s), which found the
+  committed budgets to differ from the new measurement; eb866bc commits
+  the measurement as ``flow/handoff/mfd_slice.built_budgets.tcl`` and its
+  port entries in ``signoff/mfd_slice_budgets.toml``, and ``make
+  slice-budgets`` then passes. ``signoff run
+  signoff/mfd_slice_budgets.toml -j 6``: **SIGNOFF PASS**, 31 checks,
+  setup +0.061 ns, hold +0.046 ns, record 17 of 17. ``make
+  slice-budgets-check`` (SLICE BUDGET CHECK PASS, no optimistic group) and
+  ``make slice-budgets-selftest`` pass. ``make view-check``: **VIEW CHECK
+  PASS** in 762 s, slice at most 0.048 ns pessimistic (bound 0.246 ns),
+  top at most 0.113 ns (``scan_in[44]`` setup at slow, bound 0.522 ns).
+  ``make view-check-release-1-1`` (release 1.1's views fail, as they
+  must), ``make view-check-selftest`` and ``make view-writer-selftest``
+  pass.
+- ``make handoff`` and ``make handoff-selftest`` pass. Their first run
+  named uncommitted changes on the views, which had been written in a
+  working tree with the documents above open. The six Liberty views were
+  then written again in a clean checkout of 7cb0754 on the same build,
+  byte-identical to the first ones, and ``make handoff`` and ``make
+  handoff-selftest`` ran again there and pass. The slice's LEF and SPEF
+  still name ``c72454c9fb23+changes``, the commit record of A2's slice
+  database, which is byte-identical to R2's.
+- Integration notes: the flat timing and budget tables are A4's; the
+  budget table is written by ``scripts/budget_table.py`` from
+  ``build/budgets/summary.rst`` and ``build/budgets/check.rst``.

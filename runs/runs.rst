@@ -1011,8 +1011,8 @@ parasitics.
      - sign-off: top SIGNOFF PASS (31); FLAT TIMING PASS in every mode
      - +0.025 (sign-off and flat)
      - 0.000
-     - +0.052 (sign-off); flat +0.046 at slow, +0.049 at fast
+     - +0.052 at fast (sign-off); flat +0.046 at slow, +0.049 at fast
      - 164 (A3's stages)
      - 0 at every step; sign-off routing, drc and lvs pass
-     - the closing ECO at 8 threads gave the same figures and another database
+     - the closing ECO at 8 threads gave the same figures and another database; views, VIEW CHECK PASS, the top on the slice views and the slice on its as-built budgets SIGNOFF PASS (31 each), hand-off at 7cb0754
      - a_release_1_3.rst
