@@ -1709,6 +1709,16 @@ module mfd_tb;
     mbist_wait("mbist rerun", start_cycle, FAIL_LATER, rerun_cycles);
     if (rerun_cycles > cycles + 40 || cycles > rerun_cycles + 40)
       fail($sformatf("MBIST took %0d cycles, then %0d", cycles, rerun_cycles));
+
+    // Run once more with test_mode at 1, where the reset synchronizers pass rst_n through
+    // The slices' collars take part only if their reset follows rst_n, which is high: a bypass
+    // that held them in reset would lose the slices' fail flags.
+    #1.3;
+    test_mode = 1'b1;
+    mbist_start("mbist in test mode", start_cycle);
+    mbist_wait("mbist in test mode", start_cycle, FAIL_LATER, rerun_cycles);
+    #1.3;
+    test_mode = 1'b0;
     test_finished = 1'b1;
   end
 
