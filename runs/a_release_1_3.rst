@@ -518,3 +518,39 @@ On A4's build, after the sign-off above:
 - Integration notes: the flat timing and budget tables are A4's; the
   budget table is written by ``scripts/budget_table.py`` from
   ``build/budgets/summary.rst`` and ``build/budgets/check.rst``.
+
+A4's sign-off again, with the bench's MBIST run in test mode
+------------------------------------------------------------
+
+The top's sign-off left the mutant that holds the slices' reset
+synchronizer output at 0 in test mode (``rtl/reset_sync.sv:24``, survivor
+24). fa8fb55 ends the bench's mbist run with one more MBIST run with
+``test_mode`` at 1: on the design it ends after 20,505 cycles with
+MBIST_FAIL 0x3ffff, as the rerun before it; with that mux stuck at 0 in the
+slice's synchronizer alone (a copy of the RTL built with Verilator as the
+sign-off builds the bench) it reads 0x3f000, the slices' twelve flags lost.
+The mbist run takes 1.2 s. The bench feeds all four sign-off
+configurations, so each ran again on A4's layout at fa8fb55:
+
+- ``signoff run signoff/mfd_slice.toml -j 4 --record``: SIGNOFF PASS, 29
+  checks, figures as recorded; mutants 28 of 30 and 19 of 20.
+- ``signoff run signoff/mfd_slice_budgets.toml -j 3``: SIGNOFF PASS, 31
+  checks.
+- ``signoff run signoff/mfd_top.toml -j 7 --record``: **SIGNOFF PASS**, 31
+  checks, figures as recorded (setup +0.025 ns, hold +0.052 ns); mutants
+  28 of 30 (2 proved equivalent and replaced) and 19 of 20, survivor 24
+  caught by ``test=mbist``.
+- ``signoff run signoff/mfd_top_views.toml -j 5``: SIGNOFF PASS, 32
+  checks, record compared and passed.
+
+The two top runs started only after the slice's: a first start of all four
+together was stopped within a minute, since the top's checks read the
+slice's report, which the slice's run empties first.
+
+Survivor 3 (``u_spec_rx.block_pending`` never reset) was built by hand as a
+register that keeps its value through the reset: the resets run then fails
+at every seed from 1 to 8 ("STATUS after rst_n with a block waiting"). The
+sign-off's mutant instead makes it a plain flop, which reloads 0 at the
+first ``clk`` edge in reset, since the sequencer, held idle in reset, starts
+any pending block; a reset with no ``clk`` edge, which the specification
+does not allow, is the only stimulus that shows it.

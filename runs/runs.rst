@@ -1014,5 +1014,5 @@ parasitics.
      - +0.052 at fast (sign-off); flat +0.046 at slow, +0.049 at fast
      - 164 (A3's stages)
      - 0 at every step; sign-off routing, drc and lvs pass
-     - the closing ECO at 8 threads gave the same figures and another database; views, VIEW CHECK PASS, the top on the slice views and the slice on its as-built budgets SIGNOFF PASS (31 each), hand-off at 7cb0754
+     - the closing ECO at 8 threads gave the same figures and another database; views, VIEW CHECK PASS, the top on the slice views and the slice on its as-built budgets SIGNOFF PASS (31 each), hand-off at 7cb0754; at fa8fb55 (bench: MBIST in test mode) all four sign-offs again PASS, top mutants 28 of 30
      - a_release_1_3.rst
