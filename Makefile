@@ -22,7 +22,7 @@ STAGE_SOURCES_4_1_cts := flow/common/rebuffer.tcl flow/common/hold_count.tcl flo
   flow/common/late_branch.tcl flow/common/clock_lift.tcl flow/common/clock_cells.tcl
 STAGE_SOURCES_4_2_estimate := flow/common/grt_setup.tcl flow/common/extract.tcl
 STAGE_SOURCES_4_3_repair := flow/common/hold_count.tcl
-STAGE_SOURCES_5_1_grt := flow/common/grt_setup.tcl
+STAGE_SOURCES_5_1_grt := flow/common/grt_setup.tcl flow/common/diodes.tcl
 STAGE_SOURCES_5_2_route := flow/common/extract.tcl
 STAGE_SOURCES_5_3_eco := flow/common/grt_setup.tcl flow/common/extract.tcl flow/common/fanout.tcl flow/common/useful_skew.tcl \
   flow/common/clock_cells.tcl
