@@ -7,7 +7,10 @@
 # check_antennas passes. Such a fault follows the routes, so every such net
 # gets an sg13g2_antennanp before global routing, whatever its route:
 #  - beside each signal input of each SRAM and each slice,
-#  - beside each cell input that a slice output drives.
+#  - beside each cell input that a slice output drives,
+#  - in the slice, beside each cell input that one of its input ports drives,
+#    so that the slice's gates are protected from its lower metal up, however
+#    the top joins its pins.
 # A diode beside a pin joins its net on the lower metal there, and from that
 # layer up it protects the gates on both sides of the macro's edge.
 
@@ -32,17 +35,63 @@ proc diode_beside_pin {iterm} {
   return [list $x $y]
 }
 
-# Insert the diodes and legalise them
-# Returns the counts by kind.
-proc insert_edge_diodes {} {
+# Diode sites beside each cell input on a net, one for each cell
+# placed: dict of the net and cell pairs served so far, in the caller's frame
+proc diode_beside_loads {net placed_name} {
+  upvar $placed_name placed
+  set sites {}
+  foreach load [$net getITerms] {
+    set cell [$load getInst]
+    if {[$load getIoType] ne "INPUT" || [[$cell getMaster] isBlock]
+        || [[$cell getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    if {[dict exists $placed [$net getName],[$cell getName]]} {
+      continue
+    }
+    dict set placed [$net getName],[$cell getName] 1
+    set box [$cell getBBox]
+    lappend sites [list [$box xMin] [$box yMin]]
+  }
+  return $sites
+}
+
+proc add_diodes {net sites} {
+  global diode_index
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   if {$diode eq "NULL"} {
     error "no sg13g2_antennanp in the libraries"
   }
-  set counts [dict create sram_inputs 0 slice_inputs 0 slice_loads 0]
+  foreach site $sites {
+    set inst [odb::dbInst_create $block $diode edge_diode_$diode_index]
+    incr diode_index
+    $inst setLocation {*}$site
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+  }
+}
+
+# Insert the diodes and legalise them
+# port_loads: 1 where the level is itself hardened (the slice)
+# Returns the counts by kind.
+proc insert_edge_diodes {port_loads} {
+  global diode_index
+  set block [ord::get_db_block]
+  set counts [dict create sram_inputs 0 slice_inputs 0 slice_loads 0 port_loads 0]
   set placed {}
-  set index 0
+  set diode_index 0
+  if {$port_loads} {
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set sites [diode_beside_loads $net placed]
+      dict incr counts port_loads [llength $sites]
+      add_diodes $net $sites
+    }
+  }
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match RM_IHPSG13_* $master_name]} {
@@ -57,34 +106,13 @@ proc insert_edge_diodes {} {
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
-      set sites {}
       if {[$iterm getIoType] eq "INPUT"} {
-        lappend sites [diode_beside_pin $iterm]
+        add_diodes $net [list [diode_beside_pin $iterm]]
         dict incr counts ${kind}_inputs
       } elseif {[$iterm getIoType] eq "OUTPUT" && $kind eq "slice"} {
-        foreach load [$net getITerms] {
-          set cell [$load getInst]
-          if {[$load getIoType] ne "INPUT" || [[$cell getMaster] isBlock]
-              || [[$cell getMaster] getName] eq "sg13g2_antennanp"} {
-            continue
-          }
-          # One diode serves every input of a cell on the net
-          if {[dict exists $placed [$net getName],[$cell getName]]} {
-            continue
-          }
-          dict set placed [$net getName],[$cell getName] 1
-          set box [$cell getBBox]
-          lappend sites [list [$box xMin] [$box yMin]]
-          dict incr counts slice_loads
-        }
-      }
-      foreach site $sites {
-        set name edge_diode_$index
-        incr index
-        set inst_new [odb::dbInst_create $block $diode $name]
-        $inst_new setLocation {*}$site
-        $inst_new setPlacementStatus PLACED
-        [$inst_new findITerm A] connect $net
+        set sites [diode_beside_loads $net placed]
+        dict incr counts slice_loads [llength $sites]
+        add_diodes $net $sites
       }
     }
   }

@@ -5,10 +5,11 @@ source $flow_dir/common/grt_setup.tcl
 source $flow_dir/common/diodes.tcl
 
 # Diodes at the macros' edges (diodes.tcl)
-set diode_counts [insert_edge_diodes]
+set diode_counts [insert_edge_diodes [expr {$level eq "mfd_slice"}]]
 puts "== edge diodes: [dict get $diode_counts sram_inputs] beside SRAM inputs,\
   [dict get $diode_counts slice_inputs] beside slice inputs,\
-  [dict get $diode_counts slice_loads] beside cells that a slice drives"
+  [dict get $diode_counts slice_loads] beside cells that a slice drives,\
+  [dict get $diode_counts port_loads] beside cells that an input port drives"
 check_placement -verbose
 
 # Route
