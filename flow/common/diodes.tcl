@@ -8,9 +8,10 @@
 # gets an sg13g2_antennanp before global routing, whatever its route:
 #  - beside each signal input of each SRAM and each slice,
 #  - beside each cell input that a slice output drives,
-#  - in the slice, beside each cell input that one of its input ports drives,
-#    so that the slice's gates are protected from its lower metal up, however
-#    the top joins its pins.
+#  - beside each cell input that an input port of the level drives, since
+#    each level is hardened for the one above: its gates behind a pin are
+#    then protected from its lower metal up, however the level above joins
+#    the pin.
 # A diode beside a pin joins its net on the lower metal there, and from that
 # layer up it protects the gates on both sides of the macro's edge.
 
@@ -73,24 +74,21 @@ proc add_diodes {net sites} {
 }
 
 # Insert the diodes and legalise them
-# port_loads: 1 where the level is itself hardened (the slice)
 # Returns the counts by kind.
-proc insert_edge_diodes {port_loads} {
+proc insert_edge_diodes {} {
   global diode_index
   set block [ord::get_db_block]
   set counts [dict create sram_inputs 0 slice_inputs 0 slice_loads 0 port_loads 0]
   set placed {}
   set diode_index 0
-  if {$port_loads} {
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-      }
-      set sites [diode_beside_loads $net placed]
-      dict incr counts port_loads [llength $sites]
-      add_diodes $net $sites
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
     }
+    set sites [diode_beside_loads $net placed]
+    dict incr counts port_loads [llength $sites]
+    add_diodes $net $sites
   }
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]

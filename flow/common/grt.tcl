@@ -5,7 +5,7 @@ source $flow_dir/common/grt_setup.tcl
 source $flow_dir/common/diodes.tcl
 
 # Diodes at the macros' edges (diodes.tcl)
-set diode_counts [insert_edge_diodes [expr {$level eq "mfd_slice"}]]
+set diode_counts [insert_edge_diodes]
 puts "== edge diodes: [dict get $diode_counts sram_inputs] beside SRAM inputs,\
   [dict get $diode_counts slice_inputs] beside slice inputs,\
   [dict get $diode_counts slice_loads] beside cells that a slice drives,\
