@@ -791,6 +791,17 @@ corner.
 that built it. The top's LEF blocks every layer over its whole outline, so
 check pin access at chip level with your router.
 
+Neither LEF carries antenna values, so a router's antenna check sees no gate
+behind an input pin and no metal inside the block. Each level has a diode
+(``sg13g2_antennanp``) beside each cell that one of its input ports drives,
+which protects its gates from its own lower metal up, however the level
+above joins the pin; the top also has one beside each slice input, each SRAM
+input and each cell that a slice output drives (``flow/common/diodes.tcl``).
+At chip level, put a diode beside each cell that an output of ``mfd_top``
+drives, and check antennas on the merged GDS with a rule that counts a
+driver or diode only from the metal that joins it, as ``make
+mfd_top-antenna`` does on the block.
+
 Open items
 ==========
 

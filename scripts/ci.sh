@@ -14,6 +14,7 @@ step cases_current make cases-check
 step twiddle_current make twiddle-check
 step documents make doc-check
 step view_writer_fails_on_bad_input make view-writer-selftest
+step antenna_fails_on_bad_input make antenna-selftest
 step view_signoff_configurations bash -c 'signoff validate signoff/mfd_top_views.toml && signoff validate signoff/mfd_slice_budgets.toml'
 
 # Function checks and the slice flow side by side

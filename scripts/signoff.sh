@@ -31,10 +31,13 @@ wait_step signoff_slice $signoff_slice
 # Check the top's committed supply points against its grid
 step power_sources_current make power-sources-check
 
-# Sign the top off while the RTL checks run
+# Sign the top off while the RTL checks and the layouts' antenna check run
 echo "$STEP_PREFIX: start signoff_top"
 verdict signoff/mfd_top.toml -j 8 --record > "$LOGS/signoff_top.log" 2>&1 &
 signoff_top=$!
+step slice_antenna make THREADS=4 mfd_slice-antenna
+step top_antenna make THREADS=4 mfd_top-antenna
+step antenna_fails_on_bad_input make antenna-selftest
 step replica_latency make replica-latency
 step reset_crossing make reset-crossing
 step reset_crossing_fails_on_release_1_1 make reset-crossing-selftest
