@@ -2,18 +2,18 @@ name,figure,value
 mfd_slice,bench_block_cycles,41814
 mfd_slice,bench_mbist_cycles,20513
 mfd_slice,bench_scale_cycles,5142
-mfd_slice,cell_area_um2,390401
+mfd_slice,cell_area_um2,395991
 mfd_slice,core_area_um2,1.49201e+06
 mfd_slice,die_area_um2,1.52205e+06
 mfd_slice,excepted_endpoints,0
 mfd_slice,exceptions,7
-mfd_slice,hold_slack_ns,0.046044
+mfd_slice,hold_slack_ns,0.043797
 mfd_slice,period_ns,8.474
-mfd_slice,power_mw,34.6513
-mfd_slice,setup_slack_ns,0.061389
+mfd_slice,power_mw,34.7821
+mfd_slice,setup_slack_ns,0.056685
 mfd_slice,synth_cells,28255
 mfd_slice,timed_endpoints,18675
-mfd_slice,wire_length_um,1.3903e+06
+mfd_slice,wire_length_um,1.40341e+06
 mfd_slice_budgets,bench_block_cycles,41814
 mfd_slice_budgets,bench_mbist_cycles,20506
 mfd_slice_budgets,bench_scale_cycles,5142
