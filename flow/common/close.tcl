@@ -368,8 +368,13 @@ proc offer_early_launch {} {
       if {![llength $paths]} {
         error "no path to [lindex $miss 0]"
       }
-      set inst [[sta::sta_to_db_pin [get_property [lindex $paths 0] startpoint]] getInst]
-      if {$inst eq "NULL" || ![clock_is_register $inst] || [dict exists $tried [$inst getName]]
+      # A path from a port has no register to move
+      set start [sta::sta_to_db_pin [get_property [lindex $paths 0] startpoint]]
+      if {$start eq "NULL"} {
+        continue
+      }
+      set inst [$start getInst]
+      if {![clock_is_register $inst] || [dict exists $tried [$inst getName]]
           || ([dict exists $launched [$inst getName]] && [dict get $launched [$inst getName]] >= 2)} {
         continue
       }
