@@ -1016,3 +1016,14 @@ parasitics.
      - 0 at every step; sign-off routing, drc and lvs pass
      - the closing ECO at 8 threads gave the same figures and another database; views, VIEW CHECK PASS, the top on the slice views and the slice on its as-built budgets SIGNOFF PASS (31 each), hand-off at 7cb0754; at fa8fb55 (bench: MBIST in test mode) all four sign-offs again PASS, top mutants 28 of 30
      - a_release_1_3.rst
+   * - F1
+     - 9ddc615 (stages to the repair), bd2891b (slice; top to the finish), bf0e090 (the top's closing ECO); empty build folder, ``make`` at 8 threads, ``signoff run`` on both levels, flat timing, the antenna check and the own checks
+     - both
+     - slice: SIGNOFF PASS (29); top: SIGNOFF FAIL on setup alone (30 of 31 pass); antenna check PASS on both GDS
+     - slice +0.057 (sign-off); top -0.0013 (sign-off), flat -0.001
+     - top -0.0013
+     - slice +0.044; top +0.053 at fast (sign-off); flat +0.044 at slow, +0.053 at fast
+     - slice 4 (CUGR); top 217
+     - 0 at every final stage; top's ECO rounds 0 after each
+     - slice 395,991 um2 of cells, utilization 52.1% (target 52%); 888 edge diodes in the slice, 2,645 at the top
+     - f1_antenna_diodes.rst

@@ -32,19 +32,19 @@ mfd_slice_budgets,wire_length_um,1.3903e+06
 mfd_top,bench_block_cycles,41814
 mfd_top,bench_mbist_cycles,20513
 mfd_top,bench_scale_cycles,5142
-mfd_top,cell_area_um2,681487
+mfd_top,cell_area_um2,702639
 mfd_top,core_area_um2,1.02471e+07
 mfd_top,die_area_um2,1.05023e+07
-mfd_top,excepted_endpoints,9744
+mfd_top,excepted_endpoints,9762
 mfd_top,exceptions,13
-mfd_top,hold_slack_ns,0.051989
+mfd_top,hold_slack_ns,0.052772
 mfd_top,max_delays_ns,48.474
 mfd_top,period_ns,8.474
-mfd_top,power_mw,186.24
-mfd_top,setup_slack_ns,0.024631
+mfd_top,power_mw,187.086
+mfd_top,setup_slack_ns,-0.001251
 mfd_top,synth_cells,18281
-mfd_top,timed_endpoints,47222
-mfd_top,wire_length_um,4.05267e+06
+mfd_top,timed_endpoints,47231
+mfd_top,wire_length_um,4.12889e+06
 mfd_top_eco1,bench_block_cycles,41814
 mfd_top_eco1,bench_mbist_cycles,20506
 mfd_top_eco1,bench_scale_cycles,5142
