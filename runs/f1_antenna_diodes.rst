@@ -169,8 +169,24 @@ Targets of the final layouts: ``make mfd_slice-targets-final`` **fails** on
 utilization, 52.1% of the core against 52.0%; the diodes add about
 4,800 um2 to the slice (cell area 395,991 um2 at sign-off, A2: 390,401).
 Every other target of the slice passes. ``make mfd_top-targets-final``
-passes. Scan shift, reset X, off-grid and MBIST checks on F1's final
-netlists: not run at this record's commit.
+passes. On F1's final netlists and GDS: ``make scan-shift`` SCAN SHIFT
+PASS (60 chains, longest 409 flops), ``make reset-xcheck`` RESET XCHECK
+PASS, ``make offgrid-check`` PASS, ``make mbist-gate`` MBIST GATE PASS (clean
+and each planted fault, 20,510 cycles), each run with ``make -o`` on the
+final databases so that nothing was rebuilt.
+
+F2: scratch trial of the closing ECO's rounds
+=============================================
+
+A scratch run of the closing ECO on F1's finished database (output outside
+the build folder, not committed) read the worst slack at four decimals and
+gave the rounds on the extracted wires the stage's sizing and pin swaps
+before the early launch. Its first part repeated F1's (-0.0455 ns read
+there). Its first round sized cells and routed 91 nets again, and the flow
+then read -0.0245 ns: worse than F1's round with the early launch alone
+(-0.00 in the flow, -0.0013 ns at sign-off). Its second round left -0.03 ns
+(TNS -0.04) in the flow. The change was not
+kept.
 
 Open
 ====
@@ -178,7 +194,8 @@ Open
 * The top's setup miss (0.0013 ns) and the slice's utilization (52.1%) are
   listed in ``signoff/pending``.
 * The closing ECO reads the worst slack at two decimals; with four it
-  would have run its second round on the extracted wires. That change was
-  not run to the end in this session.
+  would have run its second round on the extracted wires. With sizing in
+  those rounds as well (F2) the miss grew, so neither change was kept; an
+  ECO on the routed database aimed at the one path is the next step.
 * Not run on F1: ``scripts/views.sh`` past the slice's Liberty views,
   ``make handoff``, and ``make signoff`` from a clean clone.
