@@ -31,6 +31,9 @@ STAGE_SOURCES_mfd_top_5_3_eco := flow/mfd_top/eco_margins.tcl
 STAGE_SOURCES_5_4_finish := flow/common/grt_setup.tcl flow/common/extract.tcl
 STAGE_SOURCES_5_5_close := flow/common/grt_setup.tcl flow/common/extract.tcl flow/common/clock_cells.tcl flow/common/useful_skew.tcl
 STAGE_SOURCES_mfd_top_5_5_close := flow/mfd_top/eco_margins.tcl flow/mfd_top/port_margins.tcl
+STAGE_SOURCES_5_6_mend := flow/common/grt_setup.tcl flow/common/extract.tcl
+STAGE_SOURCES_mfd_slice_5_6_mend := flow/mfd_slice/targets.tcl
+STAGE_SOURCES_mfd_top_5_6_mend := flow/mfd_top/targets.tcl
 
 COMMON := flow/common/open.tcl flow/common/open_built.tcl flow/common/save.tcl flow/common/tracks.tcl flow/sdc/margins.tcl
 
@@ -172,12 +175,15 @@ $(1)-picture: $(BUILD)/$(1)/placed.png
 $(1)-final-picture: $(BUILD)/$(1)/final.png
 endef
 
-# Last stage by level
+# Last stages by level
 # The top's closing ECO (5_5_close) repairs the last setup misses and
-# routing violations that its ECO and finish stages leave. The slice meets
-# sign-off from its finish stage, and its layout stays as it is.
-mfd_slice_LAST_STAGE := 5_4_finish
-mfd_top_LAST_STAGE := 5_5_close
+# routing violations that its ECO and finish stages leave. The mending ECO
+# (5_6_mend) resizes cells in place for what each level still misses: setup
+# after the top's closing ECO, utilization after the slice's finish stage.
+mfd_slice_MEND_INPUT := 5_4_finish
+mfd_top_MEND_INPUT := 5_5_close
+mfd_slice_LAST_STAGE := 5_6_mend
+mfd_top_LAST_STAGE := 5_6_mend
 
 # Final database and GDS
 # The GDS merges the kit's cell and SRAM layouts, and at the top the slice's
@@ -232,6 +238,7 @@ $(call stage_rules,$(1),5_2_route,flow/common/route.tcl,$(BUILD)/$(1)/5_1_grt.od
 $(call stage_rules,$(1),5_3_eco,flow/common/eco.tcl,$(BUILD)/$(1)/5_2_route.odb,$($(1)_VIEWS))
 $(call stage_rules,$(1),5_4_finish,flow/common/finish.tcl,$(BUILD)/$(1)/5_3_eco.odb,$($(1)_VIEWS))
 $(call stage_rules,$(1),5_5_close,flow/common/close.tcl,$(BUILD)/$(1)/5_4_finish.odb,$($(1)_VIEWS))
+$(call stage_rules,$(1),5_6_mend,flow/common/mend.tcl,$(BUILD)/$(1)/$($(1)_MEND_INPUT).odb,$($(1)_VIEWS))
 $(call final_rules,$(1))
 $(call check_rules,$(1))
 $(call picture_rules,$(1))
@@ -242,7 +249,7 @@ $(1)-targets: $(BUILD)/$(1)/3_3_resize.odb flow/common/targets.tcl flow/$(1)/tar
 	  $(OPENROAD) flow/common/targets.tcl 2>&1 | tee $(BUILD)/$(1)/targets.log | grep -v '^\(OpenROAD\|Features\|This program\|Components\)'
 
 .PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-pins $(1)-place $(1)-resize $(1)
-.PHONY: $(1)-stitch $(1)-cts $(1)-estimate $(1)-repair $(1)-grt $(1)-route $(1)-eco $(1)-finish $(1)-close $(1)-final
+.PHONY: $(1)-stitch $(1)-cts $(1)-estimate $(1)-repair $(1)-grt $(1)-route $(1)-eco $(1)-finish $(1)-close $(1)-mend $(1)-final
 $(1)-stitch: $(BUILD)/$(1)/3_4_stitch.odb
 $(1)-cts: $(BUILD)/$(1)/4_1_cts.odb
 $(1)-estimate: $(BUILD)/$(1)/4_2_estimate.odb
@@ -252,6 +259,7 @@ $(1)-route: $(BUILD)/$(1)/5_2_route.odb
 $(1)-eco: $(BUILD)/$(1)/5_3_eco.odb
 $(1)-finish: $(BUILD)/$(1)/5_4_finish.odb
 $(1)-close: $(BUILD)/$(1)/5_5_close.odb
+$(1)-mend: $(BUILD)/$(1)/5_6_mend.odb
 $(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 $(1)-floorplan: $(BUILD)/$(1)/2_1_floorplan.odb
 $(1)-scan: $(BUILD)/$(1)/2_2_scan.odb

@@ -487,7 +487,7 @@ no flat figure to compare with.
 ``make slice-budgets-signoff`` runs ``signoff run
 signoff/mfd_slice_budgets.toml`` on release 1.0's final database with these
 SDC files. Its frozen table keeps every item and routing layer, and starts
-from the DEF that the finish stage wrote beside the database, because
+from the DEF that the last stage wrote beside the database, because
 sign-off refuses a start that is the judged database itself. On release
 1.3's budgets (run A4) it gave SIGNOFF PASS (31 checks) with setup
 +0.061 ns and hold +0.046 ns, and no cell added, removed, moved or resized
