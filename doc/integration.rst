@@ -809,10 +809,12 @@ The hand-off below is run A4's, and A4's merged top GDS breaks the kit's
 antenna rule on two nets into slice 3 (``ctl_start`` at a ratio of 280 and
 ``rep_valid`` at 224 on Metal4, against 200). Run F1
 (``runs/f1_antenna_diodes.rst``) lays both levels out again with the edge
-diodes described in Hand-off views; the antenna check passes on
-both of its GDS, but its top misses setup by 0.0013 ns at one endpoint, and
-no views, budgets or hand-off have been written from it. Until they are,
-take this hand-off's timing and budgets as release 1.3's and not its GDS.
+diodes described in Hand-off views, and run F3
+(``runs/f3_mending_eco.rst``) mends F1's top setup miss and slice
+utilization by resizing cells in place. The antenna check passes on both of
+F3's GDS, and its top and slice pass sign-off and flat timing; no views, budgets or hand-off have been
+written from it. Until they are, take this hand-off's timing and budgets as
+release 1.3's and not its GDS.
 
 Release 1.3 is handed off: the top of run A4, laid out again from the
 mended slave (*Specification*, Release 1.3), and release 1.0's slice, with

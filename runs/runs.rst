@@ -1027,3 +1027,25 @@ parasitics.
      - 0 at every final stage; top's ECO rounds 0 after each
      - slice 395,991 um2 of cells, utilization 52.1% (target 52%); 888 edge diodes in the slice, 2,645 at the top
      - f1_antenna_diodes.rst
+   * - F3a
+     - scratch, on F1's closed top; not kept
+     - mfd_top
+     - mending ECO, first version: a buffer that fed only another buffer removed
+     - +0.028 on the old wires, -0.0026 once routed (flow)
+     - n/a
+     - +0.053
+     - n/a
+     - 0
+     - ``rebuffer6455`` removed; the merged net's new wire slowed its side branch
+     - f3_mending_eco.rst
+   * - F3
+     - 2eba1d0; F1's build folder, ``make`` at 8 threads (the top's stages to its closing ECO held at F1's with ``-o``), ``signoff run`` on both levels, flat timing, the antenna check and the own checks
+     - both
+     - slice: SIGNOFF PASS (29); top: SIGNOFF PASS (31 checks); antenna check PASS on both GDS
+     - slice +0.050 (sign-off); top +0.025 ns (sign-off), flat +0.025 ns
+     - 0.000
+     - slice +0.043; top +0.053 ns at fast (sign-off); flat +0.043 ns at slow and +0.053 ns at fast
+     - F1's
+     - 0 after each mending ECO
+     - slice 394,472 um2 of cells, utilization 51.98% (395 gates one drive smaller, 1,540 um2); top 2 cells resized
+     - f3_mending_eco.rst

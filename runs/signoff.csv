@@ -2,18 +2,18 @@ name,figure,value
 mfd_slice,bench_block_cycles,41814
 mfd_slice,bench_mbist_cycles,20513
 mfd_slice,bench_scale_cycles,5142
-mfd_slice,cell_area_um2,395991
+mfd_slice,cell_area_um2,394472
 mfd_slice,core_area_um2,1.49201e+06
 mfd_slice,die_area_um2,1.52205e+06
 mfd_slice,excepted_endpoints,0
 mfd_slice,exceptions,7
-mfd_slice,hold_slack_ns,0.043797
+mfd_slice,hold_slack_ns,0.042594
 mfd_slice,period_ns,8.474
-mfd_slice,power_mw,34.7821
-mfd_slice,setup_slack_ns,0.056685
+mfd_slice,power_mw,34.736
+mfd_slice,setup_slack_ns,0.049988
 mfd_slice,synth_cells,28255
 mfd_slice,timed_endpoints,18675
-mfd_slice,wire_length_um,1.40341e+06
+mfd_slice,wire_length_um,1.40346e+06
 mfd_slice_budgets,bench_block_cycles,41814
 mfd_slice_budgets,bench_mbist_cycles,20506
 mfd_slice_budgets,bench_scale_cycles,5142
@@ -32,7 +32,7 @@ mfd_slice_budgets,wire_length_um,1.3903e+06
 mfd_top,bench_block_cycles,41814
 mfd_top,bench_mbist_cycles,20513
 mfd_top,bench_scale_cycles,5142
-mfd_top,cell_area_um2,702639
+mfd_top,cell_area_um2,702632
 mfd_top,core_area_um2,1.02471e+07
 mfd_top,die_area_um2,1.05023e+07
 mfd_top,excepted_endpoints,9762
@@ -40,8 +40,8 @@ mfd_top,exceptions,13
 mfd_top,hold_slack_ns,0.052772
 mfd_top,max_delays_ns,48.474
 mfd_top,period_ns,8.474
-mfd_top,power_mw,187.086
-mfd_top,setup_slack_ns,-0.001251
+mfd_top,power_mw,186.902
+mfd_top,setup_slack_ns,0.02541
 mfd_top,synth_cells,18281
 mfd_top,timed_endpoints,47231
 mfd_top,wire_length_um,4.12889e+06
