@@ -68,7 +68,10 @@ and every check below read the new ones.
      - Result (extracted)
    * - slice
      - setup +0.0565 ns, hold +0.0438 ns; utilization 52.078%
-     - 395 gates one drive smaller (1,540 um2); 1,041 nets routed again,
+     - 395 gates one drive smaller (1,519 um2: 396 downsized, one put back
+       when its pins went over a slew or capacitance limit; the stage's log
+       prints 1,540, counting the one put back the wrong way round);
+       1,041 nets routed again,
        964 violations after the first iteration, 0 after the sixth; no
        antenna repair; no cell moved
      - setup +0.0498 ns, hold +0.0426 ns; utilization 51.976%

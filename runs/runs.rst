@@ -1047,5 +1047,5 @@ parasitics.
      - slice +0.043; top +0.053 ns at fast (sign-off); flat +0.043 ns at slow and +0.053 ns at fast
      - F1's
      - 0 after each mending ECO
-     - slice 394,472 um2 of cells, utilization 51.98% (395 gates one drive smaller, 1,540 um2); top 2 cells resized
+     - slice 394,472 um2 of cells, utilization 51.98% (395 gates one drive smaller, 1,519 um2); top 2 cells resized
      - f3_mending_eco.rst

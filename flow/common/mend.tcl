@@ -241,9 +241,9 @@ if {[info exists max_utilization_pct]} {
       }
       set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
       if {[dict exists $resized [$inst getName]]} {
-        set saved [expr {$saved - [master_area [$inst getMaster]]}]
+        set smaller [$inst getMaster]
         replace_cell [$inst getName] [dict get $resized [$inst getName]]
-        set saved [expr {$saved + [master_area [$inst getMaster]]}]
+        set saved [expr {$saved - ([master_area [$inst getMaster]] - [master_area $smaller])}]
         dict unset resized [$inst getName]
         incr count -1
       }
