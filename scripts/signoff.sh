@@ -18,33 +18,39 @@ top_placement=$!
 step slice_layout make THREADS=$THREADS mfd_slice-final mfd_slice-abstract
 wait_step top_placement $top_placement
 
-# Run the sign-off command on each level
-# Each run records its figures in runs/signoff.csv. The slice is signed off
-# while the top is routed, and before the top's run, which takes the slice's
-# drc and lvs from it.
-echo "$STEP_PREFIX: start signoff_slice"
-verdict signoff/mfd_slice.toml -j 6 --record > "$LOGS/signoff_slice.log" 2>&1 &
-signoff_slice=$!
+# Sign the slice off while the top is routed
+# The top's run takes the slice's drc and lvs from it. The slice's antenna
+# check and the RTL checks follow in the same chain.
+(
+  step signoff_slice verdict signoff/mfd_slice.toml -j 6 --record
+  step slice_antenna make THREADS=4 mfd_slice-antenna
+  step antenna_fails_on_bad_input make antenna-selftest
+  step replica_latency make replica-latency
+  step reset_crossing make reset-crossing
+  step reset_crossing_fails_on_release_1_1 make reset-crossing-selftest
+  summary
+) &
+slice_checks=$!
 step top_layout make THREADS=$THREADS mfd_top-final
-wait_step signoff_slice $signoff_slice
+wait_step slice_checks $slice_checks
 
 # Check the top's committed supply points against its grid
 step power_sources_current make power-sources-check
 
-# Sign the top off while the RTL checks and the layouts' antenna check run
-echo "$STEP_PREFIX: start signoff_top"
-verdict signoff/mfd_top.toml -j 8 --record > "$LOGS/signoff_top.log" 2>&1 &
-signoff_top=$!
-step slice_antenna make THREADS=4 mfd_slice-antenna
-step top_antenna make THREADS=4 mfd_top-antenna
-step antenna_fails_on_bad_input make antenna-selftest
-step replica_latency make replica-latency
-step reset_crossing make reset-crossing
-step reset_crossing_fails_on_release_1_1 make reset-crossing-selftest
-wait_step signoff_top $signoff_top
+# Sign the top off and write the timing views side by side
+# Each chain records its own steps. The views' sign-off of the top and the
+# slice's budgets are the longest part; the layout checks run beside both.
+(
+  step signoff_top verdict signoff/mfd_top.toml -j 6 --record
+  step flat_timing make flat-timing
+  summary
+) &
+top_checks=$!
+VIEW_JOBS=6 scripts/views.sh &
+views=$!
 
 # Run the project's own checks on the final layouts
-step flat_timing make flat-timing
+step top_antenna make THREADS=4 mfd_top-antenna
 step slice_targets make THREADS=$THREADS mfd_slice-targets-final
 step top_targets make THREADS=$THREADS mfd_top-targets-final
 step scan_shift make scan-shift
@@ -52,8 +58,7 @@ step mbist_gate make mbist-gate
 step reset_xcheck make reset-xcheck
 step top_offgrid make offgrid-check
 step top_offgrid_fails_on_bad_input make offgrid-selftest
-
-# Write and check the timing views (release 1.2's procedure)
-step views scripts/views.sh
+wait_step top_checks $top_checks
+wait_step views $views
 
 summary

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+VIEW_JOBS=${VIEW_JOBS:-10}
 LOGS=build/views/logs
 mkdir -p "$LOGS"
 STEP_PREFIX=views
@@ -21,7 +22,7 @@ done
 
 # Sign the top off on the slice's new views
 step slice_views make -j 3 mfd_slice-views
-step top_signoff verdict signoff/mfd_top_views.toml -j 10
+step top_signoff verdict signoff/mfd_top_views.toml -j $VIEW_JOBS
 
 # Measure the slice's budgets as built and sign it off against them
 # The top's views are written meanwhile.
