@@ -22,16 +22,28 @@ done
 
 # Sign the top off on the slice's new views
 step slice_views make -j 3 mfd_slice-views
-step top_signoff verdict signoff/mfd_top_views.toml -j $VIEW_JOBS
+step top_signoff verdict signoff/mfd_top_views.toml -j $VIEW_JOBS --record
 
 # Measure the slice's budgets as built and sign it off against them
 # The top's views are written meanwhile.
 make -j 3 mfd_top-views > "$LOGS/top_views.log" 2>&1 &
 top_views=$!
+failed_before=$failed
 step slice_budgets_current make slice-budgets
-step slice_budgets_signoff verdict signoff/mfd_slice_budgets.toml -j 6
-step slice_budgets_check make slice-budgets-check
-step slice_budgets_check_fails_on_bad_input make slice-budgets-selftest
+if [ $failed -eq $failed_before ]; then
+  step slice_budgets_signoff verdict signoff/mfd_slice_budgets.toml -j 6 --record
+  step slice_budgets_check make slice-budgets-check
+  step slice_budgets_check_fails_on_bad_input make slice-budgets-selftest
+else
+  # Leave out the steps that read the committed budgets
+  # They would judge the slice against budgets that this top no longer
+  # leaves. Commit the measurement in build/budgets first, then run them.
+  for name in slice_budgets_signoff slice_budgets_check slice_budgets_check_fails_on_bad_input; do
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "$STEP_PREFIX: FAIL  $name, not run: the committed budgets differ from their measurement"
+  done
+fi
 wait_step top_views $top_views
 
 # Check both levels' views against flat timing
