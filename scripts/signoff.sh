@@ -19,10 +19,15 @@ step slice_layout make THREADS=$THREADS mfd_slice-final mfd_slice-abstract
 wait_step top_placement $top_placement
 
 # Sign the slice off while the top is routed
-# The top's run takes the slice's drc and lvs from it. The slice's antenna
-# check and the RTL checks follow in the same chain.
+# The top's run takes the slice's drc and lvs from it. The slice's views and
+# budgets' sign-off, its antenna check and the RTL checks follow in the same
+# chain, which counts its own steps.
 (
+  passed=0
+  failed=0
+  failures=()
   step signoff_slice verdict signoff/mfd_slice.toml -j 6 --record
+  step views_slice scripts/views.sh slice
   step slice_antenna make THREADS=4 mfd_slice-antenna
   step antenna_fails_on_bad_input make antenna-selftest
   step replica_latency make replica-latency
@@ -38,15 +43,18 @@ wait_step slice_checks $slice_checks
 step power_sources_current make power-sources-check
 
 # Sign the top off and write the timing views side by side
-# Each chain records its own steps. The views' sign-off of the top and the
-# slice's budgets are the longest part; the layout checks run beside both.
+# Each chain counts its own steps. The top's sign-off on the slice's views
+# and the view check are the longest part; the layout checks run beside both.
 (
+  passed=0
+  failed=0
+  failures=()
   step signoff_top verdict signoff/mfd_top.toml -j 6 --record
   step flat_timing make flat-timing
   summary
 ) &
 top_checks=$!
-VIEW_JOBS=6 scripts/views.sh &
+VIEW_JOBS=6 scripts/views.sh top &
 views=$!
 
 # Run the project's own checks on the final layouts
