@@ -253,13 +253,16 @@ if {[info exists ::env(BUDGET_SESSION)]} {
     # Find the slice's clock entry
     # Both sides are measured at the first leaf pin that the slice's clk pin
     # drives, since a hierarchical pin has no arrival of its own. The wire up to
-    # it is thus counted outside, as for the data pins.
+    # it is thus counted outside, as for the data pins. The antenna diode beside
+    # that pin (flow/common/diodes.tcl) has no timing arcs and is passed over.
     proc clock_entry {prefix} {
         set found {}
         set pins [[sta::find_pin ${prefix}clk] connected_pin_iterator]
         while {[$pins has_next]} {
             set pin [$pins next]
-            if {[$pin is_leaf] && [$pin is_load] && [string match $prefix* [get_full_name $pin]]} { lappend found $pin }
+            if {![$pin is_leaf] || ![$pin is_load] || ![string match $prefix* [get_full_name $pin]]} continue
+            if {[get_property [$pin instance] ref_name] eq "sg13g2_antennanp"} continue
+            lappend found $pin
         }
         $pins finish
         return $found

@@ -1,7 +1,7 @@
-# mfd_slice of release 1.0 against its port budgets as built
-# The layout is release 1.0's, unchanged. The modes read the as-built budgets
-# that flat timing of release 1.3's top measured (make slice-budgets) in place
-# of the planned ones of flow/sdc/mfd_slice.budgets.tcl.
+# mfd_slice against its port budgets as built
+# The layout is the slice's own final layout, unchanged. The modes read the
+# as-built budgets that flat timing of the top measured (make slice-budgets)
+# in place of the planned ones of flow/sdc/mfd_slice.budgets.tcl.
 include = "signoff/mfd_slice.limits.toml"
 design = "designs/mfd_slice.json"
 
@@ -10,14 +10,14 @@ synth = "build/mfd_slice/1_synth.v"
 odb = "build/mfd_slice/final.odb"
 gds = "build/mfd_slice/final.gds"
 
-# Release 1.0's layout, kept whole
+# The slice's layout, kept whole
 # The table starts from the DEF that the finish stage wrote beside the final
 # database, because sign-off refuses a start that is the judged file itself.
 [frozen]
 start = "build/mfd_slice/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the slice is signed off again, as release 1.0 built it, against the budgets that the top of release 1.3 leaves it; no cell, wire or pin may change"
+reason = "the slice is signed off again, as built, against the budgets that the top as built leaves it; no cell, wire or pin may change"
 
 [[goal]]
 figure = "cells_added"
@@ -58,161 +58,154 @@ sdc = ["flow/handoff/mfd_slice.built.shift.sdc"]
 # lowest -max. The test controls keep the planned budget under "*".
 [[timing.port]]
 name = "bist_bg"
-input_ns = [0.53, 1.41]
+input_ns = [0.66, 1.48]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_clr"
-input_ns = [0.30, 1.43]
+input_ns = [0.45, 1.50]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_en"
-input_ns = [0.39, 1.47]
+input_ns = [0.37, 1.41]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_inv"
-input_ns = [0.47, 1.42]
+input_ns = [0.61, 1.46]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_port"
-input_ns = [0.31, 1.46]
+input_ns = [0.30, 1.41]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_re"
-modes = ["func", "mbist"]
-input_ns = [0.30, 1.39]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "bist_re"
-modes = ["shift"]
-input_ns = [0.31, 1.39]
+input_ns = [0.42, 1.50]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_we"
-input_ns = [0.29, 1.46]
+input_ns = [0.29, 1.36]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "ctl_busy"
-output_ns = [1.62, 1.86]
+output_ns = [1.67, 1.84]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "ctl_start"
-input_ns = [1.27, 1.78]
+input_ns = [1.30, 1.74]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rep_valid"
-input_ns = [0.49, 0.96]
+input_ns = [0.59, 0.99]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "res_valid"
-output_ns = [1.45, 1.90]
+output_ns = [1.85, 2.06]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist"]
-input_ns = [1.88, 1.88]
+input_ns = [1.89, 1.89]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.00, 3.13]
+input_ns = [0.00, 3.24]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "spw_valid"
-input_ns = [-0.01, 1.28]
+input_ns = [0.11, 1.34]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_addr*"
-input_ns = [0.36, 1.40]
+input_ns = [0.48, 1.41]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_fail*"
-output_ns = [0.36, 0.57]
+output_ns = [0.32, 0.54]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rep_data*"
-input_ns = [0.81, 0.84]
+input_ns = [0.86, 0.86]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "res_data*"
-output_ns = [0.53, 1.20]
+output_ns = [0.36, 1.17]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
-input_ns = [1.05, 3.27]
+input_ns = [1.10, 3.29]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [1.05, 11.15]
+input_ns = [1.10, 11.17]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
-output_ns = [0.72, 3.03]
+output_ns = [0.72, 3.05]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.72, 10.91]
+output_ns = [0.72, 10.93]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "spw_addr*"
-input_ns = [0.23, 1.27]
+input_ns = [0.30, 1.23]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "spw_data*"
-input_ns = [0.34, 0.66]
+input_ns = [0.23, 0.68]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 5.0]
