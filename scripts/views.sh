@@ -55,13 +55,14 @@ if [ "$PART" != slice ]; then
     step slice_budgets_check_fails_on_bad_input make slice-budgets-selftest
   else
     # Leave out the checks that read the committed budgets
-    # They would judge the slice against budgets that this top no longer
-    # leaves. Commit the measurement in build/budgets, then run them and the
-    # budgets' sign-off again.
+    # Without a measurement equal to them, they would judge the slice against
+    # budgets that this top may not leave. Where the measurement differs,
+    # commit it from build/budgets, then run them and the budgets' sign-off
+    # again.
     for name in slice_budgets_check slice_budgets_check_fails_on_bad_input; do
       failed=$((failed + 1))
       failures+=("$name")
-      echo "$STEP_PREFIX: FAIL  $name, not run: the committed budgets differ from their measurement"
+      echo "$STEP_PREFIX: FAIL  $name, not run: no measurement of the budgets equal to the committed ones"
     done
   fi
   wait_step top_views $top_views
