@@ -805,30 +805,22 @@ mfd_top-antenna`` does on the block.
 Open items
 ==========
 
-The hand-off below is run A4's, and A4's merged top GDS breaks the kit's
-antenna rule on two nets into slice 3 (``ctl_start`` at a ratio of 280 and
-``rep_valid`` at 224 on Metal4, against 200). Run F1
-(``runs/f1_antenna_diodes.rst``) lays both levels out again with the edge
-diodes described in Hand-off views, and run F3
-(``runs/f3_mending_eco.rst``) mends F1's top setup miss and slice
-utilization by resizing cells in place. The antenna check passes on both of
-F3's GDS, and its top and slice pass sign-off and flat timing; no views, budgets or hand-off have been
-written from it. Until they are, take this hand-off's timing and budgets as
-release 1.3's and not its GDS.
-
-Release 1.3 is handed off: the top of run A4, laid out again from the
-mended slave (*Specification*, Release 1.3), and release 1.0's slice, with
-timing views that carry each level's variation, the top signed off on the
-slice views (SIGNOFF PASS, 31 checks, setup +0.025 ns, hold +0.052 ns), the
-slice signed off against the budgets of this top as built (SIGNOFF PASS, 31
-checks), flat timing and the view check passed (``runs/a_release_1_3.rst``).
-``signoff/pending`` is empty. The AHB-Lite timing of release 1.3 differs
-from release 1.2's: the status snapshot arrives one ``hclk`` edge later,
-the MBIST start and the replica FIFO take one ``clk`` edge more, a CTRL or
-MBIST write leaves for the ``clk`` domain at the edge that completes it, one
-``hclk`` edge later, and the edges of the hold after a reset are those of
-*Interface*. Release 1.2 (run R2, ``runs/r2_release_run.rst``), release 1.1
-(run Q4, ``runs/q_release_1_1.rst``) and release 1.0 (run V6,
+Release 1.3 is handed off from run F4 (``runs/f4_make_signoff.rst``): both
+levels built by ``make signoff`` from an empty build folder, with the edge
+diodes of Hand-off views and the mending ECO. The slice passes sign-off
+(SIGNOFF PASS, 29 checks, setup +0.050 ns, hold +0.043 ns), the top passes
+its own (SIGNOFF PASS, 31 checks, setup +0.095 ns, hold +0.045 ns at fast)
+and the one on the slice views (SIGNOFF PASS, 31 checks), flat timing
+passes in every mode, and the antenna check passes on both GDS. Run A4's
+hand-off, which this one replaces, carried a top GDS that broke the kit's
+antenna rule on two nets into slice 3. ``signoff/pending`` is empty. The
+AHB-Lite timing of release 1.3 differs from release 1.2's: the status
+snapshot arrives one ``hclk`` edge later, the MBIST start and the replica
+FIFO take one ``clk`` edge more, a CTRL or MBIST write leaves for the
+``clk`` domain at the edge that completes it, one ``hclk`` edge later, and
+the edges of the hold after a reset are those of *Interface*. Release 1.2
+(run R2, ``runs/r2_release_run.rst``), release 1.1 (run Q4,
+``runs/q_release_1_1.rst``) and release 1.0 (run V6,
 ``runs/v6_make_signoff.rst``) were signed off at their commits; their slave
 has the faults that release 1.3 mends. To note:
 
@@ -839,50 +831,47 @@ has the faults that release 1.3 mends. To note:
   earlier at slow on A4. The top's closing ECO repairs hold on the
   ``clk``-domain inputs with 0.20 ns for that, so both pass. If you time
   the block flat with its SDC, expect that shift.
-* The views, the slice budgets and the hand-off of release 1.3 were written
-  step by step on A4's build, each as ``scripts/views.sh`` and ``make
-  handoff`` run it, not by one run of the script: its first run stopped at
-  the top's sign-off on the slice views, whose configuration still named
-  the scan chain's crossing flop of an earlier stitch.
-* The slice's LEF and SPEF name ``c72454c9fb23+changes``: run A2 built the
-  slice's database in a working tree with uncommitted changes. That
-  database and its DEF are byte-identical to release 1.2's (SHA-256
-  db8c0b395f9a9e57 and df9b785c4ac09814, run R2 at 604518a).
-* Hold at fast is +0.052 ns at the top's sign-off, on a scan hop between
-  registers of replica bank 0's read word, and +0.049 ns in flat timing.
-* The slice port budgets that flat timing flags are in the table above;
-  flat timing passes on every one of them, and the budgets as built hold
-  them (Budgets as built).
+* F4's ``make signoff`` stopped at the slice's budgets: their measurement
+  expected one load on each slice's ``clk`` pin and found the antenna diode
+  beside it as well. With that mended, the budgets were measured on F4's
+  top and committed (577ed55), and the budgets' sign-off, its checks, the
+  view check and the hand-off ran by hand on F4's build, as the run record
+  lists.
+* The top's Liberty views name ``d43c845cf48d+changes``: the only change in
+  that working tree was the sign-off figures that ``signoff run --record``
+  had written to ``runs/signoff.csv``.
+* The flat timing and budget tables above are A4's; F4's figures are in
+  its run record.
 
-The hand-off views below come from run A4: written at commit 7cb0754 in a
-clean checkout on A4's build, the top's GDS and SPEF from the closing ECO
-and sign-off at 7c36700, the slice's GDS from d12da26. They were not
-compared with release 1.2's hand-off byte for byte.
+The hand-off views below come from run F4, listed by ``make handoff`` at
+commit 7da269a on F4's build: the slice's layout from 55db112, the top's
+from d43c845 (the same flow files), the slice's Liberty views from af69f40.
+They were not compared with A4's hand-off byte for byte.
 
 .. code-block:: text
 
    file                                    bytes  commit
-   mfd_slice/fast_1p32V_m40C.spef       23341186  c72454c9fb23+changes
-   mfd_slice/mfd_slice.func.sdc            81100  7cb07544b4e4
-   mfd_slice/mfd_slice.gds              34501070  d12da26c7e7f
-   mfd_slice/mfd_slice.lef                 35848  c72454c9fb23+changes
-   mfd_slice/mfd_slice.mbist.sdc           81448  7cb07544b4e4
-   mfd_slice/mfd_slice.shift.sdc           81125  7cb07544b4e4
-   mfd_slice/mfd_slice.v                 2842887  7cb07544b4e4
-   mfd_slice/mfd_slice_fast.lib           366487  7cb07544b4e4
-   mfd_slice/mfd_slice_slow.lib           365967  7cb07544b4e4
-   mfd_slice/mfd_slice_typ.lib            366179  7cb07544b4e4
-   mfd_slice/slow_1p08V_125C.spef       23341186  c72454c9fb23+changes
-   mfd_slice/typ_1p20V_25C.spef         23341183  c72454c9fb23+changes
-   mfd_top/fast_1p32V_m40C.spef         40124552  7c367000b97f
-   mfd_top/mfd_top.func.sdc               185853  7cb07544b4e4
-   mfd_top/mfd_top.gds                  89684540  7c367000b97f
-   mfd_top/mfd_top.lef                     74894  7cb07544b4e4
-   mfd_top/mfd_top.mbist.sdc              186305  7cb07544b4e4
-   mfd_top/mfd_top.shift.sdc              185977  7cb07544b4e4
-   mfd_top/mfd_top.v                     4195206  7cb07544b4e4
-   mfd_top/mfd_top_fast.lib               843145  7cb07544b4e4
-   mfd_top/mfd_top_slow.lib               843393  7cb07544b4e4
-   mfd_top/mfd_top_typ.lib                843195  7cb07544b4e4
-   mfd_top/slow_1p08V_125C.spef         40124552  7c367000b97f
-   mfd_top/typ_1p20V_25C.spef           40124549  7c367000b97f
+   mfd_slice/fast_1p32V_m40C.spef       23861446  55db1124f95a
+   mfd_slice/mfd_slice.func.sdc            73188  7da269ae52f2
+   mfd_slice/mfd_slice.gds              34954594  55db1124f95a
+   mfd_slice/mfd_slice.lef                 35848  55db1124f95a
+   mfd_slice/mfd_slice.mbist.sdc           73536  7da269ae52f2
+   mfd_slice/mfd_slice.shift.sdc           73213  7da269ae52f2
+   mfd_slice/mfd_slice.v                 2891870  7da269ae52f2
+   mfd_slice/mfd_slice_fast.lib           366499  af69f40d522f
+   mfd_slice/mfd_slice_slow.lib           366074  af69f40d522f
+   mfd_slice/mfd_slice_typ.lib            366265  af69f40d522f
+   mfd_slice/slow_1p08V_125C.spef       23861446  55db1124f95a
+   mfd_slice/typ_1p20V_25C.spef         23861443  55db1124f95a
+   mfd_top/fast_1p32V_m40C.spef         41608683  d43c845cf48d
+   mfd_top/mfd_top.func.sdc               185407  7da269ae52f2
+   mfd_top/mfd_top.gds                  91505526  d43c845cf48d
+   mfd_top/mfd_top.lef                     74894  7da269ae52f2
+   mfd_top/mfd_top.mbist.sdc              185859  7da269ae52f2
+   mfd_top/mfd_top.shift.sdc              185531  7da269ae52f2
+   mfd_top/mfd_top.v                     4351855  7da269ae52f2
+   mfd_top/mfd_top_fast.lib               843137  d43c845cf48d+changes
+   mfd_top/mfd_top_slow.lib               843409  d43c845cf48d+changes
+   mfd_top/mfd_top_typ.lib                843159  d43c845cf48d+changes
+   mfd_top/slow_1p08V_125C.spef         41608683  d43c845cf48d
+   mfd_top/typ_1p20V_25C.spef           41608680  d43c845cf48d

@@ -1049,3 +1049,14 @@ parasitics.
      - 0 after each mending ECO
      - slice 394,472 um2 of cells, utilization 51.98% (395 gates one drive smaller, 1,519 um2); top 2 cells resized
      - f3_mending_eco.rst
+   * - F4
+     - 55db112 layouts, d43c845 sign-off scripts; ``make signoff`` from an empty build folder, 8 threads a stage
+     - both
+     - slice: SIGNOFF PASS (29); top: SIGNOFF PASS (31), and on the slice's views; flat timing PASS; antenna check PASS on both GDS; ``make slice-budgets`` FAIL (stopped on the diode beside each slice's ``clk`` pin, mended in 577ed55)
+     - slice +0.050 (sign-off); top +0.095 (sign-off), flat +0.056
+     - 0.000
+     - slice +0.043; top +0.045 at fast (sign-off); flat +0.043 at slow, +0.045 at fast
+     - slice 4 (CUGR); top 217, as F1
+     - 0 at every final stage
+     - slice 394,472 um2 of cells, utilization 51.98%; top 703,162 um2 of cells
+     - f4_make_signoff.rst
