@@ -107,14 +107,15 @@ synchronizer. The final check is flat timing across both levels with
 extracted parasitics.
 
 The table gives each slice port group with its budget and what flat timing
-of run A4 (release 1.3) shows against it in the functional mode: the worst slack of the
-group's paths through the four slices at slow (setup) and fast (hold), and
-the part of the worst path outside the slice. "Hold outside" flags a group
-whose path outside the slice is shorter than the budget's minimum, which the
-slice's own hold margin then covers; "setup outside" one whose path outside
-is longer than the budget; "hold slack" or "setup slack" one whose flat
-slack is below the slice's own sign-off slack for that group. The figures
-come from ``make flat-timing`` (``build/h_flat/summary.rst``). The
+of release 1.3's layouts shows against it in the functional mode: the worst
+slack of the group's paths through the four slices at slow (setup) and fast
+(hold), and the part of the worst path outside the slice. "Hold outside"
+flags a group whose path outside the slice is shorter than the budget's
+minimum, which the slice's own hold margin then covers; "setup outside" one
+whose path outside is longer than the budget; "hold slack" or "setup slack"
+one whose flat slack is below the slice's own sign-off slack for that group.
+The figures come from ``make flat-timing`` (``build/h_flat/summary.rst``,
+FLAT TIMING PASS) of run F5, which rebuilt F4's layouts (Open items). The
 memory-test mode gives the same flags. The shift mode bounds the scan ports
 at 13.0 ns; there ``scan_in`` is flagged for setup slack alone, and
 ``rst_n`` for setup slack at slow.
@@ -129,63 +130,62 @@ at 13.0 ns; there ``scan_in`` is flagged for setup slack alone, and
      - Reason
      - Flat setup, slow (ns)
      - Flat hold, fast (ns)
-     - Flags (A4)
+     - Flags (F5)
    * - ``ctl_start``, ``ctl_busy``
      - in, out
      - 5.0
      - one-cycle handshake with the sequencer
-     - +2.385, +2.721
-     - +0.816, +0.746
+     - +2.333, +2.813
+     - +0.797, +0.756
      - none
    * - ``spw_valid``, ``spw_addr``, ``spw_data``
      - in
      - 5.0
      - spectrum writes from the receiver, registered at both ends
-     - +3.586, +3.457, +4.948
-     - +0.184, +0.256, +0.127
-     - ``spw_valid`` and ``spw_data``: hold outside slow, hold outside
-       fast, hold slack fast; ``spw_addr``: hold outside fast
+     - +3.362, +3.137, +4.840
+     - +0.267, +0.342, +0.229
+     - ``spw_valid`` and ``spw_data``: hold outside fast
    * - ``rep_valid``, ``rep_data``
      - in
      - 5.0
      - replica broadcast, four cycles from the bank's read
-     - +4.428, +4.744
-     - +0.473, +0.502
+     - +4.289, +4.326
+     - +0.536, +0.649
      - none
    * - ``res_valid``, ``res_data``
      - out
      - 5.0
      - magnitudes to the accumulator in the east strip, 3 mm away
-     - +0.281, +1.516
-     - +1.645, +0.856
-     - none
+     - +0.127, +1.231
+     - +1.632, +0.797
+     - ``res_valid``: setup outside slow, setup slack slow
    * - ``bist_*`` inputs
      - in
      - 5.0
      - memory-test bus from the top's controller, captured by each collar
-     - +3.125 (``bist_en``) to +3.448
-     - +0.442 to +0.512
+     - +2.993 (``bist_addr``) to +3.479
+     - +0.468 to +0.576
      - none
    * - ``bist_fail``
      - out
      - 5.0
      - sticky fail flags, read by the controller
-     - +5.999
-     - +0.251
+     - +5.962
+     - +0.221
      - none
    * - ``rst_n``
      - in
      - 5.0
      - reaches only the slice's reset synchronizer (recovery)
-     - +1.913
-     - +1.141
-     - none
+     - +1.768
+     - +1.214
+     - setup outside slow, setup slack slow
    * - ``scan_in``, ``scan_out``
      - in, out
      - 5.0 (13.0 in shift)
      - data only in shift, at 25 MHz
-     - +0.683, +0.984
-     - +0.920, +0.978
+     - +0.695, +0.864
+     - +0.972, +1.012
      - ``scan_in``: setup outside slow, setup slack slow
    * - ``scan_en``, ``test_mode``
      - in
@@ -199,7 +199,7 @@ Budgets as built
 ----------------
 
 The budgets above were set before the top existed. The top of release 1.3
-(run A4) leaves each slice port a measured budget, and release 1.0's slice is signed
+(run F4) leaves each slice port a measured budget, and F4's slice is signed
 off against it as well (``signoff/mfd_slice_budgets.toml``). Use these
 budgets when you time the slice alone against this top, for example after a
 change inside the slice. They hold the top as built, bit by bit, and they
@@ -237,7 +237,7 @@ than in flat timing. Four rules follow from the design:
   check of ``rst_n`` in shift, whose hold check the top cuts at its port.
 * No ``-min`` exceeds the lowest ``-max`` of its group in the same mode, since
   one sign-off entry bounds a group at every corner. This lowers ``rst_n``'s
-  ``-min`` at slow to 1.88 ns, its ``-max`` at fast, in the functional and
+  ``-min`` at slow to 1.89 ns, its ``-max`` at fast, in the functional and
   memory-test modes.
 * The typical corner takes the slow corner's ``-max`` and the fast corner's
   ``-min``.
@@ -259,10 +259,10 @@ and passing on the committed budgets.
 
 The table gives each group in the functional mode, with its worst bit and
 the slice's worst slack alone against these budgets. The memory-test mode
-gives the same budgets. In shift, ``scan_in`` takes 13.52 ns at slow and
-11.33 ns at fast, ``scan_out`` 12.83 and 11.06 ns, and ``rst_n`` 8.05 and
-3.13 ns, bounded by the top's ``set_max_delay``, with a ``-min`` of
-0.00 ns. All figures are in ns.
+gives the same budgets. In shift, ``scan_in`` takes 13.85 ns at slow and
+11.51 ns at fast, ``scan_out`` 12.77 and 11.04 ns, and ``rst_n``, bounded by
+the top's ``set_max_delay`` with a ``-min`` of 0.00 ns, 8.27 and 3.24 ns.
+All figures are in ns.
 
 .. list-table::
    :header-rows: 1
@@ -279,130 +279,130 @@ gives the same budgets. In shift, ``scan_in`` takes 13.52 ns at slow and
    * - ``bist_addr``
      - in
      - 5.00, 0.00
-     - 3.81, 0.26
-     - 1.49, 0.11
-     - 2.785, 1.105
-     - 6.073, 0.435
+     - 3.88, 0.32
+     - 1.52, 0.13
+     - 2.775, 1.177
+     - 6.066, 0.476
      - setup looser; hold looser
    * - ``bist_bg``
      - in
      - 5.00, 0.00
-     - 3.61, 0.53
-     - 1.41, 0.19
-     - 3.295, 1.279
-     - 6.255, 0.485
+     - 3.79, 0.66
+     - 1.48, 0.25
+     - 3.075, 1.439
+     - 6.162, 0.562
      - setup looser; hold looser
    * - ``bist_clr``
      - in
      - 5.00, 0.00
-     - 3.57, 0.30
-     - 1.43, 0.13
-     - 3.324, 1.061
-     - 6.232, 0.427
+     - 3.75, 0.45
+     - 1.50, 0.21
+     - 3.094, 1.252
+     - 6.137, 0.527
      - setup looser; hold looser
    * - ``bist_en``
      - in
      - 5.00, 0.00
-     - 3.63, 0.39
-     - 1.47, 0.19
-     - 3.118, 1.220
-     - 6.147, 0.502
+     - 3.56, 0.37
+     - 1.41, 0.15
+     - 3.152, 1.223
+     - 6.184, 0.479
      - setup looser; hold looser
    * - ``bist_fail``
      - out
      - 5.00, 0.00
-     - 1.71, -0.14
-     - 0.69, -0.07
-     - 5.745, 0.632
-     - 7.276, 0.162
+     - 1.79, -0.30
+     - 0.74, -0.14
+     - 5.880, 0.443
+     - 7.316, 0.072
      - setup looser; hold tighter
    * - ``bist_inv``
      - in
      - 5.00, 0.00
-     - 3.63, 0.47
-     - 1.42, 0.17
-     - 3.253, 1.242
-     - 6.239, 0.470
+     - 3.74, 0.61
+     - 1.46, 0.23
+     - 3.102, 1.414
+     - 6.176, 0.547
      - setup looser; hold looser
    * - ``bist_port``
      - in
      - 5.00, 0.00
-     - 3.56, 0.31
-     - 1.46, 0.16
-     - 3.360, 1.042
-     - 6.209, 0.451
+     - 3.57, 0.30
+     - 1.41, 0.13
+     - 3.309, 1.063
+     - 6.236, 0.439
      - setup looser; hold looser
    * - ``bist_re``
      - in
      - 5.00, 0.00
-     - 3.49, 0.30
-     - 1.39, 0.12
-     - 3.435, 1.027
-     - 6.280, 0.410
+     - 3.77, 0.42
+     - 1.50, 0.17
+     - 3.111, 1.181
+     - 6.146, 0.478
      - setup looser; hold looser
    * - ``bist_we``
      - in
      - 5.00, 0.00
-     - 3.55, 0.29
-     - 1.46, 0.15
-     - 3.377, 1.014
-     - 6.211, 0.439
+     - 3.42, 0.29
+     - 1.36, 0.12
+     - 3.465, 1.046
+     - 6.288, 0.427
      - setup looser; hold looser
    * - ``ctl_busy``
      - out
      - 5.00, 0.00
-     - 4.98, 1.62
-     - 1.86, 0.57
-     - 2.715, 2.036
-     - 6.178, 0.683
-     - setup about as planned; hold looser
+     - 4.89, 1.67
+     - 1.84, 0.60
+     - 2.809, 2.081
+     - 6.193, 0.718
+     - setup looser; hold looser
    * - ``ctl_start``
      - in
      - 5.00, 0.00
-     - 4.51, 1.27
-     - 1.78, 0.49
-     - 2.373, 2.044
-     - 5.874, 0.797
+     - 4.54, 1.30
+     - 1.74, 0.48
+     - 2.324, 2.080
+     - 5.911, 0.782
      - setup looser; hold looser
    * - ``rep_data``
      - in
      - 5.00, 0.00
-     - 2.98, 0.27
-     - 1.15, 0.12
-     - 3.038, 0.951
-     - 6.274, 0.370
+     - 3.16, 0.37
+     - 1.19, 0.15
+     - 2.931, 1.081
+     - 6.191, 0.404
      - setup looser; hold looser
    * - ``rep_valid``
      - in
      - 5.00, 0.00
-     - 2.48, 0.49
-     - 0.96, 0.20
-     - 4.415, 1.252
-     - 6.733, 0.465
+     - 2.57, 0.59
+     - 0.99, 0.23
+     - 4.273, 1.396
+     - 6.669, 0.524
      - setup looser; hold looser
    * - ``res_data``
      - out
      - 5.00, 0.00
-     - 5.24, -0.23
-     - 2.06, -0.15
-     - 0.727, 1.106
-     - 5.395, 0.356
-     - setup tighter; hold tighter
+     - 4.99, -0.31
+     - 1.95, -0.18
+     - 0.204, 0.934
+     - 5.161, 0.285
+     - setup about as planned; hold tighter
    * - ``res_valid``
      - out
      - 5.00, 0.00
-     - 4.82, 1.45
-     - 1.90, 0.55
-     - 0.277, 3.959
-     - 5.008, 1.602
-     - setup looser; hold looser
+     - 5.36, 1.85
+     - 2.06, 0.67
+     - 0.117, 4.053
+     - 5.016, 1.582
+     - setup tighter; hold looser
    * - ``rst_n``
      - in
      - 5.00, 0.00
-     - 4.95, 1.88
-     - 1.88, 0.80
-     - 1.903, 2.751
-     - 5.771, 1.124
+     - 5.02, 1.89
+     - 1.89, 0.84
+     - 1.763, 2.821
+     - 5.723, 1.197
      - setup about as planned; hold looser
    * - ``scan_en``
      - in
@@ -415,43 +415,43 @@ gives the same budgets. In shift, ``scan_in`` takes 13.52 ns at slow and
    * - ``scan_in``
      - in
      - 5.00, 0.00
-     - 5.64, 0.85
-     - 3.45, 0.32
-     - 0.392, 1.484
-     - 3.832, 0.548
+     - 5.97, 0.93
+     - 3.63, 0.34
+     - 0.419, 1.552
+     - 3.746, 0.580
      - setup tighter; hold looser
    * - ``scan_out``
      - out
      - 5.00, 0.00
-     - 4.95, 0.50
-     - 3.18, 0.18
-     - 0.598, 1.278
-     - 4.054, 0.432
-     - setup about as planned; hold looser
+     - 4.89, 0.48
+     - 3.16, 0.17
+     - 0.713, 1.284
+     - 4.084, 0.423
+     - setup looser; hold looser
    * - ``spw_addr``
      - in
      - 5.00, 0.00
-     - 3.50, -0.04
-     - 1.34, -0.03
-     - 3.405, 0.637
-     - 6.401, 0.151
-     - setup looser; hold tighter
+     - 3.62, 0.11
+     - 1.38, 0.03
+     - 3.135, 0.854
+     - 6.293, 0.251
+     - setup looser; hold looser
    * - ``spw_data``
      - in
      - 5.00, 0.00
-     - 2.28, -0.03
-     - 0.92, -0.03
-     - 4.496, 0.535
-     - 6.737, 0.112
-     - setup looser; hold tighter
+     - 2.51, 0.10
+     - 1.01, 0.02
+     - 4.241, 0.639
+     - 6.622, 0.149
+     - setup looser; hold looser
    * - ``spw_valid``
      - in
      - 5.00, 0.00
-     - 3.33, -0.01
-     - 1.28, -0.02
-     - 3.578, 0.725
-     - 6.469, 0.172
-     - setup looser; hold tighter
+     - 3.50, 0.11
+     - 1.34, 0.02
+     - 3.362, 0.886
+     - 6.372, 0.248
+     - setup looser; hold looser
    * - ``test_mode``
      - in
      - 5.00, 0.00
@@ -462,22 +462,24 @@ gives the same budgets. In shift, ``scan_in`` takes 13.52 ns at slow and
      - as planned (case analysis)
 
 The table is written by ``scripts/budget_table.py`` from
-``build/budgets/summary.rst`` and ``build/budgets/check.rst`` of run A4.
-Against the plan, the top leaves 2.3 to 5.0 ns of the 5.0 ns at slow on
-most groups. It takes more on ``scan_in`` (5.64 ns), whose top ports are
-driven 2.12 ns after the clock by the top's own budget and then cross
-buffered wire to the slices, and on ``res_data`` (5.24 ns), which runs 3 mm
-to the accumulator in the east strip. Its data reaches the slice before the
-reference register's clock on the spectrum write bus, so the ``-min`` of
-``spw_valid``, ``spw_addr`` and ``spw_data`` falls below the planned 0.0 ns,
-as it does on the outputs ``bist_fail`` and ``res_data``. The spectrum write
-groups are those that the flat timing table above flags for hold outside.
+``build/budgets/summary.rst`` and ``build/budgets/check.rst`` of run F5,
+whose measurement equals the budgets committed from F4 in every figure (Open
+items). Against the plan, the top takes 2.5 to 5.0 ns of the 5.0 ns at slow
+on most groups, and 1.79 ns on the output ``bist_fail``. It takes more on
+``scan_in`` (5.97 ns), whose top ports are driven 2.12 ns after the clock by
+the top's own budget and then cross buffered wire to the slices, and on
+``res_valid`` (5.36 ns), which runs 3 mm to the accumulator in the east
+strip; ``rst_n`` takes 5.02 ns. Only the outputs ``bist_fail`` and
+``res_data`` have a ``-min`` below the planned 0.0 ns (-0.30 and -0.31 ns at
+slow). The spectrum write groups that the flat timing table flags for hold
+outside keep a ``-min`` of 0.02 ns at fast, counted from the slice's
+register nearest the mean clock arrival.
 
 The slice alone is never above flat timing (``make slice-budgets-check``:
 SLICE BUDGET CHECK PASS, no optimistic group). The remaining pessimism, the
-flat slack less the slack alone, is at most 0.030 ns for setup
-(``bist_fail`` at slow). For hold it reaches 0.186 ns (``ctl_busy`` at slow)
-and 0.344 ns on ``rst_n``, whose lowered ``-min`` adds that to its removal
+flat slack less the slack alone, is at most 0.016 ns for setup
+(``rep_valid`` at slow). For hold it reaches 0.173 ns (``res_data`` at slow)
+and 0.455 ns on ``rst_n``, whose lowered ``-min`` adds that to its removal
 check at slow. Elsewhere the slice's own part of the path is longer in flat
 timing than alone, where ``sg13g2_buf_4`` drives each input and the clock
 pin and 10 fF loads each output in place of the top's wires, while the
@@ -485,14 +487,14 @@ budget must still cover the top's earliest arrival. The typical corner has
 no flat figure to compare with.
 
 ``make slice-budgets-signoff`` runs ``signoff run
-signoff/mfd_slice_budgets.toml`` on release 1.0's final database with these
-SDC files. Its frozen table keeps every item and routing layer, and starts
-from the DEF that the last stage wrote beside the database, because
-sign-off refuses a start that is the judged database itself. On release
-1.3's budgets (run A4) it gave SIGNOFF PASS (31 checks) with setup
-+0.061 ns and hold +0.046 ns, and no cell added, removed, moved or resized
-and no net rerouted (release 1.1's budgets, run B1: setup +0.037 ns at
-``res_valid``). The report is ``build/signoff/mfd_slice_budgets/report.json``.
+signoff/mfd_slice_budgets.toml`` on the slice's own final database, as the
+tree builds it, with these SDC files. Its frozen table keeps every item and
+routing layer, and starts from the DEF that the last stage wrote beside the
+database, because sign-off refuses a start that is the judged database
+itself. On F4's budgets and F4's slice it gave SIGNOFF PASS (30 checks)
+with setup +0.056 ns and hold +0.043 ns, and no cell added, removed, moved
+or resized and no net rerouted (``runs/f4_make_signoff.rst``). The report
+is ``build/signoff/mfd_slice_budgets/report.json``.
 
 
 Power
@@ -670,10 +672,11 @@ Hand-off views
 ``make handoff`` collects the views of both levels in ``build/handoff`` from
 the final databases and the sign-off runs' parasitics, and refuses
 parasitics extracted from another final database. The layouts are release
-1.3's: the top of run A4 and release 1.0's slice, whose database is
-unchanged. The Liberty views carry each level's own variation (``make
-views``, below), and the top's parasitics come from its sign-off on the
-slice's views (``signoff/mfd_top_views.toml``).
+1.3's, both from run F4: the top laid out at d43c845 and the slice at
+55db112, each with its edge diodes and the mending ECO. The Liberty views
+carry each level's own variation (``make views``, below), and the top's
+parasitics come from its sign-off on the slice's views
+(``signoff/mfd_top_views.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -754,12 +757,12 @@ and the early copy the smaller slew at the block's driver.
 
 ``make view-check`` times each level on its views against flat timing of
 both levels' netlists and parasitics, at every port bit, in every mode and
-at slow, typical and fast (*Specification*, Release 1.2). On release 1.3
-(run A4) neither level's view was optimistic at any port, and the pessimism
-stayed within 0.10 of the level's latest internal clock path plus 0.05 ns:
-at most 0.048 ns at the slice (bound 0.246 ns at slow) and 0.113 ns at the
-top (``scan_in[44]``, bound 0.522 ns); release 1.2's run R2 gave 0.048 and
-0.113 ns (bound 0.504 ns). In run R1 the top's ``scan_out[50]`` read 0.85 ns late
+at slow, typical and fast (*Specification*, Release 1.2). On the views
+handed off (run F4) it gave VIEW CHECK PASS: neither level's view was
+optimistic at any port, and the pessimism stayed within 0.10 of the
+level's latest internal clock path plus 0.05 ns, at most 0.055 ns at the
+slice (bound 0.267 ns at slow) and 0.122 ns at the top (``scan_in[41]``,
+bound 0.542 ns). In run R1 the top's ``scan_out[50]`` read 0.85 ns late
 for setup at slow: its early clock-to-output copy, measured with the clock
 latency, stood above the latency-free late copy, and a timer reads the
 later copy for setup. The writer now lowers such early copies to the late
@@ -840,8 +843,17 @@ has the faults that release 1.3 mends. To note:
 * The top's Liberty views name ``d43c845cf48d+changes``: the only change in
   that working tree was the sign-off figures that ``signoff run --record``
   had written to ``runs/signoff.csv``.
-* The flat timing and budget tables above are A4's; F4's figures are in
-  its run record.
+* The flat timing and budget tables above come from run F5
+  (``runs/f5_make_signoff.rst``), which rebuilt both levels with ``make
+  signoff`` at 764ebbb, from the same flow files as F4, after F4's build
+  folder was gone. Both levels' sign-off netlists and the slice's
+  parasitics hash as F4's (the header of the budgets file names them), the
+  slice's GDS has the size that the manifest below gives, and every
+  sign-off and flat timing figure that F4 recorded is the same; but the
+  top's layout is not byte for byte F4's: its GDS is 72 bytes larger and
+  its parasitics hash differently. F5's budget
+  measurement equals ``flow/handoff/mfd_slice.built_budgets.tcl`` in every
+  budget and differs only in the header line that names the top's SPEF.
 
 The hand-off views below come from run F4, listed by ``make handoff`` at
 commit 7da269a on F4's build: the slice's layout from 55db112, the top's

@@ -1060,3 +1060,14 @@ parasitics.
      - 0 at every final stage
      - slice 394,472 um2 of cells, utilization 51.98%; top 703,162 um2 of cells
      - f4_make_signoff.rst
+   * - F5
+     - 764ebbb; ``make signoff`` in a clean clone from an empty build folder, 8 threads a stage
+     - both
+     - as F4, every stage and sign-off figure: slice SIGNOFF PASS (29); top SIGNOFF PASS (31), and on the slice's views; flat timing PASS; VIEW CHECK PASS; antenna check PASS on both GDS; ``make slice-budgets`` FAIL (budgets equal, header names another top SPEF: the top's GDS is 72 bytes larger than F4's)
+     - slice +0.050 (sign-off); top +0.095 (sign-off), flat +0.056
+     - 0.000
+     - slice +0.043; top +0.045 at fast (sign-off); flat +0.043 at slow, +0.045 at fast
+     - slice 4 (CUGR); top 217, as F4
+     - 0 at every final stage
+     - slice 394,472 um2 of cells, utilization 51.98%; top 703,162 um2 of cells
+     - f5_make_signoff.rst
