@@ -621,12 +621,11 @@ for fail bit 3 in a copy of the top netlist and runs the ``spec_store`` case
 on it. The run must end with ``MBIST GATE FAIL``, because MBIST_FAIL reads 0
 and PASS reads 1 while bit 3 is expected.
 
-The results below were measured on the final netlists of run H1, whose RTL
-predates the freeze changes (its AHB slave held ``ahb_readyout`` low in
-reset and its BIST compare came one cycle earlier). The netlists of the
-current RTL have not been simulated yet. A case took 6 to 7 minutes of
-simulation with three runs side by side, and the four cases took 13 minutes
-with two at a time.
+The results below are ``make mbist-gate`` on release 1.3's final netlists
+in run F4 (``runs/f4_make_signoff.rst``); run F5, whose netlists equal
+F4's, gave the same figures, and ``make mbist-gate-selftest`` was run on
+F5's netlists. The four cases took 7 minutes side by side in F5, and the
+self-test 7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -637,23 +636,23 @@ with two at a time.
      - MBIST_FAIL
      - Result
    * - ``clean``
-     - 20,501
+     - 20,510
      - 0x00000
      - PASS
    * - ``spec_store``
-     - 20,501
+     - 20,510
      - 0x00008
      - PASS
    * - ``fft_bank``
-     - 20,501
+     - 20,510
      - 0x00100
      - PASS
    * - ``rep_bank``
-     - 20,501
+     - 20,510
      - 0x04000
      - PASS
    * - self-test
-     - 20,501
+     - 20,510
      - 0x00000, 0x00008 expected
      - FAIL, as required
 
@@ -774,16 +773,16 @@ The SDC files stand alone. The project's own constraints count the port
 budgets from the registers' mean clock arrival through a helper of its
 sign-off tool, so each mode's constraints are written by the timer with
 those values resolved for the final layout (``scripts/write_sdc.tcl``). Each
-file is then loaded in a fresh OpenSTA session with the handed-over
-Liberty, netlist and SPEF, and any object it does not match fails the
-hand-off (``scripts/sdc_load_check.tcl``). The top's files end with
+file is then loaded in a fresh OpenSTA session with the handed-over Liberty,
+netlist and SPEF, and any object it does not match fails the hand-off
+(``scripts/sdc_load_check.tcl``). The top's files end with
 ``flow/handoff/mfd_top.views.sdc``, which puts 1.0 on the slice instances'
 cell delays, as the top's sign-off on the slice views does: the slice views
-carry the slice's own variation, and the files' design-wide 5% derates
-would count it twice (-0.224 ns setup at slow in run R2's first hand-off,
-+0.033 ns with it; +0.025 ns on release 1.3). ``make handoff-selftest`` shows
-that check failing on a renamed port. The SDC files give times in ns and
-capacitances in pF, in a ``set_units`` line.
+carry the slice's own variation, and the files' design-wide 5% derates would
+count it twice (-0.224 ns setup at slow in run R2's first hand-off, +0.033
+ns with it; +0.095 ns on release 1.3, run F4). ``make handoff-selftest``
+shows that check failing on a renamed port. The SDC files give times in ns
+and capacitances in pF, in a ``set_units`` line.
 
 The SPEF files (``slow_1p08V_125C.spef`` and so on) are the sign-off run's.
 They share one nominal extraction, and their capacitance unit carries the
