@@ -845,14 +845,14 @@ has the faults that release 1.3 mends. To note:
 * The flat timing and budget tables above come from run F5
   (``runs/f5_make_signoff.rst``), which rebuilt both levels with ``make
   signoff`` at 764ebbb, from the same flow files as F4, after F4's build
-  folder was gone. Both levels' sign-off netlists and the slice's
-  parasitics hash as F4's (the header of the budgets file names them), the
-  slice's GDS has the size that the manifest below gives, and every
-  sign-off and flat timing figure that F4 recorded is the same; but the
-  top's layout is not byte for byte F4's: its GDS is 72 bytes larger and
-  its parasitics hash differently. F5's budget
-  measurement equals ``flow/handoff/mfd_slice.built_budgets.tcl`` in every
-  budget and differs only in the header line that names the top's SPEF.
+  folder was gone. Both levels' sign-off netlists and the slice's parasitics
+  hash as F4's (the header of the budgets file names them), the slice's GDS
+  has the size that the manifest below gives, and every sign-off and flat
+  timing figure that F4 recorded is the same; but the top's layout is not
+  byte for byte F4's: its GDS is 72 bytes larger and its parasitics hash
+  differently. F5's budget measurement equals
+  ``flow/handoff/mfd_slice.built_budgets.tcl`` in every budget and differs
+  only in the header line that names the top's SPEF.
 
 The hand-off views below come from run F4, listed by ``make handoff`` at
 commit 7da269a on F4's build: the slice's layout from 55db112, the top's
