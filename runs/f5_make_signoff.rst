@@ -80,6 +80,7 @@ mbist-gate-selftest`` ends in MBIST GATE FAIL on its broken netlist
 (MBIST_FAIL 0x00000 after 20,510 cycles, 0x00008 expected), as it must.
 In ``make mbist-gate`` each of the four cases took 20,510 cycles and
 passed.
+
 ``scripts/budget_table.py`` wrote the functional-mode table of the
 integration notes from F5's ``build/budgets``; it stops on the shift mode,
 whose ``rst_n`` removal line has a slack alone and no flat slack.
